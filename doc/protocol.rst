@@ -1,0 +1,147 @@
+Moray-L2C protocol and tag pipeline
+===================================
+
+The slice keeps, for each of its 8192 lines, a tag and a state word, and moves coherence messages between the two L1s, the home agent and the data arrays. This note gives the rules that decide every lookup. The port and message formats are in the interface note.
+
+Line state
+----------
+
+Each way has a 3-bit state, two inclusion bits (L1I, L1D), a lock bit and a reserved bit in the bank's state SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - state
+     - meaning
+   * - 0
+     - I
+     - invalid
+   * - 1
+     - S
+     - shared with the home agent, clean
+   * - 2
+     - E
+     - exclusive, clean
+   * - 3
+     - O
+     - not used; the slice gives up dirty data on every probe
+   * - 4
+     - M
+     - exclusive, the arrays may hold data newer than memory
+   * - 5
+     - `OWNED_L1D`
+     - exclusive, and L1D was granted ownership, so its copy may be newer than the arrays
+
+Inclusion bits are set when a grant goes to an L1 and cleared only by an acknowledgement, so an L1 that drops a clean line silently still has its bit set. An L1 holds a line modified only in state `OWNED_L1D` with its D bit set.
+
+The lock bit marks a way with back-invalidations outstanding (the line's downlock). Any lookup that hits a locked way, except an acknowledgement, is replayed. The reserved bit marks a way that a miss has chosen for its fill. Replacement never chooses a reserved way, and the grant's fill clears it.
+
+State SRAM word (64 bits): way w's state in bits [5w+2:5w], its inclusion bits in [5w+4:5w+3] (I, D), the pseudo-LRU tree in [46:40], lock bits in [54:47], reserved bits in [62:55], and even parity over bits [62:0] in bit 63.
+
+Tag SRAM m holds ways 2m and 2m+1: way 2m's tag in bits [29:0] with its parity in bit 30, way 2m+1's tag in [61:32] with its parity in bit 62. Bits 31 and 63 are zero.
+
+A parity error on a way's tag makes that way a miss for the lookup and is never used for replacement before the fill rewrites it. A parity error on the state word makes every way of the set read as I for that lookup. Either sets `ERROR_STATUS` bit 0. A dirty line lost this way is not recovered.
+
+Lookup outcomes
+---------------
+
+Every request, probe, grant and acknowledgement becomes a lookup in the bank that owns its line. Each bank issues one lookup every two cycles. The hub compares the lookup's line with the MSHRs and the victim buffer and reserves a free MSHR and a free victim-buffer line where the lookup may need them. The bank then decides one outcome from the table below, in order (the first row that applies wins).
+
+Rules for every lookup but `ACK`:
+
+1. Same set, same bank: if the previous lookup of this bank had the same set and was accepted with an MSHR allocation, merge, MSHR retirement (`FILL_DONE`) or a victim moved to the victim buffer, the lookup is replayed.
+2. Down order: a down-class lookup whose set equals that of an older down-class lookup in the replay buffer (or being pushed there) is replayed.
+3. Lock: a lookup whose line hits a locked way is replayed.
+
+Up class (`GET_S`, `GET_M`, `PUT_M`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - hub finds the line in the victim buffer
+     - `REPLAY` until the line has left
+   * - `GET_S`, hub finds an MSHR with `mshr_merge_ok`
+     - `MERGE` into it
+   * - `GET_*`, hub finds an MSHR otherwise
+     - `REPLAY`
+   * - `GET_S` hit (S, E, M), or `OWNED_L1D` from L1D
+     - `HIT`: grant S, set the requester's inclusion bit, `READ_TO_L1`
+   * - `GET_S` hit in `OWNED_L1D` from L1I
+     - `BACK_INV` to L1D, lock; the request is replayed
+   * - `GET_M` hit in E, M or `OWNED_L1D` with no L1I bit
+     - `HIT`: grant M, state `OWNED_L1D`, D bit, `READ_TO_L1`
+   * - `GET_M` hit with the L1I bit set
+     - `BACK_INV` to L1I, lock; replayed
+   * - `GET_M` hit in S, no L1I bit
+     - `MISS` as an upgrade: MSHR with `READ_UNIQUE`, the line's own way reserved, no victim
+   * - `GET_*` miss, no free MSHR reserved, or a dirty victim and no victim line reserved
+     - `REPLAY`
+   * - `GET_*` miss, victim way has inclusion bits set
+     - `BACK_INV` of the victim's L1s, lock on the victim; replayed
+   * - `GET_*` miss, all eight ways reserved
+     - `REPLAY`
+   * - `GET_*` miss otherwise
+     - `MISS`: MSHR allocated with the victim way, way reserved and set to I; a dirty victim (M) goes to the victim buffer with `READ_TO_SLICE`; a clean one is dropped without a message
+   * - `PUT_M` from L1D, line in `OWNED_L1D` with the D bit
+     - `PUT_GRANT`: lock, `WB_GRANT` to L1D
+   * - `PUT_M` otherwise
+     - `PUT_STALE`: `WB_CANCEL` to L1D
+
+Victim choice: the first invalid way that is not reserved, else the pseudo-LRU way if it is not reserved, else the lowest unreserved way. A way whose lock bit is set is never chosen.
+
+Down class (`PROBE_INV`, `PROBE_SHARED`, `GRANT`, `WB_GRANT`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - probe hit, `PROBE_INV`, any inclusion bit set
+     - `BACK_INV` to those L1s, lock; replayed
+   * - probe hit, `PROBE_SHARED`, state `OWNED_L1D`
+     - `BACK_INV` to L1D, lock; replayed
+   * - probe hit in M, no victim line reserved
+     - `REPLAY`
+   * - probe hit in M
+     - `PROBE_DONE`, data follows: `READ_TO_SLICE` into the reserved line, which sends the beats on `ha_rsp`; `PROBE_INV` leaves I, `PROBE_SHARED` leaves S
+   * - probe hit in S or E
+     - `PROBE_DONE`, clean; `PROBE_INV` leaves I, `PROBE_SHARED` leaves S
+   * - probe miss, victim buffer holds the line, data not complete
+     - `REPLAY`
+   * - probe miss, victim buffer holds the line dirty
+     - `PROBE_DONE`, data follows from that line; `PROBE_INV` makes the line clean, so its writeback is answered `WB_CANCEL`
+   * - probe miss otherwise
+     - `PROBE_DONE`, not present
+   * - `GRANT`
+     - `FILL_DONE`: write the tag into the MSHR's way, state S or E (M for `GRANT_M`; `OWNED_L1D` when a miss was `GET_M`), inclusion bits from the MSHR's mask, clear the reserved bit, `WRITE_FILL`
+   * - `WB_GRANT`
+     - `WB_SEND`: the victim line sends `WB_DATA`, or `WB_CANCEL` if a probe took its data
+
+Acknowledgement class (`ACK`), never replayed and never sent to the hub: clear the acknowledging L1's inclusion bit, clear the lock if `final`, and set state M if `with data` and the state was `OWNED_L1D`. If the ack finishes a `PUT_GRANT`, the D bit is cleared and the state becomes M.
+
+A probe that matches an MSHR is answered from the line's current state. The grant that follows it on `ha_dn` fills the line afterwards.
+
+Pseudo-LRU: a 7-bit tree, updated to point away from the way of each `HIT`, `MISS` and `FILL_DONE`.
+
+Back-invalidation
+-----------------
+
+A `BACK_INV` outcome sets the way's lock bit and sends `INV` to each L1 in its mask. The top keeps a back-invalidation table of 16 entries (bank, set, way, L1s still to answer). Each L1 answers in order on `l1_wb`. An `ACK_DATA` or `WB_DATA` line is written to the arrays by `WRITE_L1WB`, issued by the top for that bank exactly `DA_WB_DELAY` cycles after the last beat. The top then sends an `ACK` lookup to the bank, marked `final` on the last answer. The lookup that caused the back-invalidation is replayed until the lock clears and then completes against the updated line. Data from L1s is never written into the victim buffer. A lookup whose outcome would be `BACK_INV` is replayed instead when the hub's answer has `bi_ok` low.
+
+Miss handling
+-------------
+
+An MSHR holds the line address, the reserved way, the request kind, and up to four merged misses (source and transaction id). It sends `READ_SHARED` (all misses `GET_S`) or `READ_UNIQUE` on `ha_req` when it holds a credit. The grant on `ha_dn` becomes a `GRANT` lookup. Once the grant has been sent to the bank, the MSHR accepts no merge. After `FILL_DONE` it sends one `GRANT_S` or `GRANT_M` on `l1_rsp` for each of its misses and is freed. An entry with a merge in flight does not retire until that merge is written.
+
+Victim buffer
+-------------
+
+Sixteen lines. Evictions may reserve a line only while at least two are free, so one line is always left for probes. A line is reserved by the hub, filled from `da_rdata` by the `READ_TO_SLICE` that the bank issued, and then either sends `WRITEBACK` on `ha_req` and waits for `WB_GRANT` (eviction) or sends its beats as `PROBE_DATA` (probe). A probe line needs no grant, so it always drains.
+
+MBIST
+-----
+
+March C- on all 22 macros in parallel: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). Data backgrounds are all zeros and all ones. The victim-buffer macros take part at addresses 0 to 63 only. The run leaves every word zero.
