@@ -369,6 +369,8 @@ Data arrays (`da_cmd`, `da_rdata`)
 
 `READ_TO_SLICE` returns the line on `da_rdata` as four beats in consecutive cycles, beat 0 first, starting no earlier than `DA_READ_LATENCY` = 4 cycles after the command was at the pins. Lines come back in the order of their commands at the pins, and commands of the same cycle count in bank order. `da_rdata` has no ready: the slice reserves a victim-buffer line before it issues every `READ_TO_SLICE`, and each beat is written there.
 
+The arrays apply each bank's commands in the order they reach the pins, so a read after a write to the same line returns the written data. A command behind a `WRITE_FILL` whose data from the home agent has not arrived yet waits for it.
+
 AHB-Lite slave
 --------------
 

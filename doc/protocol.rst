@@ -48,6 +48,8 @@ Lookup outcomes
 
 Every request, probe, grant and acknowledgement becomes a lookup in the bank that owns its line. Each bank issues one lookup every two cycles. The hub compares the lookup's line with the MSHRs and the victim buffer and reserves a free MSHR and a free victim-buffer line where the lookup may need them. The bank then decides one outcome from the table below, in order (the first row that applies wins).
 
+The replay buffer holds eight lookups, of which up-class lookups may take at most six, so a grant or probe always finds a place there.
+
 Rules for every lookup but `ACK`:
 
 1. Same set, same bank: if the previous lookup of this bank had the same set and was accepted with an MSHR allocation, merge, MSHR retirement (`FILL_DONE`) or a victim moved to the victim buffer, the lookup is replayed.
@@ -81,10 +83,12 @@ Up class (`GET_S`, `GET_M`, `PUT_M`):
      - `REPLAY`
    * - `GET_*` miss, victim way has inclusion bits set
      - `BACK_INV` of the victim's L1s, lock on the victim; replayed
-   * - `GET_*` miss, all eight ways reserved
+   * - `GET_*` miss, no way that is both unreserved and unlocked
      - `REPLAY`
    * - `GET_*` miss otherwise
      - `MISS`: MSHR allocated with the victim way, way reserved and set to I; a dirty victim (M) goes to the victim buffer with `READ_TO_SLICE`; a clean one is dropped without a message
+   * - `PUT_M` from L1D, line in `OWNED_L1D` with the D bit, `bi_ok` low
+     - `REPLAY`
    * - `PUT_M` from L1D, line in `OWNED_L1D` with the D bit
      - `PUT_GRANT`: lock, `WB_GRANT` to L1D
    * - `PUT_M` otherwise
@@ -129,7 +133,7 @@ Pseudo-LRU: a 7-bit tree, updated to point away from the way of each `HIT`, `MIS
 Back-invalidation
 -----------------
 
-A `BACK_INV` outcome sets the way's lock bit and sends `INV` to each L1 in its mask. The top keeps a back-invalidation table of 16 entries (bank, set, way, L1s still to answer). Each L1 answers in order on `l1_wb`. An `ACK_DATA` or `WB_DATA` line is written to the arrays by `WRITE_L1WB`, issued by the top for that bank exactly `DA_WB_DELAY` cycles after the last beat. The top then sends an `ACK` lookup to the bank, marked `final` on the last answer. The lookup that caused the back-invalidation is replayed until the lock clears and then completes against the updated line. Data from L1s is never written into the victim buffer. A lookup whose outcome would be `BACK_INV` is replayed instead when the hub's answer has `bi_ok` low.
+A `BACK_INV` outcome sets the way's lock bit and sends `INV` to each L1 in its mask. The top keeps a back-invalidation table of 16 entries (line address, way, L1s still to answer). Each L1 answers in order on `l1_wb`. An `ACK_DATA` or `WB_DATA` line is written to the arrays by `WRITE_L1WB`, issued by the top for that bank exactly `DA_WB_DELAY` cycles after the last beat. The top then sends an `ACK` lookup to the bank, marked `final` on the last answer. The lookup that caused the back-invalidation is replayed until the lock clears and then completes against the updated line. Data from L1s is never written into the victim buffer. A lookup whose outcome would be `BACK_INV` is replayed instead when the hub's answer has `bi_ok` low.
 
 Miss handling
 -------------

@@ -1,0 +1,151 @@
+Moray-L2C design review
+=======================
+
+The plan of the slice was reviewed before design work, from the statement of work and the plan alone. Each finding below is a concrete case worked through the plan until it failed. Rows R1 to R17 come from that review, and rows S1 to S5 from a second review of the revised protocol, whose fixes brought in the lock and reserved bits and the `WRITE_L1WB` path for L1 lines. Rows D1 to D5 were found by working cases through the interface note, the protocol note and the floorplan while the specification was written.
+
+Every fix below is part of the design as the specification and the two notes describe it. A row whose last column says none yet has no covering test and stays open until one is written. Bench runs are named by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - R1
+     - A miss in bank 0 evicts dirty line V of its set, and the next lookup in that bank is a probe to V. The probe reaches the hub before V is in the victim-buffer CAM, and the previous-lookup check compared the miss's line, not V. The probe is answered from the arrays alone, and an L1 miss to V in the same slot sends a second upward request.
+     - high
+     - The bank compares the set of each lookup with the set of its previous lookup, because a victim always shares the set of the miss that evicts it.
+     - `test=races`, pipeline model
+   * - R2
+     - Four misses to one line, or an upgrade refused by a lock followed by a read, each replay because they match the lookup before them, and they alternate forever in an otherwise idle bank.
+     - high
+     - Only an accepted lookup that allocated, merged into or retired an MSHR, or moved a victim, triggers the same-set replay.
+     - `test=races`, pipeline model (deadlock and livelock)
+   * - R3
+     - Once refused lookups trigger nothing, a probe behind a refused grant on the ordered down channel issues first and is answered from the state before the grant.
+     - high
+     - A down-class lookup is replayed while an older down-class lookup to the same set is refused or waiting for replay.
+     - `test=races`, message and pipeline models
+   * - R4
+     - The hub saw the MSHR file two edges late. Two banks missing in one window both take the last free MSHR (17 misses in 16 entries), and a merge into an entry that retires in that window never gets its grant.
+     - high
+     - The hub reserves entries when it answers and holds them until the bank's result is written. An entry with a merge in flight does not retire.
+     - `test=limits`, pipeline model
+   * - R5
+     - A merge accepted after the grant had left the top for the bank misses the fill's inclusion bits. The second L1 gets the line without its bit, and a later probe leaves it a stale copy.
+     - high
+     - An MSHR takes no merge once its grant has left the top.
+     - `test=races`, reference model checks inclusion after each transaction
+   * - R6
+     - Back-invalidation acknowledgements shared `l1_req` with misses. With the MSHRs full and a bank's up-class credits gone, `l1_req_ready` falls, probes wait for acknowledgements that cannot arrive, the 17th probe blocks the down channel and the grants never come.
+     - high
+     - `l1_wb` is the L1s' response channel and carries the acknowledgements. The slice always takes it outside reset.
+     - `test=limits`, message model
+   * - R7
+     - An L1 writeback of a line that stays in the L2 reached only the victim buffer, so a later hit read stale data from the arrays.
+     - high
+     - The arrays capture `l1_wb` beats and the top writes them with `WRITE_L1WB` at a fixed delay after the last beat (see S5).
+     - `test=races`, data checked through the bench's data-array model
+   * - R8
+     - BIST start crossed as a toggle. A reset of `hclk` alone or of `clk` alone made an edge, and March C- overwrote every tag and state word in mid-traffic.
+     - high
+     - Start is a level with edge detection in `clk`. The edge register loads the synchronized level while `rst_n` is asserted.
+     - `test=reset_clk`, `test=reset_hclk` (after a completed run with start left at 1, contents checked after)
+   * - R9
+     - A status read right behind a second start returned the first run's done and pass or fail.
+     - medium
+     - Writing start clears the `hclk` view of done, which counts only after the flag has been seen low and then high. Collars clear their results at start.
+     - `test=mbist` (fault in the second run only)
+   * - R10
+     - A dirty probe's data cannot be on `ha_rsp` within 10 cycles, because it comes from the arrays through `da_cmd` and `da_rdata`.
+     - medium
+     - A probe counts as answered when its `PROBE_ACK` header leaves at cycle 8 with the data-follows mark. The beats follow through a reserved victim line, and their latency is reported on its own.
+     - `test=latency`
+   * - R11
+     - Ready stayed high for one edge after the synchronized reset took effect, so the L1 retired a request that the slice then cleared. `l1_wb_ready` and `ha_dn_credit` did the same.
+     - medium
+     - Each ready and credit output is gated by the internal reset after its pin register.
+     - `test=reset_clk`, `test=reset_hclk` (valid held across the assertion, no transfer counted in reset)
+   * - R12
+     - The home agent could spend `ha_dn` credits during a reset of `clk` alone and deliver a probe to a port that must take nothing.
+     - medium
+     - A reset of `clk` alone is a link reset. `ha_dn` messages during it are dropped, the home agent's credit counter restarts with it, and the slice returns its credits afterwards.
+     - `test=reset_clk` (probes in flight)
+   * - R13
+     - With the BIST select held by case analysis in `mbist`, its own path to the collars was never timed at speed.
+     - medium
+     - The select is held at 0 in `func` only and left free in `mbist`.
+     - sign-off timing in `mbist` at both levels
+   * - R14
+     - The victim-buffer macros (8.36 by 28 um) do not fit in the 24 um spine.
+     - medium
+     - They stand in the pocket east of the middle channel, across the spine's top edge.
+     - floorplan check script (macros inside the top area, no overlap, orientation)
+   * - R15
+     - `da_cmd` was said to be registered at the pins, yet banks 2 and 3 drove it from 250 um away with no register.
+     - low
+     - The top re-registers each bank's command near the south pins. The request latency becomes 7 cycles of 9.
+     - `test=latency`, `da_` port budgets in sign-off timing
+   * - R16
+     - The SRAM path budget used 240 ps access and 55 ps setup, leaving the 5% OCV off the derated figures.
+     - low
+     - The budget uses 252 ps and 58 ps.
+     - SRAM path margin script (at least 40 ps in `func` at SS)
+   * - R17
+     - Setting `MSHR_COUNT` to reach a cell count looked like logic added to reach a size.
+     - medium
+     - No change. `MSHR_COUNT` is the named sizing parameter with 12 to 24 accepted, and each entry serves the outstanding-miss limit. The count is fixed before the floorplan, and the hub budget holds for 24.
+     - first-synthesis cell counts recorded in runs/ with the chosen count
+   * - S1
+     - A probe hits a line in M while `ha_rsp` has no credit. The four beats arrive on `da_rdata`, which has no ready, and nothing can hold them. The victim buffer's one write port was also wanted by `l1_wb` data in the same cycles.
+     - high
+     - Every `READ_TO_SLICE` targets a victim line reserved before the read, so the beats always have a place. `l1_wb` data never enters the victim buffer (it goes to the arrays by `WRITE_L1WB`), so the write port takes only `da_rdata`.
+     - `test=limits` (dirty probes with `ha_rsp` credits withheld, an eviction during a dirty `l1_wb` line)
+   * - S2
+     - No lookup was checked against outstanding back-invalidations. While an `INV` to L1D for line X is out, an L1I read of X finds the unchanged state and issues a second back-invalidation for the same line, or is granted from the state before the acknowledgement.
+     - high
+     - Lock bits in the state word's spare bits are set by `BACK_INV`. A lookup that hits a locked way is replayed, and the final `ACK` lookup clears the lock.
+     - `test=races` (read during a back-invalidation of L1D's modified copy)
+   * - S3
+     - A miss picks way w and sets it to I. A later miss to another line of the set, before the first fill, takes the first invalid way, which is w again, and the second fill overwrites the first line while its MSHR still points at w.
+     - high
+     - Reserved bits in the state word are set at the miss, and the way is kept in the MSHR. Replacement skips reserved ways, and a miss is replayed when all eight are reserved.
+     - `test=races` (two and three misses in one set, full and empty)
+   * - S4
+     - With all victim lines held by evictions waiting for `WB_GRANT`, a probe to a line in M has no line for its data and is replayed. `WB_GRANT` messages for lines of its set wait behind it by the down-order rule, and the slice deadlocks.
+     - high
+     - Evictions may reserve a line only while two are free, so one line is always left for probes. A probe line drains on `ha_rsp` without any grant.
+     - `test=limits` (sixteen dirty evictions waiting for `WB_GRANT` behind nine probes)
+   * - S5
+     - The write of an L1 line into the arrays was left to the bank's `ACK` lookup, whose issue depends on queue occupancy and replays. A busy bank issued it after the arrays had dropped the captured beats, and the dirty data was lost.
+     - high
+     - The top issues `WRITE_L1WB` itself, `DA_WB_DELAY` cycles after the last beat, with the way from the back-invalidation table. It takes priority at the `da_cmd` re-register, and a one-entry hold keeps the displaced bank command for the next cycle.
+     - `test=races` (L1 writeback behind queued lookups and a replay)
+   * - D1
+     - In one set, ways 0 to 3 are locked by back-invalidations for four probes and ways 4 to 7 are reserved by four misses. A fifth miss to the set is not caught by "all eight ways reserved", and the victim rule excludes locked ways. No row of the protocol note's table applies. A design that still picks a way breaks either the lock or the reservation.
+     - high
+     - A miss is replayed when no way is both unreserved and unlocked.
+     - none yet, a case in `test=races` is needed
+   * - D2
+     - L1D writes back 24 owned lines in a row. Each `PUT_GRANT` takes a back-invalidation table entry, because its `WB_DATA` answer is matched there and its `WRITE_L1WB` takes the way from it, but only `BACK_INV` checks `bi_ok`. The banks grant faster than L1D answers with four beats each, so more than 16 grants are out, one answer finds no entry and its lock never clears.
+     - high
+     - `PUT_GRANT` is replayed when `bi_ok` is low, like `BACK_INV`.
+     - none yet, a case in `test=limits` is needed
+   * - D3
+     - L1D's `GET_M` to X finds the L1I bit set. X is locked and `INV` goes to L1I. L1I answers `ACK` on `l1_wb`, which carries no address. The protocol note gives the table entry as bank, set, way and L1s, but the `ACK` lookup must carry X's line address, whose tag bits the entry lacks.
+     - low
+     - Each entry also holds the 40-bit line address. The bank finds the locked way by tag, and a locked way is never replaced.
+     - `test=races`, where every back-invalidation ends with an `ACK` lookup that must find its way
+   * - D4
+     - Every MSHR holds a miss to a bank-0 line, and eight more bank-0 misses, refused for want of an MSHR, fill the bank's replay buffer. The grants arrive, but a lookup issues only when a replay entry can take it, and the refused misses keep all eight. No grant issues and no MSHR frees. Issuing the grant anyway overflows the buffer if it must be replayed.
+     - high
+     - Up-class lookups may hold at most six of the eight replay entries, and a lookup issues only while its class has a free entry.
+     - none yet, a case in `test=limits` is needed
+   * - D5
+     - The south edge has 261 data-array pins, but only the 12 um foot of the middle channel is top-level area below M7, about 218 pin sites at two tracks apart on M5 and M7. The plan also put the `da_cmd` re-registers below banks 0 and 1, which sit on the south edge.
+     - medium
+     - The `da_` pins sit on M7 along the south edge, centred on the middle channel and continuing over banks 0 and 1. The re-registers and the `da_rdata` pin registers stand in the middle channel near its foot, inside the 581 ps that the port budget leaves.
+     - floorplan check script (pin sides, layers), `da_` port budgets in sign-off timing

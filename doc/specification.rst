@@ -1,0 +1,695 @@
+Moray-L2C specification
+=======================
+
+Moray-L2C is the private L2 coherence controller slice of one server core, built in ASAP7 for a 0.9 GHz core clock. It holds the tags, coherence state and replacement state of a 512 KB, 8-way L2 with 64-byte lines and 46-bit physical addresses. It moves coherence traffic between the core's two L1 caches (instruction and data), the home agent and the data arrays, which are a neighboring block. The slice is one hard macro, `moray_l2c`, with four copies of a hardened tag-bank partition, `l2c_tag_bank` (instances `u_bank0` to `u_bank3`). The 64-core server part carries 64 slices and client parts reuse the same macro.
+
+Ports, message formats and registers are given in the note "Moray-L2C interface". The rules that decide each lookup are in the note "Moray-L2C protocol and tag pipeline".
+
+Design
+------
+
+The L2 has 8192 lines in 1024 sets of eight ways. Sets are interleaved over four tag banks by address bits [7:6], and each bank holds 256 sets in five single-port 256x64 SRAMs. Four of them hold the tag and parity of two ways each. The fifth holds the state word of each set, with the MOESI state, the two L1 inclusion bits, the lock and reserved bits of all eight ways and the pseudo-LRU tree. A state change therefore writes no tag. The slice keeps line data only for lines that leave it, in a 16-line victim buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - capacity
+     - 512 KB, 8192 lines of 64 bytes, 8 ways
+   * - address
+     - 46-bit physical, 40-bit line address [45:6]
+   * - banks
+     - 4, selected by [7:6], 256 sets each selected by [15:8]
+   * - tag
+     - 30 bits [45:16], one parity bit
+   * - MSHRs
+     - `MSHR_COUNT` (16 planned, 12 to 24 accepted), up to four merged L1 misses each
+   * - probe queue
+     - 16 probes
+   * - victim buffer
+     - 16 lines in two `fakeregfile_64x64`
+   * - back-invalidation table
+     - 16 entries
+   * - SRAM macros
+     - 20 `fakeram_256x64` (5 a bank), 2 `fakeregfile_64x64` (top)
+   * - cells
+     - about 22,000 a partition and 18,000 at the top, about 106,000 placed
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - contents
+   * - top
+     - `l2c_l1_port`
+     - L1 request, response and writeback links, skid registers at the west pins, acknowledgements passed to the back-invalidation table
+   * - top
+     - `l2c_bank_router`
+     - steers requests, probes, grants and acknowledgements to a bank by line address bits [1:0], with per-bank credits for three classes
+   * - top
+     - `l2c_mshr_file`
+     - `MSHR_COUNT` entries, each with a line address, the reserved way, the request kind and up to four merged misses
+   * - top
+     - `l2c_probe_queue`
+     - 16 probes from the home agent, and the 16-entry back-invalidation table, which matches L1 answers and issues `WRITE_L1WB`
+   * - top
+     - `l2c_victim_buffer`
+     - 16 lines, an address CAM and the line data in two `fakeregfile_64x64`
+   * - top
+     - `l2c_match_hub`
+     - compares each bank's lookup with the MSHRs and victim lines, reserves free entries, answers on `mch_data`
+   * - top
+     - `l2c_home_port`
+     - the three ordered, credit-based home-agent channels
+   * - top
+     - `l2c_ahb_regs`
+     - AHB-Lite slave on `hclk`, BIST control and status, the clock-domain crossings
+   * - top
+     - `l2c_mbist_ctrl`
+     - March C- sequencer on `clk` for all 22 macros
+   * - partition
+     - `l2c_bank_request_queue`
+     - 16 entries in three classes: up (8), down (6), acknowledgement (2)
+   * - partition
+     - `l2c_bank_replay_buffer`
+     - 8 entries for lookups that the hub, a lock or a reservation refused
+   * - partition
+     - `l2c_tag_pipeline`
+     - issue, read and decide stages, tag compare, parity, pseudo-LRU, next state
+   * - partition
+     - `l2c_da_command`
+     - one data-array command for each accepted lookup that needs data
+   * - partition
+     - `l2c_mbist_collar`
+     - BIST multiplexers, comparators and first-fail capture for the five SRAMs
+   * - both
+     - wrappers
+     - `l2c_sram_sp256x64`, `l2c_sram_2p64x64`, `l2c_clock_gate`, `l2c_sync2`, `l2c_reset_sync`
+
+Floorplan and clocking
+----------------------
+
+The slice is an L in a square of side S = 315 um. The core's clock and power controller takes the north-east quarter (S/2 by S/2), which is outside the slice. Banks are identical hard macros placed in three orientations. A horizontal top-level spine runs from the west edge (L1) to the east edge (home agent), and banks 0, 1 and 2 touch it.
+
+::
+
+    y (um)
+    315.0 +---------------------+ . . . . . . . . . . . . . . . . . . . +
+          | port strip          |                                       .
+    282.4 +-------------------+ |                                       .
+          | bank 3 (MX)       | |   clock and power controller          .
+    200.3 +-------------------+ |   (notch)                             .
+          | channel             |                                       .
+    188.5 +-------------------+ |                                       .
+          | bank 2 (MX)       | o---------------------------------------+ 157.5
+          |                   |      pocket: MSHRs, probe queue,        |
+          |                   |   VB VB      home port                  |
+    106.4 +-------------------+                                         +
+          | spine: L1 port, router, match hub, MBIST controller         |
+     82.1 +-------------------+--+--------------------------------------+
+          | bank 0 (R0)       |ch| bank 1 (MY)                          |
+      0.0 +-------------------+--+--------------------------------------+
+          0               151.5  163.5                              315.0
+
+    o   clk and rst_n at the notch's inner corner (157.5, 157.5)
+    VB  the two victim-buffer macros, across the spine's top edge
+
+.. list-table:: Regions (the floorplan script snaps them to the site and row grid)
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - orientation
+   * - bank 0
+     - 0 to 151.5
+     - 0 to 82.1
+     - R0
+   * - middle channel
+     - 151.5 to 163.5
+     - 0 to 82.1
+     -
+   * - bank 1
+     - 163.5 to 315.0
+     - 0 to 82.1
+     - MY
+   * - spine
+     - 0 to 315.0
+     - 82.1 to 106.4
+     -
+   * - bank 2
+     - 0 to 151.5
+     - 106.4 to 188.5
+     - MX
+   * - channel between banks 2 and 3
+     - 0 to 151.5
+     - 188.5 to 200.3
+     -
+   * - bank 3
+     - 0 to 151.5
+     - 200.3 to 282.4
+     - MX
+   * - port strip
+     - 0 to 157.5
+     - 282.4 to 315.0
+     -
+   * - strip beside the notch
+     - 151.5 to 157.5
+     - 106.4 to 282.4
+     -
+   * - pocket
+     - 163.5 to 315.0
+     - 106.4 to 157.5
+     -
+
+Banks and spine:
+
+- Banks 0 and 1 sit on the south edge with the 12 um middle channel between them. The 24.3 um spine lies directly above them across the full width, and bank 2 sits on the spine. The notch pushes bank 3 above bank 2, farthest from the home agent.
+- Plain channels between partitions are 12 um at most. Over a partition the top routes only on M7, which is vertical. East-west top traffic uses the spine and the channels. Bank 3 reaches the spine over bank 2 on M7.
+- Each bank has its clock, reset, request, lookup, match, result, BIST and scan pins on its spine-facing edge and its `da_cmd_` pins on the edge that faces the middle channel (or, for banks 2 and 3, the strip beside the notch). Banks 2 and 3 are mirrored about X so that the pin edge faces south, and bank 1 is mirrored about Y so that its `da_cmd_` pins face the middle channel. One pin placement therefore serves all three orientations.
+- Inside a bank the five SRAMs stand in a row along the edge opposite the pins (42 um tall), alternately in R0 and MY so that pairs of pin edges face a channel that holds their hold buffers.
+
+Top-level blocks:
+
+- The match hub sits at the spine's middle, nearest all four banks, with the router and the MBIST controller beside it. The L1 port sits at the spine's west end.
+- The two victim-buffer macros (8.36 by 28 um) are taller than the spine. They stand in R0 just east of the middle channel, across the spine's top edge at about y = 98 to 126, with their pins facing the hub. The 8.6 um gap between them holds the second macro's pin buffers.
+- The home port and the MSHR file fill the rest of the pocket next to the east pins. The probe queue with the back-invalidation table sits between them and the hub.
+- `da_rdata` enters at the foot of the middle channel and climbs to the victim buffer. The `da_cmd` re-registers and the `da_rdata` pin registers sit in the middle channel near its foot.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - placement
+   * - west
+     - `l1_`
+     - M6 across the spine's west end
+   * - south
+     - `da_`
+     - M7, centred on the middle channel and continuing over banks 0 and 1
+   * - east, below the notch
+     - `ha_`
+     - M6 between bank 1 and the notch (y = 82.1 to 157.5)
+   * - north
+     - `ahb_`, `scan_`, `hclk`, `hresetn`
+     - M5 along the port strip
+   * - notch, inner corner
+     - `clk`, `rst_n`
+     - on the notch edges next to (157.5, 157.5)
+
+The south edge carries 261 data-array pins, and only the 12 um foot of the middle channel is top-level area there. The pins therefore sit on M7, which the top may use over a partition, and their wires climb on M7 to the spine.
+
+`clk` and `rst_n` come from the clock and power controller at the notch's inner corner. The top's reset synchronizer sits there, and the clock tree starts there with branches of similar length to the four banks' clock pins. `hclk` and `hresetn` enter on the north edge and serve only the AHB-Lite slave.
+
+Layers and power:
+
+- Partitions route and strap on M1 to M6. Their grid has M1 and M2 rails and M5 and M6 straps, with power pins on M6.
+- The top routes signals on M1 to M7. Its grid has the same rails and straps over the top's rows, and a mesh on M7 to M9 over the whole L at a 21.6 um pitch. Its M7 straps stay sparse because M7 is the top's only signal layer over a bank. The M7 straps cross the partitions' M6 pins and connect to them. The victim-buffer macros carry their own M5 to M7 straps up to the M8 mesh.
+- M8 and M9 carry the slice's supply. In analysis they are fed by ideal sources on the pitch that the power-grid script states.
+- Static IR drop is limited to 3% a rail, split into 1.0% inside a partition and 2.0% at the top, because the drops of the two levels add. The analysis takes 2.0 mW for each `fakeram_256x64` and 1.5 mW for each `fakeregfile_64x64`.
+- Macros stay in R0, MX, MY or R180, on the placement grid, and flush with a row edge where taps would otherwise be lost.
+
+Tag pipeline and the race loop
+------------------------------
+
+A bank issues one lookup every two cycles at most. The issue register holds a lookup for two cycles and drives the SRAM address through the BIST multiplexer in both. The read (captured at E(n)) and the state write (captured at E(n+1)) use the same address. An idle bank issues in the first cycle in which it may. For a lookup loaded into the issue register at edge E(n-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - bank
+     - hub and top
+   * - n-1
+     - issue register drives the SRAM address and `lkp_`, set compared with the previous lookup's
+     - lookup compared with the MSHRs and victim lines, free entries reserved, answer registered at E(n)
+   * - n
+     - SRAM read (252 ps derated), parity, 8-way compare, next state and pseudo-LRU. `mch_data` arrives and decides accept, merge or replay. State SRAM (and a tag SRAM on a fill) written at E(n+1)
+     -
+   * - n+1
+     - result register drives `res_`, replay buffer push, bank command register drives `da_cmd_`
+     -
+   * - n+2
+     - the next lookup's read (at E(n+2)) sees the write
+     - MSHR file, victim buffer, back-invalidation table, response queues and `da_cmd` re-register loaded at E(n+2)
+
+The loop from a lookup through the hub and back to the state write is two cycles. The state SRAM needs no bypass because the next read follows the write. The MSHR file and the victim buffer are written one edge later than the state SRAM, and three hub rules close that gap:
+
+- Same set in one bank. A bank keeps the set (address bits [15:8]) of its previous lookup. A new lookup to the same set is replayed when the previous one was accepted and allocated, merged into or retired an MSHR, or moved a victim into the victim buffer. The set is compared rather than the line because a victim always shares its set with the miss that evicts it. A refused lookup triggers nothing, so two refused lookups can never keep replaying each other.
+- Reservation. The hub reserves a free MSHR and a free victim line when it answers a lookup that may need them, and counts them busy until the bank's result confirms or releases them at E(n+2). When banks ask in the same cycle, the hub grants in bank order and counts each grant before the next. Two banks can never take the last entry, and evictions can never take the line kept for probes, in one window.
+- Retirement. An MSHR with a merge in flight does not retire until that merge is written. It takes no merge once its grant has left the top for the bank.
+
+The protocol note adds the down-order rule, the lock bits (outstanding back-invalidations) and the reserved bits (a way chosen by a miss). No other stall or bypass exists. The hub's answer drives only the write enables and the replay push, never the state SRAM's data path.
+
+Issue order. Acknowledgements issue first, then down-class lookups, then up-class lookups. A down-class replay goes before the down queue, which keeps the down channel's order. Up-class replays and new up-class requests take turns. `rsp_stall` stops every issue except acknowledgements.
+
+Protocol
+--------
+
+The slice is the parent of the two L1s and a child of the home agent, with one ordered channel down and separate request and response channels up on each side, as in "Hemiola: A DSL and Verification Tools to Guide Design and Proof of Hierarchical Cache-Coherence Protocols" (section 2). An MSHR is the line's uplock. While it is outstanding no second upward request is sent for the line, and later L1 misses to it merge (up to four) or replay. Outstanding back-invalidations are the line's downlock, held by the lock bit of its way. Probes and grants share the down channel, and a probe that overtakes nothing is answered from the line's current state. Down-class work and L1 acknowledgements never wait behind up-class work in the L1 port, the router, the request queue or the replay buffer.
+
+The line states, the state word, the lookup outcome tables, back-invalidation, miss handling and the victim buffer are given in "Moray-L2C protocol and tag pipeline". The messages and their fields are in "Moray-L2C interface". We do not repeat their tables here.
+
+The following rules close cases that the protocol note leaves open. Each is listed with its failing case in the design review table (rows D1 to D4).
+
+- A miss is replayed when no way of its set is both unreserved and unlocked, not only when all eight are reserved.
+- `PUT_GRANT` takes a back-invalidation table entry with L1D as the one L1 to answer, and like `BACK_INV` it is replayed when `bi_ok` is low.
+- A back-invalidation table entry holds the 40-bit line address next to bank, set, way and the L1s still to answer. The `ACK` lookup carries that address, and the bank finds the locked way by tag. The tag is still there because a locked way is not replaced.
+- Up-class lookups may hold at most six of the eight replay-buffer entries. A lookup is issued from the request queue only while its class has a free replay entry, and a replayed lookup keeps its entry until it is accepted.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - use
+     - wrapper
+   * - `fakeram_256x64`
+     - 4 a bank, 16
+     - tag and parity of ways {0,1}, {2,3}, {4,5}, {6,7}
+     - `l2c_sram_sp256x64`
+   * - `fakeram_256x64`
+     - 1 a bank, 4
+     - state word: state, inclusion, lock and reserved bits, pseudo-LRU, parity
+     - `l2c_sram_sp256x64`
+   * - `fakeregfile_64x64`
+     - 2 at the top
+     - victim-buffer data, bits [63:0] and [127:64] of each beat, word = 4 x line + beat
+     - `l2c_sram_2p64x64`
+
+Both macros come from the ASAP7 platform with typical-corner Liberty only. They carry a 10% derate on top of the 5% OCV, and timing figures that rest on them are estimates. They have no GDS and are black boxes in DRC and LVS. Their pins sit on one edge on M4 and need about 50 ps of hold at every corner. The shipped `fakeregfile_64x64` model has the wrong ports and is replaced by one of the project's.
+
+A fill writes one tag SRAM. Because the macro has no write mask, the fill rewrites the other way of that word with the value it has just read. The victim buffer's one write port takes only `da_rdata`, and its read port feeds `ha_rsp`.
+
+Clocks, resets and modes
+------------------------
+
+`clk` runs all coherence logic and the BIST. `hclk` runs only the AHB-Lite slave and is asynchronous to `clk`. Each reset passes a two-flop synchronizer in its own domain and is synchronous everywhere else, because the ASAP7 scan flops have no asynchronous reset. While a domain's internal reset is asserted its ports accept nothing. Each ready and credit output is gated by the internal reset after its pin register and falls at the edge where the reset takes effect.
+
+A reset of `clk` alone is also a link reset for the home agent. It clears all queues, MSHRs, victim lines and credit counters, and after release each bank writes zero to its 256 state words before it issues a lookup. A reset of `hclk` alone clears the AHB slave and `BIST_CTRL` and does not disturb traffic or a BIST run. The section "Resets alone" of the interface note gives what each port does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - `func`
+     - `clk` 1.111 ns, `hclk` 2.222 ns
+     - `scan_en` 0, BIST select 0
+   * - `shift`
+     - 10 ns on both clock ports
+     - `scan_en` 1
+   * - `mbist`
+     - `clk` 1.111 ns, `hclk` 2.222 ns
+     - `scan_en` 0, BIST select free
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps in all modes. In `func` the BIST select is held at 0. The functional SRAM paths are timed alone there, and their 40 ps margin is measured in that mode. In `mbist` the select is left free, and the BIST paths and the select's path to the collars are timed at 0.9 GHz. At the top the select is the output of a register in `l2c_mbist_ctrl`, and the `func` case analysis names that register's output pin. At the partition it is the port `bist_en`.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - method
+   * - BIST start
+     - `hclk` to `clk`
+     - a level that software sets and clears, two-flop synchronizer, a run starts on its rising edge. The edge register loads the synchronized level while `rst_n` is asserted, so neither reset alone can make an edge.
+   * - BIST done
+     - `clk` to `hclk`
+     - level, two-flop synchronizer. Writing `start` clears the `hclk` view, which counts again only after the synchronized flag has been seen low and then high.
+   * - BIST fail flags and first-fail addresses
+     - `clk` to `hclk`
+     - held stable while done is high and read only behind the synchronized done. The collars clear them when a run starts, not on reset.
+   * - parity error flag
+     - `clk` to `hclk`
+     - sticky level, two-flop synchronizer
+   * - `rst_n`, `hresetn`
+     - pin to own domain
+     - reset synchronizers
+
+No other signal crosses, because the slice has no configuration register and `SLICE_INFO` is a constant.
+
+Test
+----
+
+Scan is full and mux-based. All flops except the synchronizers' first stages are SDFH scan flops, whose QN output inverts the chain. Chains are built per clock domain, closed inside each partition, and at most 700 flops long. We plan 640 to leave room for ECO flops. Each partition has 8 chains and the top has 8 on `clk` and 1 on `hclk`, 41 in all, each with its own `scan_in` and `scan_out` pin. `scan_out` is tied low in the RTL and the chains are stitched after placement. Clock gates are ICG cells whose test enable is `scan_en`. Shift runs at 100 MHz on both clock ports.
+
+`l2c_mbist_ctrl` runs March C- on all 22 macros in parallel at 0.9 GHz: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), with all-zero and all-one backgrounds. It broadcasts operation, address and data over registered `bist_` ports to each bank's collar and to the collar of the victim-buffer macros. A collar compares the read data locally and keeps a fail flag and the first failing address for each macro. Results are read over AHB-Lite (`BIST_STATUS`, `BIST_FAIL`, `BIST_ADDR`). A run leaves every tag and state word zero. The victim-buffer macros take part at addresses 0 to 63 and then wait.
+
+Sizes and margins
+-----------------
+
+Wire and register figures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We budget 0.6 ps a micrometre for all top-level routes at the slow corner. A `BUFx12f_ASAP7_75t_R` repeater about every 110 um on M4 or M5 costs about 47 ps in the buffer and 20 ps in the wire. This comes from the platform's layer RC (M4 20.3 ohm and 0.189 fF a micrometre, M5 19.3 ohm and 0.172 fF) and the SS Liberty at 0.63 V. M7 over the partitions is faster (about 0.45 ps a micrometre) and the budget ignores the difference. An `SDFHx1_ASAP7_75t_R` at SS has about 105 ps from clock to Q into a light load and about 35 ps of setup at 40 ps slews.
+
+Partition area and S
+~~~~~~~~~~~~~~~~~~~~
+
+The partition holds its cells and five 16.72 by 42 um SRAMs (702.2 um2 each) at 54% starting utilization:
+
+  area = (cell area + 5 x 702.2 um2) / 0.54
+
+With 22,000 cells at about 0.145 um2 a cell the cell area is about 3,190 um2, and the area is (3,190 + 3,511) / 0.54, about 12,400 um2. The average assumes about one cell in ten is a scan flop (0.36 um2) and the rest are gates and buffers of 0.06 to 0.26 um2. The first synthesis replaces it with the measured cell area. We shape the partition as 151.5 by 82.1 um (2,806 sites by 304 rows, 12,440 um2), wide enough for the SRAM row and the pin edge.
+
+The side of the square follows from the bottom row: S = 2 x 151.5 + 12 = 315.0 um. The west column then holds bank 0, the 24.3 um spine, bank 2, an 11.9 um channel and bank 3, 282.4 um in all, and leaves a 32.6 um port strip on the north edge. Bank 2 ends at 151.5 um, inside the notch's edge at S/2 = 157.5 um. The slice covers three quarters of S squared, 74,400 um2, of which the banks take 49,700 um2. The top-level logic needs about 5,700 um2 at 54% (18,000 cells at 0.145 um2 plus two 234 um2 macros), against about 15,400 um2 in the spine and the pocket alone.
+
+Lookups per cycle
+~~~~~~~~~~~~~~~~~
+
+A bank's single-port SRAMs take a lookup's read and its state write in two cycles, so one bank gives half a lookup a cycle and the four banks give two. The sustained rate is reached with one stream from the core side and one from the home agent, each alternating between two banks. The workload run measures it over a steady window of at least 1,000 cycles and prints `FIGURE lookups_per_cycle` (at least 2.0).
+
+MSHR count and outstanding-miss limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+`MSHR_COUNT` sets both the number of MSHRs and the slice's outstanding-miss limit. Each MSHR carries one upward read and merges up to four L1 misses. At most `MSHR_COUNT` reads are therefore outstanding on `ha_req`. 16 are planned and 12 to 24 are accepted. The first synthesis counts both levels, and the count is then set within that range to bring the total nearest 106,000 cells, before the floorplan and this limit are final. If the total is still off with the count set, the planned size is corrected and no logic is added or removed for it. The hub's compare budget below holds for 24 entries.
+
+.. note::
+
+   Placeholder. The chosen `MSHR_COUNT` and the first-synthesis cell counts of both levels are recorded in runs/ and will be filled in here.
+
+Latency
+~~~~~~~
+
+Latency counts from the edge that accepts a transfer at the pins (E0). N cycles means that the output is valid at the pins in the cycle that ends with edge E(N), where the receiver takes it. The spare cycles are kept for wire stages that placement may call for.
+
+.. list-table:: L1 request to its data-array command, 7 cycles against 9
+   :header-rows: 1
+
+   * - edge
+     - register loaded
+     - place
+   * - E0
+     - `l1_req` pin register
+     - west pins
+   * - E1
+     - router output register
+     - spine
+   * - E2
+     - bank request queue entry
+     - partition
+   * - E3
+     - issue register
+     - partition
+   * - E4
+     - SRAM read, with compare and decide before E5
+     - partition
+   * - E5
+     - bank command register
+     - partition
+   * - E6
+     - `da_cmd` re-register
+     - middle channel foot
+   * - E7
+     - the data arrays take the command
+     -
+
+.. list-table:: Probe to its response message, 8 cycles against 10
+   :header-rows: 1
+
+   * - edge
+     - register loaded
+     - place
+   * - E0
+     - `ha_dn` pin register
+     - east pins
+   * - E1
+     - probe queue entry
+     - pocket
+   * - E2
+     - router output register
+     - spine
+   * - E3
+     - bank request queue entry (down class)
+     - partition
+   * - E4
+     - issue register
+     - partition
+   * - E5
+     - SRAM read, with compare and decide before E6
+     - partition
+   * - E6
+     - bank result register
+     - partition
+   * - E7
+     - `ha_rsp` pin register with the `PROBE_ACK` header
+     - east pins
+   * - E8
+     - the home agent takes the header
+     -
+
+These paths assume a probe that matches no MSHR and needs no back-invalidation, an idle bank and free credits. For a line in M the header carries result 2 (data follows), and the bank issues `READ_TO_SLICE` into a victim line reserved for the probe. With the arrays at their minimum latency (`DA_READ_LATENCY` = 4) beat 0 reaches the `da_rdata` pin register at about E12, is written to the victim buffer at E13, read at E14 and taken by the home agent at about E16, and beat 3 about three cycles later. This data latency is an estimate that depends on the arrays, and the latency run reports it on its own.
+
+MBIST cycles
+~~~~~~~~~~~~
+
+March C- makes 10 operations a word, and the 256-word macros set the length: 10 x 256 = 2,560 cycles. The start synchronizer and edge, the `bist_` port registers, the collar's compare stage and the done flag add about 20 cycles. A run takes about 2,580 cycles against the limit of 6,000. The MBIST run prints `FIGURE mbist_cycles`.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+All budgets are at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty and the macros' 10% derate, out of 1,111 ps. The figures inside the cycle are estimates until the first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - content
+     - budget
+   * - SRAM read to the decide stage and back into the state SRAM
+     - 252 ps access (the Liberty's 218 ps with the 10% and 5% derates), parity and 8-way compare (about 120 ps), hit select and next state (about 180 ps), BIST multiplexer and route (about 70 ps), 58 ps setup (50 ps with the same derates)
+     - at least 40 ps slack, about 400 ps estimated
+   * - issue register to SRAM address and control
+     - BIST multiplexer and hold buffers only
+     - at least 40 ps slack
+   * - hub leg
+     - issue register to `lkp_` (about 185 ps), up to 270 um of wire (162 ps), 40-bit compare against up to 24 MSHRs and 16 victim lines with the OR and entry select (about 300 ps), reservation select (about 40 ps), 35 ps setup
+     - one cycle, about 360 ps estimated slack
+   * - decision leg
+     - hub register (105 ps), wire back (162 ps), decide with its route (about 200 ps), write enable through the BIST multiplexer (60 ps), 58 ps setup
+     - one cycle, at least 40 ps slack, about 490 ps estimated
+   * - bank to `da_cmd` re-register
+     - bank command register, up to 290 um of wire, `WRITE_L1WB` priority multiplexer
+     - one cycle
+   * - home-agent ports
+     - 610 ps outside, 471 ps inside
+     - port flops within 60 um of the east pins
+   * - L1 ports
+     - 445 ps outside, 636 ps inside
+     - port flops near the west pins
+   * - data-array ports
+     - 500 ps outside, 581 ps inside
+     - re-registers and `da_rdata` pin registers in the middle channel's foot
+   * - AHB-Lite ports
+     - 1.1 ns outside of 2.222 ns
+     -
+
+Port budgets count from the mean clock arrival at the registers, so the common clock latency is not part of them, but a port register's own skew from the mean is.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port other than `clk` and the scan ports has a register at the top end, and every output also starts at a partition register. The scan ports run straight to the slice's north pins. The budgets follow from the floorplan distance between the bank pin and that register and from what sits at the other end:
+
+- An input driven straight from a top register gets 105 ps of clock to Q plus the wire.
+- An output captured at the top gets the wire, the top logic in front of the register and 35 ps of setup.
+- The wire costs 0.6 ps a micrometre. Bank pins lie within 270 um of the hub, the router, the stall register, the BIST controller and the reset synchronizer. The worst case is bank 3's westmost pin, 106 um above the spine and 157 um from its middle. Result pins lie within 360 um of the home port's pin registers (bank 3 again), `da_cmd_` pins within 290 um of the re-registers (bank 3, down the strip beside the notch and the middle channel), and scan pins within 390 um of the north pins (bank 0).
+
+The SDC gives each budget relative to the mean clock arrival at the partition's registers, as the sign-off timing counts it. Minimum delays are zero, as at the top, and hold is met inside the partition against a launch at the pin. The top places the first repeater of each partition net within 20 um of the pin. The SDC therefore models each input with a `BUFx4_ASAP7_75t_R` driver and each output with a 5 fF load. The clock period is 1,111 ps in `func` and `mbist` and 10,000 ps in `shift`.
+
+.. list-table:: Maximum delays outside the partition (ps)
+   :header-rows: 1
+
+   * - group
+     - ports
+     - dir
+     - other end
+     - derivation
+     - func
+     - mbist
+     - shift
+   * - `clk`
+     - `clk`
+     - in
+     - clock tree from the notch corner
+     - the only clock in all modes
+     - period 1,111
+     - period 1,111
+     - period 10,000
+   * - `rst_n`
+     - `rst_n`
+     - in
+     - top reset synchronizer
+     - 105 + 162 + 80 for the top's fanout buffers
+     - 350
+     - 350
+     - 350
+   * - `req_`
+     - `req_valid`, `req_data`
+     - in
+     - router output register
+     - 105 + 162
+     - 270
+     - 270
+     - 270
+   * - `req_`
+     - `req_credit`
+     - out
+     - router credit counters
+     - 162 + 100 counter update + 35
+     - 300
+     - 300
+     - 300
+   * - `lkp_`
+     - `lkp_valid`, `lkp_line`, `lkp_need`
+     - out
+     - hub compare and answer register
+     - 162 + 450 hub logic + 35
+     - 650
+     - 650
+     - 650
+   * - `mch_`
+     - `mch_data`
+     - in
+     - hub answer register
+     - 105 + 162
+     - 270
+     - 270
+     - 270
+   * - `res_`
+     - `res_valid`, `res_data`
+     - out
+     - MSHR file, victim buffer, home port, L1 port, back-invalidation table
+     - 216 + 200 entry update or header build + 35
+     - 460
+     - 460
+     - 460
+   * - `rsp_stall`
+     - `rsp_stall`
+     - in
+     - stall register beside the hub
+     - 105 + 162
+     - 270
+     - 270
+     - 270
+   * - `da_cmd_`
+     - `da_cmd_valid`, `da_cmd_data`
+     - out
+     - `da_cmd` re-register
+     - 174 + 60 priority multiplexer + 35
+     - 270
+     - 270
+     - 270
+   * - `bist_`
+     - `bist_en`
+     - in
+     - BIST controller register
+     - 105 + 162
+     - case analysis 0
+     - 270
+     - 270
+   * - `bist_`
+     - `bist_op`, `bist_addr`, `bist_clear`
+     - in
+     - BIST controller registers
+     - 105 + 162
+     - 270
+     - 270
+     - 270
+   * - `bist_`
+     - `bist_fail`, `bist_fail_addr`
+     - out
+     - BIST status registers
+     - 162 + 60 fail summary + 35
+     - 260
+     - 260
+     - 260
+   * - `scan_`
+     - `scan_en`
+     - in
+     - north pin
+     - constant in all modes
+     - case analysis 0
+     - case analysis 0
+     - case analysis 1
+   * - `scan_`
+     - `scan_in`
+     - in
+     - north pin (tester)
+     - 40% of the period in func and mbist, as at the top's pins, and 4,000 + 234 in shift
+     - 444
+     - 444
+     - 4,250
+   * - `scan_`
+     - `scan_out`
+     - out
+     - north pin (tester)
+     - as `scan_in`
+     - 444
+     - 444
+     - 4,250
+
+What is left inside the partition is the period less the 30 ps uncertainty and the outside delay. The tightest group is `lkp_`, which leaves 431 ps from the issue register to the pin against about 185 ps needed. `mch_` leaves 811 ps for the decision leg inside the bank, which must also keep the 40 ps SRAM margin. In `shift` the functional groups keep their `func` delays, which the 10 ns clock meets easily.
+
+Model checking
+--------------
+
+Two Murphi models check the protocol before its RTL, at the smallest size at which requests collide. One models the messages between the two L1s, the slice and the home agent, with the shared `l1_req` link and the `l1_wb` response channel. The other models one bank's pipeline with the hub, cycle by cycle, with the outcome tables of the protocol note and only the stalls and bypasses stated here. The models' results, what they found and what had to be decided, are recorded in model/README.rst, and the findings will be merged into this section. Each counterexample becomes a bench run.
+
+Verification plan
+-----------------
+
+A Python reference model applies whole transactions one at a time and checks ownership, data and inclusion after each. The self-checking top-level bench is written from this specification and the interface note, not from the RTL. It drives the slice through its pins with models of the two L1s, the home agent and the data arrays, and compares every message and command with the reference model. A run is chosen with the plusarg `+test=NAME`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - traffic and checks
+     - figures and review rows
+   * - `test=workload`
+     - a stream of L1 read hits alternating between banks 0 and 1 and a stream of probes alternating between banks 2 and 3, steady window of at least 1,000 cycles, activity saved for power
+     - `FIGURE lookups_per_cycle`
+   * - `test=latency`
+     - read hits one at a time, and probes to absent, clean and dirty lines, each in an idle slice. The only run that prints the latency figures. It also reports the dirty-probe data latency
+     - `FIGURE request_latency_cycles`, `FIGURE probe_latency_cycles`, R10, R15
+   * - `test=mbist`
+     - two runs back to back with stuck bits in a bank SRAM and a victim-buffer macro during the second only, a status read right behind each start, lines filled before a run miss after it
+     - `FIGURE mbist_cycles`, R9
+   * - `test=ahb`
+     - all registers, read-only writes ignored, unused addresses read zero
+     -
+   * - `test=reset_clk`
+     - `clk` reset alone in mid-traffic with probes in flight, valid held high on `l1_req`, `l1_wb` and `ha_dn` as it asserts, an access in the first cycle after release, then after a completed BIST run with start left at 1, and a parity error cleared by the next reset
+     - R8, R11, R12
+   * - `test=reset_hclk`
+     - `hclk` reset alone in mid-traffic with an AHB read held across it and taken in the first cycle after, then after a completed BIST run with start left at 1
+     - R8, R11
+   * - `test=serial`
+     - case files of the reference model (basic, evictions, probes, random) applied one transaction at a time
+     -
+   * - `test=races`
+     - miss with a dirty victim followed at once by a probe and an L1 miss to the victim, four misses to one line in consecutive slots, an upgrade refused by a lock then a read, a grant refused then a probe behind it, a second L1 missing while the grant is in the bank, an L1 writeback then a read hit, a read during a back-invalidation of L1D's modified copy, two and three misses in one set, and an L1 writeback behind queued lookups and a replay
+     - R1, R2, R3, R5, R7, S2, S3, S5
+   * - `test=limits`
+     - every MSHR busy but one with misses from two banks in consecutive cycles, an MSHR retiring during a merge, MSHRs and up-class queues full while 16 probes need back-invalidation, dirty probes with `ha_rsp` credits withheld, an eviction on `da_rdata` in the same cycles as a dirty `l1_wb` line, and sixteen dirty evictions waiting for `WB_GRANT` behind nine probes
+     - R4, R6, S1, S4
+   * - `test=stress`
+     - random traffic over a pool of sets in all banks with random stalls, writeback gaps and array latency, then a hot pool of one set a bank
+     -
+
+Rows D1, D2 and D4 of the design review table have no case in `test=races` or `test=limits` yet, and until they do those rows count as uncovered. Besides the bench, a scan shift simulation passes a pattern through every chain, and a four-state Icarus simulation checks that no control output is unknown after reset.
