@@ -51,7 +51,7 @@ Clocks and resets
      - in
      - fabric-domain reset, active low, asynchronous at the pin; passes a two-flop synchronizer
 
-Each reset is synchronized in its own domain and is synchronous everywhere else. The synchronized reset is called the internal reset below. It asserts two `clk` (or `hclk`) edges after the pin falls and releases two edges after the pin rises.
+Each reset is synchronized in its own domain and is synchronous everywhere else. The synchronized reset is called the internal reset below. It asserts as soon as the pin falls and releases at the second `clk` (or `hclk`) edge after the pin rises.
 
 L1 request link (`l1_req`)
 --------------------------
@@ -736,7 +736,7 @@ The partition is one tag bank: request queue, replay buffer, tag pipeline, data-
      - a dirty victim moved to the victim buffer
    * - [115:76]
      - victim line address
-     -
+     - the dirty victim's line; for `BACK_INV`, the line to invalidate (the lookup's own line or its victim's)
    * - [116]
      - read unique
      - `MISS`: the MSHR requests `READ_UNIQUE`

@@ -41,7 +41,13 @@ State SRAM word (64 bits): way w's state in bits [5w+2:5w], its inclusion bits i
 
 Tag SRAM m holds ways 2m and 2m+1: way 2m's tag in bits [29:0] with its parity in bit 30, way 2m+1's tag in [61:32] with its parity in bit 62. Bits 31 and 63 are zero.
 
-A parity error on a way's tag makes that way a miss for the lookup and is never used for replacement before the fill rewrites it. A parity error on the state word makes every way of the set read as I for that lookup. Either sets `ERROR_STATUS` bit 0. A dirty line lost this way is not recovered.
+A parity error is handled by cleaning the set and replaying the lookup, so the lookup sees a miss one replay later:
+
+- a valid way whose tag has bad parity is rewritten as I with its inclusion, lock and reserved bits cleared;
+- a state word with bad parity is rewritten as zero, so every way of the set becomes I;
+- acknowledgements ignore tag parity.
+
+The hit itself uses only the tag compare, to keep parity off the critical path. Either error sets `ERROR_STATUS` bit 0. A dirty line lost this way is not recovered.
 
 Lookup outcomes
 ---------------
@@ -52,7 +58,7 @@ The replay buffer holds eight lookups, of which up-class lookups may take at mos
 
 Rules for every lookup but `ACK`:
 
-1. Same set, same bank: if the previous lookup of this bank had the same set and was accepted with an MSHR allocation, merge, MSHR retirement (`FILL_DONE`) or a victim moved to the victim buffer, the lookup is replayed.
+1. Same set, same bank: if the lookup issued in the slot just before (two cycles earlier) had the same set and was accepted with an MSHR allocation, merge, MSHR retirement (`FILL_DONE`) or a victim moved to the victim buffer, the lookup is replayed. An older lookup needs no check, because the hub has seen its update.
 2. Down order: a down-class lookup whose set equals that of an older down-class lookup in the replay buffer (or being pushed there) is replayed.
 3. Lock: a lookup whose line hits a locked way is replayed.
 
@@ -81,6 +87,8 @@ Up class (`GET_S`, `GET_M`, `PUT_M`):
      - `MISS` as an upgrade: MSHR with `READ_UNIQUE`, the line's own way reserved, no victim
    * - `GET_*` miss, no free MSHR reserved, or a dirty victim and no victim line reserved
      - `REPLAY`
+   * - `GET_*` miss, victim way has inclusion bits set, some way of the set locked
+     - `REPLAY`, with no new back-invalidation, so one miss never invalidates a whole set
    * - `GET_*` miss, victim way has inclusion bits set
      - `BACK_INV` of the victim's L1s, lock on the victim; replayed
    * - `GET_*` miss, no way that is both unreserved and unlocked
@@ -124,7 +132,7 @@ Down class (`PROBE_INV`, `PROBE_SHARED`, `GRANT`, `WB_GRANT`):
    * - `WB_GRANT`
      - `WB_SEND`: the victim line sends `WB_DATA`, or `WB_CANCEL` if a probe took its data
 
-Acknowledgement class (`ACK`), never replayed and never sent to the hub: clear the acknowledging L1's inclusion bit, clear the lock if `final`, and set state M if `with data` and the state was `OWNED_L1D`. If the ack finishes a `PUT_GRANT`, the D bit is cleared and the state becomes M.
+Acknowledgement class (`ACK`), never replayed and never sent to the hub: clear the acknowledging L1's inclusion bit, clear the lock if `final`, and set state M if the acknowledging L1 is L1D and the state was `OWNED_L1D`, with or without data (L1D gives up ownership either way). An ack that finishes a `PUT_GRANT` therefore also leaves M with the D bit cleared.
 
 A probe that matches an MSHR is answered from the line's current state. The grant that follows it on `ha_dn` fills the line afterwards.
 

@@ -166,4 +166,8 @@ package l2c_pkg;
   localparam logic [2:0] ST_M = 3'd4;
   localparam logic [2:0] ST_OWNED_L1D = 3'd5;
 
+  // BANK INTERNALS
+  localparam int BANK_REQUEST_W = RQ_WITH_DATA + 1;
+  localparam int REPLAY_SLOT_W = $clog2(REPLAY_ENTRIES);
+
 endpackage

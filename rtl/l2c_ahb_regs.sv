@@ -1,0 +1,165 @@
+// AHB-Lite register slave on hclk with the BIST and error-status crossings.
+module l2c_ahb_regs
+  import l2c_pkg::*;
+#(
+  parameter int MSHR_COUNT = 16
+) (
+  input  logic        hclk,
+  input  logic        hrst_n,
+  input  logic        clk,
+
+  // AHB-LITE
+  input  logic        ahb_hsel,
+  // Only word transfers exist, so the size and the low address bits are not decoded.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        ahb_hready,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+
+  // CLK SIDE
+  output logic        bist_start,                 // synchronized start level
+  input  logic        bist_done,
+  input  logic [21:0] bist_fail,
+  input  logic [21:0][7:0] bist_fail_addr,
+  input  logic        parity_error
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4C32_4301;
+  localparam logic [9:0] WORD_ID = 10'h000;
+  localparam logic [9:0] WORD_BIST_CTRL = 10'h001;
+  localparam logic [9:0] WORD_BIST_STATUS = 10'h002;
+  localparam logic [9:0] WORD_BIST_FAIL = 10'h003;
+  localparam logic [9:0] WORD_BIST_ADDR = 10'h004;
+  localparam logic [9:0] WORD_ERROR_STATUS = 10'h020;
+  localparam logic [9:0] WORD_SLICE_INFO = 10'h021;
+
+  localparam logic [1:0] VIEW_WAIT_LOW = 2'd0;
+  localparam logic [1:0] VIEW_WAIT_HIGH = 2'd1;
+  localparam logic [1:0] VIEW_SEEN = 2'd2;
+
+  logic        start_q;
+  logic        data_phase_write_q;
+  logic [9:0]  data_phase_word_q;
+  logic [31:0] read_data_q;
+  logic [1:0]  view_state_q;
+  logic        done_sync;
+  logic        error_sync;
+  logic        address_phase;
+  logic        start_write;
+  logic        ctrl_write;
+  logic        done_view;
+  logic [9:0]  word;
+  logic [31:0] read_value;
+  logic [4:0]  addr_index;
+
+  // CROSSINGS
+  l2c_sync2 u_start_sync (
+    .clk (clk),
+    .async_in (start_q),
+    .sync_out (bist_start)
+  );
+
+  l2c_sync2 u_done_sync (
+    .clk (hclk),
+    .async_in (bist_done),
+    .sync_out (done_sync)
+  );
+
+  l2c_sync2 u_error_sync (
+    .clk (hclk),
+    .async_in (parity_error),
+    .sync_out (error_sync)
+  );
+
+  // ADDRESS AND DATA PHASES
+  assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  assign word = ahb_haddr[11:2];
+  assign ctrl_write = data_phase_write_q & (data_phase_word_q == WORD_BIST_CTRL);
+  assign start_write = ctrl_write & ahb_hwdata[0];
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      data_phase_write_q <= 1'b0;
+    end else begin
+      data_phase_write_q <= address_phase & ahb_hwrite;
+    end
+    data_phase_word_q <= word;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      start_q <= 1'b0;
+    end else if (ctrl_write) begin
+      start_q <= ahb_hwdata[0];
+    end
+  end
+
+  // DONE VIEW
+  // The hclk view of done counts only after the synchronized flag has been seen low and then high
+  // behind the last start write. A read right behind a start never sees the previous run.
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      view_state_q <= VIEW_WAIT_LOW;
+    end else if (start_write) begin
+      view_state_q <= VIEW_WAIT_LOW;
+    end else if (view_state_q == VIEW_WAIT_LOW && !done_sync) begin
+      view_state_q <= VIEW_WAIT_HIGH;
+    end else if (view_state_q == VIEW_WAIT_HIGH && done_sync) begin
+      view_state_q <= VIEW_SEEN;
+    end
+  end
+
+  assign done_view = (view_state_q == VIEW_SEEN) & done_sync & ~start_write;
+
+  // READ MULTIPLEXER
+  assign addr_index = 5'(word - WORD_BIST_ADDR);
+
+  always_comb begin
+    read_value = '0;
+    case (word)
+      WORD_ID: begin
+        read_value = ID_VALUE;
+      end
+      WORD_BIST_CTRL: begin
+        read_value[0] = ctrl_write ? ahb_hwdata[0] : start_q;
+      end
+      WORD_BIST_STATUS: begin
+        read_value[0] = done_view;
+        read_value[1] = done_view & (|bist_fail);
+      end
+      WORD_BIST_FAIL: begin
+        read_value[21:0] = done_view ? bist_fail : '0;
+      end
+      WORD_ERROR_STATUS: begin
+        read_value[0] = error_sync;
+      end
+      WORD_SLICE_INFO: begin
+        read_value[4:0] = 5'(MSHR_COUNT);
+      end
+      default: begin
+        if (word >= WORD_BIST_ADDR && word < WORD_BIST_ADDR + 10'd22) begin
+          read_value[7:0] = done_view ? bist_fail_addr[addr_index] : '0;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge hclk) begin
+    if (address_phase && !ahb_hwrite) begin
+      read_data_q <= read_value;
+    end
+  end
+
+  // OUTPUTS
+  assign ahb_hrdata = read_data_q;
+  assign ahb_hreadyout = hrst_n;
+  assign ahb_hresp = 1'b0;
+
+endmodule

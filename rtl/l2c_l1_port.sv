@@ -1,0 +1,336 @@
+// L1 request, response and writeback links at the west pins.
+module l2c_l1_port
+  import l2c_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // L1 REQUEST
+  input  logic                     l1_req_valid,
+  output logic                     l1_req_ready,
+  input  logic [79:0]              l1_req_data,
+
+  // L1 RESPONSE
+  output logic                     l1_rsp_valid,
+  input  logic                     l1_rsp_ready,
+  output logic [79:0]              l1_rsp_data,
+
+  // L1 WRITEBACK
+  input  logic                     l1_wb_valid,
+  output logic                     l1_wb_ready,
+  input  logic [7:0]               l1_wb_info,
+
+  // REQUESTS TO THE ROUTER
+  output logic                     up_valid,
+  output logic [63:0]              up_req,
+  input  logic                     up_ready,
+
+  // BANK RESULTS
+  input  logic [BANKS-1:0]         res_valid,
+  input  logic [BANKS-1:0][127:0]  res_data,
+  output logic                     rsp_stall,
+
+  // GRANTS OF A FILLED MSHR
+  output logic [4:0]               fill_id,
+  input  logic [2:0]               fill_count,
+  input  logic [3:0][8:0]          fill_miss,
+  output logic                     retire_valid,
+  output logic [4:0]               retire_id,
+
+  // L1 ANSWERS
+  output logic                     answer_valid,
+  output logic                     answer_source,
+  output logic [1:0]               answer_kind
+);
+
+  localparam int REQ_DEPTH = 2;
+  localparam int RSP_DEPTH = 32;
+  localparam int RSP_STALL_LEVEL = 12;
+
+  localparam logic [2:0] REC_GRANT = 3'd0;
+  localparam logic [2:0] REC_WB_GRANT = 3'd1;
+  localparam logic [2:0] REC_WB_CANCEL = 3'd2;
+  localparam logic [2:0] REC_INV = 3'd3;
+  localparam logic [2:0] REC_FILL = 3'd4;
+
+  // A record is one decision: {line, transaction id or MSHR, L1 mask, unique, kind}
+  localparam int REC_W = 3 + 1 + 2 + 8 + LINE_W;
+
+  // REQUEST PATH
+  logic                        req_ready_q;
+  logic                        pin_valid;
+  logic [REQ_DEPTH-1:0][63:0]  req_fifo_q;
+  logic                        req_write_q;
+  logic                        req_read_q;
+  logic [1:0]                  req_count_q;
+  logic [1:0]                  req_count_next;
+  logic [63:0]                 pin_request;
+  logic                        req_empty;
+  logic                        req_push;
+  logic                        req_pop;
+
+  // WRITEBACK INFO
+  logic                        wb_pin_valid_q;
+  logic [7:0]                  wb_pin_info_q;
+
+  // RESPONSE QUEUE
+  logic [RSP_DEPTH-1:0][REC_W-1:0] rsp_fifo_q;
+  logic [4:0]                  rsp_write_q;
+  logic [4:0]                  rsp_read_q;
+  logic [5:0]                  rsp_count_q;
+  logic [5:0]                  rsp_count_next;
+  logic                        rsp_stall_q;
+  logic [BANKS-1:0]            rec_push;
+  logic [BANKS-1:0][REC_W-1:0] rec_data;
+  logic [BANKS-1:0][4:0]       rec_slot;
+  logic [2:0]                  rec_push_count;
+  logic [3:0]                  lane_valid;
+  logic [3:0][REC_W-1:0]       lane_data;
+  logic [3:0][2:0]             lane_row;
+
+  // EXPANSION AND OUTPUT
+  logic [REC_W-1:0]            head;
+  logic [2:0]                  head_kind;
+  logic                        head_unique;
+  logic [1:0]                  head_mask;
+  logic [7:0]                  head_txn;
+  logic [LINE_W-1:0]           head_line;
+  logic                        head_valid;
+  logic [1:0]                  step_q;
+  logic                        inv_first_done_q;
+  logic                        out_valid_q;
+  logic [79:0]                 out_data_q;
+  logic                        out_free;
+  logic                        emit;
+  logic                        emit_last;
+  logic [79:0]                 message;
+
+  // REQUEST AT THE PINS
+  // A request goes from the pins straight into the router's bank register, or into the skid
+  // FIFO when the FIFO is not empty or the router cannot take it. Those registers are the
+  // pin registers of the link, which saves a cycle of request latency.
+  always_comb begin
+    pin_request = '0;
+    pin_request[RQ_KIND +: 3] = {1'b0, l1_req_data[L1REQ_OP +: 2]};
+    pin_request[RQ_LINE +: LINE_W] = l1_req_data[L1REQ_LINE +: LINE_W];
+    pin_request[RQ_SRC] = l1_req_data[L1REQ_SRC];
+    pin_request[RQ_ID +: 8] = l1_req_data[L1REQ_TXN +: 8];
+  end
+
+  assign pin_valid = l1_req_valid & l1_req_ready & (l1_req_data[L1REQ_OP +: 2] != 2'd3);
+
+  // REQUEST SKID FIFO
+  assign req_empty = (req_count_q == 2'd0);
+  assign up_valid = req_empty ? pin_valid : 1'b1;
+  assign up_req = req_empty ? pin_request : req_fifo_q[req_read_q];
+  assign req_pop = up_valid & up_ready & ~req_empty;
+  assign req_push = pin_valid & ~(req_empty & up_ready);
+
+  always_ff @(posedge clk) begin
+    if (req_push) begin
+      req_fifo_q[req_write_q] <= pin_request;
+    end
+  end
+
+  assign req_count_next = req_count_q + 2'(req_push) - 2'(req_pop);
+
+  // Registered ready leaves room for one more transfer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_write_q <= '0;
+      req_read_q <= '0;
+      req_count_q <= '0;
+      req_ready_q <= 1'b1;
+    end else begin
+      if (req_push) begin
+        req_write_q <= ~req_write_q;
+      end
+      if (req_pop) begin
+        req_read_q <= ~req_read_q;
+      end
+      req_count_q <= req_count_next;
+      req_ready_q <= (req_count_next <= 2'(REQ_DEPTH - 1));
+    end
+  end
+
+  assign l1_req_ready = req_ready_q & rst_n;
+
+  // WRITEBACK LINK
+  // l1_wb is always sunk outside reset; its data goes to the data arrays only.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_pin_valid_q <= 1'b0;
+    end else begin
+      wb_pin_valid_q <= l1_wb_valid;
+    end
+    wb_pin_info_q <= l1_wb_info;
+  end
+
+  assign l1_wb_ready = rst_n;
+  assign answer_valid = wb_pin_valid_q & wb_pin_info_q[WBINFO_LAST];
+  assign answer_source = wb_pin_info_q[WBINFO_SRC];
+  assign answer_kind = wb_pin_info_q[WBINFO_KIND +: 2];
+
+  // RESPONSE RECORDS
+  // An INV names the line in the victim-line field, the victim's when a miss evicts it.
+  always_comb begin
+    logic [4:0] offset;
+    logic [3:0] outcome;
+    offset = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      outcome = res_data[b][RES_OUTCOME +: 4];
+      rec_push[b] = 1'b0;
+      rec_data[b] = '0;
+      rec_data[b][14 +: LINE_W] = res_data[b][RES_LINE +: LINE_W];
+      rec_data[b][6 +: 8] = res_data[b][RES_ID +: 8];
+      rec_data[b][3] = res_data[b][RES_UNIQUE];
+      case (outcome)
+        OUT_HIT: begin
+          rec_push[b] = res_valid[b];
+          rec_data[b][0 +: 3] = REC_GRANT;
+          rec_data[b][4 +: 2] = res_data[b][RES_SRC] ? 2'b10 : 2'b01;
+        end
+        OUT_PUT_GRANT: begin
+          rec_push[b] = res_valid[b];
+          rec_data[b][0 +: 3] = REC_WB_GRANT;
+          rec_data[b][4 +: 2] = 2'b10;
+        end
+        OUT_PUT_STALE: begin
+          rec_push[b] = res_valid[b];
+          rec_data[b][0 +: 3] = REC_WB_CANCEL;
+          rec_data[b][4 +: 2] = 2'b10;
+        end
+        OUT_BACK_INV: begin
+          rec_push[b] = res_valid[b] & (|res_data[b][RES_MASK +: 2]);
+          rec_data[b][0 +: 3] = REC_INV;
+          rec_data[b][4 +: 2] = res_data[b][RES_MASK +: 2];
+          rec_data[b][14 +: LINE_W] = res_data[b][RES_VICTIM_LINE +: LINE_W];
+        end
+        OUT_FILL_DONE: begin
+          rec_push[b] = res_valid[b];
+          rec_data[b][0 +: 3] = REC_FILL;
+        end
+        default: begin
+          rec_push[b] = 1'b0;
+        end
+      endcase
+      rec_slot[b] = rsp_write_q + offset;
+      offset = offset + 5'(rec_push[b]);
+    end
+    rec_push_count = 3'(offset);
+  end
+
+  // The queue is four interleaved columns. Each column takes at most one record a cycle, and
+  // only the column inputs need a bank multiplexer.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      lane_valid[c] = 1'b0;
+      lane_data[c] = '0;
+      lane_row[c] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (rec_push[b] && rec_slot[b][1:0] == 2'(c)) begin
+          lane_valid[c] = 1'b1;
+          lane_data[c] = lane_data[c] | rec_data[b];
+          lane_row[c] = lane_row[c] | rec_slot[b][4:2];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < RSP_DEPTH; e++) begin
+      if (lane_valid[e % 4] && lane_row[e % 4] == 3'(e / 4)) begin
+        rsp_fifo_q[e] <= lane_data[e % 4];
+      end
+    end
+  end
+
+  // RESPONSE EXPANSION
+  assign head = rsp_fifo_q[rsp_read_q];
+  assign head_kind = head[0 +: 3];
+  assign head_unique = head[3];
+  assign head_mask = head[4 +: 2];
+  assign head_txn = head[6 +: 8];
+  assign head_line = head[14 +: LINE_W];
+  assign head_valid = (rsp_count_q != 6'd0);
+  assign fill_id = head_txn[4:0];
+
+  assign out_free = ~out_valid_q | l1_rsp_ready;
+  assign emit = head_valid & out_free;
+
+  always_comb begin
+    message = '0;
+    message[L1RSP_LINE +: LINE_W] = head_line;
+    message[L1RSP_TXN +: 8] = head_txn;
+    message[L1RSP_DST] = head_mask[1];
+    emit_last = 1'b1;
+    case (head_kind)
+      REC_GRANT: begin
+        message[L1RSP_OP +: 3] = head_unique ? L1_GRANT_M : L1_GRANT_S;
+      end
+      REC_WB_GRANT: begin
+        message[L1RSP_OP +: 3] = L1_WB_GRANT;
+      end
+      REC_WB_CANCEL: begin
+        message[L1RSP_OP +: 3] = L1_WB_CANCEL;
+      end
+      REC_INV: begin
+        message[L1RSP_OP +: 3] = L1_INV;
+        message[L1RSP_TXN +: 8] = '0;
+        message[L1RSP_DST] = ~head_mask[0] | inv_first_done_q;
+        emit_last = ~(head_mask[0] & head_mask[1] & ~inv_first_done_q);
+      end
+      default: begin
+        message[L1RSP_OP +: 3] = head_unique ? L1_GRANT_M : L1_GRANT_S;
+        message[L1RSP_DST] = fill_miss[step_q][0];
+        message[L1RSP_TXN +: 8] = fill_miss[step_q][8:1];
+        emit_last = (3'(step_q) + 3'd1 >= fill_count);
+      end
+    endcase
+  end
+
+  assign rsp_count_next = rsp_count_q + 6'(rec_push_count) - 6'(emit & emit_last);
+
+  assign retire_valid = emit & emit_last & (head_kind == REC_FILL);
+  assign retire_id = head_txn[4:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_write_q <= '0;
+      rsp_read_q <= '0;
+      rsp_count_q <= '0;
+      rsp_stall_q <= 1'b0;
+      step_q <= '0;
+      inv_first_done_q <= 1'b0;
+      out_valid_q <= 1'b0;
+    end else begin
+      rsp_write_q <= rsp_write_q + 5'(rec_push_count);
+      rsp_count_q <= rsp_count_next;
+      rsp_stall_q <= (rsp_count_next > 6'(RSP_STALL_LEVEL));
+      if (emit) begin
+        if (emit_last) begin
+          rsp_read_q <= rsp_read_q + 5'd1;
+          step_q <= '0;
+          inv_first_done_q <= 1'b0;
+        end else begin
+          step_q <= step_q + 2'd1;
+          inv_first_done_q <= 1'b1;
+        end
+      end
+      if (out_free) begin
+        out_valid_q <= head_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      out_data_q <= message;
+    end
+  end
+
+  assign l1_rsp_valid = out_valid_q & rst_n;
+  assign l1_rsp_data = out_data_q;
+  assign rsp_stall = rsp_stall_q;
+
+endmodule
