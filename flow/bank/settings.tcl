@@ -1,0 +1,45 @@
+# SYNTHESIS
+set design l2c_tag_bank
+set rtl_files {rtl/l2c_pkg.sv rtl/l2c_sram_sp256x64.sv rtl/l2c_bank_request_queue.sv rtl/l2c_bank_replay_buffer.sv rtl/l2c_tag_pipeline.sv rtl/l2c_da_command.sv rtl/l2c_mbist_collar.sv rtl/l2c_tag_bank.sv}
+set vt_list {L R SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set macros {fakeram_256x64}
+set extra_lefs {}
+set extra_libs {}
+set infer_clock_gates 1
+set clock_period 1111
+
+# FLOORPLAN
+set utilization 54
+set aspect 0.5
+set core_margin 2.16
+set floorplan_script flow/bank/macros.py
+set macro_halo 1.08
+set macro_channel 16.2
+
+# PINS
+set pins_north {clk rst_n req_ lkp_ mch_ res_ rsp_stall bist_ scan_}
+set pins_south {}
+set pins_east {da_cmd_}
+set pins_west {}
+set pin_layer_horizontal_edge M5
+set pin_layer_vertical_edge M4
+
+# SCAN
+set sync_first_stage {*stage1_q*}
+set scan_enable scan_en
+set max_chain 700
+
+# POWER GRID
+set pdn_script flow/bank/pdn.tcl
+set tap_distance 25
+
+# PLACEMENT AND ROUTING
+set min_route_layer M2
+set max_route_layer M6
+set place_density 0.65
+
+# TIMING
+set modes {func shift mbist}
+set timed_modes {func mbist}
+set sdc_dir constraints

@@ -1,0 +1,36 @@
+source $::env(FLOW_SETTINGS)
+source flow/libs.tcl
+set results $::env(FLOW_RESULTS)
+set reports $results/reports
+file mkdir $reports
+set_thread_count $::env(FLOW_THREADS)
+
+# The ASAP7 Liberty has output-port timing groups that OpenSTA reports and ignores.
+proc read_libraries {} {
+    suppress_message STA 1212
+    foreach lib [concat [cell_libs SS] [macro_libs]] { read_liberty $lib }
+}
+
+proc read_stage {odb} {
+    read_libraries
+    read_db $odb
+}
+
+# Platform RC, with clock nets estimated on M5 as the tree will route them.
+proc set_parasitics {} {
+    global platform min_route_layer max_route_layer
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+}
+
+proc read_mode {mode} {
+    global design
+    global sdc_dir
+    source $sdc_dir/${design}_$mode.sdc
+}
+
+proc dont_use_cells {} {
+    global dont_use
+    set_dont_use [get_lib_cells $dont_use]
+}

@@ -1,0 +1,31 @@
+source flow/common.tcl
+read_stage $results/3_pdn.odb
+read_mode func
+set_parasitics
+dont_use_cells
+
+# PORT BUFFERS
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_[lindex $vt_list 0]
+
+# PLACEMENT
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+global_connect
+write_db $results/4_gpl.odb
+
+# CONSTRAINT CHECKS
+# Stop the flow on an unconstrained endpoint, an unclocked register or a loop.
+set checks $reports/4_checks.rpt
+check_setup -verbose > $checks
+report_checks -unconstrained -path_delay max -group_path_count 5 > $reports/4_unconstrained.rpt
+set handle [open $checks]
+set found [read $handle]
+close $handle
+puts $found
+if {[regexp -nocase {warning|error} $found]} {
+    error "constraint check failed, see $checks"
+}
+
+report_worst_slack -max
+report_tns

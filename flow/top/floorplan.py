@@ -1,0 +1,174 @@
+import sys
+
+import odb
+
+sys.path.insert(0, "flow")
+import settings as flow_settings
+
+settings = flow_settings.load(sys.argv[1])
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[2])
+block = database.getChip().getBlock()
+tech = database.getTech()
+micron = block.getDbUnitsPerMicron()
+
+
+def dbu(value):
+    return int(round(float(value) * micron))
+
+
+def um(value):
+    return value / micron
+
+
+def setting(name):
+    return dbu(flow_settings.scalar(settings, name))
+
+
+die = block.getDieArea()
+core = block.getCoreArea()
+side = die.xMax() - die.xMin()
+half = side // 2
+rows = list(block.getRows())
+row_height = rows[0].getSite().getHeight()
+site_width = rows[0].getSite().getWidth()
+
+# MACROS BY MASTER
+banks = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "l2c_tag_bank"),
+               key=lambda inst: inst.getName())
+victims = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeregfile_64x64"),
+                 key=lambda inst: inst.getName())
+if [inst.getName() for inst in banks] != [f"u_bank{index}" for index in range(4)]:
+    sys.exit(f"floorplan.py: expected banks u_bank0 to u_bank3, found {[inst.getName() for inst in banks]}")
+if len(victims) != 2:
+    sys.exit(f"floorplan.py: expected two victim-buffer macros, found {len(victims)}")
+bank_width = banks[0].getMaster().getWidth()
+if core.dx() - 2 * bank_width > setting("bank_channel"):
+    sys.exit("floorplan.py: the core is wider than two banks and the middle channel")
+
+
+def track_grids():
+    found = {}
+    for grid in block.getTrackGrids():
+        layer = grid.getTechLayer()
+        if layer.getDirection() == "HORIZONTAL":
+            found[layer.getName()] = ("y", set(grid.getGridY()))
+        else:
+            found[layer.getName()] = ("x", set(grid.getGridX()))
+    return found
+
+
+grids = track_grids()
+
+
+def off_track(inst):
+    count = 0
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for layer, box in iterm.getGeometries():
+            if layer.getName() not in grids:
+                continue
+            axis, tracks = grids[layer.getName()]
+            centre = (box.xMin() + box.xMax()) // 2 if axis == "x" else (box.yMin() + box.yMax()) // 2
+            count += centre not in tracks
+    return count
+
+
+def place(inst, orient, x, y, step_x, step_y, halo=0, tries=16):
+    # Step the macro by whole sites and rows until its signal pins sit on the top's tracks,
+    # because a macro off the track grid, mirrored ones most of all, puts pins between tracks.
+    inst.setOrient(orient)
+    steps = sorted(((across, up) for across in range(tries) for up in range(tries)), key=sum)
+    for across, up in steps:
+        inst.setLocation(x + across * step_x, y + up * step_y)
+        if off_track(inst) == 0:
+            break
+    else:
+        inst.setLocation(x, y)
+        print(f"floorplan: {inst.getName()} has {off_track(inst)} pins off track")
+    inst.setPlacementStatus("FIRM")
+    odb.dbBox_create(inst, halo, halo, halo, halo)
+    box = inst.getBBox()
+    print(f"macro {inst.getName()} {orient} at {um(box.xMin()):.3f} {um(box.yMin()):.3f}")
+    return box
+
+
+# BANKS
+# Bank 0 and bank 1 share the south edge around the middle channel, bank 1 mirrored about Y.
+# The spine lies above them, then bank 2 and bank 3, both mirrored about X so that their
+# lookup and result pins face south toward the spine.
+spine = setting("spine_height")
+gap = setting("bank_gap")
+bank0 = place(banks[0], "R0", core.xMin(), core.yMin(), site_width, row_height)
+bank1 = place(banks[1], "MY", core.xMax() - bank_width, core.yMin(), -site_width, row_height)
+bank2 = place(banks[2], "MX", core.xMin(), bank0.yMax() + spine, site_width, row_height)
+bank3 = place(banks[3], "MX", core.xMin(), bank2.yMax() + gap, site_width, -row_height)
+port_strip = core.yMax() - bank3.yMax()
+print(f"floorplan: middle channel {um(bank1.xMin() - bank0.xMax()):.3f} um, spine {um(bank2.yMin() - bank0.yMax()):.3f} um, "
+      f"bank channel {um(bank3.yMin() - bank2.yMax()):.3f} um, port strip {um(port_strip):.3f} um")
+if bank1.xMin() - bank0.xMax() > setting("bank_channel") or bank3.yMin() - bank2.yMax() > setting("bank_channel"):
+    sys.exit("floorplan.py: a channel between banks is wider than its limit")
+if bank3.yMax() > core.yMax() or bank2.xMax() > half:
+    sys.exit("floorplan.py: the west column does not fit beside the notch")
+
+# VICTIM BUFFER
+# Both macros stand just east of the middle channel, across the spine's top edge, pins west
+# toward the match hub. The gap between them holds the second macro's pin buffers.
+halo = setting("buffer_halo")
+spine_top = bank0.yMax() + spine
+y = (spine_top - setting("victim_below_spine_top")) // row_height * row_height
+x = bank1.xMin() + halo
+for inst in victims:
+    box = place(inst, "R0", x, y, site_width, -row_height, halo)
+    x = box.xMax() + setting("victim_gap")
+    if box.yMax() > half:
+        sys.exit("floorplan.py: the victim buffer reaches into the notch")
+
+# NOTCH
+# The clock and power controller owns the north-east quarter. The die stays a square, and
+# the quarter is closed to placement and to every routing layer. The LEF written at hand-off
+# gives the L outline, with the notch as an obstruction. The routing obstruction starts
+# 0.1 um inside the notch, because the last row's rail lies on its edge.
+notch = odb.Rect(die.xMin() + half, die.yMin() + half, die.xMax(), die.yMax())
+odb.dbBlockage_create(block, notch.xMin(), notch.yMin(), notch.xMax(), notch.yMax())
+rail_clearance = dbu(0.1)
+for layer in tech.getLayers():
+    if layer.getType() == "ROUTING":
+        odb.dbObstruction_create(block, layer, notch.xMin() + rail_clearance, notch.yMin() + rail_clearance,
+                                 notch.xMax(), notch.yMax())
+
+# ROWS
+# Rows end at the notch and at the macros, the victim buffer keeping a halo for its buffers.
+blocked = [notch] + [inst.getBBox() for inst in banks]
+for inst in victims:
+    box = inst.getBBox()
+    blocked.append(odb.Rect(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+kept = 0
+for row in rows:
+    box = row.getBBox()
+    cuts = sorted((rect.xMin(), rect.xMax()) for rect in blocked
+                  if rect.yMin() < box.yMax() and rect.yMax() > box.yMin() and rect.xMin() < box.xMax() and rect.xMax() > box.xMin())
+    if not cuts:
+        kept += 1
+        continue
+    segments = []
+    start = box.xMin()
+    for low, high in cuts:
+        if low > start:
+            segments.append((start, low))
+        start = max(start, high)
+    if start < box.xMax():
+        segments.append((start, box.xMax()))
+    site, orient, name = row.getSite(), row.getOrient(), row.getName()
+    odb.dbRow_destroy(row)
+    for index, (low, high) in enumerate(segments):
+        low = -(-low // site_width) * site_width
+        count = (high - low) // site_width
+        if count < 10:
+            continue
+        odb.dbRow_create(block, f"{name}_{index}", site, low, box.yMin(), orient, "HORIZONTAL", count, site_width)
+        kept += 1
+print(f"floorplan: {kept} rows after cutting at the notch and the macros")
+
+odb.write_db(database, sys.argv[2])

@@ -1,0 +1,42 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, M5 and M6 straps over the top's own rows, and the mesh on M7 to M9 over
+# the whole L. M7 is also the top's only signal layer over a bank, so its straps stay sparse.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 10.8
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays between M6 and M7 and between M8 and M9 break the deck's cut spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# BANKS
+# Each bank brings its grid up to M6 power pins, which the M7 straps above cross.
+define_pdn_grid -name banks -macro -cells l2c_tag_bank -grid_over_boundary
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# VICTIM BUFFER
+# The macros' supply bars run east-west on M4, and the macros are narrower than the M7 pitch,
+# so each carries its own M5 to M7 straps up to the M8 mesh.
+define_pdn_grid -name victim -macro -cells fakeregfile_64x64 -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid victim -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid victim -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid victim -layer M7 -width 0.544 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid victim -layers {M4 M5}
+add_pdn_connect -grid victim -layers {M5 M6}
+add_pdn_connect -grid victim -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid victim -layers {M7 M8}

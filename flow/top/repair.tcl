@@ -1,0 +1,24 @@
+source flow/common.tcl
+read_stage $results/5_dpl.odb
+
+# The functional constraints hold the BIST select at 0, which hides its 150-load net from
+# repair, so the top repairs under the mbist constraints. They time every functional path
+# as well, with the select left free.
+read_mode mbist
+set_parasitics
+dont_use_cells
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+estimate_parasitics -placement
+
+# SETUP REPAIR
+repair_timing -setup -setup_margin 10 -max_utilization 75
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+report_design_area
+
+write_db $results/5_repair.odb

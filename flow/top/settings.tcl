@@ -1,0 +1,54 @@
+# SYNTHESIS
+set design moray_l2c
+set rtl_files {rtl/l2c_pkg.sv rtl/l2c_sync2.sv rtl/l2c_reset_sync.sv rtl/l2c_clock_gate.sv rtl/l2c_sram_2p64x64.sv rtl/l2c_l1_port.sv rtl/l2c_bank_router.sv rtl/l2c_match_hub.sv rtl/l2c_mshr_file.sv rtl/l2c_victim_buffer.sv rtl/l2c_probe_queue.sv rtl/l2c_home_port.sv rtl/l2c_mbist_ctrl.sv rtl/l2c_ahb_regs.sv rtl/moray_l2c.sv}
+set vt_list {L R SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set macros {fakeregfile_64x64}
+set blackboxes {l2c_tag_bank fakeregfile_64x64}
+set extra_lefs {build/moray_l2c/bank/l2c_tag_bank.lef}
+set extra_libs {build/moray_l2c/bank/l2c_tag_bank_slow.lib}
+set typical_only {fakeregfile_64x64 l2c_tag_bank}
+set infer_clock_gates 0
+set clock_period 1111
+
+# FLOORPLAN
+set core_margin 0.27
+set floorplan_script flow/top/floorplan.py
+set macro_halo 0
+set bank_estimate 151.524x82.08
+set bank_channel 12.0
+set spine_height 24.3
+set bank_gap 11.88
+set buffer_halo 2.16
+set victim_gap 8.64
+set victim_below_spine_top 8.1
+
+# PINS
+set pins_script flow/top/pins.py
+set pins_north {ahb_ hclk hresetn scan_}
+set pins_south {da_}
+set pins_east {ha_}
+set pins_west {l1_}
+set pins_notch {clk rst_n}
+set pin_layer_horizontal_edge M5
+set pin_layer_vertical_edge M6
+set pin_layer_over_banks M7
+
+# SCAN
+set sync_first_stage {*_sync.stage1_q*}
+set scan_enable scan_en
+set max_chain 700
+
+# POWER GRID
+set pdn_script flow/top/pdn.tcl
+set tap_distance 25
+
+# PLACEMENT AND ROUTING
+set min_route_layer M2
+set max_route_layer M7
+set place_density 0.55
+
+# TIMING
+set modes {func shift mbist}
+set timed_modes {func mbist}
+set sdc_dir constraints

@@ -1,0 +1,68 @@
+# TOP LEVEL
+# The top's settings are flow/top/settings.tcl plus the die, which die.py sizes from the
+# partition's LEF.
+top_DESIGN := moray_l2c
+top_BUILD := build/moray_l2c
+top_SETTINGS := $(top_BUILD)/settings.tcl
+TOP_BANK := $(top_BUILD)/bank
+TOP_BANK_DB := build/l2c_tag_bank/5_dpl.odb
+TOP_BANK_VIEWS := $(TOP_BANK)/l2c_tag_bank.lef $(TOP_BANK)/l2c_tag_bank_slow.lib $(TOP_BANK)/l2c_tag_bank_fast.lib
+TOP_BANK_RTL = rtl/l2c_pkg.sv $(filter-out rtl/l2c_pkg.sv,$(wildcard rtl/*.sv))
+TOP_CELL_STUBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+# SETTINGS WITH THE DIE
+# Included so that make writes the settings before it reads the level's variables, and only
+# for the top's own targets.
+ifneq ($(filter top-%,$(MAKECMDGOALS)),)
+-include $(top_BUILD)/settings.mk
+endif
+$(top_BUILD)/settings.mk: flow/top/settings.tcl flow/top/die.py $(TOP_BANK_VIEWS)
+	@mkdir -p $(top_BUILD)
+	$(PYTHON) flow/top/die.py flow/top/settings.tcl $(TOP_BANK)/l2c_tag_bank.lef $(top_SETTINGS)
+	@echo "# $(top_SETTINGS) written from flow/top/settings.tcl" > $@
+
+# PARTITION VIEWS
+# From the partition's placed database when it exists, one corner a session. Until then a
+# placeholder from the partition's ports and the planned size stands in, and every figure
+# that rests on it is an estimate.
+ifneq ($(wildcard $(TOP_BANK_DB)),)
+$(TOP_BANK_VIEWS) &: $(TOP_BANK_DB) flow/top/bank_views.tcl constraints/l2c_tag_bank_mbist.sdc
+	@mkdir -p $(TOP_BANK)
+	FLOW_SETTINGS=flow/bank/settings.tcl BANK_DB=$(TOP_BANK_DB) BANK_VIEWS=$(TOP_BANK) CORNER=SS \
+	    openroad -no_init -exit -threads 4 flow/top/bank_views.tcl > $(TOP_BANK)/views_slow.log 2>&1
+	FLOW_SETTINGS=flow/bank/settings.tcl BANK_DB=$(TOP_BANK_DB) BANK_VIEWS=$(TOP_BANK) CORNER=FF \
+	    openroad -no_init -exit -threads 4 flow/top/bank_views.tcl > $(TOP_BANK)/views_fast.log 2>&1
+else
+$(TOP_BANK_VIEWS) &: $(TOP_BANK_RTL) flow/top/bank_placeholder.py flow/bank/settings.tcl
+	@mkdir -p $(TOP_BANK)
+	TMPDIR=/tmp yosys -q -p "$(foreach lib,$(TOP_CELL_STUBS),read_liberty -lib $(lib);) \
+	    read_slang --top l2c_tag_bank -D SYNTHESIS $(TOP_BANK_RTL); tee -q -o $(TOP_BANK)/ports.txt portlist l2c_tag_bank"
+	$(PYTHON) flow/top/bank_placeholder.py $(TOP_BANK)/ports.txt flow/bank/settings.tcl \
+	    $(shell $(PYTHON) flow/settings.py flow/top/settings.tcl bank_estimate) $(TOP_BANK)
+endif
+
+# The level's variables read the settings, so they wait until the settings exist.
+ifneq ($(wildcard $(top_SETTINGS)),)
+$(eval $(call flow_level,top))
+endif
+
+.PHONY: top-bank-views top-picture
+top-bank-views: $(TOP_BANK_VIEWS)
+
+top-picture: top-repair
+	$(OPENROAD_PYTHON) flow/top/picture.py $(top_BUILD)/5_repair.odb runs/moray_l2c_placed.png
+
+# PLACED REPAIR
+# The generic placement repairs only slew and capacitance, under the functional constraints.
+.PHONY: top-repair top-repair-timing
+top-repair: top-place
+	$(call flow_stage,top,5_repair,5_repair.odb,$(top_BUILD)/5_dpl.odb flow/top/repair.tcl $(FLOW_COMMON) $(top_SETTINGS) $(top_SDC),\
+	    $(OPENROAD) flow/top/repair.tcl)
+
+top-repair-timing: top-repair
+	@for mode in $(call top_SETTING,timed_modes); do \
+	    FLOW_SETTINGS=$(top_SETTINGS) FLOW_RESULTS=$(top_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_MODE=$$mode FLOW_STAGE=5_repair \
+	        $(OPENROAD) flow/timing.tcl > $(top_BUILD)/logs/5_repair_timing_$$mode.log 2>&1 || exit 1; \
+	done
+	@grep -H "^wns\|^tns\|^hold\|^cells SL" $(top_BUILD)/reports/5_repair_timing_*.rpt

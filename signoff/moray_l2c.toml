@@ -1,0 +1,36 @@
+include = "signoff/moray_l2c.limits.toml"
+design = "designs/moray_l2c.json"
+patience = 4
+
+[files]
+synth = "build/moray_l2c/1_synth.v"
+odb = "build/moray_l2c/final.odb"
+gds = "build/moray_l2c/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "l2c_tag_bank"
+lef = "build/l2c_tag_bank/l2c_tag_bank.lef"
+gds = "build/l2c_tag_bank/final.gds"
+lib = { slow = "build/l2c_tag_bank/l2c_tag_bank_slow.lib", fast = "build/l2c_tag_bank/l2c_tag_bank_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/moray_l2c_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/moray_l2c_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/moray_l2c_mbist.sdc"]
