@@ -35,7 +35,7 @@ Reads to the slice. `READ_TO_SLICE` returns the line as four beats in consecutiv
 
 Fills. The home agent sends the grant message to the slice on `ha_dn` and the grant's line data to the arrays, marked with the MSHR index that the slice put in its request (`ha_req_data` id). The arrays hold a `WRITE_FILL` until the data for its index has arrived, and later commands to the same line wait behind it. The `WRITE_FILL` reaches the pins at least 7 cycles after the grant message was taken on `ha_dn`. Data sent no later than the grant message is normally there first. The slice sends a new request with an MSHR index only after the `WRITE_FILL` of that index's previous grant has left the pins, so one index never has two fills outstanding at the arrays.
 
-L1 writebacks. The `l1_wb` link from the L1s is wired both to the slice and to the data arrays, which capture every beat taken at an edge where `l1_wb_valid` and `l1_wb_ready` are high. The arrays keep the last four beats of each L1 source for at least `DA_WB_DELAY` = 4 cycles. The slice writes a line that stays in the L2 with a `WRITE_L1WB` command that is valid at the pins in the cycle after edge T+3, where T is the edge that took the message's last beat. Beats that no command writes are dropped, because the line was clean or leaves the slice through the victim buffer.
+L1 writebacks. The `l1_wb` link from the L1s is wired both to the slice and to the data arrays, which capture every beat taken at an edge where `l1_wb_valid` and `l1_wb_ready` are high. The arrays keep the last eight beats (two messages) of each L1 source, because an L1 can send a second message while the first one's command is still due. The slice writes a line that stays in the L2 with a `WRITE_L1WB` command that is valid at the pins in the cycle after edge T+3, where T is the edge that took the message's last beat. Beats that no command writes are dropped, because the line was clean or leaves the slice through the victim buffer.
 
 Grants and line data. A grant message on `l1_rsp` and the line from the arrays travel separately, and the slice gives no order between them. The L1 and array interfaces must pair them. For an uncontended read hit the slice's `READ_TO_L1` command is at the pins 7 cycles after the request was accepted.
 

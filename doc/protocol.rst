@@ -124,7 +124,7 @@ Down class (`PROBE_INV`, `PROBE_SHARED`, `GRANT`, `WB_GRANT`):
    * - probe miss, victim buffer holds the line, data not complete
      - `REPLAY`
    * - probe miss, victim buffer holds the line dirty
-     - `PROBE_DONE`, data follows from that line; `PROBE_INV` makes the line clean, so its writeback is answered `WB_CANCEL`
+     - `PROBE_DONE`, data follows from that line, which becomes clean, so its writeback is answered `WB_CANCEL` (for `PROBE_SHARED` too, since the home agent now holds the data)
    * - probe miss otherwise
      - `PROBE_DONE`, not present
    * - `GRANT`
@@ -151,7 +151,7 @@ An MSHR holds the line address, the reserved way, the request kind, and up to fo
 Victim buffer
 -------------
 
-Sixteen lines. Evictions may reserve a line only while at least two are free, so one line is always left for probes. A line is reserved by the hub, filled from `da_rdata` by the `READ_TO_SLICE` that the bank issued, and then either sends `WRITEBACK` on `ha_req` and waits for `WB_GRANT` (eviction) or sends its beats as `PROBE_DATA` (probe). A probe line needs no grant, so it always drains.
+Sixteen lines. Evictions may reserve a line only while at least two are free, so one line is always left for probes. A line is reserved by the hub, filled from `da_rdata` by the `READ_TO_SLICE` that the bank issued, and then either sends `WRITEBACK` on `ha_req` and waits for `WB_GRANT` (eviction) or sends its beats as `PROBE_DATA` (probe). A probe line needs no grant, so it always drains. Dirty probe data therefore always passes through the victim buffer, in place of the bypass from `da_rdata` to `ha_rsp` that the plan had, so the beats have a place to wait when `ha_rsp` has no credit. The latency run measures the last beat 21 cycles after the probe.
 
 MBIST
 -----

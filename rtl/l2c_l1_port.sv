@@ -47,18 +47,19 @@ module l2c_l1_port
   localparam int RSP_DEPTH = 32;
   localparam int RSP_STALL_LEVEL = 12;
 
-  localparam logic [2:0] REC_GRANT = 3'd0;
-  localparam logic [2:0] REC_WB_GRANT = 3'd1;
-  localparam logic [2:0] REC_WB_CANCEL = 3'd2;
-  localparam logic [2:0] REC_INV = 3'd3;
-  localparam logic [2:0] REC_FILL = 3'd4;
+  localparam logic [2:0] RECORD_GRANT = 3'd0;
+  localparam logic [2:0] RECORD_WB_GRANT = 3'd1;
+  localparam logic [2:0] RECORD_WB_CANCEL = 3'd2;
+  localparam logic [2:0] RECORD_INV = 3'd3;
+  localparam logic [2:0] RECORD_FILL = 3'd4;
 
   // A record is one decision: {line, transaction id or MSHR, L1 mask, unique, kind}
-  localparam int REC_W = 3 + 1 + 2 + 8 + LINE_W;
+  localparam int RECORD_W = 3 + 1 + 2 + 8 + LINE_W;
 
   // REQUEST PATH
   logic                        req_ready_q;
-  logic                        pin_valid;
+  logic                        req_pin_valid_q;
+  logic [63:0]                 req_pin_data_q;
   logic [REQ_DEPTH-1:0][63:0]  req_fifo_q;
   logic                        req_write_q;
   logic                        req_read_q;
@@ -74,22 +75,22 @@ module l2c_l1_port
   logic [7:0]                  wb_pin_info_q;
 
   // RESPONSE QUEUE
-  logic [RSP_DEPTH-1:0][REC_W-1:0] rsp_fifo_q;
+  logic [RSP_DEPTH-1:0][RECORD_W-1:0] rsp_fifo_q;
   logic [4:0]                  rsp_write_q;
   logic [4:0]                  rsp_read_q;
   logic [5:0]                  rsp_count_q;
   logic [5:0]                  rsp_count_next;
   logic                        rsp_stall_q;
-  logic [BANKS-1:0]            rec_push;
-  logic [BANKS-1:0][REC_W-1:0] rec_data;
-  logic [BANKS-1:0][4:0]       rec_slot;
-  logic [2:0]                  rec_push_count;
+  logic [BANKS-1:0]            record_push;
+  logic [BANKS-1:0][RECORD_W-1:0] record_data;
+  logic [BANKS-1:0][4:0]       record_slot;
+  logic [2:0]                  record_count;
   logic [3:0]                  lane_valid;
-  logic [3:0][REC_W-1:0]       lane_data;
+  logic [3:0][RECORD_W-1:0]       lane_data;
   logic [3:0][2:0]             lane_row;
 
   // EXPANSION AND OUTPUT
-  logic [REC_W-1:0]            head;
+  logic [RECORD_W-1:0]            head;
   logic [2:0]                  head_kind;
   logic                        head_unique;
   logic [1:0]                  head_mask;
@@ -105,10 +106,7 @@ module l2c_l1_port
   logic                        emit_last;
   logic [79:0]                 message;
 
-  // REQUEST AT THE PINS
-  // A request goes from the pins straight into the router's bank register, or into the skid
-  // FIFO when the FIFO is not empty or the router cannot take it. Those registers are the
-  // pin registers of the link, which saves a cycle of request latency.
+  // REQUEST PIN REGISTER
   always_comb begin
     pin_request = '0;
     pin_request[RQ_KIND +: 3] = {1'b0, l1_req_data[L1REQ_OP +: 2]};
@@ -117,24 +115,32 @@ module l2c_l1_port
     pin_request[RQ_ID +: 8] = l1_req_data[L1REQ_TXN +: 8];
   end
 
-  assign pin_valid = l1_req_valid & l1_req_ready & (l1_req_data[L1REQ_OP +: 2] != 2'd3);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_pin_valid_q <= 1'b0;
+    end else begin
+      req_pin_valid_q <= l1_req_valid & l1_req_ready & (l1_req_data[L1REQ_OP +: 2] != 2'd3);
+    end
+    req_pin_data_q <= pin_request;
+  end
 
   // REQUEST SKID FIFO
+  // The pin register falls through to the router while the FIFO is empty.
   assign req_empty = (req_count_q == 2'd0);
-  assign up_valid = req_empty ? pin_valid : 1'b1;
-  assign up_req = req_empty ? pin_request : req_fifo_q[req_read_q];
+  assign up_valid = req_empty ? req_pin_valid_q : 1'b1;
+  assign up_req = req_empty ? req_pin_data_q : req_fifo_q[req_read_q];
   assign req_pop = up_valid & up_ready & ~req_empty;
-  assign req_push = pin_valid & ~(req_empty & up_ready);
+  assign req_push = req_pin_valid_q & ~(req_empty & up_ready);
 
   always_ff @(posedge clk) begin
     if (req_push) begin
-      req_fifo_q[req_write_q] <= pin_request;
+      req_fifo_q[req_write_q] <= req_pin_data_q;
     end
   end
 
   assign req_count_next = req_count_q + 2'(req_push) - 2'(req_pop);
 
-  // Registered ready leaves room for one more transfer
+  // Registered ready leaves room for the pin register and one more transfer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_write_q <= '0;
@@ -149,7 +155,7 @@ module l2c_l1_port
         req_read_q <= ~req_read_q;
       end
       req_count_q <= req_count_next;
-      req_ready_q <= (req_count_next <= 2'(REQ_DEPTH - 1));
+      req_ready_q <= (req_count_next <= 2'(REQ_DEPTH - 2));
     end
   end
 
@@ -179,45 +185,45 @@ module l2c_l1_port
     offset = '0;
     for (int b = 0; b < BANKS; b++) begin
       outcome = res_data[b][RES_OUTCOME +: 4];
-      rec_push[b] = 1'b0;
-      rec_data[b] = '0;
-      rec_data[b][14 +: LINE_W] = res_data[b][RES_LINE +: LINE_W];
-      rec_data[b][6 +: 8] = res_data[b][RES_ID +: 8];
-      rec_data[b][3] = res_data[b][RES_UNIQUE];
+      record_push[b] = 1'b0;
+      record_data[b] = '0;
+      record_data[b][14 +: LINE_W] = res_data[b][RES_LINE +: LINE_W];
+      record_data[b][6 +: 8] = res_data[b][RES_ID +: 8];
+      record_data[b][3] = res_data[b][RES_UNIQUE];
       case (outcome)
         OUT_HIT: begin
-          rec_push[b] = res_valid[b];
-          rec_data[b][0 +: 3] = REC_GRANT;
-          rec_data[b][4 +: 2] = res_data[b][RES_SRC] ? 2'b10 : 2'b01;
+          record_push[b] = res_valid[b];
+          record_data[b][0 +: 3] = RECORD_GRANT;
+          record_data[b][4 +: 2] = res_data[b][RES_SRC] ? 2'b10 : 2'b01;
         end
         OUT_PUT_GRANT: begin
-          rec_push[b] = res_valid[b];
-          rec_data[b][0 +: 3] = REC_WB_GRANT;
-          rec_data[b][4 +: 2] = 2'b10;
+          record_push[b] = res_valid[b];
+          record_data[b][0 +: 3] = RECORD_WB_GRANT;
+          record_data[b][4 +: 2] = 2'b10;
         end
         OUT_PUT_STALE: begin
-          rec_push[b] = res_valid[b];
-          rec_data[b][0 +: 3] = REC_WB_CANCEL;
-          rec_data[b][4 +: 2] = 2'b10;
+          record_push[b] = res_valid[b];
+          record_data[b][0 +: 3] = RECORD_WB_CANCEL;
+          record_data[b][4 +: 2] = 2'b10;
         end
         OUT_BACK_INV: begin
-          rec_push[b] = res_valid[b] & (|res_data[b][RES_MASK +: 2]);
-          rec_data[b][0 +: 3] = REC_INV;
-          rec_data[b][4 +: 2] = res_data[b][RES_MASK +: 2];
-          rec_data[b][14 +: LINE_W] = res_data[b][RES_VICTIM_LINE +: LINE_W];
+          record_push[b] = res_valid[b] & (|res_data[b][RES_MASK +: 2]);
+          record_data[b][0 +: 3] = RECORD_INV;
+          record_data[b][4 +: 2] = res_data[b][RES_MASK +: 2];
+          record_data[b][14 +: LINE_W] = res_data[b][RES_VICTIM_LINE +: LINE_W];
         end
         OUT_FILL_DONE: begin
-          rec_push[b] = res_valid[b];
-          rec_data[b][0 +: 3] = REC_FILL;
+          record_push[b] = res_valid[b];
+          record_data[b][0 +: 3] = RECORD_FILL;
         end
         default: begin
-          rec_push[b] = 1'b0;
+          record_push[b] = 1'b0;
         end
       endcase
-      rec_slot[b] = rsp_write_q + offset;
-      offset = offset + 5'(rec_push[b]);
+      record_slot[b] = rsp_write_q + offset;
+      offset = offset + 5'(record_push[b]);
     end
-    rec_push_count = 3'(offset);
+    record_count = 3'(offset);
   end
 
   // The queue is four interleaved columns. Each column takes at most one record a cycle, and
@@ -228,10 +234,10 @@ module l2c_l1_port
       lane_data[c] = '0;
       lane_row[c] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        if (rec_push[b] && rec_slot[b][1:0] == 2'(c)) begin
+        if (record_push[b] && record_slot[b][1:0] == 2'(c)) begin
           lane_valid[c] = 1'b1;
-          lane_data[c] = lane_data[c] | rec_data[b];
-          lane_row[c] = lane_row[c] | rec_slot[b][4:2];
+          lane_data[c] = lane_data[c] | record_data[b];
+          lane_row[c] = lane_row[c] | record_slot[b][4:2];
         end
       end
     end
@@ -265,16 +271,16 @@ module l2c_l1_port
     message[L1RSP_DST] = head_mask[1];
     emit_last = 1'b1;
     case (head_kind)
-      REC_GRANT: begin
+      RECORD_GRANT: begin
         message[L1RSP_OP +: 3] = head_unique ? L1_GRANT_M : L1_GRANT_S;
       end
-      REC_WB_GRANT: begin
+      RECORD_WB_GRANT: begin
         message[L1RSP_OP +: 3] = L1_WB_GRANT;
       end
-      REC_WB_CANCEL: begin
+      RECORD_WB_CANCEL: begin
         message[L1RSP_OP +: 3] = L1_WB_CANCEL;
       end
-      REC_INV: begin
+      RECORD_INV: begin
         message[L1RSP_OP +: 3] = L1_INV;
         message[L1RSP_TXN +: 8] = '0;
         message[L1RSP_DST] = ~head_mask[0] | inv_first_done_q;
@@ -289,9 +295,9 @@ module l2c_l1_port
     endcase
   end
 
-  assign rsp_count_next = rsp_count_q + 6'(rec_push_count) - 6'(emit & emit_last);
+  assign rsp_count_next = rsp_count_q + 6'(record_count) - 6'(emit & emit_last);
 
-  assign retire_valid = emit & emit_last & (head_kind == REC_FILL);
+  assign retire_valid = emit & emit_last & (head_kind == RECORD_FILL);
   assign retire_id = head_txn[4:0];
 
   always_ff @(posedge clk) begin
@@ -304,7 +310,7 @@ module l2c_l1_port
       inv_first_done_q <= 1'b0;
       out_valid_q <= 1'b0;
     end else begin
-      rsp_write_q <= rsp_write_q + 5'(rec_push_count);
+      rsp_write_q <= rsp_write_q + 5'(record_count);
       rsp_count_q <= rsp_count_next;
       rsp_stall_q <= (rsp_count_next > 6'(RSP_STALL_LEVEL));
       if (emit) begin

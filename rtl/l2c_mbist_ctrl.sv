@@ -35,7 +35,7 @@ module l2c_mbist_ctrl
   localparam logic [1:0] STATE_DRAIN = 2'd2;
 
   logic [1:0] state_q;
-  logic       start_prev_q;
+  logic       start_previous_q;
   logic [2:0] element_q;
   logic [7:0] address_q;
   logic       step_q;
@@ -55,10 +55,10 @@ module l2c_mbist_ctrl
   // The edge register follows the synchronized level in reset too. A reset of either domain
   // alone then makes no edge.
   always_ff @(posedge clk) begin
-    start_prev_q <= start;
+    start_previous_q <= start;
   end
 
-  assign start_edge = start & ~start_prev_q;
+  assign start_edge = start & ~start_previous_q;
 
   // MARCH ELEMENTS
   always_comb begin

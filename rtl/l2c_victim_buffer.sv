@@ -17,8 +17,8 @@ module l2c_victim_buffer
   input  logic [BANKS-1:0][3:0]           hit_id,
 
   // READ_TO_SLICE DESTINATIONS IN PIN ORDER
-  input  logic [BANKS-1:0]                dest_push,
-  input  logic [BANKS-1:0][3:0]           dest_id,
+  input  logic [BANKS-1:0]                destination_push,
+  input  logic [BANKS-1:0][3:0]           destination_id,
 
   // DATA-ARRAY READ DATA
   input  logic                            da_rdata_valid,
@@ -74,10 +74,11 @@ module l2c_victim_buffer
   logic [BANKS-1:0][3:0]           wb_send_line;
 
   // DESTINATION FIFO
-  logic [15:0][3:0]                dest_q;
-  logic [3:0]                      dest_write_q;
-  logic [3:0]                      dest_read_q;
-  logic [BANKS-1:0][3:0]           dest_slot;
+  logic [15:0][3:0]                destination_q;
+  logic [3:0]                      destination_write_q;
+  logic [3:0]                      destination_read_q;
+  logic [BANKS-1:0][3:0]           destination_slot;
+  logic [3:0]                      destination_count;
   logic                            rdata_valid_q;
   logic [127:0]                    rdata_q;
   logic [1:0]                      write_beat_q;
@@ -217,9 +218,10 @@ module l2c_victim_buffer
     logic [3:0] offset;
     offset = '0;
     for (int b = 0; b < BANKS; b++) begin
-      dest_slot[b] = dest_write_q + offset;
-      offset = offset + 4'(dest_push[b]);
+      destination_slot[b] = destination_write_q + offset;
+      offset = offset + 4'(destination_push[b]);
     end
+    destination_count = offset;
   end
 
   always_ff @(posedge clk) begin
@@ -229,31 +231,31 @@ module l2c_victim_buffer
       write = 1'b0;
       line = '0;
       for (int b = 0; b < BANKS; b++) begin
-        if (dest_push[b] && dest_slot[b] == 4'(s)) begin
+        if (destination_push[b] && destination_slot[b] == 4'(s)) begin
           write = 1'b1;
-          line = line | dest_id[b];
+          line = line | destination_id[b];
         end
       end
       if (write) begin
-        dest_q[s] <= line;
+        destination_q[s] <= line;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dest_write_q <= '0;
-      dest_read_q <= '0;
+      destination_write_q <= '0;
+      destination_read_q <= '0;
       write_beat_q <= '0;
       rdata_valid_q <= 1'b0;
     end else begin
-      dest_write_q <= dest_write_q + 4'(dest_push[0]) + 4'(dest_push[1]) + 4'(dest_push[2]) + 4'(dest_push[3]);
+      destination_write_q <= destination_write_q + destination_count;
       rdata_valid_q <= da_rdata_valid;
       if (rdata_valid_q) begin
         write_beat_q <= write_beat_q + 2'd1;
       end
       if (line_complete) begin
-        dest_read_q <= dest_read_q + 4'd1;
+        destination_read_q <= destination_read_q + 4'd1;
       end
     end
   end
@@ -262,7 +264,7 @@ module l2c_victim_buffer
     rdata_q <= da_rdata;
   end
 
-  assign head_line = dest_q[dest_read_q];
+  assign head_line = destination_q[destination_read_q];
   assign line_complete = rdata_valid_q & (write_beat_q == 2'd3);
 
   // WRITEBACK REQUEST

@@ -2,7 +2,7 @@
 module moray_l2c
   import l2c_pkg::*;
 #(
-  parameter int MSHR_COUNT = 16
+  parameter int MSHR_COUNT = 24
 ) (
   // CLOCKS AND RESETS
   input  logic                    clk,
@@ -170,7 +170,7 @@ module moray_l2c
   logic [BANKS-1:0][3:0]             hold_line_q;
   logic [BANKS-1:0][3:0]             last_vb_q;
   logic [BANKS-1:0][3:0]             bank_cmd_line;
-  logic [BANKS-1:0]                  dest_push;
+  logic [BANKS-1:0]                  destination_push;
 
   // BIST AND STATUS
   logic                              bist_start;
@@ -427,8 +427,8 @@ module moray_l2c
     .alloc_id          (vb_alloc_id),
     .hit_valid         (vb_hit_late),
     .hit_id            (vb_hit_id_late),
-    .dest_push         (dest_push),
-    .dest_id           (cmd_line_q),
+    .destination_push  (destination_push),
+    .destination_id    (cmd_line_q),
     .da_rdata_valid    (da_rdata_valid),
     .da_rdata          (da_rdata),
     .vb_busy           (vb_busy),
@@ -524,10 +524,7 @@ module moray_l2c
     .beat_taken        (beat_taken)
   );
 
-  // DATA-ARRAY COMMAND REGISTERS
-  // A WRITE_L1WB has a fixed slot in the command register. A bank command that it displaces
-  // waits one cycle in the hold register, which always drains because a bank issues at most
-  // one command every two cycles.
+  // LINE OF A READ_TO_SLICE
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_cmd_line[b] = (res_valid[b] && res_data[b][RES_VB_USED]) ? res_data[b][RES_VB_ID +: 4] : last_vb_q[b];
@@ -542,6 +539,10 @@ module moray_l2c
     end
   end
 
+  // DATA-ARRAY COMMAND REGISTERS
+  // A WRITE_L1WB has a fixed slot in the command register. A bank command that it displaces
+  // waits one cycle in the hold register, which always drains because a bank issues at most
+  // one command every two cycles.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       cmd_valid_q <= '0;
@@ -587,7 +588,7 @@ module moray_l2c
   // PIN ORDER OF READ_TO_SLICE
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      dest_push[b] = cmd_valid_q[b] & (cmd_data_q[b][DACMD_OP +: 3] == DA_READ_TO_SLICE);
+      destination_push[b] = cmd_valid_q[b] & (cmd_data_q[b][DACMD_OP +: 3] == DA_READ_TO_SLICE);
       da_cmd_valid[b] = cmd_valid_q[b] & rst_sync_n;
       da_cmd_data[32 * b +: 32] = cmd_data_q[b];
     end
