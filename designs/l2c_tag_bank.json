@@ -75,7 +75,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/l2c_tag_bank.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/l2c_tag_bank_func.sdc",
       "constraints/l2c_tag_bank_shift.sdc",

@@ -88,7 +88,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/moray_l2c.mk",
+    "config": "flow/top/top.mk",
     "sdc": [
       "constraints/moray_l2c_func.sdc",
       "constraints/moray_l2c_shift.sdc",

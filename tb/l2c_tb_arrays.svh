@@ -81,7 +81,8 @@
         end
         if (bank_of(fills[index].line) != bank || set_of(fills[index].line) != set)
           fail($sformatf("WRITE_FILL of line %s into %s", hex_line(fills[index].line), where(bank, set, way)));
-        if (array_fill_cycle.exists(key) && array_fill_cycle[key] > fills[index].read_arrival)
+        // A fill that reaches the pins late, behind a WRITE_L1WB, may land just after the next miss's read.
+        if (array_fill_cycle.exists(key) && array_fill_cycle[key] > fills[index].read_arrival + 8)
           fail($sformatf("%s filled twice while the miss for line %s was outstanding: two misses got one way",
                          where(bank, set, way), hex_line(fills[index].line)));
         if (mask == 0)

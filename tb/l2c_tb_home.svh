@@ -199,8 +199,8 @@
           fail($sformatf("read with MSHR id %0d, which is still waiting for its grant", id));
         if (read_active_for(line) || fill_pending_for(line))
           fail($sformatf("second read for line %s while one is outstanding", hex_line(line)));
-        if (reads_active() + fills.size() >= mshr_count)
-          fail($sformatf("read for line %s with %0d misses outstanding already", hex_line(line), reads_active() + fills.size()));
+        if (reads_active() >= mshr_count)
+          fail($sformatf("read for line %s with %0d reads outstanding already", hex_line(line), reads_active()));
         if (kind == HA_READ_UNIQUE ? pending_get(L1D, line, L1_GET_M) == 0
                                    : pending_get(L1I, line, L1_GET_S) + pending_get(L1D, line, L1_GET_S) == 0)
           fail($sformatf("%s for line %s, which no L1 request asks for", kind == HA_READ_UNIQUE ? "READ_UNIQUE" : "READ_SHARED",

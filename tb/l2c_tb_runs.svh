@@ -245,8 +245,8 @@
     rsp_stalls = 1;
 
     // Mid-traffic, AHB read in reset
-    for (int lead = 0; lead < 8; lead += 2) begin
-      random_traffic(700);
+    for (int lead = 0; lead < 16; lead++) begin
+      random_traffic(300);
       fork
         hold_links_and_reset_clk(lead);
         begin

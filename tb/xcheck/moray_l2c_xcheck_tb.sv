@@ -1,10 +1,11 @@
 // Four-state reset bench: resets the slice from all-X and checks that no control output stays unknown.
 `timescale 1ns / 1ps
 
-module moray_l2c_xcheck_tb;
+module moray_l2c_xcheck_tb #(
+  parameter int SCAN_CHAINS = 41
+);
 
   localparam int BANKS = 4;
-  localparam int SCAN_CHAINS = 41;
   localparam realtime CLK_HALF = 0.5555;
   localparam realtime HCLK_HALF = 1.1115;
   localparam int IDLE_CYCLES = 400;
