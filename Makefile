@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 -include tb/bench.mk
 -include model/model.mk
 
-.PHONY: help lock check-bench check-early ci
+.PHONY: help lock check-bench check-bench-bank check-bench-top check-early ci ci-steps
 
 help:
 	@echo "make ci           checks run by .ci/run"
@@ -22,14 +22,26 @@ lock:
 	signoff lock
 
 # SIGN-OFF GROUPS THAT NEED ONLY SOURCES
-check-bench:
-	signoff run signoff/l2c_tag_bank.toml --only lock,design,bench --out build/signoff/ci_bank_bench
-	signoff run signoff/moray_l2c.toml --only lock,design,bench --out build/signoff/ci_top_bench
+CHECK_CORES ?= 4
+
+check-bench: check-bench-bank check-bench-top
+
+check-bench-bank:
+	signoff run signoff/l2c_tag_bank.toml --only lock,design,bench,mutants -j $(CHECK_CORES) --out build/signoff/ci_bank_bench
+
+check-bench-top:
+	signoff run signoff/moray_l2c.toml --only lock,design,bench,mutants -j $(CHECK_CORES) --out build/signoff/ci_top_bench
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
 # The partition from its globally placed database, the top from its netlist.
-check-early: bank-gpl top-synth
+# The top's targets exist once its settings are written, so it is made by a second make.
+check-early: bank-gpl
+	$(MAKE) top-synth
 	signoff run signoff/l2c_tag_bank.toml --early build/l2c_tag_bank/4_gpl.odb --out build/signoff/ci_bank_early
 	signoff run signoff/moray_l2c.toml --early build/moray_l2c/1_synth.v --out build/signoff/ci_top_early
 
-ci: check-bench bank-ci bank-check-bad check-early
+# The groups, the partition's flow and the top's synthesis run side by side
+ci:
+	$(MAKE) -j 3 ci-steps
+
+ci-steps: check-bench bank-ci bank-check-bad check-early xcheck

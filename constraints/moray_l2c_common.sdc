@@ -22,14 +22,14 @@ set ha_outputs [get_ports {ha_dn_credit ha_req_valid ha_req_data[*] ha_rsp_valid
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 
-# Chain 8 is the top's hclk chain, every other chain runs on clk
-set hclk_scan_inputs [get_ports {scan_in[8]}]
-set hclk_scan_outputs [get_ports {scan_out[8]}]
+# Chain 14 is the top's hclk chain, every other chain runs on clk
+set hclk_scan_inputs [get_ports {scan_in[14]}]
+set hclk_scan_outputs [get_ports {scan_out[14]}]
 set clk_scan_inputs {}
 set clk_scan_outputs {}
 foreach port [get_ports {scan_in[*]}] {
-    if {[get_full_name $port] ne "scan_in\[8\]"} { lappend clk_scan_inputs $port }
+    if {[get_full_name $port] ne "scan_in\[14\]"} { lappend clk_scan_inputs $port }
 }
 foreach port [get_ports {scan_out[*]}] {
-    if {[get_full_name $port] ne "scan_out\[8\]"} { lappend clk_scan_outputs $port }
+    if {[get_full_name $port] ne "scan_out\[14\]"} { lappend clk_scan_outputs $port }
 }

@@ -128,12 +128,12 @@ Every fix below is part of the design as the specification and the two notes des
      - In one set, ways 0 to 3 are locked by back-invalidations for four probes and ways 4 to 7 are reserved by four misses. A fifth miss to the set is not caught by "all eight ways reserved", and the victim rule excludes locked ways. No row of the protocol note's table applies. A design that still picks a way breaks either the lock or the reservation.
      - high
      - A miss is replayed when no way is both unreserved and unlocked.
-     - none yet, a case in `test=races` is needed
+     - `test=races` (a set with four ways locked by upgrades and four reserved by misses, then a fifth miss)
    * - D2
      - L1D writes back 24 owned lines in a row. Each `PUT_GRANT` takes a back-invalidation table entry, because its `WB_DATA` answer is matched there and its `WRITE_L1WB` takes the way from it, but only `BACK_INV` checks `bi_ok`. The banks grant faster than L1D answers with four beats each, so more than 16 grants are out, one answer finds no entry and its lock never clears.
      - high
      - `PUT_GRANT` is replayed when `bi_ok` is low, like `BACK_INV`.
-     - none yet, a case in `test=limits` is needed
+     - `test=limits` (L1D writes back owned lines in a row)
    * - D3
      - L1D's `GET_M` to X finds the L1I bit set. X is locked and `INV` goes to L1I. L1I answers `ACK` on `l1_wb`, which carries no address. The protocol note gives the table entry as bank, set, way and L1s, but the `ACK` lookup must carry X's line address, whose tag bits the entry lacks.
      - low
@@ -143,7 +143,7 @@ Every fix below is part of the design as the specification and the two notes des
      - Every MSHR holds a miss to a bank-0 line, and eight more bank-0 misses, refused for want of an MSHR, fill the bank's replay buffer. The grants arrive, but a lookup issues only when a replay entry can take it, and the refused misses keep all eight. No grant issues and no MSHR frees. Issuing the grant anyway overflows the buffer if it must be replayed.
      - high
      - Up-class lookups may hold at most six of the eight replay entries, and a lookup issues only while its class has a free entry.
-     - none yet, a case in `test=limits` is needed
+     - `test=limits` (bank-0 misses fill the replay buffer while every MSHR is busy)
    * - D5
      - The south edge has 261 data-array pins, but only the 12 um foot of the middle channel is top-level area below M7, about 218 pin sites at two tracks apart on M5 and M7. The plan also put the `da_cmd` re-registers below banks 0 and 1, which sit on the south edge.
      - medium

@@ -345,7 +345,7 @@ No other signal crosses, because the slice has no configuration register and `SL
 Test
 ----
 
-Scan is full and mux-based. All flops except the synchronizers' first stages are SDFH scan flops, whose QN output inverts the chain. Chains are built per clock domain, closed inside each partition, and at most 700 flops long. We plan 640 to leave room for ECO flops. Each partition has 8 chains and the top has 8 on `clk` and 1 on `hclk`, 41 in all, each with its own `scan_in` and `scan_out` pin. `scan_out` is tied low in the RTL and the chains are stitched after placement. Clock gates are ICG cells whose test enable is `scan_en`. Shift runs at 100 MHz on both clock ports.
+Scan is full and mux-based. All flops except the synchronizers' first stages are SDFH scan flops, whose QN output inverts the chain. Chains are built per clock domain, closed inside each partition, and at most 700 flops long. We plan 640 to leave room for ECO flops. Each partition has 8 chains and the top has 14 on `clk` and 1 on `hclk`, 47 in all, each with its own `scan_in` and `scan_out` pin. The counts were fixed after the first synthesis, which gave the top about 8,360 `clk` flops at `MSHR_COUNT` = 24. `scan_out` is tied low in the RTL and the chains are stitched after placement. Clock gates are ICG cells whose test enable is `scan_en`. Shift runs at 100 MHz on both clock ports.
 
 `l2c_mbist_ctrl` runs March C- on all 22 macros in parallel at 0.9 GHz: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), with all-zero and all-one backgrounds. It broadcasts operation, address and data over registered `bist_` ports to each bank's collar and to the collar of the victim-buffer macros. A collar compares the read data locally and keeps a fail flag and the first failing address for each macro. Results are read over AHB-Lite (`BIST_STATUS`, `BIST_FAIL`, `BIST_ADDR`). A run leaves every tag and state word zero. The victim-buffer macros take part at addresses 0 to 63 and then wait.
 
@@ -692,4 +692,4 @@ A Python reference model applies whole transactions one at a time and checks own
      - random traffic over a pool of sets in all banks with random stalls, writeback gaps and array latency, then a hot pool of one set a bank
      -
 
-Rows D1, D2 and D4 of the design review table have no case in `test=races` or `test=limits` yet, and until they do those rows count as uncovered. Besides the bench, a scan shift simulation passes a pattern through every chain, and a four-state Icarus simulation checks that no control output is unknown after reset.
+Besides the bench, a scan shift simulation passes a pattern through every chain, and a four-state Icarus simulation checks that no control output is unknown after reset.

@@ -93,3 +93,116 @@ bank-check-bad: bank-gpl
 	else \
 	    echo "bank-check-bad: the wrong settings were caught"; \
 	fi
+
+# BACK END
+# From the placed database (or the level's scan-stitched one) to GDS and the views for the
+# level above. Each stage also reads the level's back-end settings, $(1)_BACKEND.
+define flow_backend
+$(1)_START ?= 5_dpl
+$(1)_START_TARGET ?= $(1)-place
+$(1)_BACK_ENV = $$($(1)_ENV) FLOW_BACKEND=$($(1)_BACKEND)
+$(1)_BACK_INPUTS = flow/corners.tcl $(FLOW_COMMON) $($(1)_SETTINGS) $($(1)_BACKEND) $$($(1)_SDC)
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-fill $(1)-final $(1)-gds $(1)-abstract $(1)-route-image
+
+$(1)-cts: $$($(1)_START_TARGET)
+	$$(call flow_stage,$(1),6_cts,6_cts.odb,$$($(1)_DB)/$$($(1)_START).odb flow/cts.tcl $$($(1)_BACK_INPUTS),\
+	    export $$($(1)_BACK_ENV) FLOW_START=$$($(1)_START); $(OPENROAD) flow/cts.tcl)
+	@cat $$($(1)_DB)/reports/6_cts.rpt
+
+$(1)-grt: $(1)-cts
+	$$(call flow_stage,$(1),7_grt,7_grt.odb,$$($(1)_DB)/6_cts.odb flow/grt.tcl $$($(1)_BACK_INPUTS),\
+	    export $$($(1)_BACK_ENV); $(OPENROAD) flow/grt.tcl)
+	@cat $$($(1)_DB)/reports/7_grt.rpt
+
+$(1)-route: $(1)-grt
+	$$(call flow_stage,$(1),8_drt,8_drt.odb,$$($(1)_DB)/7_grt.odb flow/drt.tcl $$($(1)_BACK_INPUTS),\
+	    export $$($(1)_BACK_ENV); $(OPENROAD) flow/drt.tcl)
+	@grep "^detailed route:" $$($(1)_DB)/logs/8_drt.log
+
+$(1)-eco: $(1)-route
+	$$(call flow_stage,$(1),8_1_eco,8_1_eco.odb,$$($(1)_DB)/8_drt.odb flow/eco.tcl $$($(1)_BACK_INPUTS),\
+	    export $$($(1)_BACK_ENV); $(OPENROAD) flow/eco.tcl)
+	@cat $$($(1)_DB)/reports/8_1_eco.rpt
+
+$(1)-fill: $(1)-eco
+	$$(call flow_stage,$(1),9_fill,9_fill.odb,$$($(1)_DB)/8_1_eco.odb flow/fill.tcl $$($(1)_BACK_INPUTS),\
+	    export $$($(1)_BACK_ENV); $(OPENROAD) flow/fill.tcl)
+
+# The database, DEF, netlist and one SPEF a corner, then the routed timing of every mode.
+$(1)-final: $(1)-fill
+	$$(call flow_stage,$(1),final,final.odb,$$($(1)_DB)/9_fill.odb flow/final.tcl $$($(1)_BACK_INPUTS),\
+	    export $$($(1)_BACK_ENV); $(OPENROAD) flow/final.tcl)
+	@for mode in $$(call $(1)_SETTING,modes); do \
+	    export $$($(1)_BACK_ENV) FLOW_MODE=$$$$mode; \
+	    $(OPENROAD) flow/report.tcl > $$($(1)_DB)/logs/final_timing_$$$$mode.log 2>&1 || exit 1; \
+	    tail -7 $$($(1)_DB)/reports/final_timing_$$$$mode.rpt; \
+	done
+
+# Cells keep their library layouts as instances, and the platform macros, which ship no
+# layout, stay empty black boxes.
+$(1)-gds: $(1)-final
+	$$(call flow_stage,$(1),final_gds,final.gds,$$($(1)_DB)/final.odb $$($(1)_DB)/final.def flow/gds.py,\
+	    klayout -zz -r flow/gds.py -rd tech=$(ASAP7)/KLayout/asap7.lyt \
+	        -rd lefs="$$(call level_lefs,$(1))" -rd def_file=$$($(1)_DB)/final.def \
+	        -rd cells="$$(foreach vt,$$(call $(1)_SETTING,vt_list),$(ASAP7)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds) $$(call $(1)_SETTING,extra_gds)" \
+	        -rd top=$($(1)_DESIGN) -rd allow_empty="fake.*" -rd out=$$($(1)_DB)/final.gds)
+	@grep "^gds:" $$($(1)_DB)/logs/final_gds.log
+
+# A small picture of the routed level, as for the placed one.
+$(1)-route-image: $(1)-final
+	export $$($(1)_ENV) FLOW_STAGE=final QT_QPA_PLATFORM=offscreen; $(OPENROAD) flow/image.tcl > $$($(1)_DB)/logs/route_image.log 2>&1
+	convert $$($(1)_DB)/reports/final.png -colors 64 PNG8:runs/$($(1)_DESIGN)_route.png
+
+# LEF and one Liberty view a corner for the level above, each corner in a session of its own.
+$(1)-abstract: $(1)-final
+	$$(call flow_stage,$(1),abstract,$($(1)_DESIGN)_fast.lib,$$($(1)_DB)/final.odb $$($(1)_DB)/final_slow.spef flow/abstract.tcl $$($(1)_BACK_INPUTS),\
+	    export $$($(1)_BACK_ENV); \
+	    FLOW_CORNER=SS FLOW_VIEW=slow $(OPENROAD) flow/abstract.tcl && \
+	    FLOW_CORNER=FF FLOW_VIEW=fast $(OPENROAD) flow/abstract.tcl)
+	@ls $$($(1)_DB)/$($(1)_DESIGN).lef $$($(1)_DB)/$($(1)_DESIGN)_slow.lib $$($(1)_DB)/$($(1)_DESIGN)_fast.lib
+endef
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+level_lefs = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(call $(1)_SETTING,vt_list),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(call $(1)_SETTING,macros),$(ASAP7)/lef/$(macro).lef) $(call $(1)_SETTING,extra_lefs)
+
+# Scan stitching, from its own makefile when present
+ifeq ($(filter flow/scan.mk,$(MAKEFILE_LIST)),)
+-include flow/scan.mk
+endif
+
+bank_BACKEND := flow/bank/backend.tcl
+ifneq ($(wildcard flow/scan.mk),)
+bank_START := 5_1_scan
+bank_START_TARGET := bank-scan
+endif
+$(eval $(call flow_backend,bank))
+
+# FUNCTIONAL SRAM PATHS
+# At least 40 ps of setup slack in func at SS on the routed, extracted partition. The second
+# target must fail: it runs the check on a copy of the constraints that no layout can meet.
+SRAM_PATH_ENV = FLOW_SETTINGS=$(bank_SETTINGS) SRAM_PATH_DB=$(bank_RESULTS)/final.odb \
+    SRAM_PATH_SPEF=$(bank_RESULTS)/final_slow.spef SRAM_PATH_BAR=40
+
+.PHONY: bank-sram-paths bank-sram-paths-bad
+bank-sram-paths: bank-final
+	$(SRAM_PATH_ENV) SRAM_PATH_SDC=constraints/l2c_tag_bank_func.sdc \
+	    $(OPENROAD) scripts/sram_path_slack.tcl > $(bank_RESULTS)/logs/sram_path_slack.log 2>&1 \
+	    || { grep "^sram_path_slack" $(bank_RESULTS)/logs/sram_path_slack.log; exit 1; }
+	@grep "^sram_path_slack" $(bank_RESULTS)/logs/sram_path_slack.log
+
+bank-sram-paths-bad: bank-final
+	@if $(SRAM_PATH_ENV) SRAM_PATH_SDC=tests/cases/sram_path_tight_func.sdc \
+	        $(OPENROAD) scripts/sram_path_slack.tcl > $(bank_RESULTS)/logs/sram_path_slack_bad.log 2>&1 \
+	    || ! grep -q "^sram_path_slack: FAIL" $(bank_RESULTS)/logs/sram_path_slack_bad.log; then \
+	    echo "bank-sram-paths-bad: the tightened constraints passed"; exit 1; \
+	fi
+	@echo "bank-sram-paths-bad: the tightened constraints were caught"
+
+# SIGN-OFF
+# The whole run takes a while, so it is a target of its own and not part of the flow.
+.PHONY: bank-signoff
+bank-signoff: bank-gds
+	signoff run signoff/l2c_tag_bank.toml --out build/signoff/l2c_tag_bank

@@ -8,9 +8,9 @@ sys.path.insert(0, "flow")
 import settings as flow_settings
 
 SCAN_FLOP = re.compile(r"SDFHx\d_ASAP7_75t_\w+$")
-PLAIN_FLOP = re.compile(r"DFFHQNx\d_ASAP7_75t_\w+$")
+STORAGE = re.compile(r"(DFF|DHL|DLL)\w*_ASAP7_75t_\w+$")
 ASYNC_FLOP = re.compile(r"DFFASRHQNx\d_ASAP7_75t_\w+$")
-CLOCK_BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_\w+$")
+BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_\w+$")
 PORT_BIT = re.compile(r"(scan_in|scan_out)\[(\d+)\]$")
 
 failures = []
@@ -29,9 +29,9 @@ def drivers(net):
 # way would put the flop on the other edge, which would need a lockup latch in its chain.
 def clock_port(inst):
     net = inst.findITerm("CLK").getNet()
-    for _ in range(64):
-        if net is None:
-            return None
+    seen = set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
         ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
         if ports:
             return ports[0]
@@ -42,7 +42,7 @@ def clock_port(inst):
         master = cell.getMaster().getName()
         if master.startswith("ICG"):
             net = cell.findITerm("CLK").getNet()
-        elif CLOCK_BUFFER.match(master):
+        elif BUFFER.match(master):
             net = cell.findITerm("A").getNet()
         else:
             return None
@@ -56,23 +56,22 @@ def beyond_buffers(net, forward):
             ends = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
         else:
             ends = drivers(net)
-        if len(ends) != 1 or not CLOCK_BUFFER.match(ends[0].getInst().getMaster().getName()):
+        if len(ends) != 1 or not BUFFER.match(ends[0].getInst().getMaster().getName()):
             return ends
         net = ends[0].getInst().findITerm("Y" if forward else "A").getNet()
     return []
 
 
-def location(inst):
-    x, y = inst.getLocation()
-    return x, y
-
-
 # Rows from north to south, alternating direction, so consecutive flops are neighbours.
 def serpentine(flops):
-    rows = sorted({location(inst)[1] for inst in flops}, reverse=True)
+    rows = sorted({inst.getLocation()[1] for inst in flops}, reverse=True)
     index = {y: number for number, y in enumerate(rows)}
-    return sorted(flops, key=lambda inst: (index[location(inst)[1]],
-                                           location(inst)[0] * (1 if index[location(inst)[1]] % 2 == 0 else -1)))
+
+    def place(inst):
+        x, y = inst.getLocation()
+        return index[y], x if index[y] % 2 == 0 else -x
+
+    return sorted(flops, key=place)
 
 
 def split(ordered, count):
@@ -142,10 +141,10 @@ def main():
                 fail(f"clock of {name} does not trace back to a clock port")
                 continue
             domains.setdefault(port, []).append(inst)
-        elif PLAIN_FLOP.match(master) and not held:
-            fail(f"flop {name} was not swapped for a scan flop")
         elif ASYNC_FLOP.match(master):
-            print(f"scan_stitch: reset synchronizer flop {name} stays out of the chains")
+            print(f"scan_stitch: {name} has an asynchronous reset (reset synchronizer) and stays out of the chains")
+        elif STORAGE.match(master) and not held:
+            fail(f"{name} ({master}) is not a scan flop")
     if failures:
         sys.exit(1)
 
@@ -162,7 +161,8 @@ def main():
     ports = iter(own)
     for port in order:
         for flops in split(serpentine(domains[port]), shares[port]):
-            # A chain ends on a flop whose output reaches no port, so scan_out gets a net of its own.
+            # A chain must not end on a flop that already drives a port: two ports on one net
+            # would need a buffer between them.
             if flops and drives_port(flops[-1]):
                 spare = next((position for position in range(len(flops) - 2, -1, -1) if not drives_port(flops[position])), None)
                 if spare is None:
@@ -170,6 +170,8 @@ def main():
                     continue
                 flops[spare], flops[-1] = flops[-1], flops[spare]
             plan.append((next(ports), port, flops))
+    if failures:
+        sys.exit(1)
 
     # STITCH
     tie = block.findInst("scan_tie_lo")

@@ -14,7 +14,7 @@ package l2c_pkg;
   localparam int DA_READ_LATENCY = 4;
   localparam int DA_WB_DELAY = 4;
   localparam int BANK_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 9;
+  localparam int TOP_SCAN_CHAINS = 15;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + BANKS * BANK_SCAN_CHAINS;
 
   // BANK QUEUE SIZES

@@ -1,4 +1,3 @@
-#!/usr/bin/env python3
 import argparse
 import json
 import os
@@ -75,8 +74,14 @@ def main():
         sources.append(path)
 
     # SIMULATION
+    # The bench takes its scan port width from the elaborated model.
+    with open(model) as text:
+        width = re.search(r"^\s*output \[(\d+):0\] scan_out;", text.read(), re.M)
+    if width is None:
+        sys.exit("reset_xcheck: no scan_out port in the elaborated model")
     binary = os.path.join(folder, "xcheck.vvp")
-    run(["iverilog", "-g2012", "-o", binary, "-s", "moray_l2c_xcheck_tb", "tb/xcheck/moray_l2c_xcheck_tb.sv",
+    run(["iverilog", "-g2012", "-o", binary, "-s", "moray_l2c_xcheck_tb",
+         f"-Pmoray_l2c_xcheck_tb.SCAN_CHAINS={int(width.group(1)) + 1}", "tb/xcheck/moray_l2c_xcheck_tb.sv",
          *sources, KIT_GATE_MODEL], os.path.join(folder, "compile.log"))
     log = os.path.join(folder, "sim.log")
     run(["vvp", "-n", binary], log)

@@ -1,4 +1,3 @@
-#!/usr/bin/env python3
 import argparse
 import os
 import re
@@ -141,7 +140,14 @@ def trace(netlist_text, chains, label):
     return faults
 
 
-# A bad input for the check itself: swap the SI nets of two listed flops.
+def si_span(netlist_text, name):
+    header = re.compile(r"^\s*\w+\s+(\\" + re.escape(name) + r" |" + re.escape(name) + r")\s*\(", re.M)
+    start = header.search(netlist_text)
+    pin = re.compile(r"\.SI\((\\\S+ |[^()]*)\)").search(netlist_text, start.end())
+    return pin.start(1), pin.end(1)
+
+
+# A bad input for the check itself: the SI nets of two listed flops trade places.
 def break_links(netlist_text, chains, case):
     with open(case) as text:
         words = [line.split() for line in text if line.strip() and not line.startswith("#")]
@@ -150,14 +156,9 @@ def break_links(netlist_text, chains, case):
             sys.exit(f"scan_shift_sim: unknown break {action}")
         first = chains[int(place[0])][int(place[1])]
         second = chains[int(place[2])][int(place[3])]
-        pins = {}
-        for name in (first, second):
-            start = netlist_text.index(" \\" + name + " ") if " \\" + name + " " in netlist_text else netlist_text.index(" " + name + " ")
-            match = re.compile(r"\.SI\((\\\S+ |[^()]*)\)").search(netlist_text, start)
-            pins[name] = match
-        a, b = pins[first], pins[second]
-        for match, other in sorted([(a, b), (b, a)], key=lambda pair: -pair[0].start()):
-            netlist_text = netlist_text[:match.start(1)] + other.group(1) + netlist_text[match.end(1):]
+        (a_start, a_end), (b_start, b_end) = sorted([si_span(netlist_text, first), si_span(netlist_text, second)])
+        netlist_text = (netlist_text[:a_start] + netlist_text[b_start:b_end] + netlist_text[a_end:b_start]
+                        + netlist_text[a_start:a_end] + netlist_text[b_end:])
         print(f"break: SI of {first} and {second} swapped")
     return netlist_text
 

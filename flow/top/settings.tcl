@@ -7,7 +7,7 @@ set macros {fakeregfile_64x64}
 set blackboxes {l2c_tag_bank fakeregfile_64x64}
 set extra_lefs {build/moray_l2c/bank/l2c_tag_bank.lef}
 set extra_libs {build/moray_l2c/bank/l2c_tag_bank_slow.lib}
-set typical_only {fakeregfile_64x64 l2c_tag_bank}
+set extra_libs_fast {build/moray_l2c/bank/l2c_tag_bank_fast.lib}
 set infer_clock_gates 0
 set clock_period 1111
 
@@ -47,6 +47,8 @@ set tap_distance 25
 set min_route_layer M2
 set max_route_layer M7
 set place_density 0.55
+set repair_mode mbist
+set repair_free_ports {scan_en}
 
 # TIMING
 set modes {func shift mbist}

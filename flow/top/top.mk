@@ -7,7 +7,7 @@ top_SETTINGS := $(top_BUILD)/settings.tcl
 TOP_BANK := $(top_BUILD)/bank
 TOP_BANK_DB := build/l2c_tag_bank/5_dpl.odb
 TOP_BANK_VIEWS := $(TOP_BANK)/l2c_tag_bank.lef $(TOP_BANK)/l2c_tag_bank_slow.lib $(TOP_BANK)/l2c_tag_bank_fast.lib
-TOP_BANK_RTL = rtl/l2c_pkg.sv $(filter-out rtl/l2c_pkg.sv,$(wildcard rtl/*.sv))
+TOP_BANK_RTL = $(shell $(PYTHON) flow/settings.py flow/bank/settings.tcl rtl_files)
 TOP_CELL_STUBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
     $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 

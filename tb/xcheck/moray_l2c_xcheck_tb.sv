@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 
 module moray_l2c_xcheck_tb #(
-  parameter int SCAN_CHAINS = 41
+  parameter int SCAN_CHAINS = 47
 );
 
   localparam int BANKS = 4;

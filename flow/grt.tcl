@@ -1,0 +1,44 @@
+source flow/common.tcl
+source flow/corners.tcl
+read_corners
+read_db $results/6_cts.odb
+set_parasitics
+read_built_mode repair
+dont_use_cells
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+pin_access
+global_route -congestion_report_file $reports/7_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR ON ROUTED WIRES
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent 40 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+# SUMMARY
+estimate_parasitics -global_routing
+set summary [open $reports/7_grt.rpt w]
+foreach corner {slow fast} {
+    puts $summary [slack_line "setup" max $corner]
+    puts $summary [tns_line $corner]
+    puts $summary [slack_line "hold" min $corner]
+}
+close $summary
+puts [exec cat $reports/7_grt.rpt]
+
+write_guides $results/7_grt.guide
+write_db $results/7_grt.odb
