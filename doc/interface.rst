@@ -187,7 +187,7 @@ L1 writeback link (`l1_wb`)
 
 Each L1 answers every `INV` and every `WB_GRANT` it receives, in the order it received them, and sends the beats of one message without another L1 message between them. An L1 holding the line modified answers `INV` with `ACK_DATA`. An L1 whose `PUT_M` is still waiting for its answer and which receives `INV` for that line answers `ACK_DATA` and later takes `WB_CANCEL` for the `PUT_M`. The slice holds `l1_wb_ready` high outside reset, so an acknowledgement never waits for a request.
 
-Data-array write timing. The data arrays capture every `l1_wb` beat. The slice writes a line that stays in the L2 with a `WRITE_L1WB` command on `da_cmd` that leaves the pins exactly `DA_WB_DELAY` = 4 cycles after the edge that accepted the message's last beat (the command is valid at the pins in the cycle after edge T+3 when the last beat was taken at edge T). The arrays keep the last eight beats (two messages) of each L1 source, because an L1 can send a second message while the first one's command is still due, and drop beats that no command writes (the line then leaves the slice through the victim buffer instead, or it was clean).
+Data-array write timing. The data arrays capture every `l1_wb` beat. The slice writes a line that stays in the L2 with a `WRITE_L1WB` command on `da_cmd` that leaves the pins exactly `DA_WB_DELAY` = 4 cycles after the edge that accepted the message's last beat (the command is valid at the pins in the cycle after edge T+3 when the last beat was taken at edge T). The arrays keep the last eight beats (two messages) of each L1 source, because an L1 can send a second message while the first one's command is still due, and drop beats that no command writes (the line then leaves the slice through the victim buffer instead, or it was clean). A `WRITE_L1WB` takes its bank's command slot at the pins in that cycle. A bank command displaced by it leaves one cycle later from a one-entry hold in the top, which always drains because a bank sends at most one command every two cycles. Only `WRITE_L1WB` has a fixed timing.
 
 Home-agent links (`ha_dn`, `ha_req`, `ha_rsp`)
 ----------------------------------------------

@@ -648,7 +648,38 @@ What is left inside the partition is the period less the 30 ps uncertainty and t
 Model checking
 --------------
 
-Two Murphi models check the protocol before its RTL, at the smallest size at which requests collide. One models the messages between the two L1s, the slice and the home agent, with the shared `l1_req` link and the `l1_wb` response channel. The other models one bank's pipeline with the hub, cycle by cycle, with the outcome tables of the protocol note and only the stalls and bypasses stated here. The models' results, what they found and what had to be decided, are recorded in model/README.rst, and the findings will be merged into this section. Each counterexample becomes a bench run.
+Two Murphi models check the protocol before its RTL, at the smallest size at which requests collide. One models the messages between the two L1s, the slice and the home agent, with the shared `l1_req` link and the `l1_wb` response channel. The other models one bank's pipeline with the hub, cycle by cycle, with the outcome tables of the protocol note and only the stalls and bypasses stated here. `make model` runs both with rumur, outside CI. Model/README.rst gives their sizes and what each leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - time
+     - result
+   * - messages
+     - one set of one way, 2 lines, 1 MSHR, one request outstanding per L1
+     - 5,354,891
+     - 212 s
+     - no error, liveness holds
+   * - pipeline
+     - one bank with the hub, 16 start states
+     - 8,072,960
+     - 176 s
+     - no error, liveness holds
+
+Each fix of the design review was switched off in turn (`make model-fix-off`). R1 to R6 and the second review's five cases each gave a counterexample, which the bench runs `test=races` and `test=limits` now repeat. Three fixes gave none when removed: the retirement rule in the pipeline model (the no-merge-after-grant rule already covers it), no merge after the grant in the messages model (a fill there answers and frees its MSHR in one step), and the fixed write timing in the messages model (one way and one table entry never let a second `l1_wb` line arrive early); the pipeline model checks that timing instead.
+
+What the models found and what had to be decided:
+
+- `WRITE_L1WB` and the bank's own command can want the same `da_cmd` slot. The notes now say that the top's write wins and the bank's command waits one cycle in a hold register. The pipeline model closes the same gap differently, by replaying a lookup that could need the slot, so on this point it is stricter than the RTL.
+- `PUT_GRANT` takes a back-invalidation table entry and is replayed when none is free (review row D2).
+- A `PROBE_ACK` header waits for its `ha_rsp` credit, and the probe line sends its data only after the header.
+- The home agent serves one transaction a line and grants a writeback only after an earlier probe of the line completes.
+- A victim line emptied by `PROBE_INV` still blocks up-class lookups to its line until it leaves.
+
+BIST, resets, timing and the floorplan (R8, R9, R11 to R17), latency (R10) and the link reset (R12) are not modelled.
 
 Verification plan
 -----------------

@@ -1,5 +1,3 @@
--- Message-level model of the slice between its two L1s and the home agent.
-
 const
   -- SIZES
   LINE_COUNT : 2;      -- both in one set of one way

@@ -1,5 +1,3 @@
--- Cycle model of one bank's tag pipeline, the match hub and the tables behind it.
-
 const
   -- SIZES
   WAYS : 2;

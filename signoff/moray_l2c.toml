@@ -34,3 +34,12 @@ sdc = ["constraints/moray_l2c_shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/moray_l2c_mbist.sdc"]
+
+# PORT BUDGETS
+# Scan ports are idle in func and mbist but stay timed: 40% of the clk period
+# outside, and of the hclk period for the hclk chain in the SDC.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
