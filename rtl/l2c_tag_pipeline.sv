@@ -118,10 +118,9 @@ module l2c_tag_pipeline
   logic [2:0]                 lkp_need_q;
 
   // READ-CYCLE PRECOMPUTE
-  logic                       held_q;        // replayed by the same-set or down-order rule
+  logic                       same_set_q;
+  logic                       order_q;
   logic                       fill_parity_q;
-  logic [2:0]                 grant_state_q;
-  logic [1:0]                 requester_q;
 
   // PREVIOUS LOOKUP
   logic [SET_W-1:0]           last_set_q;
@@ -256,22 +255,20 @@ module l2c_tag_pipeline
   assign is_down = is_probe | iss_grant_q | iss_wb_grant_q;
 
   // READ CYCLE
-  // Terms that depend only on the lookup are registered here, so the decide cycle
-  // starts from them. The hub sees the previous lookup's MSHR and victim-buffer
-  // update in time unless this lookup was issued in the very next slot, so only
-  // then is the set compared.
+  // The hub sees the previous lookup's MSHR and victim-buffer update in time unless
+  // this lookup was issued in the very next slot, so only then is the set compared.
   assign replay_lookup_slot = iss_slot_q;
   assign replay_lookup_set = iss_set_q;
 
   always_ff @(posedge clk) begin
-    held_q <= ~iss_ack_q & ((iss_follows_q & last_changed_q & (iss_set_q == last_set_q)) | (is_down & replay_order_conflict));
+    same_set_q <= iss_follows_q & last_changed_q & (iss_set_q == last_set_q);
+    order_q <= is_down & replay_order_conflict;
     fill_parity_q <= ^iss_tag_q;
-    grant_state_q <= (iss_gstate_q == 2'd2) ? ST_M : ((iss_gstate_q == 2'd1) ? ST_E : ST_S);
-    requester_q <= iss_src_q ? 2'b10 : 2'b01;
   end
 
   // SRAM READ FIELDS
   logic [63:0]              state_word;
+  logic                     state_error;
   logic [2:0]               way_state [WAYS];
   logic [1:0]               way_incl [WAYS];
   logic [WAYS-1:0]          way_lock;
@@ -281,12 +278,19 @@ module l2c_tag_pipeline
   logic [WAYS-1:0]          way_valid;
   logic [WAYS-1:0]          way_dirty;
   logic [WAYS-1:0]          way_shared_out; // inclusion bit of either L1 set
+  logic [WAYS-1:0]          hit;
+  logic [WAYS-1:0]          tag_fault;
+  logic                     hit_any;
+  logic                     fault_any;
 
   assign state_word = sram_rdata[STATE_SRAM];
+  assign state_error = ^state_word;
   assign plru = state_word[PLRU_LSB +: 7];
   assign way_lock = state_word[LOCK_LSB +: WAYS];
   assign way_reserved = state_word[RESERVED_LSB +: WAYS];
 
+  // Tag parity is kept out of the hit so the compare stays short. A valid way with
+  // a bad tag instead makes the lookup rewrite the set without it and replay.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       way_state[w] = state_word[WAY_BITS*w +: 3];
@@ -295,39 +299,13 @@ module l2c_tag_pipeline
       way_valid[w] = (way_state[w] != ST_I);
       way_dirty[w] = (way_state[w] == ST_M) | (way_state[w] == ST_OWNED_L1D);
       way_shared_out[w] = |way_incl[w];
-    end
-  end
-
-  // TAG COMPARE
-  logic [WAYS-1:0]          hit;
-  logic                     hit_any;
-
-  always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
       hit[w] = way_valid[w] & (way_tag[w][TAG_W-1:0] == iss_tag_q);
-    end
-  end
-
-  assign hit_any = |hit;
-
-  // PARITY
-  // Parity is as deep as the compare and never feeds it. It enters each output at
-  // the last gate: the scrub select of the write data, the write enable, and the
-  // final gating of the outcome and the replay decision.
-  logic                     state_error;
-  logic [WAYS-1:0]          tag_fault;
-  logic                     fault_any;
-  logic                     parity_error;
-
-  always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
       tag_fault[w] = way_valid[w] & (^way_tag[w]);
     end
   end
 
-  assign state_error = ^state_word;
+  assign hit_any = |hit;
   assign fault_any = |tag_fault;
-  assign parity_error = state_error | fault_any;
 
   // HUB ANSWER
   logic                     mshr_hit;
@@ -410,12 +388,14 @@ module l2c_tag_pipeline
   logic [WAYS-1:0]          hw_touch;
   logic [WAYS-1:0]          hw_accept;
   logic [WAYS-1:0]          hw_write;
-  logic [WAYS-1:0]          hw_leave;
   logic [2:0]               hw_state [WAYS];
   logic [1:0]               hw_incl [WAYS];
   logic [WAYS-1:0]          hw_lock;
   logic [WAYS-1:0]          hw_reserved;
   logic [WAYS-1:0]          hw_parity_change;
+  logic [1:0]               requester;
+
+  assign requester = iss_src_q ? 2'b10 : 2'b01;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -441,13 +421,12 @@ module l2c_tag_pipeline
                    & (~hw_upgrade[w] | alloc_mshr_ok)
                    & (~need_vb | alloc_vb_ok)
                    & (~way_lock[w] | iss_ack_q);
-      hw_write[w] = hw_accept[w] & ~iss_wb_grant_q & (~iss_put_m_q | hw_put_grant[w]);
-      hw_leave[w] = hw_accept[w] & ~hw_back_inv[w];
+      hw_write[w] = ~iss_wb_grant_q & (~iss_put_m_q | hw_put_grant[w]);
 
       hw_state[w] = way_state[w];
       hw_incl[w] = way_incl[w];
       if (iss_get_s_q & ~hw_back_inv[w]) begin
-        hw_incl[w] = way_incl[w] | requester_q;
+        hw_incl[w] = way_incl[w] | requester;
       end
       if (iss_get_m_q & ~hw_back_inv[w] & exclusive) begin
         hw_state[w] = ST_OWNED_L1D;
@@ -462,7 +441,7 @@ module l2c_tag_pipeline
       // An acknowledgement from L1D always ends its ownership, with or without data,
       // so a probe waiting on the lock is not sent back to L1D again.
       if (iss_ack_q) begin
-        hw_incl[w] = way_incl[w] & ~requester_q;
+        hw_incl[w] = way_incl[w] & ~requester;
         if (owned & (iss_with_data_q | iss_src_q)) begin
           hw_state[w] = ST_M;
         end
@@ -474,7 +453,7 @@ module l2c_tag_pipeline
       if (hw_back_inv[w] | hw_put_grant[w]) begin
         hw_parity_change[w] = ~way_lock[w];
       end else if (iss_get_s_q) begin
-        hw_parity_change[w] = ~(|(way_incl[w] & requester_q)) ^ plru_parity_change[w];
+        hw_parity_change[w] = ~(|(way_incl[w] & requester)) ^ plru_parity_change[w];
       end else if (iss_get_m_q & exclusive) begin
         hw_parity_change[w] = (^(way_state[w] ^ ST_OWNED_L1D)) ^ ~way_incl[w][INCL_D] ^ plru_parity_change[w];
       end else if (iss_get_m_q) begin
@@ -484,7 +463,7 @@ module l2c_tag_pipeline
       end else if (iss_probe_shared_q) begin
         hw_parity_change[w] = ^(way_state[w] ^ ST_S);
       end else if (iss_ack_q) begin
-        hw_parity_change[w] = (|(way_incl[w] & requester_q))
+        hw_parity_change[w] = (|(way_incl[w] & requester))
                             ^ (way_lock[w] & iss_final_q)
                             ^ (owned & (iss_with_data_q | iss_src_q));
       end else begin
@@ -567,21 +546,36 @@ module l2c_tag_pipeline
 
   assign victim_wait = victim_back_inv & (|way_lock);
 
-  // HIT SUMMARY
-  logic       hit_locked;
+  // DECISION
+  // The SRAM data selects what a lookup would write and which hub resources it needs.
+  // The hub answer then only decides whether it is accepted.
+  logic       rules_block;
+  logic       hub_block;
+  logic       miss_accept;
   logic       hit_accept;
-  logic       hit_write;
-  logic       hit_leave;
+  logic       write_main;
+  logic       use_scrub;
+  logic       go;
+  logic       base;
   logic       sel_back_inv;
   logic       sel_upgrade;
   logic       sel_put_grant;
   logic       sel_dirty;
   logic [1:0] back_inv_mask;
 
-  assign hit_locked = |(hit & way_lock);
+  assign rules_block = ~iss_ack_q & (same_set_q | order_q);
+  assign hub_block = (is_up & vb_hit) | (is_get & mshr_hit);
+  assign miss_accept = (~is_get | alloc_mshr_ok)
+                     & (~(is_get & victim_dirty) | alloc_vb_ok)
+                     & (~(is_get & victim_back_inv) | bi_ok)
+                     & ~(is_get & victim_wait);
   assign hit_accept = |(hit & hw_accept);
-  assign hit_write = |(hit & hw_write);
-  assign hit_leave = |(hit & hw_leave);
+  assign write_main = ~hub_block & ~rules_block
+                    & ((|(hit & hw_write & hw_accept)) | (~hit_any & ((is_get & ~no_victim) | iss_grant_q) & miss_accept));
+  assign use_scrub = fault_any & ~iss_ack_q;
+
+  assign go = decide_q & ~state_error & ~fault_any & ~rules_block & ~(|(hit & way_lock));
+  assign base = go & ~hub_block;
   assign sel_back_inv = |(hit & hw_back_inv);
   assign sel_upgrade = |(hit & hw_upgrade);
   assign sel_put_grant = |(hit & hw_put_grant);
@@ -594,168 +588,79 @@ module l2c_tag_pipeline
     end
   end
 
-  // DECISION
-  // Every outcome is first worked out as if the lookup passed parity, the lock and
-  // the rules. Those three gate it last. The hub answer decides acceptance only.
-  logic       ready;
-  logic       hub_block;
-  logic       hub_pass;
-  logic       miss_accept;
-  logic       miss_go;
-  logic       miss_write;
-  logic       miss_leave;
-  logic       write_main;
-  logic       use_scrub;
-  logic       go;
-
-  assign ready = decide_q & ~held_q;
-  assign hub_block = (is_up & vb_hit) | (is_get & mshr_hit);
-  assign hub_pass = ~hub_block;
-  assign miss_accept = (~is_get | alloc_mshr_ok)
-                     & (~(is_get & victim_dirty) | alloc_vb_ok)
-                     & (~(is_get & victim_back_inv) | bi_ok)
-                     & ~(is_get & victim_wait);
-  assign miss_go = hub_pass & is_get & miss_accept & ~no_victim;
-  assign miss_write = hub_pass & ((is_get & ~no_victim) | iss_grant_q) & miss_accept;
-  assign miss_leave = (miss_go & ~victim_back_inv)
-                    | (hub_pass & iss_put_m_q)
-                    | (is_probe & ~(vb_hit & ~vb_data_ok));
-  assign write_main = ~held_q & (hit_any ? (hub_pass & hit_write) : miss_write);
-  assign use_scrub = fault_any & ~iss_ack_q;
-  assign go = ready & ~parity_error & ~hit_locked;
-
-  // OUTCOMES BEFORE THE FINAL GATE
-  logic pre_merge;
-  logic pre_hit;
-  logic pre_upgrade;
-  logic pre_miss_new;
-  logic pre_miss;
-  logic pre_back_inv;
-  logic pre_put_grant;
-  logic pre_put_stale;
-  logic pre_probe_done;
-  logic pre_vb_used;
-  logic pre_victim;
-  logic pre_changed;
-  logic [3:0] pre_outcome;
-
-  assign pre_merge = iss_get_s_q & mshr_hit & merge_ok & ~vb_hit;
-  assign pre_hit = hub_pass & is_get & hit_accept & ~sel_back_inv & ~sel_upgrade;
-  assign pre_upgrade = hub_pass & is_get & hit_accept & sel_upgrade;
-  assign pre_miss_new = ~hit_any & miss_go & ~victim_back_inv;
-  assign pre_miss = pre_upgrade | pre_miss_new;
-  assign pre_back_inv = hub_pass & (hit_any ? ((is_get | is_probe) & hit_accept & sel_back_inv) : (miss_go & victim_back_inv));
-  assign pre_put_grant = hub_pass & iss_put_m_q & hit_accept & sel_put_grant;
-  assign pre_put_stale = hub_pass & iss_put_m_q & ~sel_put_grant;
-  assign pre_probe_done = is_probe & (hit_any ? (hit_accept & ~sel_back_inv) : ~(vb_hit & ~vb_data_ok));
-  assign pre_vb_used = (pre_miss_new & victim_dirty) | (pre_probe_done & hit_any & sel_dirty);
-  assign pre_victim = pre_miss_new & victim_dirty;
-  assign pre_changed = pre_miss | pre_merge | iss_grant_q;
-
-  always_comb begin
-    pre_outcome = OUT_REPLAY;
-    if (iss_ack_q) pre_outcome = OUT_ACK_DONE;
-    if (pre_merge) pre_outcome = OUT_MERGE;
-    if (pre_hit) pre_outcome = OUT_HIT;
-    if (pre_miss) pre_outcome = OUT_MISS;
-    if (pre_back_inv) pre_outcome = OUT_BACK_INV;
-    if (pre_put_grant) pre_outcome = OUT_PUT_GRANT;
-    if (pre_put_stale) pre_outcome = OUT_PUT_STALE;
-    if (pre_probe_done) pre_outcome = OUT_PROBE_DONE;
-    if (iss_grant_q) pre_outcome = OUT_FILL_DONE;
-    if (iss_wb_grant_q) pre_outcome = OUT_WB_SEND;
-  end
-
   // OUTCOMES
-  logic out_hit;
-  logic out_miss;
+  logic out_ack;
   logic out_merge;
+  logic out_hit;
+  logic out_upgrade;
+  logic out_miss_new;
+  logic out_miss;
+  logic out_back_inv;
+  logic out_put_grant;
+  logic out_put_stale;
   logic out_probe_done;
   logic out_fill;
+  logic out_wb_send;
   logic out_vb_used;
+  logic out_victim;
   logic [3:0] outcome;
 
-  assign out_hit = go & pre_hit;
-  assign out_miss = go & pre_miss;
-  assign out_merge = go & pre_merge;
-  assign out_probe_done = go & pre_probe_done;
+  assign out_ack = decide_q & iss_ack_q;
+  assign out_merge = go & iss_get_s_q & mshr_hit & merge_ok & ~vb_hit;
+  assign out_hit = base & is_get & hit_accept & ~sel_back_inv & ~sel_upgrade;
+  assign out_upgrade = base & is_get & hit_accept & sel_upgrade;
+  assign out_miss_new = base & is_get & ~hit_any & miss_accept & ~no_victim & ~victim_back_inv;
+  assign out_miss = out_upgrade | out_miss_new;
+  assign out_back_inv = (base & (is_get | is_probe) & hit_accept & sel_back_inv)
+                      | (base & is_get & ~hit_any & miss_accept & ~no_victim & victim_back_inv);
+  assign out_put_grant = base & iss_put_m_q & hit_accept & sel_put_grant;
+  assign out_put_stale = base & iss_put_m_q & ~sel_put_grant;
+  assign out_probe_done = go & is_probe & (hit_any ? (hit_accept & ~sel_back_inv) : ~(vb_hit & ~vb_data_ok));
   assign out_fill = go & iss_grant_q;
-  assign out_vb_used = go & pre_vb_used;
-  assign outcome = go ? pre_outcome : ((decide_q & iss_ack_q) ? OUT_ACK_DONE : OUT_REPLAY);
+  assign out_wb_send = go & iss_wb_grant_q;
+  assign out_vb_used = (out_miss_new & victim_dirty) | (out_probe_done & hit_any & sel_dirty);
+  assign out_victim = out_miss_new & victim_dirty;
 
-  // NEW STATE WORD
-  // Each way's field is prepared for the three compare results (this way hits,
-  // another way hits, no way hits), so the compare selects last. A grant ignores
-  // the compare and gives the same field in all three.
-  localparam int FIELD_W = 7;
-
-  logic [WAYS-1:0]          fill_sel;
-  logic [WAYS-1:0]          victim_sel;
-  logic [WAYS-1:0]          victim_touch;
-  logic [2:0]               fill_state;
-  logic                     fill_parity;     // the hub's part of a fill's parity change, added last
-  logic [FIELD_W-1:0]       old_field [WAYS];
-  logic [FIELD_W-1:0]       hit_field [WAYS];
-  logic [FIELD_W-1:0]       miss_field [WAYS];
-  logic [FIELD_W-1:0]       other_field [WAYS];
-  logic [FIELD_W-1:0]       main_field [WAYS];
-  logic [FIELD_W-1:0]       scrub_field [WAYS];
-
-  assign fill_state = mshr_unique ? ST_OWNED_L1D : grant_state_q;
-  assign fill_parity = ^{fill_state, mshr_mask};
-  assign fill_sel = {WAYS{iss_grant_q}} & (WAYS'(1) << mshr_way);
-  assign victim_sel = {WAYS{is_get}} & victim;
-  assign victim_touch = ~way_valid | ~way_shared_out;
-
-  // Field bits: reserved, lock, inclusion, state
   always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
-      logic [FIELD_W-1:0] grant_field;
-      old_field[w] = {way_reserved[w], way_lock[w], way_incl[w], way_state[w]};
-      grant_field = fill_sel[w] ? {1'b0, way_lock[w], mshr_mask, fill_state} : old_field[w];
-      if (iss_grant_q) begin
-        hit_field[w] = grant_field;
-        other_field[w] = grant_field;
-        miss_field[w] = grant_field;
-      end else begin
-        hit_field[w] = {hw_reserved[w], hw_lock[w], hw_incl[w], hw_state[w]};
-        other_field[w] = old_field[w];
-        miss_field[w] = old_field[w];
-        if (victim_sel[w] & victim_touch[w]) begin
-          miss_field[w] = {1'b1, way_lock[w], 2'b00, ST_I};
-        end
-        if (victim_sel[w] & ~victim_touch[w]) begin
-          miss_field[w][5] = 1'b1;
-        end
-      end
-      main_field[w] = hit[w] ? hit_field[w] : (hit_any ? other_field[w] : miss_field[w]);
-      scrub_field[w] = tag_fault[w] ? {way_reserved[w], 6'd0} : old_field[w];
-    end
+    outcome = OUT_REPLAY;
+    if (out_ack) outcome = OUT_ACK_DONE;
+    if (out_merge) outcome = OUT_MERGE;
+    if (out_hit) outcome = OUT_HIT;
+    if (out_miss) outcome = OUT_MISS;
+    if (out_back_inv) outcome = OUT_BACK_INV;
+    if (out_put_grant) outcome = OUT_PUT_GRANT;
+    if (out_put_stale) outcome = OUT_PUT_STALE;
+    if (out_probe_done) outcome = OUT_PROBE_DONE;
+    if (out_fill) outcome = OUT_FILL_DONE;
+    if (out_wb_send) outcome = OUT_WB_SEND;
   end
 
-  // Pseudo-LRU after a grant, a miss and a hit
-  logic [6:0]               fill_plru;
-  logic [6:0]               miss_plru;
-  logic [6:0]               hit_plru;
-  logic [6:0]               main_plru;
-
-  assign fill_plru = plru_touch(plru, fill_sel);
-  assign miss_plru = plru_touch(plru, victim_sel & victim_touch);
-  assign hit_plru = plru_touch(plru, hit & hw_touch);
-  assign main_plru = iss_grant_q ? fill_plru : (hit_any ? hit_plru : miss_plru);
-
+  // NEW STATE WORD
   // Parity is updated from the old parity bit, because one way slice and the
   // pseudo-LRU change at most, and a full 63-bit tree would end the longest path.
+  logic [WAYS-1:0]          fill_sel;
+  logic [WAYS-1:0]          hit_sel;
+  logic [WAYS-1:0]          victim_sel;
+  logic [WAYS-1:0]          victim_touch;
+  logic [WAYS-1:0]          touch;
+  logic [2:0]               fill_state;
+  logic                     fill_parity;     // the hub's part of a fill's parity change, added last
   logic [WAYS-1:0]          fill_parity_change;
   logic [WAYS-1:0]          victim_parity_change;
-  logic [WAYS-1:0]          fault_parity_change;
-  logic                     victim_parity;
-  logic                     old_parity;
-  logic                     fill_word_parity;
-  logic                     miss_word_parity;
-  logic                     hit_word_parity;
-  logic                     main_parity;
-  logic                     scrub_parity;
+  logic [2:0]               new_state [WAYS];
+  logic [1:0]               new_incl [WAYS];
+  logic [WAYS-1:0]          new_lock;
+  logic [WAYS-1:0]          new_reserved;
+  logic [63:0]              main_word;
+  logic [63:0]              scrub_word;
+
+  assign fill_state = mshr_unique ? ST_OWNED_L1D : ((iss_gstate_q == 2'd2) ? ST_M : ((iss_gstate_q == 2'd1) ? ST_E : ST_S));
+  assign fill_parity = ^{fill_state, mshr_mask};
+  assign fill_sel = {WAYS{iss_grant_q}} & (WAYS'(1) << mshr_way);
+  assign hit_sel = {WAYS{~iss_grant_q}} & hit;
+  assign victim_sel = {WAYS{is_get & ~hit_any}} & victim;
+  assign victim_touch = ~way_valid | ~way_shared_out;
+  assign touch = fill_sel | (hit_sel & hw_touch) | (victim_sel & victim_touch);
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -765,17 +670,71 @@ module l2c_tag_pipeline
       end else begin
         victim_parity_change[w] = ~way_lock[w];
       end
+    end
+  end
+
+  // Victim select last, it settles last
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      new_state[w] = way_state[w];
+      new_incl[w] = way_incl[w];
+      new_lock[w] = way_lock[w];
+      new_reserved[w] = way_reserved[w];
+      if (hit_sel[w]) begin
+        new_state[w] = hw_state[w];
+        new_incl[w] = hw_incl[w];
+        new_lock[w] = hw_lock[w];
+        new_reserved[w] = hw_reserved[w];
+      end
+      if (fill_sel[w]) begin
+        new_state[w] = fill_state;
+        new_incl[w] = mshr_mask;
+        new_reserved[w] = 1'b0;
+      end
+      if (victim_sel[w] & victim_touch[w]) begin
+        new_state[w] = ST_I;
+        new_incl[w] = 2'b00;
+        new_reserved[w] = 1'b1;
+      end
+      if (victim_sel[w] & ~victim_touch[w]) begin
+        new_lock[w] = 1'b1;
+      end
+    end
+  end
+
+  logic            victim_parity;
+  logic [WAYS-1:0] fault_parity_change;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
       fault_parity_change[w] = ^{way_state[w], way_incl[w], way_lock[w]};
     end
   end
 
-  assign victim_parity = |(victim & victim_parity_change);
-  assign old_parity = state_word[STATE_PARITY];
-  assign fill_word_parity = old_parity ^ (|(fill_sel & fill_parity_change)) ^ fill_parity;
-  assign miss_word_parity = old_parity ^ (is_get & victim_parity);
-  assign hit_word_parity = old_parity ^ (|(hit & hw_parity_change));
-  assign main_parity = iss_grant_q ? fill_word_parity : (hit_any ? hit_word_parity : miss_word_parity);
-  assign scrub_parity = old_parity ^ (^(tag_fault & fault_parity_change));
+  assign victim_parity = (|(first_free & victim_parity_change))
+                       | (~any_free & plru_ok & (|(plru_onehot & victim_parity_change)))
+                       | (~any_free & ~plru_ok & (|(low_eligible & victim_parity_change)));
+
+  always_comb begin
+    main_word = '0;
+    scrub_word = state_word;
+    for (int w = 0; w < WAYS; w++) begin
+      main_word[WAY_BITS*w +: 3] = new_state[w];
+      main_word[WAY_BITS*w + 3 +: 2] = new_incl[w];
+      if (tag_fault[w]) begin
+        scrub_word[WAY_BITS*w +: WAY_BITS] = '0;
+        scrub_word[LOCK_LSB + w] = 1'b0;
+      end
+    end
+    main_word[PLRU_LSB +: 7] = plru_touch(plru, touch);
+    main_word[LOCK_LSB +: WAYS] = new_lock;
+    main_word[RESERVED_LSB +: WAYS] = new_reserved;
+    main_word[STATE_PARITY] = state_word[STATE_PARITY]
+                            ^ (|((fill_sel & fill_parity_change) | (hit_sel & hw_parity_change)))
+                            ^ (is_get & ~hit_any & victim_parity)
+                            ^ (iss_grant_q & fill_parity);
+    scrub_word[STATE_PARITY] = state_word[STATE_PARITY] ^ (^(tag_fault & fault_parity_change));
+  end
 
   // SRAM PORTS
   // A state word that fails parity is rewritten as zero and the lookup is replayed,
@@ -783,25 +742,6 @@ module l2c_tag_pipeline
   logic                     state_clear;
   logic                     fill_write;
   logic [TAG_W:0]           fill_tag;
-  logic [63:0]              main_word;
-  logic [63:0]              scrub_word;
-
-  always_comb begin
-    main_word = '0;
-    scrub_word = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      main_word[WAY_BITS*w +: WAY_BITS] = main_field[w][4:0];
-      main_word[LOCK_LSB + w] = main_field[w][5];
-      main_word[RESERVED_LSB + w] = main_field[w][6];
-      scrub_word[WAY_BITS*w +: WAY_BITS] = scrub_field[w][4:0];
-      scrub_word[LOCK_LSB + w] = scrub_field[w][5];
-      scrub_word[RESERVED_LSB + w] = scrub_field[w][6];
-    end
-    main_word[PLRU_LSB +: 7] = main_plru;
-    main_word[STATE_PARITY] = main_parity;
-    scrub_word[PLRU_LSB +: 7] = plru;
-    scrub_word[STATE_PARITY] = scrub_parity;
-  end
 
   assign state_clear = walk_active_q | state_error;
   assign fill_write = go & iss_grant_q;
@@ -822,7 +762,6 @@ module l2c_tag_pipeline
 
   // RESULT
   logic [2:0]       result_way;
-  logic [1:0]       pre_mask;
   logic [1:0]       result_mask;
   logic [1:0]       probe_result;
   logic [4:0]       result_mshr_id;
@@ -830,9 +769,8 @@ module l2c_tag_pipeline
   logic [127:0]     result;
 
   assign result_way = iss_grant_q ? mshr_way : (hit_any ? encode_way(hit) : encode_way(victim));
-  assign pre_mask = pre_back_inv ? (hit_any ? back_inv_mask : victim_incl)
-                  : (pre_hit ? requester_q : (pre_put_grant ? 2'b10 : (iss_grant_q ? mshr_mask : 2'b00)));
-  assign result_mask = {2{go}} & pre_mask;
+  assign result_mask = out_back_inv ? (hit_any ? back_inv_mask : victim_incl)
+                     : (out_hit ? requester : (out_put_grant ? 2'b10 : (out_fill ? mshr_mask : 2'b00)));
   assign probe_result = hit_any ? (sel_dirty ? PROBE_DATA_FOLLOWS : PROBE_CLEAN)
                                 : ((vb_hit & vb_dirty) ? PROBE_DATA_FOLLOWS : PROBE_NOT_PRESENT);
   assign result_mshr_id = out_merge ? mshr_id : (iss_grant_q ? iss_id_q[4:0] : alloc_mshr_id);
@@ -853,11 +791,11 @@ module l2c_tag_pipeline
     result[RES_MSHR_ID +: 5] = result_mshr_id;
     result[RES_VB_USED] = out_vb_used;
     result[RES_VB_ID +: 4] = result_vb_id;
-    result[RES_VICTIM] = go & pre_victim;
+    result[RES_VICTIM] = out_victim;
     // For BACK_INV this field carries the line to invalidate, the victim's or the lookup's own
     result[RES_VICTIM_LINE +: LINE_W] = {hit_any ? iss_tag_q : victim_tag, iss_set_q, iss_bank_q};
     result[RES_READ_UNIQUE] = out_miss & iss_get_m_q;
-    result[RES_PARITY] = parity_error;
+    result[RES_PARITY] = state_error | fault_any;
   end
 
   always_ff @(posedge clk) begin
@@ -867,7 +805,7 @@ module l2c_tag_pipeline
     end else begin
       res_valid_q <= decide_q;
       if (decide_q) begin
-        last_changed_q <= go & pre_changed;
+        last_changed_q <= out_miss | out_merge | out_fill;
       end
     end
   end
@@ -885,12 +823,17 @@ module l2c_tag_pipeline
   // REPLAY BUFFER UPDATE
   // A lookup leaves the buffer on every outcome but REPLAY and BACK_INV. This is the
   // same decision as the outcome code, written flat because it ends in a register.
-  logic pre_leave;
+  logic leave_hit;
+  logic leave_miss;
   logic leave;
 
-  assign pre_leave = (~hit_locked & (iss_grant_q | iss_wb_grant_q | (pre_merge)))
-                   | (hit_any ? (hub_pass & hit_leave) : miss_leave);
-  assign leave = ~held_q & ~parity_error & pre_leave;
+  assign leave_hit = |(hit & hw_accept & ~hw_back_inv);
+  assign leave_miss = (is_get & miss_accept & ~no_victim & ~victim_back_inv)
+                    | iss_put_m_q
+                    | (is_probe & ~(vb_hit & ~vb_data_ok));
+  assign leave = ~state_error & ~fault_any & ~rules_block
+               & ((~(|(hit & way_lock)) & (iss_grant_q | iss_wb_grant_q | (iss_get_s_q & mshr_hit & merge_ok & ~vb_hit)))
+                | (~hub_block & (hit_any ? leave_hit : leave_miss)));
 
   assign replay_resolve = decide_q & ~iss_ack_q;
   assign replay_resolve_slot = iss_slot_q;

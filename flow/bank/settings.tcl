@@ -7,7 +7,9 @@ set macros {fakeram_256x64}
 set extra_lefs {}
 set extra_libs {}
 set infer_clock_gates 1
-set clock_period 1111
+# The mapper sees SRAM read data at time zero, so its target leaves out the
+# derated 252 ps access and 58 ps setup of the SRAM paths (1111 - 252 - 58).
+set clock_period 800
 
 # FLOORPLAN
 set utilization 54
