@@ -43,11 +43,11 @@ Tag SRAM m holds ways 2m and 2m+1: way 2m's tag in bits [29:0] with its parity i
 
 A parity error is handled by cleaning the set and replaying the lookup, so the lookup sees a miss one replay later:
 
-- a valid way whose tag has bad parity is rewritten as I with its inclusion, lock and reserved bits cleared;
+- a valid way whose tag has bad parity is rewritten as I with its inclusion and lock bits cleared, and keeps its reserved bit, because an MSHR may still own the way;
 - a state word with bad parity is rewritten as zero, so every way of the set becomes I;
 - acknowledgements ignore tag parity.
 
-The hit itself uses only the tag compare, to keep parity off the critical path. Either error sets `ERROR_STATUS` bit 0. A dirty line lost this way is not recovered.
+The hit itself uses only the tag compare, but the parity result still gates every outcome and the cleanup, so the parity tree on the SRAM read data is the longest path of the decide stage. Either error sets `ERROR_STATUS` bit 0. A dirty line lost this way is not recovered.
 
 Lookup outcomes
 ---------------
