@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 export TMPDIR ?= /tmp
+export FLOW_HOME ?= /opt/orfs/flow
 
 -include flow/flow.mk
 -include flow/top/top.mk
