@@ -34,12 +34,13 @@ def scalar(settings, name, default=None):
 
 
 def rtl_files(settings):
+    # A level that reads a partition as a black box lists its own files.
+    if "rtl_files" in settings:
+        return settings["rtl_files"]
     design = scalar(settings, "design")
     description = os.path.join("designs", design + ".json")
-    if os.path.exists(description):
-        with open(description) as text:
-            return json.load(text)["files"]
-    return settings.get("rtl_files", [])
+    with open(description) as text:
+        return json.load(text)["files"]
 
 
 if __name__ == "__main__":
