@@ -35,4 +35,4 @@ We repeated the synthesis with the count overridden, against the placeholder par
    * - 24
      - 57,694
 
-Each MSHR entry costs about 730 cells. These figures leave out the partition, whose own count comes from its synthesis.
+Each MSHR entry costs about 730 cells. These figures leave out the partition, whose own count comes from its synthesis. With the partition's own view, the top synthesized at 24 entries, the count the RTL now carries, gave 57,660 cells.

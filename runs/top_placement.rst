@@ -6,7 +6,7 @@ The top was placed with the generic stages (`flow/gpl.tcl`, `flow/dpl.tcl`) and 
 Cause
 -----
 
-After the generic placement the functional mode missed by 305 ps and the mbist mode by 1,815 ps. The mbist path started at the BIST select register:
+After the generic placement at 16 MSHRs the functional mode missed by 305 ps and the mbist mode by 1,815 ps. The mbist path started at the BIST select register:
 
 ::
 
@@ -19,36 +19,60 @@ The generic stages read only the functional constraints, where case analysis hol
 Fix
 ---
 
-`flow/top/repair.tcl` runs after `top-place` under the mbist constraints, which leave the select free and time every functional path too. It runs `repair_design`, `repair_timing -setup -setup_margin 10` and a second legalization.
+`flow/top/repair.tcl` runs after `top-place` under the mbist constraints, which leave the select free and time every functional path too. It runs `repair_design`, then `repair_timing -setup -setup_margin 10` with a legalization after it. At 24 MSHRs one round of setup repair stopped at -197 ps with `RSZ-0062` (unable to repair all setup violations), and a second round from the legalized placement went on to the figure below.
 
 .. list-table::
    :header-rows: 1
 
-   * - database
+   * - MSHRs
+     - database
      - func WNS (ps)
      - func TNS (ns)
      - mbist WNS (ps)
      - mbist TNS (ns)
      - SLVT
-   * - `5_dpl.odb` (generic stages)
+   * - 16
+     - `5_dpl.odb` (generic stages)
      - -305.4
      - -430.9
      - -1814.5
      - -682.9
      - 5.8%
-   * - `5_repair.odb`
+   * - 16
+     - `5_repair.odb`, one round
      - -24.4
      - -1.03
      - -24.4
      - -1.03
      - 8.3%
+   * - 24
+     - `5_dpl.odb` (generic stages)
+     - -537.8
+     - -705.5
+     - -3028.9
+     - -1123.4
+     - 6.8%
+   * - 24
+     - `5_repair.odb`, one round
+     - -192.9
+     - -203.2
+     - -192.9
+     - -203.2
+     - 8.8%
+   * - 24
+     - `5_repair.odb`, two rounds
+     - -82.0
+     - -79.9
+     - -82.0
+     - -79.9
+     - 10.3%
 
-The worst remaining path runs inside the probe queue (`u_probe_queue.bi_valid_q[1]` to `bi_line_q[635]`). SRAM inputs have 6.7 ps of slack. Hold at ideal clocks shows 17.7 ps. `report_design_area` gives 48,584 um2 and 57%, macros included.
+At 24 MSHRs the worst paths run from the router's acknowledgement credit register (`u_bank_router.ack_credit_q[1]`) into the probe queue's entry registers (`probe_id_q`, `probe_addr_q`). The repair log ends with 1,770 failing endpoints. This misses the target of about -55 ps by 27 ps. SRAM inputs have 7.4 ps of slack, and hold at ideal clocks shows 17.7 ps. `report_design_area` gives 49,521 um2 and 58%, macros included.
 
 Open
 ----
 
 - The global-placement constraint check fails on `scan_out[9]` to `scan_out[40]`. They are driven by the partition's `scan_out` pins, which have no arc in its view until its chains are stitched.
-- The floorplan stage was run by hand with `flow/top/pins.py` in place of the generic pin script, which cannot place the notch pins or keep the north and east pins off the notch and the banks.
-- The synthesized netlist dates from before the top's design description listed the partition's RTL. The generic synthesis now elaborates the partition instead of reading it as a black box.
+- The partition's view carries a clock tree path of up to 361 ps, the delay of its clock gates into unbuffered nets before its own tree.
+- `signoff run --early` on `5_repair.odb` (MSHR 16) passed lock, placement, constrained and exceptions, and failed sdc. The scan ports carry delays in func and mbist (40% of the period, as in shift), and no `[[timing.port]]` entry gives them a budget in those modes.
 - No clock tree, routing or extraction has been run, and the shift mode was not timed after placement.

@@ -19,9 +19,9 @@ model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "l2c_tag_bank"
-lef = "build/l2c_tag_bank/l2c_tag_bank.lef"
+lef = "build/moray_l2c/bank/l2c_tag_bank.lef"
 gds = "build/l2c_tag_bank/final.gds"
-lib = { slow = "build/l2c_tag_bank/l2c_tag_bank_slow.lib", fast = "build/l2c_tag_bank/l2c_tag_bank_fast.lib" }
+lib = { slow = "build/moray_l2c/bank/l2c_tag_bank_slow.lib", fast = "build/moray_l2c/bank/l2c_tag_bank_fast.lib" }
 
 [[mode]]
 name = "func"
