@@ -45,9 +45,11 @@ module l2c_bank_router
   assign dn_bank = dn_req[RQ_LINE +: 2];
   assign ack_bank = ack_req[RQ_LINE +: 2];
 
+  // The probe queue picks an acknowledgement one cycle before it arrives here, so a bank has
+  // room only with a credit left over after the acknowledgement in flight.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      ack_room[b] = (ack_credit_q[b] != 2'd0);
+      ack_room[b] = (ack_credit_q[b] > 2'(ack_to[b]));
     end
   end
 

@@ -50,23 +50,41 @@ module l2c_home_port
 );
 
   // DOWN CHANNEL
+  localparam int DN_FIFO = DN_CREDITS - 1;            // the head register holds one more
+  localparam int DN_MSG_W = HADN_LINE + LINE_W;       // kind, id and line
+
   logic                            dn_pin_valid_q;
-  logic [63:0]                     dn_pin_data_q;
-  logic [DN_CREDITS-1:0][63:0]     dn_fifo_q;
-  logic [1:0]                      dn_write_q;
-  logic [1:0]                      dn_read_q;
-  logic [2:0]                      dn_count_q;
-  logic                            dn_bypass;
-  logic                            dn_head_valid;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0]                     dn_head;           // reserved bits [63:51] are ignored
+  logic [63:0]                     dn_pin_data_q;     // reserved bits [63:51] are ignored
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0]                      dn_kind;
+  logic [2:0]                      pin_kind;
+  logic                            pin_probe;
+  logic                            pin_grant;
+  logic                            pin_known;
+  logic                            pin_take;
+  logic                            pin_drop;
+  logic                            head_valid_q;
+  logic [DN_MSG_W-1:0]             head_q;
+  logic                            head_probe_q;
+  logic                            head_grant_q;
+  logic                            head_load;
+  logic                            dn_head_valid;
+  logic [DN_MSG_W-1:0]             dn_head;
   logic                            dn_probe;
   logic                            dn_grant;
-  logic                            dn_known;
-  logic                            dn_pop;
+  logic                            dn_send;
+  logic [DN_FIFO-1:0][DN_MSG_W-1:0] dn_fifo_q;
+  logic [DN_FIFO-1:0]              dn_fifo_probe_q;
+  logic [DN_FIFO-1:0]              dn_fifo_grant_q;
+  logic [DN_FIFO-1:0]              dn_write_q;        // one-hot
+  logic [DN_FIFO-1:0]              dn_read_q;         // one-hot
+  logic                            dn_fifo_any_q;
+  logic [1:0]                      dn_fifo_count_q;
   logic                            dn_push;
+  logic                            dn_pop;
+  logic [DN_MSG_W-1:0]             fifo_head;
+  logic                            fifo_head_probe;
+  logic                            fifo_head_grant;
   logic [2:0]                      credit_pending_q;
   logic                            credit_q;
 
@@ -95,45 +113,96 @@ module l2c_home_port
     dn_pin_data_q <= ha_dn_data;
   end
 
+  assign pin_kind = dn_pin_data_q[HADN_KIND +: 3];
+  assign pin_probe = (pin_kind == HA_PROBE_INV) | (pin_kind == HA_PROBE_SHARED);
+  assign pin_grant = (pin_kind == HA_GRANT_S) | (pin_kind == HA_GRANT_E) | (pin_kind == HA_GRANT_M);
+  assign pin_known = pin_probe | pin_grant | (pin_kind == HA_WB_GRANT);
+  assign pin_take = dn_pin_valid_q & pin_known;
+  assign pin_drop = dn_pin_valid_q & ~pin_known;
+
+  // HEAD SELECTION
+  // The head register is the oldest message. While it is empty the FIFO is empty too, and the
+  // pin register is offered to the router directly, so an idle channel adds no cycle.
+  assign dn_head_valid = head_valid_q | pin_take;
+  assign dn_head = head_valid_q ? head_q : dn_pin_data_q[DN_MSG_W-1:0];
+  assign dn_probe = head_valid_q ? head_probe_q : pin_probe;
+  assign dn_grant = head_valid_q ? head_grant_q : pin_grant;
+
+  assign dn_valid = dn_head_valid & (~dn_probe | probe_alloc_ready);
+  assign dn_send = dn_valid & dn_ready;
+
   // ARRIVAL-ORDER FIFO
-  assign dn_bypass = (dn_count_q == 3'd0);
-  assign dn_head_valid = dn_bypass ? dn_pin_valid_q : 1'b1;
-  assign dn_head = dn_bypass ? dn_pin_data_q : dn_fifo_q[dn_read_q];
-  assign dn_push = dn_pin_valid_q & ~(dn_bypass & dn_pop);
+  // Every message behind a valid head is written at the write pointer. The pointer advances
+  // only when the message stays, so no write enable waits for the router's decision.
+  assign dn_push = pin_take & head_valid_q & ~(dn_send & ~dn_fifo_any_q);
+  assign dn_pop = head_valid_q & dn_send & dn_fifo_any_q;
 
   always_ff @(posedge clk) begin
-    if (dn_push) begin
-      dn_fifo_q[dn_write_q] <= dn_pin_data_q;
+    for (int e = 0; e < DN_FIFO; e++) begin
+      if (pin_take && head_valid_q && dn_write_q[e]) begin
+        dn_fifo_q[e] <= dn_pin_data_q[DN_MSG_W-1:0];
+        dn_fifo_probe_q[e] <= pin_probe;
+        dn_fifo_grant_q[e] <= pin_grant;
+      end
+    end
+  end
+
+  always_comb begin
+    fifo_head = '0;
+    fifo_head_probe = 1'b0;
+    fifo_head_grant = 1'b0;
+    for (int e = 0; e < DN_FIFO; e++) begin
+      fifo_head = fifo_head | ({DN_MSG_W{dn_read_q[e]}} & dn_fifo_q[e]);
+      fifo_head_probe = fifo_head_probe | (dn_read_q[e] & dn_fifo_probe_q[e]);
+      fifo_head_grant = fifo_head_grant | (dn_read_q[e] & dn_fifo_grant_q[e]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dn_write_q <= '0;
-      dn_read_q <= '0;
-      dn_count_q <= '0;
+      dn_write_q <= DN_FIFO'(1);
+      dn_read_q <= DN_FIFO'(1);
+      dn_fifo_count_q <= '0;
+      dn_fifo_any_q <= 1'b0;
     end else begin
       if (dn_push) begin
-        dn_write_q <= dn_write_q + 2'd1;
+        dn_write_q <= {dn_write_q[DN_FIFO-2:0], dn_write_q[DN_FIFO-1]};
       end
-      if (dn_pop && !dn_bypass) begin
-        dn_read_q <= dn_read_q + 2'd1;
+      if (dn_pop) begin
+        dn_read_q <= {dn_read_q[DN_FIFO-2:0], dn_read_q[DN_FIFO-1]};
       end
-      dn_count_q <= dn_count_q + 3'(dn_push) - 3'(dn_pop && !dn_bypass);
+      dn_fifo_count_q <= dn_fifo_count_q + 2'(dn_push) - 2'(dn_pop);
+      dn_fifo_any_q <= (dn_fifo_count_q + 2'(dn_push) - 2'(dn_pop)) != 2'd0;
+    end
+  end
+
+  // HEAD REGISTER
+  // It loads from the FIFO when that holds anything, else from the pin register, which then
+  // stays only if the router did not take it this cycle.
+  assign head_load = ~head_valid_q | dn_send;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+    end else if (head_load) begin
+      head_valid_q <= dn_fifo_any_q | (pin_take & (head_valid_q | ~dn_send));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_q <= dn_fifo_any_q ? fifo_head : dn_pin_data_q[DN_MSG_W-1:0];
+      head_probe_q <= dn_fifo_any_q ? fifo_head_probe : pin_probe;
+      head_grant_q <= dn_fifo_any_q ? fifo_head_grant : pin_grant;
     end
   end
 
   // DOWN-CLASS REQUEST
-  assign dn_kind = dn_head[HADN_KIND +: 3];
-  assign dn_probe = (dn_kind == HA_PROBE_INV) | (dn_kind == HA_PROBE_SHARED);
-  assign dn_grant = (dn_kind == HA_GRANT_S) | (dn_kind == HA_GRANT_E) | (dn_kind == HA_GRANT_M);
-  assign dn_known = dn_probe | dn_grant | (dn_kind == HA_WB_GRANT);
-
   always_comb begin
     dn_req = '0;
     dn_req[RQ_LINE +: LINE_W] = dn_head[HADN_LINE +: LINE_W];
     dn_req[RQ_ID +: 8] = dn_head[HADN_ID +: 8];
-    case (dn_kind)
+    case (dn_head[HADN_KIND +: 3])
       HA_PROBE_INV: begin
         dn_req[RQ_KIND +: 3] = RQ_PROBE_INV;
         dn_req[RQ_ID +: 8] = 8'(probe_alloc_index);
@@ -160,23 +229,21 @@ module l2c_home_port
     endcase
   end
 
-  assign dn_valid = dn_head_valid & dn_known & (~dn_probe | probe_alloc_ready);
-  assign dn_pop = (dn_valid & dn_ready) | (dn_head_valid & ~dn_known);
-
-  assign probe_alloc_valid = dn_valid & dn_ready & dn_probe;
+  assign probe_alloc_valid = dn_send & dn_probe;
   assign probe_alloc_id = dn_head[HADN_ID +: 8];
   assign probe_alloc_line = dn_head[HADN_LINE +: LINE_W];
-  assign grant_sent = dn_valid & dn_ready & dn_grant;
+  assign grant_sent = dn_send & dn_grant;
   assign grant_sent_id = dn_head[HADN_ID +: 5];
 
   // DOWN CREDITS
   // The reset loads all DN_CREDITS credits as pending, and they return one a cycle after it.
+  // A message of an unknown kind is dropped at the pin register and returns its credit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_pending_q <= 3'(DN_CREDITS);
       credit_q <= 1'b0;
     end else begin
-      credit_pending_q <= credit_pending_q + 3'(dn_pop) - 3'(credit_pending_q != 3'd0);
+      credit_pending_q <= credit_pending_q + 3'(dn_send) + 3'(pin_drop) - 3'(credit_pending_q != 3'd0);
       credit_q <= (credit_pending_q != 3'd0);
     end
   end

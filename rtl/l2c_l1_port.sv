@@ -79,6 +79,7 @@ module l2c_l1_port
   logic [4:0]                  rsp_write_q;
   logic [4:0]                  rsp_read_q;
   logic [5:0]                  rsp_count_q;
+  logic [5:0]                  rsp_count_pushed;
   logic [5:0]                  rsp_count_next;
   logic                        rsp_stall_q;
   logic [BANKS-1:0]            record_push;
@@ -89,22 +90,34 @@ module l2c_l1_port
   logic [3:0][RECORD_W-1:0]       lane_data;
   logic [3:0][2:0]             lane_row;
 
-  // EXPANSION AND OUTPUT
-  logic [RECORD_W-1:0]            head;
+  // HEAD RECORD AND EXPANSION
+  logic                        head_valid_q;
+  logic [RECORD_W-1:0]         head_q;
+  logic                        head_free;
+  logic                        queue_any;
+  logic                        queue_pop;
   logic [2:0]                  head_kind;
   logic                        head_unique;
   logic [1:0]                  head_mask;
   logic [7:0]                  head_txn;
   logic [LINE_W-1:0]           head_line;
-  logic                        head_valid;
   logic [1:0]                  step_q;
   logic                        inv_first_done_q;
-  logic                        out_valid_q;
-  logic [79:0]                 out_data_q;
-  logic                        out_free;
   logic                        emit;
   logic                        emit_last;
   logic [79:0]                 message;
+
+  // OUTPUT BUFFER AND PIN REGISTER
+  logic [1:0][79:0]            buffer_q;
+  logic [1:0]                  buffer_count_q;
+  logic                        buffer_write_q;
+  logic                        buffer_read_q;
+  logic                        buffer_room;
+  logic                        buffer_any;
+  logic                        buffer_pop;
+  logic                        out_valid_q;
+  logic [79:0]                 out_data_q;
+  logic                        out_free;
 
   // REQUEST PIN REGISTER
   always_comb begin
@@ -251,18 +264,28 @@ module l2c_l1_port
     end
   end
 
+  // HEAD RECORD
+  // The oldest record is registered before it is expanded, so the queue read and the MSHR read
+  // of a fill never share a cycle.
+  assign queue_any = (rsp_count_q != 6'd0);
+  assign head_free = ~head_valid_q | (emit & emit_last);
+  assign queue_pop = head_free & queue_any;
+
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      head_q <= rsp_fifo_q[rsp_read_q];
+    end
+  end
+
   // RESPONSE EXPANSION
-  assign head = rsp_fifo_q[rsp_read_q];
-  assign head_kind = head[0 +: 3];
-  assign head_unique = head[3];
-  assign head_mask = head[4 +: 2];
-  assign head_txn = head[6 +: 8];
-  assign head_line = head[14 +: LINE_W];
-  assign head_valid = (rsp_count_q != 6'd0);
+  assign head_kind = head_q[0 +: 3];
+  assign head_unique = head_q[3];
+  assign head_mask = head_q[4 +: 2];
+  assign head_txn = head_q[6 +: 8];
+  assign head_line = head_q[14 +: LINE_W];
   assign fill_id = head_txn[4:0];
 
-  assign out_free = ~out_valid_q | l1_rsp_ready;
-  assign emit = head_valid & out_free;
+  assign emit = head_valid_q & buffer_room;
 
   always_comb begin
     message = '0;
@@ -295,7 +318,10 @@ module l2c_l1_port
     endcase
   end
 
-  assign rsp_count_next = rsp_count_q + 6'(record_count) - 6'(emit & emit_last);
+  // The pop is late in the cycle, so it only selects between two counts added without it. The
+  // stall level ignores the pop and may assert one cycle early.
+  assign rsp_count_pushed = rsp_count_q + 6'(record_count);
+  assign rsp_count_next = queue_pop ? rsp_count_pushed - 6'd1 : rsp_count_pushed;
 
   assign retire_valid = emit & emit_last & (head_kind == RECORD_FILL);
   assign retire_id = head_txn[4:0];
@@ -306,16 +332,21 @@ module l2c_l1_port
       rsp_read_q <= '0;
       rsp_count_q <= '0;
       rsp_stall_q <= 1'b0;
+      head_valid_q <= 1'b0;
       step_q <= '0;
       inv_first_done_q <= 1'b0;
-      out_valid_q <= 1'b0;
     end else begin
       rsp_write_q <= rsp_write_q + 5'(record_count);
       rsp_count_q <= rsp_count_next;
-      rsp_stall_q <= (rsp_count_next > 6'(RSP_STALL_LEVEL));
+      rsp_stall_q <= (rsp_count_pushed > 6'(RSP_STALL_LEVEL));
+      if (queue_pop) begin
+        rsp_read_q <= rsp_read_q + 5'd1;
+      end
+      if (head_free) begin
+        head_valid_q <= queue_any;
+      end
       if (emit) begin
         if (emit_last) begin
-          rsp_read_q <= rsp_read_q + 5'd1;
           step_q <= '0;
           inv_first_done_q <= 1'b0;
         end else begin
@@ -323,15 +354,54 @@ module l2c_l1_port
           inv_first_done_q <= 1'b1;
         end
       end
-      if (out_free) begin
-        out_valid_q <= head_valid;
+    end
+  end
+
+  // OUTPUT BUFFER
+  // Two messages wait between the expansion and the pin register. The expansion sees only the
+  // registered count, which keeps l1_rsp_ready out of the queue and the MSHR read, and two
+  // entries still allow a message every cycle.
+  assign buffer_room = (buffer_count_q != 2'd2);
+  assign buffer_any = (buffer_count_q != 2'd0);
+  assign out_free = ~out_valid_q | l1_rsp_ready;
+  assign buffer_pop = out_free & buffer_any;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (emit && buffer_write_q == 1'(e)) begin
+        buffer_q[e] <= message;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (emit) begin
-      out_data_q <= message;
+    if (!rst_n) begin
+      buffer_count_q <= '0;
+      buffer_write_q <= 1'b0;
+      buffer_read_q <= 1'b0;
+    end else begin
+      buffer_count_q <= buffer_count_q + 2'(emit) - 2'(buffer_pop);
+      if (emit) begin
+        buffer_write_q <= ~buffer_write_q;
+      end
+      if (buffer_pop) begin
+        buffer_read_q <= ~buffer_read_q;
+      end
+    end
+  end
+
+  // L1_RSP PIN REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+    end else if (out_free) begin
+      out_valid_q <= buffer_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_pop) begin
+      out_data_q <= buffer_q[buffer_read_q];
     end
   end
 

@@ -61,6 +61,10 @@ module l2c_probe_queue
   logic [3:0]                    header_index;
   logic                          data_any;
   logic [3:0]                    data_index;
+  logic                          alloc_write_q;
+  logic [3:0]                    alloc_index_q;
+  logic [7:0]                    alloc_probe_id_q;
+  logic [LINE_W-1:0]             alloc_line_q;
 
   // BACK-INVALIDATION ENTRIES
   logic [BI_ENTRIES-1:0]             bi_valid_q;
@@ -72,6 +76,7 @@ module l2c_probe_queue
   logic [BANKS-1:0]                  bi_need;
   logic [BANKS-1:0][1:0]             bi_mask;
   logic [BANKS-1:0][3:0]             bi_slot;
+  logic [BANKS-1:0][BI_ENTRIES-1:0]  bi_slot_pick;
   logic [3:0][BI_ENTRIES-1:0]        free_pick;
   logic [3:0][3:0]                   free_index;
   logic [BI_ENTRIES-1:0]             bi_write;
@@ -100,10 +105,19 @@ module l2c_probe_queue
   logic [31:0]                   stage_b_data_q;
 
   // ACK SELECTION
+  logic [BI_ENTRIES-1:0]         ack_ready;
+  logic [BI_ENTRIES-1:0]         ack_grant;         // one-hot
+  logic [BI_ENTRIES-1:0]         ack_source_of;
+  logic [BI_ENTRIES-1:0]         ack_final_of;
   logic                          ack_any;
   logic [3:0]                    ack_index;
   logic                          ack_source;
   logic                          ack_final;
+  logic                          ack_with_data;
+  logic [LINE_W-1:0]             ack_line;
+  logic [63:0]                   ack_pick;
+  logic                          ack_valid_q;
+  logic [63:0]                   ack_req_q;
 
   // PROBE ALLOCATION
   always_comb begin
@@ -211,16 +225,29 @@ module l2c_probe_queue
     end
   end
 
+  // The id and line of a new entry are written one cycle after its valid bit, so the wide
+  // write enables come from registers. Nothing reads them before the bank answers the probe.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_write_q <= 1'b0;
+    end else begin
+      alloc_write_q <= alloc_valid;
+    end
+    alloc_index_q <= alloc_index;
+    alloc_probe_id_q <= alloc_probe_id;
+    alloc_line_q <= alloc_line;
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PROBES; p++) begin
       if (probe_write[p]) begin
         probe_result_q[p] <= probe_write_result[p];
         probe_line_vb_q[p] <= probe_write_vb[p];
       end
-    end
-    if (alloc_valid) begin
-      probe_id_q[alloc_index] <= alloc_probe_id;
-      probe_addr_q[alloc_index] <= alloc_line;
+      if (alloc_write_q && alloc_index_q == 4'(p)) begin
+        probe_id_q[p] <= alloc_probe_id_q;
+        probe_addr_q[p] <= alloc_line_q;
+      end
     end
   end
 
@@ -256,6 +283,7 @@ module l2c_probe_queue
         bi_mask[b] = 2'b10;
       end
       bi_slot[b] = free_index[rank];
+      bi_slot_pick[b] = free_pick[rank];
       rank = rank + 2'(bi_need[b]);
     end
   end
@@ -267,7 +295,7 @@ module l2c_probe_queue
       bi_write_line[e] = '0;
       bi_write_way[e] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        if (bi_need[b] && bi_slot[b] == 4'(e)) begin
+        if (bi_need[b] && bi_slot_pick[b][e]) begin
           bi_write[e] = 1'b1;
           bi_write_mask[e] = bi_write_mask[e] | bi_mask[b];
           bi_write_line[e] = bi_write_line[e] | res_data[b][RES_VICTIM_LINE +: LINE_W];
@@ -336,30 +364,56 @@ module l2c_probe_queue
   assign answer_data = (answer_kind != WB_ACK);
 
   // ACK SELECTION
+  // Every entry works out its own source and final flag, and the lowest ready entry is picked
+  // as a one-hot grant, so the picked fields are a plain AND-OR.
   always_comb begin
-    ack_any = 1'b0;
-    ack_index = '0;
-    for (int e = BI_ENTRIES - 1; e >= 0; e--) begin
-      if (bi_valid_q[e] && (|bi_ack_q[e]) && ack_room[bi_line_q[e][1:0]]) begin
-        ack_any = 1'b1;
-        ack_index = 4'(e);
-      end
+    for (int e = 0; e < BI_ENTRIES; e++) begin
+      ack_ready[e] = bi_valid_q[e] & (|bi_ack_q[e]) & ack_room[bi_line_q[e][1:0]];
+      ack_source_of[e] = ~bi_ack_q[e][0];
+      ack_final_of[e] = ~bi_wait_q[e][~ack_source_of[e]] & ~bi_ack_q[e][~ack_source_of[e]];
     end
-    ack_source = ~bi_ack_q[ack_index][0];
-    ack_final = ~bi_wait_q[ack_index][~ack_source] & ~bi_ack_q[ack_index][~ack_source];
+    ack_grant = ack_ready & ~(ack_ready - BI_ENTRIES'(1));
+    ack_any = |ack_ready;
   end
 
   always_comb begin
-    ack_req = '0;
-    ack_req[RQ_KIND +: 3] = RQ_ACK;
-    ack_req[RQ_LINE +: LINE_W] = bi_line_q[ack_index];
-    ack_req[RQ_SRC] = ack_source;
-    ack_req[RQ_ID +: 8] = 8'(ack_index);
-    ack_req[RQ_FINAL] = ack_final;
-    ack_req[RQ_WITH_DATA] = bi_data_q[ack_index][ack_source];
+    ack_index = '0;
+    ack_source = 1'b0;
+    ack_final = 1'b0;
+    ack_with_data = 1'b0;
+    ack_line = '0;
+    for (int e = 0; e < BI_ENTRIES; e++) begin
+      ack_index = ack_index | ({4{ack_grant[e]}} & 4'(e));
+      ack_source = ack_source | (ack_grant[e] & ack_source_of[e]);
+      ack_final = ack_final | (ack_grant[e] & ack_final_of[e]);
+      ack_with_data = ack_with_data | (ack_grant[e] & bi_data_q[e][ack_source_of[e]]);
+      ack_line = ack_line | ({LINE_W{ack_grant[e]}} & bi_line_q[e]);
+    end
   end
 
-  assign ack_valid = ack_any;
+  always_comb begin
+    ack_pick = '0;
+    ack_pick[RQ_KIND +: 3] = RQ_ACK;
+    ack_pick[RQ_LINE +: LINE_W] = ack_line;
+    ack_pick[RQ_SRC] = ack_source;
+    ack_pick[RQ_ID +: 8] = 8'(ack_index);
+    ack_pick[RQ_FINAL] = ack_final;
+    ack_pick[RQ_WITH_DATA] = ack_with_data;
+  end
+
+  // ACK OUTPUT REGISTER
+  // The router always takes a registered acknowledgement, because ack_room already counts it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_valid_q <= 1'b0;
+    end else begin
+      ack_valid_q <= ack_any;
+    end
+    ack_req_q <= ack_pick;
+  end
+
+  assign ack_valid = ack_valid_q;
+  assign ack_req = ack_req_q;
 
   // BACK-INVALIDATION ENTRY STATE
   always_ff @(posedge clk) begin
@@ -368,10 +422,12 @@ module l2c_probe_queue
       bi_wait_q <= '0;
       bi_ack_q <= '0;
     end else begin
-      if (ack_any) begin
-        bi_ack_q[ack_index][ack_source] <= 1'b0;
-        if (ack_final) begin
-          bi_valid_q[ack_index] <= 1'b0;
+      for (int e = 0; e < BI_ENTRIES; e++) begin
+        if (ack_grant[e]) begin
+          bi_ack_q[e][ack_source_of[e]] <= 1'b0;
+          if (ack_final_of[e]) begin
+            bi_valid_q[e] <= 1'b0;
+          end
         end
       end
       if (answer_valid) begin
