@@ -28,10 +28,10 @@ CHECK_CORES ?= 4
 check-bench: check-bench-bank check-bench-top
 
 check-bench-bank:
-	signoff run signoff/l2c_tag_bank.toml --only lock,design,bench,mutants -j $(CHECK_CORES) --out build/signoff/ci_bank_bench
+	signoff run signoff/l2c_tag_bank.toml --only lock,design,bench,mutants,coverage -j $(CHECK_CORES) --out build/signoff/ci_bank_bench
 
 check-bench-top:
-	signoff run signoff/moray_l2c.toml --only lock,design,bench,mutants -j $(CHECK_CORES) --out build/signoff/ci_top_bench
+	signoff run signoff/moray_l2c.toml --only lock,design,bench,mutants,coverage -j $(CHECK_CORES) --out build/signoff/ci_top_bench
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
 # The partition from its globally placed database, the top from its netlist.

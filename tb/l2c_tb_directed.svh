@@ -35,6 +35,215 @@
     wait_quiet(20);
   endtask
 
+  // Way that holds a line, as the data-array model saw it filled
+  function automatic int way_of(logic [39:0] line);
+    for (int way = 0; way < WAYS; way++) begin
+      logic [12:0] key = array_key(bank_of(line), set_of(line), way);
+      if (array_line.exists(key) && array_line[key] == line)
+        return way;
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_inv(int source, int count, int limit = 500);
+    longint start = cycle;
+    while (inv_seen[source] < count && cycle - start < limit)
+      cycles(1);
+    if (inv_seen[source] < count)
+      fail($sformatf("%0d of %0d INV messages reached L1%s", inv_seen[source], count, source ? "D" : "I"));
+  endtask
+
+  // DOWN ORDER BEHIND A BACK-INVALIDATION
+  // With every MSHR busy, six misses replay in the bank, a probe waiting on L1I sits among them in
+  // the given replay slot, and a second probe waiting on L1I takes slot 7. Only the first
+  // acknowledgement is let through, so later probes to the second probe's set reuse the first
+  // probe's slot and must stay behind slot 7.
+  task automatic down_order_behind_lock(int bank, int first_slot);
+    logic [39:0] first_held = make_line(bank, 130, 1);
+    logic [39:0] second_held = make_line(bank, 131, 2);
+    int first;
+    int second;
+    int later [5];
+    longint start;
+    request(L1I, L1_GET_S, first_held);
+    request(L1I, L1_GET_S, second_held);
+    wait_quiet(20);
+    grant_hold = 1;
+    for (int i = 0; i < mshr_count; i++)
+      void'(l1_send(L1D, L1_GET_S, make_line((bank + 1 + i % 3) % BANKS, 100 + i / 3, 70 + bank)));
+    start = cycle;
+    while (reads_active() < mshr_count && cycle - start < 2000)
+      cycles(1);
+    for (int i = 0; i < first_slot; i++)
+      void'(l1_send(L1I, L1_GET_S, make_line(bank, 132 + i, 70)));
+    cycles(40);
+    wb_hold = 1;
+    inv_seen[L1I] = 0;
+    first = ha_probe(HA_PROBE_INV, first_held);
+    wait_inv(L1I, 1);
+    for (int i = first_slot; i < 6; i++)
+      void'(l1_send(L1I, L1_GET_S, make_line(bank, 132 + i, 70)));
+    cycles(60);
+    second = ha_probe(HA_PROBE_INV, second_held);
+    wait_inv(L1I, 2);
+    wb_pass = 1;
+    wb_hold = 0;
+    wait_probe(first);
+    foreach (later[i])
+      later[i] = ha_probe(i % 2 ? HA_PROBE_SHARED : HA_PROBE_INV, make_line(bank, 131, 10 + i));
+    cycles(120);
+    foreach (later[i])
+      if (ha_probes[later[i]].acked)
+        fail($sformatf("probe of line %s answered while an older probe to its set waits", hex_line(ha_probes[later[i]].line)));
+    wb_pass = -1;
+    grant_hold = 0;
+    wait_probe(second);
+    foreach (later[i])
+      wait_probe(later[i]);
+    for (int i = 0; i < 5; i++)
+      if (probe_ack_cycle[later[i]] <= probe_ack_cycle[i == 0 ? second : later[i - 1]])
+        fail($sformatf("probes to set 131 of bank %0d answered out of arrival order", bank));
+    wait_quiet();
+  endtask
+
+  // PROBE QUEUE PAST ITS FIRST ENTRIES
+  // Fourteen probes park in two banks behind probes that wait on L1I, so later probes take
+  // entries 14 and 15. A dirty line's data then leaves from there while no lower entry has data.
+  task automatic probe_queue_high_entries();
+    for (int round = 0; round < 2; round++) begin
+      int parked [14];
+      int pair [2];
+      int park_banks [2];
+      int test_banks [2];
+      park_banks = round ? '{2, 3} : '{0, 1};
+      test_banks = round ? '{0, 1} : '{2, 3};
+      for (int k = 0; k < 2; k++) begin
+        request(L1I, L1_GET_S, make_line(park_banks[k], 140, 1));
+        make_dirty(make_line(test_banks[k], 141, 1 + round));
+        request(L1I, L1_GET_S, make_line(test_banks[k], 142, 1 + round));
+        l1_drop(L1I, make_line(test_banks[k], 142, 1 + round));
+        make_dirty(make_line(test_banks[k], 143, 1 + round));
+      end
+      wait_quiet(20);
+      wb_hold = 1;
+      inv_seen[L1I] = 0;
+      for (int i = 0; i < 14; i++)
+        parked[i] = ha_probe(HA_PROBE_INV, make_line(park_banks[i / 7], 140, 1 + i % 7));
+      wait_inv(L1I, 2);
+      for (int k = 0; k < 2; k++) begin
+        probe(HA_PROBE_SHARED, make_line(test_banks[k], 141, 1 + round));
+        probe(HA_PROBE_SHARED, make_line(test_banks[k], 142, 1 + round));
+      end
+      // Two at once take entries 14 and 15
+      foreach (pair[k])
+        pair[k] = ha_probe(HA_PROBE_SHARED, make_line(test_banks[k], 143, 1 + round));
+      foreach (pair[k])
+        wait_probe(pair[k], 500);
+      foreach (parked[i])
+        if (ha_probes[parked[i]].acked)
+          fail($sformatf("probe of line %s answered while an older probe to its set waits", hex_line(ha_probes[parked[i]].line)));
+      wb_hold = 0;
+      foreach (parked[i])
+        wait_probe(parked[i]);
+      wait_quiet();
+    end
+  endtask
+
+  // BACK-INVALIDATION TABLE PAST ITS FIRST ENTRIES
+  // Eight upgrades hold table entries 0 to 7 on L1I's held acknowledgements. Two probes then
+  // back-invalidate close together, the second in bank 3 on a line that both L1s hold, so it
+  // takes entry 9 and must wait for both answers.
+  task automatic table_high_entries();
+    for (int trial = 0; trial < 6; trial++) begin
+      logic [39:0] upgrades [8];
+      logic [39:0] single;
+      logic [39:0] both;
+      int lower_bank = trial % 3;
+      int delay = trial / 3;
+      int ids [2];
+      for (int i = 0; i < 8; i++) begin
+        upgrades[i] = make_line(i % 3, 150 + i, 1 + trial);
+        request(L1I, L1_GET_S, upgrades[i]);
+        request(L1D, L1_GET_S, upgrades[i]);
+      end
+      single = make_line(lower_bank, 160, 1 + trial);
+      both = make_line(3, 161, 1 + trial);
+      request(L1I, L1_GET_S, single);
+      request(L1I, L1_GET_S, both);
+      request(L1D, L1_GET_S, both);
+      wait_quiet(20);
+      wb_hold = 1;
+      inv_seen[L1I] = 0;
+      foreach (upgrades[i])
+        void'(l1_send(L1D, L1_GET_M, upgrades[i]));
+      wait_inv(L1I, 8);
+      ids[0] = ha_probe(HA_PROBE_INV, single);
+      cycles(delay);
+      ids[1] = ha_probe(HA_PROBE_INV, both);
+      cycles(80);
+      if (inv_seen[L1I] < 9)
+        fail($sformatf("probe of line %s found no back-invalidation entry with eight of them free", hex_line(single)));
+      wb_hold = 0;
+      wait_probe(ids[0]);
+      wait_probe(ids[1]);
+      wait_quiet();
+    end
+  endtask
+
+  // DIRTY VICTIMS WITH WIDE TAGS
+  // Tags with every high bit set, so each victim's line address is checked bit for bit, first for
+  // pseudo-LRU victims and then for the lowest unreserved way when the pseudo-LRU way is reserved.
+  task automatic wide_tag_victims(int bank, int set);
+    int wide = 32'h3FFF_FF00;
+    logic [39:0] first_miss = make_line(bank, set, wide + 40);
+    logic [39:0] second_miss = make_line(bank, set, wide + 41);
+    int reserved_way = -1;
+    longint start;
+    for (int i = 0; i < 2 * WAYS; i++)
+      make_dirty(make_line(bank, set, wide + i));
+    wait_quiet();
+
+    // Reserve the pseudo-LRU way, then touch its sibling, its neighbour pair and the other half
+    grant_hold = 1;
+    void'(l1_send(L1I, L1_GET_S, first_miss));
+    start = cycle;
+    while (reserved_way < 0 && cycle - start < 300) begin
+      cycles(1);
+      foreach (ha_wbs[i])
+        if (ha_wbs[i].active && bank_of(ha_wbs[i].line) == bank && set_of(ha_wbs[i].line) == set)
+          reserved_way = way_of(ha_wbs[i].line);
+    end
+    if (reserved_way < 0)
+      fail($sformatf("miss to full set %0d of bank %0d evicted no dirty line", set, bank));
+    else begin
+      request(L1I, L1_GET_S, array_line[array_key(bank, set, reserved_way ^ 1)]);
+      request(L1I, L1_GET_S, array_line[array_key(bank, set, reserved_way ^ 2)]);
+      request(L1I, L1_GET_S, array_line[array_key(bank, set, reserved_way ^ 4)]);
+      void'(l1_send(L1I, L1_GET_S, second_miss));
+      wait_read(second_miss);
+    end
+    grant_hold = 0;
+    wait_quiet();
+
+    // Ways 0 to 6 locked by granted writebacks whose data is held, so the next miss evicts way 7
+    // as the lowest eligible way. A PUT_GRANT leaves nothing to replay.
+    for (int way = 0; way < WAYS - 1; way++)
+      request(L1D, L1_GET_M, array_line[array_key(bank, set, way)]);
+    wait_quiet(20);
+    wb_hold = 1;
+    for (int way = 0; way < WAYS - 1; way++)
+      void'(l1_send(L1D, L1_PUT_M, array_line[array_key(bank, set, way)]));
+    start = cycle;
+    while (wb_queue.size() < WAYS - 1 && cycle - start < 500)
+      cycles(1);
+    if (wb_queue.size() < WAYS - 1)
+      fail($sformatf("%0d of %0d writebacks granted in set %0d of bank %0d", wb_queue.size(), WAYS - 1, set, bank));
+    void'(l1_send(L1I, L1_GET_S, make_line(bank, set, wide + 42)));
+    wait_read(make_line(bank, set, wide + 42));
+    wb_hold = 0;
+    wait_quiet();
+  endtask
+
   // RACES
   task automatic run_races();
     logic [39:0] line;
@@ -68,18 +277,17 @@
       wait_quiet();
     end
 
-    // R2 four misses to one line
-    for (int bank = 0; bank < BANKS; bank++) begin
-      line = make_line(bank, 30, 5);
-      reads_before = reads_seen;
-      void'(l1_send(L1I, L1_GET_S, line));
-      void'(l1_send(L1D, L1_GET_S, line));
-      void'(l1_send(L1I, L1_GET_S, line));
-      void'(l1_send(L1D, L1_GET_S, line));
-      wait_quiet();
-      if (reads_seen - reads_before != 1)
-        fail($sformatf("four misses to line %s sent %0d reads", hex_line(line), reads_seen - reads_before));
-    end
+    // R2 four misses to one line, then six, of which two cannot merge
+    for (int count = 4; count <= 6; count += 2)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        line = make_line(bank, 30, count);
+        reads_before = reads_seen;
+        for (int i = 0; i < count; i++)
+          void'(l1_send(i % 2 ? L1D : L1I, L1_GET_S, line));
+        wait_quiet();
+        if (reads_seen - reads_before != 1)
+          fail($sformatf("%0d misses to line %s sent %0d reads", count, hex_line(line), reads_seen - reads_before));
+      end
     // R2 refused upgrade, then a read
     for (int bank = 0; bank < BANKS; bank++) begin
       line = make_line(bank, 31, 5);
@@ -230,6 +438,15 @@
     for (int i = 0; i < 4; i++)
       request(L1I, L1_GET_S, make_line(1, 85, 20 + i));
     request(L1D, L1_GET_S, line);
+    wait_quiet();
+
+    // Down order, queue and table limits
+    down_order_behind_lock(0, 3);
+    down_order_behind_lock(1, 1);
+    down_order_behind_lock(2, 4);
+    down_order_behind_lock(3, 0);
+    probe_queue_high_entries();
+    table_high_entries();
 
     make_pool(4'b0011, 1, 12);
     flush_and_check();
@@ -375,6 +592,9 @@
     cycles(200);
     grant_hold = 0;
     wait_quiet(40, 20000);
+
+    wide_tag_victims(0, 250);
+    wide_tag_victims(3, 251);
 
     make_pool(4'b0001, 1, 12);
     flush_and_check();

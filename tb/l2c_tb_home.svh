@@ -52,6 +52,8 @@
   ha_read_t ha_reads [256];
   ha_wb_t ha_wbs [VB_LINES];
   ha_probe_t ha_probes [256];
+  longint probe_ack_cycle [256];
+  bit probe_took_ungranted [VB_LINES];   // a probe took the data before WB_GRANT was sent
   byte ha_directory [logic [39:0]];
   bit ha_probing [logic [39:0]];
   dn_msg_t dn_queue [$];
@@ -222,6 +224,7 @@
           fail($sformatf("second WRITEBACK for line %s", hex_line(line)));
         if (!ha_holds_exclusive(line))
           fail($sformatf("WRITEBACK of line %s, which the slice does not own", hex_line(line)));
+        probe_took_ungranted[id] = 0;
         ha_wbs[id] = '{active: 1, line: line, arrival: cycle, grant_at: cycle + random_below(wb_grant_delay_max + 1),
                        granted: 0, beats: 0, data: '0, probe_took: 0};
       end
@@ -282,6 +285,7 @@
         bit [1:0] result = payload[1:0];
         trace(line, $sformatf("PROBE_ACK id %0d result %0d", id, result));
         probe_acks_seen++;
+        probe_ack_cycle[id] = cycle;
         if (!ha_probes[id].active || ha_probes[id].acked) begin
           fail($sformatf("PROBE_ACK with id %0d, which has no probe waiting", id));
           return;
@@ -301,8 +305,10 @@
           if (!ha_holds_exclusive(line) && !wb_active_for(line))
             fail($sformatf("PROBE_ACK with data for line %s, which the slice does not own", hex_line(line)));
           foreach (ha_wbs[i])
-            if (ha_wbs[i].active && ha_wbs[i].line == line)
+            if (ha_wbs[i].active && ha_wbs[i].line == line) begin
               ha_wbs[i].probe_took = 1;
+              probe_took_ungranted[i] = !ha_wbs[i].granted;
+            end
         end
         else if (granted_writeback_of(line))
           // The writeback was granted ahead of the probe, so its beats carry the data.
@@ -345,6 +351,9 @@
         end
         if (beat != ha_wbs[id].beats)
           fail($sformatf("WB_DATA %0d beat %0d out of order", id, beat));
+        // A probe that took the line's data leaves it clean, so the grant must be answered WB_CANCEL.
+        if (beat == 0 && ha_wbs[id].probe_took && probe_took_ungranted[id])
+          fail($sformatf("WB_DATA for line %s after a probe took its data", hex_line(ha_wbs[id].line)));
         ha_wbs[id].data[128*beat +: 128] = payload;
         ha_wbs[id].beats++;
         if (ha_wbs[id].beats == 4) begin

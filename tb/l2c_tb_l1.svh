@@ -45,6 +45,7 @@
   bit rsp_stalls = 0;
   int rsp_stall_left = 0;
   bit wb_hold = 0;
+  int wb_pass = -1;                  // messages still let through, or -1 for no limit
   bit wb_release_armed = 0;          // release on the next READ_TO_SLICE
   longint wb_release_cycle = 0;
   int inv_seen [2] = '{0, 0};

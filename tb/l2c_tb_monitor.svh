@@ -142,6 +142,8 @@
         trace(message.line, $sformatf("l1_wb kind %0d from L1%s ends", message.kind, message.source ? "D" : "I"));
         void'(wb_queue.pop_front());
         wb_beat = 0;
+        if (wb_pass > 0)
+          wb_pass--;
         if (!ignore && message.kind != WB_ACK)
           captured.push_back('{source: message.source, line: message.line, data: beats_in[message.source], last_cycle: cycle});
       end
@@ -179,7 +181,8 @@
       wb_release_cycle = 0;
       wb_hold = 0;
     end
-    if (wb_queue.size() > 0 && (wb_beat > 0 || l1_wb_valid || (!wb_hold && !chance(wb_gap_percent)))) begin
+    if (wb_queue.size() > 0 && !(wb_pass == 0 && wb_beat == 0)
+        && (wb_beat > 0 || l1_wb_valid || (!wb_hold && !chance(wb_gap_percent)))) begin
       automatic l1_wb_t message = wb_queue[0];
       automatic logic [7:0] info = '0;
       info[WBINFO_KIND +: 2] = message.kind;

@@ -144,6 +144,7 @@
   task automatic run_mbist();
     longint first_run;
     longint second_run;
+    longint unused;
     int addresses [22];
     logic [39:0] line;
     int reads_before;
@@ -172,6 +173,36 @@
     l2c_fault_pkg::clear_all();
     ahb_write(REG_BIST_CTRL, 32'h0);
     figure("mbist_cycles", real'(first_run > second_run ? first_run : second_run));
+
+    // Faults in the other banks and the low victim-buffer half
+    foreach (addresses[k])
+      addresses[k] = 0;
+    inject_fault(0, bank_scope[0], sram_scope[4], 8'hC3, 40, 1'b0);
+    inject_fault(1, bank_scope[1], sram_scope[0], 8'h07, 62, 1'b1);
+    addresses[4] = 8'hC3;
+    addresses[5] = 8'h07;
+    bist_run(unused, 1, (32'h1 << 4) | (32'h1 << 5), addresses);
+    l2c_fault_pkg::clear_all();
+    ahb_write(REG_BIST_CTRL, 32'h0);
+    inject_fault(0, bank_scope[3], sram_scope[3], 8'hFE, 17, 1'b1);
+    inject_fault(1, "", vb_scope[0], 6'h3F, 0, 1'b0);
+    addresses[18] = 8'hFE;
+    addresses[20] = 8'h3F;
+    bist_run(unused, 1, (32'h1 << 18) | (32'h1 << 20), addresses);
+    l2c_fault_pkg::clear_all();
+    ahb_write(REG_BIST_CTRL, 32'h0);
+
+    // Two failing words in one macro, of which the first is reported
+    inject_fault(0, bank_scope[0], sram_scope[2], 8'h10, 5, 1'b1);
+    inject_fault(1, bank_scope[0], sram_scope[2], 8'h80, 33, 1'b1);
+    addresses[2] = 8'h10;
+    bist_run(unused, 1, 32'h1 << 2, addresses);
+    l2c_fault_pkg::clear_all();
+    ahb_write(REG_BIST_CTRL, 32'h0);
+
+    // A clean run after failing ones must pass
+    bist_run(unused, 0, 32'h0, addresses);
+    ahb_write(REG_BIST_CTRL, 32'h0);
 
     // Lines lost to the run
     reads_before = reads_seen;
@@ -213,6 +244,14 @@
           ahb_read(REG_BIST_ADDR + 12'(4 * k), data);
         end
         ahb_expect(REG_BIST_CTRL, 32'h0, 32'h1);
+
+        // Words one address bit away from BIST_CTRL must not start a run
+        for (int bit_index = 2; bit_index < 12; bit_index++) begin
+          ahb_write(REG_BIST_CTRL ^ 12'(1 << bit_index), 32'hFFFF_FFFF);
+          ahb_expect(REG_BIST_CTRL, 32'h0, 32'h1);
+        end
+        ahb_expect(REG_ID, ID_VALUE);
+        ahb_expect(REG_SLICE_INFO, 32'(mshr_count), 32'h1F);
       end
     join
     flush_and_check();
@@ -240,6 +279,7 @@
     logic [31:0] status;
     logic [39:0] line;
     longint start;
+    int reads_before;
     grant_policy = 0;
     make_pool(4'b1111, 2, 9);
     rsp_stalls = 1;
@@ -293,6 +333,21 @@
     request(L1I, L1_GET_S, line);
     request(L1I, L1_GET_S, make_line(1, 150, 7));
     wait_quiet();
+
+    // State parity error, one faulty read of a reserved bit
+    line = make_line(0, 151, 6);
+    request(L1I, L1_GET_S, line);
+    wait_quiet();
+    inject_fault(0, bank_scope[0], sram_scope[4], 151, 62, 1'b1, 1);
+    l1_drop(L1I, line);
+    reads_before = reads_seen;
+    request(L1I, L1_GET_S, line);
+    wait_quiet();
+    if (reads_seen - reads_before != 1)
+      fail($sformatf("line %s was read %0d times after its state word failed parity, not once", hex_line(line),
+                     reads_seen - reads_before));
+    ahb_expect(REG_ERROR_STATUS, 32'h1, 32'h1);
+    l2c_fault_pkg::clear_all();
   endtask
 
   // HCLK RESET ALONE
