@@ -66,13 +66,30 @@ Fix
      - -82.0
      - -79.9
      - 10.3%
+   * - 24
+     - `5_repair.odb`, two rounds, RTL of cdeaed2
+     - +12.9
+     - 0
+     - +12.9
+     - 0
+     - 6.3%
 
-At 24 MSHRs the worst paths run from the router's acknowledgement credit register (`u_bank_router.ack_credit_q[1]`) into the probe queue's entry registers (`probe_id_q`, `probe_addr_q`). The repair log ends with 1,770 failing endpoints. This misses the target of about -55 ps by 27 ps. SRAM inputs have 7.4 ps of slack, and hold at ideal clocks shows 17.7 ps. `report_design_area` gives 49,521 um2 and 58%, macros included.
+At 24 MSHRs the worst paths run from the router's acknowledgement credit register (`u_bank_router.ack_credit_q[1]`) into the probe queue's entry registers (`probe_id_q`, `probe_addr_q`). The repair log ends with 1,770 failing endpoints. This missed the target of about -55 ps by 27 ps. SRAM inputs had 7.4 ps of slack, and hold at ideal clocks showed 17.7 ps. `report_design_area` gave 49,521 um2 and 58%, macros included.
+
+Commit cdeaed2 moved the ha_dn pop decision, the probe queue's acknowledgement and entry writes, and the L1 response expansion off those paths (a registered head stage, one-hot pointers and grants, and a two-entry buffer in front of the `l1_rsp` pin register). The same make chain (`make top-repair-timing`, four threads, partition views from its stitched placed database) then placed the top at +12.9 ps in func and mbist with no failing endpoint. The worst paths now run inside the probe queue (`bi_valid_q` to `order_q`, and the acknowledgement source into `stage_a_data_q`) and from the MSHR busy bits into `ha_req_data`, each at +12.9 to +16 ps. SRAM inputs have 16.3 ps, hold at ideal clocks 17.8 ps, and `report_design_area` gives 49,585 um2 at 59%. The placed top has 60,314 standard cells, and with four partitions of 11,237 the slice has 105,262 placed cells.
+
+::
+
+   wns 12.9 ps
+   tns 0.0 ps
+   hold wns 17.8 ps
+   sram input wns 16.3 ps
+   cells SLVT 3801 (6.3%)
 
 Open
 ----
 
-- The global-placement constraint check fails on `scan_out[9]` to `scan_out[40]`. They are driven by the partition's `scan_out` pins, which have no arc in its view until its chains are stitched.
+- The partition's views now come from its stitched database, so its `scan_out` pins have arcs and the global-placement constraint check passes.
 - The partition's view carries a clock tree path of up to 361 ps, the delay of its clock gates into unbuffered nets before its own tree.
 - `signoff run --early` on `5_repair.odb` (MSHR 16) passed lock, placement, constrained and exceptions, and failed sdc. The scan ports carry delays in func and mbist (40% of the period, as in shift), and no `[[timing.port]]` entry gives them a budget in those modes.
 - No clock tree, routing or extraction has been run, and the shift mode was not timed after placement.

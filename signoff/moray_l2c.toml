@@ -21,7 +21,7 @@ model = ["models/fakeregfile_64x64.v"]
 name = "l2c_tag_bank"
 lef = "build/moray_l2c/bank/l2c_tag_bank.lef"
 gds = "build/l2c_tag_bank/final.gds"
-lib = { slow = "build/moray_l2c/bank/l2c_tag_bank_slow.lib", fast = "build/moray_l2c/bank/l2c_tag_bank_fast.lib" }
+lib = { slow = "build/moray_l2c/bank/l2c_tag_bank_slow.lib", typical = "build/moray_l2c/bank/l2c_tag_bank_typical.lib", fast = "build/moray_l2c/bank/l2c_tag_bank_fast.lib" }
 
 [[mode]]
 name = "func"

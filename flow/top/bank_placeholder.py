@@ -6,7 +6,7 @@ import settings as flow_settings
 
 # Estimated port timing of the partition at the slow corner, in ps, for the top's placement
 # until the partition's own views exist. Outputs leave a register, inputs enter one unless
-# listed. Fast-corner figures are taken as 55% of these.
+# listed. Typical and fast figures are taken as 75% and 55% of these.
 OUTPUT_DELAY = 95
 INPUT_SETUP = 60
 INPUT_HOLD = 15
@@ -17,6 +17,7 @@ SETUP_BY_PREFIX = {
     "rst_n": 250,
     "scan_en": 300,
 }
+TYPICAL = 0.75
 FAST = 0.55
 
 
@@ -158,6 +159,7 @@ def main():
     settings = flow_settings.load(bank_settings)
     write_lef(f"{output}/l2c_tag_bank.lef", ports, settings, width, height)
     write_lib(f"{output}/l2c_tag_bank_slow.lib", ports, "slow", 1.0, 0.63, width, height)
+    write_lib(f"{output}/l2c_tag_bank_typical.lib", ports, "typical", TYPICAL, 0.70, width, height)
     write_lib(f"{output}/l2c_tag_bank_fast.lib", ports, "fast", FAST, 0.77, width, height)
     print(f"bank_placeholder.py: {sum(len(bits(port)) for port in ports)} pins, {width} x {height} um, estimated views in {output}")
 

@@ -2,7 +2,7 @@ source $::env(FLOW_SETTINGS)
 source flow/libs.tcl
 set corner $::env(CORNER)
 set views $::env(BANK_VIEWS)
-set name [dict get {SS slow FF fast} $corner]
+set name [dict get {SS slow TT typical FF fast} $corner]
 
 foreach lib [concat [cell_libs $corner] [macro_libs]] { read_liberty $lib }
 read_db $::env(BANK_DB)

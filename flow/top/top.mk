@@ -6,7 +6,8 @@ top_BUILD := build/moray_l2c
 top_SETTINGS := $(top_BUILD)/settings.tcl
 TOP_BANK := $(top_BUILD)/bank
 TOP_BANK_DB := build/l2c_tag_bank/5_1_scan.odb
-TOP_BANK_VIEWS := $(TOP_BANK)/l2c_tag_bank.lef $(TOP_BANK)/l2c_tag_bank_slow.lib $(TOP_BANK)/l2c_tag_bank_fast.lib
+TOP_BANK_VIEWS := $(TOP_BANK)/l2c_tag_bank.lef $(TOP_BANK)/l2c_tag_bank_slow.lib $(TOP_BANK)/l2c_tag_bank_typical.lib \
+    $(TOP_BANK)/l2c_tag_bank_fast.lib
 TOP_BANK_RTL = $(shell $(PYTHON) flow/settings.py flow/bank/settings.tcl rtl_files)
 TOP_CELL_STUBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
     $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
@@ -31,6 +32,8 @@ $(TOP_BANK_VIEWS) &: $(TOP_BANK_DB) flow/top/bank_views.tcl constraints/l2c_tag_
 	@mkdir -p $(TOP_BANK)
 	FLOW_SETTINGS=flow/bank/settings.tcl BANK_DB=$(TOP_BANK_DB) BANK_VIEWS=$(TOP_BANK) CORNER=SS \
 	    openroad -no_init -exit -threads 4 flow/top/bank_views.tcl > $(TOP_BANK)/views_slow.log 2>&1
+	FLOW_SETTINGS=flow/bank/settings.tcl BANK_DB=$(TOP_BANK_DB) BANK_VIEWS=$(TOP_BANK) CORNER=TT \
+	    openroad -no_init -exit -threads 4 flow/top/bank_views.tcl > $(TOP_BANK)/views_typical.log 2>&1
 	FLOW_SETTINGS=flow/bank/settings.tcl BANK_DB=$(TOP_BANK_DB) BANK_VIEWS=$(TOP_BANK) CORNER=FF \
 	    openroad -no_init -exit -threads 4 flow/top/bank_views.tcl > $(TOP_BANK)/views_fast.log 2>&1
 else

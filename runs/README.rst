@@ -1,0 +1,85 @@
+Run records
+===========
+
+Each run that decided something has a record beside this table. Figures are worst setup slack (WNS), total negative slack (TNS) and worst hold slack at SS with 5% OCV, 10% on the typical-only macros and 30 ps setup uncertainty, unless the row says otherwise. Figures of the top rest on the partition's abstract and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis
+     - partition
+     - 0eac061
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 11,341 cells, 1,441 um2
+     - first_synthesis.rst
+   * - first synthesis
+     - top, 16 MSHRs
+     - 0eac061
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 52,007 cells (57,666 at 24)
+     - first_synthesis_top.rst
+   * - partition placed
+     - partition
+     - 0eac061
+     - detailed placement
+     - +14.7 func and mbist
+     - 0
+     - +18.5 (ideal clocks)
+     -
+     -
+     - die 139.75 x 72.36 um, 53.7% start
+     - l2c_tag_bank_place.rst
+   * - top placed, 16 MSHRs
+     - top
+     - 0eac061
+     - placement and one repair round
+     - -24.4 func and mbist (estimate)
+     - -1.03
+     - +17.7 (ideal clocks)
+     -
+     -
+     - die 291.6 um square, notch 145.8 um
+     - top_placement.rst
+   * - top placed, 24 MSHRs
+     - top
+     - 6c2c308
+     - placement and two repair rounds
+     - -82.0 func and mbist (estimate)
+     - -79.9
+     -
+     -
+     -
+     - 10.3% SLVT
+     - top_placement.rst
+   * - partition routed, first sign-off
+     - partition
+     - 6206756
+     - routed, GDS, whole sign-off
+     - +61.7 SS, +280.4 FF
+     - 0
+     - +6.7 (worst corner)
+     - 0
+     - 0 (10,161 stock markers)
+     - 56.8% final utilization
+     - l2c_tag_bank_route.rst
