@@ -42,6 +42,48 @@ proc read_built_mode {mode} {
     if {$mode eq "repair"} { read_repair_mode } else { read_mode $mode }
 }
 
+# PORT BUFFERS
+# Scan stitching comes after the placed stages buffered the ports, so a scan port can meet
+# a flop directly. Such a port gets a buffer of its own beside its pin. insert_buffer
+# crashes on these databases (ODB makeNewInstName), so the buffer is made in OpenDB.
+proc buffer_bare_ports {} {
+    global vt_list
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_[lindex $vt_list 0]]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+        set logic 0
+        set tied 0
+        foreach iterm [$net getITerms] {
+            set name [[[$iterm getInst] getMaster] getName]
+            if {![regexp {^BUF} $name]} { set logic 1 }
+            if {[regexp {^TIE} $name]} { set tied 1 }
+        }
+        if {!$logic || $tied} continue
+
+        set port [$bterm getName]
+        set name [string map {[ _ ] ""} $port]
+        set buffer [odb::dbInst_create $block $master port_buffer_$name]
+        set outer [odb::dbNet_create $block port_net_$name]
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] { $iterm connect $outer }
+        } else {
+            $bterm connect $outer
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $outer
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        puts "port buffer on $port"
+    }
+}
+
 # EXTRACTED PARASITICS
 proc read_corner_spef {stem} {
     foreach corner {slow fast} { read_spef -corner $corner ${stem}_$corner.spef }

@@ -7,6 +7,8 @@ set_parasitics
 dont_use_cells
 estimate_parasitics -placement
 
+buffer_bare_ports
+
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder would give the macros a tree of their own and clock them well before the
 # registers, so their clock pins wait outside it.

@@ -7,16 +7,14 @@ read_built_mode repair
 dont_use_cells
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/8_1_eco_before.spef
-read_spef -corner slow $results/8_1_eco_before.spef
-read_spef -corner fast $results/8_1_eco_before.spef
+# From a session of their own, so that this one keeps the router's patches.
+read_spef -corner slow $results/8_drt.spef
+read_spef -corner fast $results/8_drt.spef
 
-set before [open $reports/8_1_eco.rpt w]
+set summary [open $reports/8_1_eco.rpt w]
 foreach corner {slow fast} {
-    puts $before "before [slack_line setup max $corner]"
-    puts $before "before [slack_line hold min $corner]"
+    puts $summary "before [slack_line setup max $corner]"
+    puts $summary "before [slack_line hold min $corner]"
 }
 
 # SETUP AND HOLD FIXES
@@ -32,6 +30,10 @@ set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 set placed_before [placement_signature]
 global_route -start_incremental
+
+# PORT BUFFERS
+buffer_bare_ports
+
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -max_buffer_percent 10 -repair_tns 100
 detailed_placement
@@ -39,17 +41,29 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/8_1_eco_congestion.rpt
 global_connect
 set added [expr {[llength [$block getInsts]] - $cells_before}]
-puts "eco: $added cells added"
 
 # REROUTE
-# A metal-only reroute of the touched nets can stop on pins without access points, so the
-# signal wires are rebuilt from the updated guides, which costs one detailed route.
-if {[placement_signature] ne $placed_before} {
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
+# Only the nets of new, resized or moved cells lose their wires. If the router then stops
+# on a pin without an access point (DRT-1231), those nets need their wires destroyed too.
+set placed_after [placement_signature]
+set touched {}
+dict for {name entry} $placed_after {
+    if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $entry} { lappend touched $name }
+}
+puts "eco: [llength $touched] cells added or changed"
+if {[llength $touched]} {
+    set nets {}
+    foreach name $touched {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    dict for {name net} $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+    puts "eco: [dict size $nets] nets rerouted"
     detailed_route -output_drc $reports/8_1_eco_violations.rpt -droute_end_iter $route_iterations -verbose 1
     set handle [open $reports/8_1_eco_violations.rpt]
     set violations [regexp -all -line {^violation type} [read $handle]]
@@ -58,11 +72,13 @@ if {[placement_signature] ne $placed_before} {
     if {$violations} { error "the reroute left $violations violations" }
 }
 
+# SUMMARY
+# Touched nets are timed on estimates here. The final report, after extraction, counts.
 foreach corner {slow fast} {
-    puts $before "after [slack_line setup max $corner]"
-    puts $before "after [slack_line hold min $corner]"
+    puts $summary "after [slack_line setup max $corner]"
+    puts $summary "after [slack_line hold min $corner]"
 }
-puts $before "cells added $added"
-close $before
+puts $summary "cells added $added"
+close $summary
 
 write_db $results/8_1_eco.odb

@@ -120,9 +120,10 @@ $(1)-route: $(1)-grt
 	    export $$($(1)_BACK_ENV); $(OPENROAD) flow/drt.tcl)
 	@grep "^detailed route:" $$($(1)_DB)/logs/8_drt.log
 
+# The last setup and hold fixes, on extracted parasitics of the routed database.
 $(1)-eco: $(1)-route
-	$$(call flow_stage,$(1),8_1_eco,8_1_eco.odb,$$($(1)_DB)/8_drt.odb flow/eco.tcl $$($(1)_BACK_INPUTS),\
-	    export $$($(1)_BACK_ENV); $(OPENROAD) flow/eco.tcl)
+	$$(call flow_stage,$(1),8_1_eco,8_1_eco.odb,$$($(1)_DB)/8_drt.odb flow/extract.tcl flow/eco.tcl $$($(1)_BACK_INPUTS),\
+	    export $$($(1)_BACK_ENV); FLOW_STAGE=8_drt $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
 	@cat $$($(1)_DB)/reports/8_1_eco.rpt
 
 $(1)-fill: $(1)-eco

@@ -21,7 +21,7 @@ read_spef $parasitics
 proc worst_slack {args} {
     set worst ""
     foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 1] {
-        set slack [sta::time_sta_ui [get_property $path slack]]
+        set slack [format %.1f [get_property $path slack]]
         if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
     return $worst
@@ -42,10 +42,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set into [worst_slack -to $inputs]
     set out [worst_slack -from [get_pins $name/clk]]
-    puts [format "sram_path_slack: %s into %s ps, out of %s ps" $name $into $out]
+    set label [string map {\\ ""} $name]
+    puts [format "sram_path_slack: %s into %s ps, out of %s ps" $label $into $out]
     foreach slack [list $into $out] {
         if {$slack eq "" } {
-            puts "sram_path_slack: FAIL $name has an untimed side"
+            puts "sram_path_slack: FAIL $label has an untimed side"
             set failed 1
         } elseif {$slack < $bar} {
             set failed 1

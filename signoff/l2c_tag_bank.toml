@@ -70,12 +70,30 @@ output_ns = [0.0, 0.260]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# RESERVED FIELDS
+[[allow]]
+what = "constant_output"
+names = ["da_cmd_data[24]", "da_cmd_data[25]", "da_cmd_data[26]", "da_cmd_data[27]", "da_cmd_data[28]", "da_cmd_data[29]", "da_cmd_data[30]", "da_cmd_data[31]",
+         "res_data[118]", "res_data[119]", "res_data[120]", "res_data[121]", "res_data[122]", "res_data[123]", "res_data[124]", "res_data[125]", "res_data[126]", "res_data[127]"]
+reason = "reserved fields of the data-array command and the lookup result, sent as zero (Moray-L2C interface, data arrays and partition)"
+
+[[allow]]
+what = "constant_output"
+names = ["da_cmd_data[2]"]
+reason = "opcode bit 2 is set only by WRITE_L1WB, which the top issues. A bank sends READ_TO_L1, READ_TO_SLICE and WRITE_FILL"
+
+[[allow]]
+what = "unread_input"
+names = ["mch_data[32]", "mch_data[33]", "mch_data[34]", "mch_data[35]", "mch_data[36]", "mch_data[37]", "mch_data[38]", "mch_data[39]",
+         "req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]"]
+reason = "reserved fields of the hub's answer and the bank request, zero by definition (Moray-L2C interface, partition)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "the RTL ties scan_out low; chains are stitched on the placed database and the clock gates' test enables join scan_en there"
+reason = "the RTL ties scan_out low. The chains are stitched on the placed database, where the clock gates' test enables also join scan_en"
 
 # POWER
 # The partition's supply pins are its M6 straps. The top crosses them with its M7 straps, VDD
