@@ -72,14 +72,25 @@ Each run that decided something has a record beside this table. Figures are wors
      -
      - 10.3% SLVT
      - top_placement.rst
+   * - top placed, 24 MSHRs
+     - top
+     - cdeaed2
+     - placement and two repair rounds
+     - +12.9 func and mbist (estimate)
+     - 0
+     - +17.8 (ideal clocks)
+     -
+     -
+     - 60,314 cells, 49,585 um2, 59%, 6.3% SLVT
+     - top_placement.rst
    * - partition routed, first sign-off
      - partition
-     - 6206756
+     - 6206756 (flow of fc201d0)
      - routed, GDS, whole sign-off
-     - +61.7 SS, +280.4 FF
+     - +50.1 SS, +277.7 FF
      - 0
-     - +6.7 (worst corner)
+     - +4.4 (FF)
      - 0
-     - 0 (10,161 stock markers)
-     - 56.8% final utilization
+     - 0 (10,214 stock markers)
+     - 12,274 cells, 56.7%
      - l2c_tag_bank_route.rst
