@@ -120,6 +120,8 @@ spine_top = bank0.yMax() + spine
 y = (spine_top - setting("victim_below_spine_top")) // row_height * row_height
 x = bank1.xMin() + halo
 for inst in victims:
+    # The macro is not a whole number of sites wide, so each one starts on the next site.
+    x = core.xMin() - (core.xMin() - x) // site_width * site_width
     box = place(inst, "R0", x, y, site_width, -row_height, halo)
     x = box.xMax() + setting("victim_gap")
     if box.yMax() > half:

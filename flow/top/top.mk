@@ -69,3 +69,22 @@ top-repair-timing: top-repair
 	        $(OPENROAD) flow/timing.tcl > $(top_BUILD)/logs/5_repair_timing_$$mode.log 2>&1 || exit 1; \
 	done
 	@grep -H "^wns\|^tns\|^hold\|^cells SL" $(top_BUILD)/reports/5_repair_timing_*.rpt
+
+# FLOORPLAN TARGETS
+# Channels, macro orientation, the notch, pin sides, routing layers and the SLVT share,
+# checked on the repaired placement.
+.PHONY: top-check-floorplan top-check-floorplan-bad
+top-check-floorplan: top-repair
+	$(OPENROAD_PYTHON) scripts/check_floorplan_top.py $(top_SETTINGS) $(top_BUILD)/5_repair.odb
+
+# The case passes only on the channel failure, so that a fault of the placed top itself
+# cannot stand in for it.
+top-check-floorplan-bad: top-repair
+	@output=$$($(OPENROAD_PYTHON) scripts/check_floorplan_top.py $(top_SETTINGS) \
+	    tests/cases/check_floorplan_top_bad_settings.tcl $(top_BUILD)/5_repair.odb 2>&1); status=$$?; \
+	echo "$$output" | grep "^FAIL"; \
+	if [ $$status -eq 0 ] || ! echo "$$output" | grep -q "^FAIL middle channel"; then \
+	    echo "top-check-floorplan-bad: the wrong settings were not caught"; exit 1; \
+	else \
+	    echo "top-check-floorplan-bad: the wrong settings were caught"; \
+	fi
