@@ -83,6 +83,17 @@ Each run that decided something has a record beside this table. Figures are wors
      -
      - 60,314 cells, 49,585 um2, 59%, 6.3% SLVT
      - top_placement.rst
+   * - top placed, victim macros on grid
+     - top
+     - 18de0c7
+     - placement and two repair rounds
+     - +14.1 func and mbist (estimate)
+     - 0
+     - +17.8 (ideal clocks)
+     -
+     -
+     - 60,249 cells, 6.4% SLVT
+     - top_placement.rst
    * - partition routed, first sign-off
      - partition
      - 6206756 (flow of fc201d0)

@@ -73,6 +73,13 @@ Fix
      - +12.9
      - 0
      - 6.3%
+   * - 24
+     - `5_repair.odb`, two rounds, victim macros on the site grid
+     - +14.1
+     - 0
+     - +14.1
+     - 0
+     - 6.4%
 
 At 24 MSHRs the worst paths run from the router's acknowledgement credit register (`u_bank_router.ack_credit_q[1]`) into the probe queue's entry registers (`probe_id_q`, `probe_addr_q`). The repair log ends with 1,770 failing endpoints. This missed the target of about -55 ps by 27 ps. SRAM inputs had 7.4 ps of slack, and hold at ideal clocks showed 17.7 ps. `report_design_area` gave 49,521 um2 and 58%, macros included.
 
@@ -93,3 +100,23 @@ Open
 - The partition's view carries a clock tree path of up to 361 ps, the delay of its clock gates into unbuffered nets before its own tree.
 - `signoff run --early` on `5_repair.odb` (MSHR 16) passed lock, placement, constrained and exceptions, and failed sdc. The scan ports carry delays in func and mbist (40% of the period, as in shift), and no `[[timing.port]]` entry gives them a budget in those modes.
 - No clock tree, routing or extraction has been run, and the shift mode was not timed after placement.
+
+Victim-buffer macros on the site grid
+-------------------------------------
+
+`make top-check-floorplan` (`scripts/check_floorplan_top.py`) found `u_victim_buffer.u_data_lo.u_macro` 0.044 um off the site grid, because the macro is 8.36 um wide, not a whole number of 0.054 um sites, and the second macro was placed at the first one's edge plus a gap. `flow/top/floorplan.py` now starts each victim macro on the next site. The same chain (`make top-repair-timing`, four threads) then gave:
+
+::
+
+   wns 14.1 ps
+   tns 0.0 ps
+   hold wns 17.8 ps
+   cells SLVT 3871 (6.4%)
+   channels: middle channel (banks 0 and 1) 11.016 um, channel between banks 2 and 3 11.880 um (limit 12.0 um)
+   orientations: u_bank0 R0, u_bank1 MY, u_bank2 MX, u_bank3 MX, u_victim_buffer.u_data_hi.u_macro R0, u_victim_buffer.u_data_lo.u_macro R0
+   notch: 0 rows, 0 instances
+   pin sides: north 183, south 261, east 278, west 302, notch 2, 0 misplaced
+   routing layers: signal up to M7, 0 nets above
+   check_floorplan_top: 0 failures
+
+The top has 60,249 placed standard cells, so the slice has 4 x 11,237 + 60,249 = 105,197. `make top-check-floorplan-bad` lowers the channel limit to 10 um and sees both channels fail.
