@@ -118,7 +118,7 @@ Every fix below is part of the design as the specification and the two notes des
      - With all victim lines held by evictions waiting for `WB_GRANT`, a probe to a line in M has no line for its data and is replayed. `WB_GRANT` messages for lines of its set wait behind it by the down-order rule, and the slice deadlocks.
      - high
      - Evictions may reserve a line only while two are free, so one line is always left for probes. A probe line drains on `ha_rsp` without any grant.
-     - `test=limits` (sixteen dirty evictions waiting for `WB_GRANT` behind nine probes)
+     - `test=limits` (sixteen dirty evictions waiting for `WB_GRANT` behind nine probes), which passes but has not been seen to fail on a copy of the RTL without the fix; the pipeline model gives the deadlock with the fix off (with one victim line)
    * - S5
      - The write of an L1 line into the arrays was left to the bank's `ACK` lookup, whose issue depends on queue occupancy and replays. A busy bank issued it after the arrays had dropped the captured beats, and the dirty data was lost.
      - high
