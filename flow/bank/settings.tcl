@@ -1,6 +1,5 @@
 # SYNTHESIS
 set design l2c_tag_bank
-set rtl_files {rtl/l2c_pkg.sv rtl/l2c_sram_sp256x64.sv rtl/l2c_bank_request_queue.sv rtl/l2c_bank_replay_buffer.sv rtl/l2c_tag_pipeline.sv rtl/l2c_da_command.sv rtl/l2c_mbist_collar.sv rtl/l2c_tag_bank.sv}
 set vt_list {L R SL}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set macros {fakeram_256x64}
