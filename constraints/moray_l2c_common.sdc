@@ -1,12 +1,15 @@
 # DERATES
 # 5% on-chip variation everywhere. 10% on the victim-buffer macros, whose Liberty is typical
-# only, and on the partition, whose views are written before its clock tree and routing.
+# only. The partition's views are written from its routed, extracted layout under its own
+# constraints, whose 5% derate is already inside every arc, so the top adds none to them.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */l2c_tag_bank}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */l2c_tag_bank}]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_delay 1.0 [get_lib_cells */l2c_tag_bank]
+set_timing_derate -late -cell_delay 1.0 [get_lib_cells */l2c_tag_bank]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -11,13 +11,19 @@ buffer_bare_ports
 
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder would give the macros a tree of their own and clock them well before the
-# registers, so their clock pins wait outside it.
+# registers, so their clock pins wait outside it. A level may name the macros that this
+# applies to (cts_register_tree_macros); a hardened partition stays on the tree, which allows
+# for its insertion delay from the min and max clock tree paths of its timing view.
 set sram_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    lappend sram_pins [list $pin [$pin getNet]]
-    $pin disconnect
+    if {[info exists cts_register_tree_macros] && [[$inst getMaster] getName] ni $cts_register_tree_macros} continue
+    foreach name {clk wclk rclk} {
+        set pin [$inst findITerm $name]
+        if {$pin eq "NULL"} continue
+        lappend sram_pins [list $pin [$pin getNet]]
+        $pin disconnect
+    }
 }
 
 # TREE

@@ -41,7 +41,7 @@ $(1)-synth:
 
 $(1)-floorplan: $(1)-synth
 	$$(call flow_stage,$(1),2_floorplan,2_floorplan.odb,$$($(1)_DB)/1_synth.v flow/floorplan.tcl $$($(1)_PINS) flow/scan.py flow/settings.py \
-	    $$(call $(1)_SETTING,floorplan_script) $(FLOW_COMMON) $($(1)_SETTINGS),\
+	    $$(call $(1)_SETTING,floorplan_script) $(FLOW_COMMON) $($(1)_SETTINGS) $$(call $(1)_SETTING,extra_lefs),\
 	    $(OPENROAD) flow/floorplan.tcl && \
 	    cp $$($(1)_DB)/2_1_floorplan.odb $$($(1)_DB)/2_2_floorplan.odb && \
 	    $(OPENROAD_PYTHON) $$(call $(1)_SETTING,floorplan_script) $($(1)_SETTINGS) $$($(1)_DB)/2_2_floorplan.odb && \
@@ -120,9 +120,11 @@ $(1)-route: $(1)-grt
 	    export $$($(1)_BACK_ENV); $(OPENROAD) flow/drt.tcl)
 	@grep "^detailed route:" $$($(1)_DB)/logs/8_drt.log
 
-# The last setup and hold fixes, on extracted parasitics of the routed database.
+# The last setup and hold fixes, on extracted parasitics of the routed database. A partition's
+# timing views enter here, so new views rerun only the fixes, while a new LEF reruns the level.
 $(1)-eco: $(1)-route
-	$$(call flow_stage,$(1),8_1_eco,8_1_eco.odb,$$($(1)_DB)/8_drt.odb flow/extract.tcl flow/eco.tcl $$($(1)_BACK_INPUTS),\
+	$$(call flow_stage,$(1),8_1_eco,8_1_eco.odb,$$($(1)_DB)/8_drt.odb flow/extract.tcl flow/eco.tcl $$($(1)_BACK_INPUTS) \
+	    $$(call $(1)_SETTING,extra_libs) $$(call $(1)_SETTING,extra_libs_fast),\
 	    export $$($(1)_BACK_ENV); FLOW_STAGE=8_drt $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
 	@cat $$($(1)_DB)/reports/8_1_eco.rpt
 

@@ -11,9 +11,10 @@ bank-scan: bank-place
 	    $(OPENROAD_PYTHON) flow/scan_stitch.py $(bank_SETTINGS) $(bank_RESULTS)/5_dpl.odb $(bank_RESULTS)/5_1_scan.odb $(bank_RESULTS)/scan_chains.txt)
 	@grep "^scan_stitch: \(chain\|[0-9]\)" $(bank_RESULTS)/logs/5_1_scan.log
 
-top-scan: top-place
-	$(call flow_stage,top,5_1_scan,5_1_scan.odb,$(top_BUILD)/5_dpl.odb flow/scan_stitch.py flow/settings.py $(top_SETTINGS),\
-	    $(OPENROAD_PYTHON) flow/scan_stitch.py $(top_SETTINGS) $(top_BUILD)/5_dpl.odb $(top_BUILD)/5_1_scan.odb $(top_BUILD)/scan_chains.txt)
+# The top is stitched after its placed repair.
+top-scan: top-repair
+	$(call flow_stage,top,5_1_scan,5_1_scan.odb,$(top_BUILD)/5_repair.odb flow/scan_stitch.py flow/settings.py $(top_SETTINGS),\
+	    $(OPENROAD_PYTHON) flow/scan_stitch.py $(top_SETTINGS) $(top_BUILD)/5_repair.odb $(top_BUILD)/5_1_scan.odb $(top_BUILD)/scan_chains.txt)
 	@grep "^scan_stitch: \(chain\|[0-9]\)" $(top_BUILD)/logs/5_1_scan.log
 
 # SHIFT SIMULATION

@@ -14,13 +14,25 @@ read_db $::env(BANK_DB)
 # arcs are both kept.
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
-source constraints/${design}_mbist.sdc
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# A routed partition comes with its extracted parasitics and its built tree, so the views carry
+# its clock insertion delay (min and max clock tree path) for the top's tree builder. A placed
+# one is timed on estimates with ideal clocks.
+if {[info exists ::env(BANK_SPEF)] && $::env(BANK_SPEF) ne ""} {
+    set ::clock_tree_built 1
+    source constraints/${design}_mbist.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $::env(BANK_SPEF)
+} else {
+    source constraints/${design}_mbist.sdc
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # VIEWS
-# One corner a session, so the fast view keeps its own clock-to-output.
+# One corner a session, so the fast view keeps its own clock-to-output. The top adds its own
+# source latency.
+set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$name $views/${design}_$name.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef

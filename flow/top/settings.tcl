@@ -6,6 +6,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set macros {fakeregfile_64x64}
 set blackboxes {l2c_tag_bank fakeregfile_64x64}
 set extra_lefs {build/moray_l2c/bank/l2c_tag_bank.lef}
+set extra_gds {build/l2c_tag_bank/final.gds}
 set extra_libs {build/moray_l2c/bank/l2c_tag_bank_slow.lib}
 set extra_libs_fast {build/moray_l2c/bank/l2c_tag_bank_fast.lib}
 set infer_clock_gates 0

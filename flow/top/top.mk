@@ -24,18 +24,26 @@ $(top_BUILD)/settings.mk: flow/top/settings.tcl flow/top/die.py $(TOP_BANK_VIEWS
 	@echo "# $(top_SETTINGS) written from flow/top/settings.tcl" > $@
 
 # PARTITION VIEWS
-# From the partition's placed database when it exists, one corner a session. Until then a
-# placeholder from the partition's ports and the planned size stands in, and every figure
-# that rests on it is an estimate.
+# From the routed partition with its extracted parasitics when it exists, else from its stitched
+# placed database, one corner a session. Until then a placeholder from the partition's ports and
+# the planned size stands in, and every figure that rests on the last two is an estimate.
+TOP_BANK_ROUTED := build/l2c_tag_bank/final.odb
+TOP_BANK_SPEF := build/l2c_tag_bank/final_slow.spef
+ifneq ($(wildcard $(TOP_BANK_ROUTED)),)
+TOP_BANK_DB := $(TOP_BANK_ROUTED)
+TOP_BANK_SOURCE := $(TOP_BANK_ROUTED) $(TOP_BANK_SPEF)
+else
+TOP_BANK_SPEF :=
+TOP_BANK_SOURCE := $(TOP_BANK_DB)
+endif
+TOP_VIEW_ENV = FLOW_SETTINGS=flow/bank/settings.tcl BANK_DB=$(TOP_BANK_DB) BANK_SPEF=$(TOP_BANK_SPEF) BANK_VIEWS=$(TOP_BANK)
+
 ifneq ($(wildcard $(TOP_BANK_DB)),)
-$(TOP_BANK_VIEWS) &: $(TOP_BANK_DB) flow/top/bank_views.tcl constraints/l2c_tag_bank_mbist.sdc
+$(TOP_BANK_VIEWS) &: $(TOP_BANK_SOURCE) flow/top/bank_views.tcl constraints/l2c_tag_bank_mbist.sdc constraints/l2c_tag_bank_common.sdc
 	@mkdir -p $(TOP_BANK)
-	FLOW_SETTINGS=flow/bank/settings.tcl BANK_DB=$(TOP_BANK_DB) BANK_VIEWS=$(TOP_BANK) CORNER=SS \
-	    openroad -no_init -exit -threads 4 flow/top/bank_views.tcl > $(TOP_BANK)/views_slow.log 2>&1
-	FLOW_SETTINGS=flow/bank/settings.tcl BANK_DB=$(TOP_BANK_DB) BANK_VIEWS=$(TOP_BANK) CORNER=TT \
-	    openroad -no_init -exit -threads 4 flow/top/bank_views.tcl > $(TOP_BANK)/views_typical.log 2>&1
-	FLOW_SETTINGS=flow/bank/settings.tcl BANK_DB=$(TOP_BANK_DB) BANK_VIEWS=$(TOP_BANK) CORNER=FF \
-	    openroad -no_init -exit -threads 4 flow/top/bank_views.tcl > $(TOP_BANK)/views_fast.log 2>&1
+	$(TOP_VIEW_ENV) CORNER=SS openroad -no_init -exit -threads 4 flow/top/bank_views.tcl > $(TOP_BANK)/views_slow.log 2>&1
+	$(TOP_VIEW_ENV) CORNER=TT openroad -no_init -exit -threads 4 flow/top/bank_views.tcl > $(TOP_BANK)/views_typical.log 2>&1
+	$(TOP_VIEW_ENV) CORNER=FF openroad -no_init -exit -threads 4 flow/top/bank_views.tcl > $(TOP_BANK)/views_fast.log 2>&1
 else
 $(TOP_BANK_VIEWS) &: $(TOP_BANK_RTL) flow/top/bank_placeholder.py flow/bank/settings.tcl
 	@mkdir -p $(TOP_BANK)
@@ -88,3 +96,12 @@ top-check-floorplan-bad: top-repair
 	else \
 	    echo "top-check-floorplan-bad: the wrong settings were caught"; \
 	fi
+
+# BACK END
+# From the stitched placement to GDS, as for the partition, once the level's settings exist.
+top_BACKEND := flow/top/backend.tcl
+top_START := 5_1_scan
+top_START_TARGET := top-scan
+ifneq ($(wildcard $(top_SETTINGS)),)
+$(eval $(call flow_backend,top))
+endif
