@@ -1,15 +1,12 @@
 # DERATES
-# 5% on-chip variation everywhere. 10% on the victim-buffer macros, whose Liberty is typical
-# only. The partition's views are written from its routed, extracted layout under its own
-# constraints, whose 5% derate is already inside every arc, so the top adds none to them.
+# 5% on-chip variation everywhere, the partition's views included, which write_timing_model
+# writes without derate. 10% on the victim-buffer macros, whose Liberty is typical only.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -early -cell_delay 1.0 [get_lib_cells */l2c_tag_bank]
-set_timing_derate -late -cell_delay 1.0 [get_lib_cells */l2c_tag_bank]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -142,7 +142,13 @@ for layer in tech.getLayers():
 
 # ROWS
 # Rows end at the notch and at the macros, the victim buffer keeping a halo for its buffers.
-blocked = [notch] + [inst.getBBox() for inst in banks]
+# The row along a bank's north or south edge stays empty. Its outer rail lies on that edge,
+# where the core grid's M5 straps stop short of the bank's M5 obstruction, so the rail has no
+# via up to M5 over the bank's whole width.
+blocked = [notch]
+for inst in banks:
+    box = inst.getBBox()
+    blocked.append(odb.Rect(box.xMin(), box.yMin() - row_height, box.xMax(), box.yMax() + row_height))
 for inst in victims:
     box = inst.getBBox()
     blocked.append(odb.Rect(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
