@@ -47,7 +47,8 @@ module l2c_ahb_regs
   logic        start_q;
   logic        data_phase_write_q;
   logic [9:0]  data_phase_word_q;
-  logic [31:0] read_data_q;
+  logic [21:0] read_data_q;
+  logic        id_read_q;      // bits [31:22] are set only in the ID value
   logic [1:0]  view_state_q;
   logic        done_sync;
   logic        error_sync;
@@ -153,12 +154,13 @@ module l2c_ahb_regs
 
   always_ff @(posedge hclk) begin
     if (address_phase && !ahb_hwrite) begin
-      read_data_q <= read_value;
+      read_data_q <= read_value[21:0];
+      id_read_q <= (word == WORD_ID);
     end
   end
 
   // OUTPUTS
-  assign ahb_hrdata = read_data_q;
+  assign ahb_hrdata = {ID_VALUE[31:22] & {10{id_read_q}}, read_data_q};
   assign ahb_hreadyout = hrst_n;
   assign ahb_hresp = 1'b0;
 

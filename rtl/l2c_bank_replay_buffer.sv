@@ -37,13 +37,13 @@ module l2c_bank_replay_buffer
   localparam int UP_LIMIT = REPLAY_ENTRIES - 2;  // two entries always left for down-class work
   localparam int SET_LSB = RQ_LINE + 2;
 
-  // Acknowledgements never enter the buffer, so their fields are not stored
-  localparam logic [BANK_REQUEST_W-1:0] FIELDS = ~(BANK_REQUEST_W'(1) << RQ_FINAL | BANK_REQUEST_W'(1) << RQ_WITH_DATA);
+  // Acknowledgements never enter the buffer, so their flags on top of the request are not stored
+  localparam int STORED_W = RQ_FINAL;
 
-  logic [BANK_REQUEST_W-1:0]    entry_q [ENTRIES];
+  logic [STORED_W-1:0]          entry_q [ENTRIES];
   logic [ENTRIES-1:0]           valid_q;
   logic [ENTRIES-1:0]           waiting_q;
-  logic [ENTRIES-1:0]           older_q [ENTRIES];  // older_q[i][j]: entry i was allocated before entry j
+  logic [ENTRIES-1:0]           older [ENTRIES];    // older[i][j]: entry i was allocated before entry j
   logic [ENTRIES-1:0]           down_entry;
   logic [ENTRIES-1:0]           down_waiting;
   logic [ENTRIES-1:0]           up_waiting;
@@ -100,8 +100,8 @@ module l2c_bank_replay_buffer
       down_beaten = 1'b0;
       up_beaten = 1'b0;
       for (int j = 0; j < ENTRIES; j++) begin
-        down_beaten = down_beaten | (down_waiting[j] & older_q[j][i]);
-        up_beaten = up_beaten | (up_waiting[j] & older_q[j][i]);
+        down_beaten = down_beaten | (down_waiting[j] & older[j][i]);
+        up_beaten = up_beaten | (up_waiting[j] & older[j][i]);
       end
       down_oldest[i] = down_waiting[i] & ~down_beaten;
       up_oldest[i] = up_waiting[i] & ~up_beaten;
@@ -117,8 +117,8 @@ module l2c_bank_replay_buffer
     down_request = '0;
     up_request = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      down_request = down_request | ({BANK_REQUEST_W{down_oldest[i]}} & entry_q[i]);
-      up_request = up_request | ({BANK_REQUEST_W{up_oldest[i]}} & entry_q[i]);
+      down_request = down_request | ({BANK_REQUEST_W{down_oldest[i]}} & BANK_REQUEST_W'(entry_q[i]));
+      up_request = up_request | ({BANK_REQUEST_W{up_oldest[i]}} & BANK_REQUEST_W'(entry_q[i]));
     end
   end
 
@@ -126,7 +126,7 @@ module l2c_bank_replay_buffer
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       same_set[i] = (entry_q[i][SET_LSB +: SET_W] == lookup_set);
-      older_than_lookup[i] = older_q[i][lookup_slot];
+      older_than_lookup[i] = older[i][lookup_slot];
     end
   end
 
@@ -156,11 +156,23 @@ module l2c_bank_replay_buffer
 
   // AGE ORDER
   // A new entry is younger than every valid entry. Stale bits of free entries are masked by valid_q.
-  always_ff @(posedge clk) begin
-    if (alloc) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        older_q[free_slot][i] <= 1'b0;
-        older_q[i][free_slot] <= valid_q[i];
+  // An entry is never older than itself, so the diagonal is a constant and has no flop.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_row
+    for (genvar j = 0; j < ENTRIES; j++) begin : g_column
+      if (i == j) begin : g_self
+        assign older[i][j] = 1'b0;
+      end else begin : g_pair
+        logic older_q;
+
+        always_ff @(posedge clk) begin
+          if (alloc & (free_slot == REPLAY_SLOT_W'(i))) begin
+            older_q <= 1'b0;
+          end else if (alloc & (free_slot == REPLAY_SLOT_W'(j))) begin
+            older_q <= valid_q[i];
+          end
+        end
+
+        assign older[i][j] = older_q;
       end
     end
   end
@@ -168,7 +180,7 @@ module l2c_bank_replay_buffer
   // PAYLOAD
   always_ff @(posedge clk) begin
     if (alloc) begin
-      entry_q[free_slot] <= alloc_request & FIELDS;
+      entry_q[free_slot] <= alloc_request[STORED_W-1:0];
     end
   end
 

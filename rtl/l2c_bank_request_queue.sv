@@ -20,11 +20,12 @@ module l2c_bank_request_queue
   localparam int CLASS_DOWN = 1;
   localparam int CLASS_ACK = 2;
 
-  // Fields kept for each class, so unused request bits cost no flops
+  // Fields kept for each class, so unused request bits cost no flops. Up-class kinds
+  // are below 4 and the acknowledgement class has a single kind.
   function automatic logic [BANK_REQUEST_W-1:0] class_fields(int class_index);
     logic [BANK_REQUEST_W-1:0] fields;
     fields = '0;
-    fields[RQ_KIND +: 3] = '1;
+    fields[RQ_KIND +: 3] = (class_index == CLASS_UP) ? 3'b011 : ((class_index == CLASS_DOWN) ? 3'b111 : 3'b000);
     fields[RQ_LINE +: LINE_W] = '1;
     fields[RQ_ID +: 8] = '1;
     fields[RQ_SRC] = (class_index != CLASS_DOWN);
@@ -32,6 +33,35 @@ module l2c_bank_request_queue
     fields[RQ_FINAL] = (class_index == CLASS_ACK);
     fields[RQ_WITH_DATA] = (class_index == CLASS_ACK);
     return fields;
+  endfunction
+
+  // Kept fields are stored side by side, lowest request bit first
+  function automatic logic [BANK_REQUEST_W-1:0] gather(logic [BANK_REQUEST_W-1:0] request, logic [BANK_REQUEST_W-1:0] fields);
+    logic [BANK_REQUEST_W-1:0] stored;
+    int position;
+    stored = '0;
+    position = 0;
+    for (int b = 0; b < BANK_REQUEST_W; b++) begin
+      if (fields[b]) begin
+        stored[position] = request[b];
+        position++;
+      end
+    end
+    return stored;
+  endfunction
+
+  function automatic logic [BANK_REQUEST_W-1:0] scatter(logic [BANK_REQUEST_W-1:0] stored, logic [BANK_REQUEST_W-1:0] fields);
+    logic [BANK_REQUEST_W-1:0] request;
+    int position;
+    request = '0;
+    position = 0;
+    for (int b = 0; b < BANK_REQUEST_W; b++) begin
+      if (fields[b]) begin
+        request[b] = stored[position];
+        position++;
+      end
+    end
+    return request;
   endfunction
 
   logic [2:0] request_class;
@@ -55,8 +85,10 @@ module l2c_bank_request_queue
     localparam int ENTRIES = (c == CLASS_UP) ? UP_ENTRIES : ((c == CLASS_DOWN) ? DN_ENTRIES : ACK_ENTRIES);
     localparam int PTR_W = $clog2(ENTRIES);
     localparam logic [BANK_REQUEST_W-1:0] FIELDS = class_fields(c);
+    localparam int WIDTH = $countones(FIELDS);
+    localparam logic [BANK_REQUEST_W-1:0] FIXED_KIND = (c == CLASS_ACK) ? BANK_REQUEST_W'(RQ_ACK) << RQ_KIND : '0;
 
-    logic [BANK_REQUEST_W-1:0] entry_q [ENTRIES];
+    logic [WIDTH-1:0]          entry_q [ENTRIES];
     logic [PTR_W-1:0]          head_q;
     logic [PTR_W-1:0]          tail_q;
     logic [PTR_W:0]            count_q;
@@ -83,12 +115,12 @@ module l2c_bank_request_queue
 
     always_ff @(posedge clk) begin
       if (push) begin
-        entry_q[tail_q] <= req_data[BANK_REQUEST_W-1:0] & FIELDS;
+        entry_q[tail_q] <= WIDTH'(gather(req_data[BANK_REQUEST_W-1:0], FIELDS));
       end
     end
 
     assign head_valid[c] = (count_q != '0);
-    assign head_request[c] = entry_q[head_q];
+    assign head_request[c] = scatter(BANK_REQUEST_W'(entry_q[head_q]), FIELDS) | FIXED_KIND;
   end
 
   // CREDIT RETURN

@@ -30,7 +30,7 @@ module l2c_bank_router
   logic [BANKS-1:0][2:0]  dn_credit_q;
   logic [BANKS-1:0][1:0]  ack_credit_q;
   logic [BANKS-1:0]       req_valid_q;
-  logic [BANKS-1:0][63:0] req_data_q;
+  logic [BANKS-1:0][BANK_REQUEST_W-1:0] req_data_q;  // reserved bits are not registered
   logic [1:0]             up_bank;
   logic [1:0]             dn_bank;
   logic [1:0]             ack_bank;
@@ -98,16 +98,21 @@ module l2c_bank_router
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (ack_to[b]) begin
-        req_data_q[b] <= ack_req;
+        req_data_q[b] <= ack_req[BANK_REQUEST_W-1:0];
       end else if (dn_to[b]) begin
-        req_data_q[b] <= dn_req;
+        req_data_q[b] <= dn_req[BANK_REQUEST_W-1:0];
       end else if (up_to[b]) begin
-        req_data_q[b] <= up_req;
+        req_data_q[b] <= up_req[BANK_REQUEST_W-1:0];
       end
     end
   end
 
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      req_data[b] = 64'(req_data_q[b]);
+    end
+  end
+
   assign req_valid = req_valid_q;
-  assign req_data = req_data_q;
 
 endmodule

@@ -10,35 +10,31 @@ module l2c_da_command
   input  logic             read_to_l1,
   input  logic             read_to_slice,
   input  logic             write_fill,
+  input  logic [7:0]       id,
+
+  // RESULT REGISTER
+  // Set, way and mask are the lookup result's own register bits, loaded at the
+  // same edge as the command, so the command keeps no second copy of them.
   input  logic [SET_W-1:0] set,
   input  logic [2:0]       way,
   input  logic [1:0]       mask,
-  input  logic [7:0]       id,
 
   // PARTITION PINS
   output logic             da_cmd_valid,
   output logic [31:0]      da_cmd_data
 );
 
+  // A bank never sends WRITE_L1WB, the only opcode with bit 2 set, so bit 2 is not registered
   logic        command_valid;
-  logic [2:0]  opcode;
-  logic [31:0] command;
+  logic [1:0]  opcode;
   logic        valid_q;
-  logic [31:0] data_q;
+  logic [1:0]  opcode_q;
+  logic [7:0]  id_q;
 
   assign command_valid = read_to_l1 | read_to_slice | write_fill;
-  assign opcode = ({3{read_to_l1}} & DA_READ_TO_L1)
-                | ({3{read_to_slice}} & DA_READ_TO_SLICE)
-                | ({3{write_fill}} & DA_WRITE_FILL);
-
-  always_comb begin
-    command = '0;
-    command[DACMD_OP +: 3] = opcode;
-    command[DACMD_SET +: SET_W] = set;
-    command[DACMD_WAY +: 3] = way;
-    command[DACMD_MASK +: 2] = mask;
-    command[DACMD_ID +: 8] = id;
-  end
+  assign opcode = ({2{read_to_l1}} & DA_READ_TO_L1[1:0])
+                | ({2{read_to_slice}} & DA_READ_TO_SLICE[1:0])
+                | ({2{write_fill}} & DA_WRITE_FILL[1:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,11 +47,20 @@ module l2c_da_command
   // Loaded on every decided lookup so the enable does not wait for the outcome
   always_ff @(posedge clk) begin
     if (load) begin
-      data_q <= command;
+      opcode_q <= opcode;
+      id_q <= id;
     end
   end
 
+  always_comb begin
+    da_cmd_data = '0;
+    da_cmd_data[DACMD_OP +: 2] = opcode_q;
+    da_cmd_data[DACMD_SET +: SET_W] = set;
+    da_cmd_data[DACMD_WAY +: 3] = way;
+    da_cmd_data[DACMD_MASK +: 2] = mask;
+    da_cmd_data[DACMD_ID +: 8] = id_q;
+  end
+
   assign da_cmd_valid = valid_q;
-  assign da_cmd_data = data_q;
 
 endmodule

@@ -7,7 +7,9 @@ module l2c_home_port
 
   // HA_DN PINS
   input  logic                ha_dn_valid,
-  input  logic [63:0]         ha_dn_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]         ha_dn_data,         // reserved bits [63:51] are ignored
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                ha_dn_credit,
 
   // DOWN CLASS TO THE ROUTER
@@ -54,9 +56,7 @@ module l2c_home_port
   localparam int DN_MSG_W = HADN_LINE + LINE_W;       // kind, id and line
 
   logic                            dn_pin_valid_q;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0]                     dn_pin_data_q;     // reserved bits [63:51] are ignored
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [DN_MSG_W-1:0]             dn_pin_data_q;
   logic [2:0]                      pin_kind;
   logic                            pin_probe;
   logic                            pin_grant;
@@ -89,18 +89,25 @@ module l2c_home_port
   logic                            credit_q;
 
   // UP CHANNELS
+  // MSHR and victim-buffer indices fit in five bits, and reserved bits are not registered.
+  localparam int REQ_ID_W = 5;
+  localparam int RSP_W = HARSP_ID + 8;
+
   logic                            req_credit_pin_q;
   logic [3:0]                      req_credits_q;
   logic                            req_turn_q;
   logic                            req_send;
   logic                            req_pick_wb;
   logic                            req_valid_q;
-  logic [63:0]                     req_data_q;
+  logic [63:0]                     req_data;
+  logic [1:0]                      req_kind_q;
+  logic [REQ_ID_W-1:0]             req_id_q;
+  logic [LINE_W-1:0]               req_line_q;
   logic                            rsp_credit_pin_q;
   logic [3:0]                      rsp_credits_q;
   logic                            rsp_send;
   logic                            rsp_valid_q;
-  logic [143:0]                    rsp_data_q;
+  logic [RSP_W-1:0]                rsp_data_q;
 
   // HA_DN PIN REGISTER
   // Messages that arrive during a clk reset are dropped, because the reset is a link reset.
@@ -110,7 +117,7 @@ module l2c_home_port
     end else begin
       dn_pin_valid_q <= ha_dn_valid;
     end
-    dn_pin_data_q <= ha_dn_data;
+    dn_pin_data_q <= ha_dn_data[DN_MSG_W-1:0];
   end
 
   assign pin_kind = dn_pin_data_q[HADN_KIND +: 3];
@@ -124,7 +131,7 @@ module l2c_home_port
   // The head register is the oldest message. While it is empty the FIFO is empty too, and the
   // pin register is offered to the router directly, so an idle channel adds no cycle.
   assign dn_head_valid = head_valid_q | pin_take;
-  assign dn_head = head_valid_q ? head_q : dn_pin_data_q[DN_MSG_W-1:0];
+  assign dn_head = head_valid_q ? head_q : dn_pin_data_q;
   assign dn_probe = head_valid_q ? head_probe_q : pin_probe;
   assign dn_grant = head_valid_q ? head_grant_q : pin_grant;
 
@@ -140,7 +147,7 @@ module l2c_home_port
   always_ff @(posedge clk) begin
     for (int e = 0; e < DN_FIFO; e++) begin
       if (pin_take && head_valid_q && dn_write_q[e]) begin
-        dn_fifo_q[e] <= dn_pin_data_q[DN_MSG_W-1:0];
+        dn_fifo_q[e] <= dn_pin_data_q;
         dn_fifo_probe_q[e] <= pin_probe;
         dn_fifo_grant_q[e] <= pin_grant;
       end
@@ -191,7 +198,7 @@ module l2c_home_port
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_q <= dn_fifo_any_q ? fifo_head : dn_pin_data_q[DN_MSG_W-1:0];
+      head_q <= dn_fifo_any_q ? fifo_head : dn_pin_data_q;
       head_probe_q <= dn_fifo_any_q ? fifo_head_probe : pin_probe;
       head_grant_q <= dn_fifo_any_q ? fifo_head_grant : pin_grant;
     end
@@ -272,14 +279,24 @@ module l2c_home_port
   assign mshr_req_taken = req_send & ~req_pick_wb;
   assign wb_req_taken = req_send & req_pick_wb;
 
+  assign req_data = req_pick_wb ? wb_req_data : mshr_req_data;
+
   always_ff @(posedge clk) begin
     if (req_send) begin
-      req_data_q <= req_pick_wb ? wb_req_data : mshr_req_data;
+      req_kind_q <= req_data[HAREQ_KIND +: 2];
+      req_id_q <= req_data[HAREQ_ID +: REQ_ID_W];
+      req_line_q <= req_data[HAREQ_LINE +: LINE_W];
     end
   end
 
+  always_comb begin
+    ha_req_data = '0;
+    ha_req_data[HAREQ_KIND +: 2] = req_kind_q;
+    ha_req_data[HAREQ_ID +: REQ_ID_W] = req_id_q;
+    ha_req_data[HAREQ_LINE +: LINE_W] = req_line_q;
+  end
+
   assign ha_req_valid = req_valid_q & rst_n;
-  assign ha_req_data = req_data_q;
 
   // HA_RSP SENDER
   // A PROBE_ACK header goes ahead of data beats, and a beat not taken is shown again.
@@ -301,11 +318,11 @@ module l2c_home_port
 
   always_ff @(posedge clk) begin
     if (rsp_send) begin
-      rsp_data_q <= header_valid ? header_data : beat_data;
+      rsp_data_q <= header_valid ? header_data[RSP_W-1:0] : beat_data[RSP_W-1:0];
     end
   end
 
   assign ha_rsp_valid = rsp_valid_q & rst_n;
-  assign ha_rsp_data = rsp_data_q;
+  assign ha_rsp_data = 144'(rsp_data_q);
 
 endmodule

@@ -56,23 +56,29 @@ module l2c_l1_port
   // A record is one decision: {line, transaction id or MSHR, L1 mask, unique, kind}
   localparam int RECORD_W = 3 + 1 + 2 + 8 + LINE_W;
 
+  // Request and response registers hold the message fields below the reserved bits
+  localparam int REQUEST_W = L1REQ_LINE + LINE_W;
+  localparam int MESSAGE_W = L1RSP_LINE + LINE_W;
+
   // REQUEST PATH
   logic                        req_ready_q;
   logic                        req_pin_valid_q;
-  logic [63:0]                 req_pin_data_q;
-  logic [REQ_DEPTH-1:0][63:0]  req_fifo_q;
+  logic [REQUEST_W-1:0]        req_pin_data_q;
+  logic [REQ_DEPTH-1:0][REQUEST_W-1:0] req_fifo_q;
   logic                        req_write_q;
   logic                        req_read_q;
   logic [1:0]                  req_count_q;
   logic [1:0]                  req_count_next;
-  logic [63:0]                 pin_request;
+  logic [REQUEST_W-1:0]        router_message;
   logic                        req_empty;
   logic                        req_push;
   logic                        req_pop;
 
   // WRITEBACK INFO
   logic                        wb_pin_valid_q;
-  logic [7:0]                  wb_pin_info_q;
+  logic [1:0]                  wb_pin_kind_q;
+  logic                        wb_pin_source_q;
+  logic                        wb_pin_last_q;
 
   // RESPONSE QUEUE
   logic [RSP_DEPTH-1:0][RECORD_W-1:0] rsp_fifo_q;
@@ -105,10 +111,10 @@ module l2c_l1_port
   logic                        inv_first_done_q;
   logic                        emit;
   logic                        emit_last;
-  logic [79:0]                 message;
+  logic [MESSAGE_W-1:0]        message;
 
   // OUTPUT BUFFER AND PIN REGISTER
-  logic [1:0][79:0]            buffer_q;
+  logic [1:0][MESSAGE_W-1:0]   buffer_q;
   logic [1:0]                  buffer_count_q;
   logic                        buffer_write_q;
   logic                        buffer_read_q;
@@ -116,32 +122,34 @@ module l2c_l1_port
   logic                        buffer_any;
   logic                        buffer_pop;
   logic                        out_valid_q;
-  logic [79:0]                 out_data_q;
+  logic [MESSAGE_W-1:0]        out_data_q;
   logic                        out_free;
 
   // REQUEST PIN REGISTER
-  always_comb begin
-    pin_request = '0;
-    pin_request[RQ_KIND +: 3] = {1'b0, l1_req_data[L1REQ_OP +: 2]};
-    pin_request[RQ_LINE +: LINE_W] = l1_req_data[L1REQ_LINE +: LINE_W];
-    pin_request[RQ_SRC] = l1_req_data[L1REQ_SRC];
-    pin_request[RQ_ID +: 8] = l1_req_data[L1REQ_TXN +: 8];
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_pin_valid_q <= 1'b0;
     end else begin
       req_pin_valid_q <= l1_req_valid & l1_req_ready & (l1_req_data[L1REQ_OP +: 2] != 2'd3);
     end
-    req_pin_data_q <= pin_request;
+    req_pin_data_q <= l1_req_data[REQUEST_W-1:0];
   end
 
   // REQUEST SKID FIFO
   // The pin register falls through to the router while the FIFO is empty.
   assign req_empty = (req_count_q == 2'd0);
   assign up_valid = req_empty ? req_pin_valid_q : 1'b1;
-  assign up_req = req_empty ? req_pin_data_q : req_fifo_q[req_read_q];
+  assign router_message = req_empty ? req_pin_data_q : req_fifo_q[req_read_q];
+
+  // Bank request fields
+  always_comb begin
+    up_req = '0;
+    up_req[RQ_KIND +: 3] = {1'b0, router_message[L1REQ_OP +: 2]};
+    up_req[RQ_LINE +: LINE_W] = router_message[L1REQ_LINE +: LINE_W];
+    up_req[RQ_SRC] = router_message[L1REQ_SRC];
+    up_req[RQ_ID +: 8] = router_message[L1REQ_TXN +: 8];
+  end
+
   assign req_pop = up_valid & up_ready & ~req_empty;
   assign req_push = req_pin_valid_q & ~(req_empty & up_ready);
 
@@ -182,13 +190,15 @@ module l2c_l1_port
     end else begin
       wb_pin_valid_q <= l1_wb_valid;
     end
-    wb_pin_info_q <= l1_wb_info;
+    wb_pin_kind_q <= l1_wb_info[WBINFO_KIND +: 2];
+    wb_pin_source_q <= l1_wb_info[WBINFO_SRC];
+    wb_pin_last_q <= l1_wb_info[WBINFO_LAST];
   end
 
   assign l1_wb_ready = rst_n;
-  assign answer_valid = wb_pin_valid_q & wb_pin_info_q[WBINFO_LAST];
-  assign answer_source = wb_pin_info_q[WBINFO_SRC];
-  assign answer_kind = wb_pin_info_q[WBINFO_KIND +: 2];
+  assign answer_valid = wb_pin_valid_q & wb_pin_last_q;
+  assign answer_source = wb_pin_source_q;
+  assign answer_kind = wb_pin_kind_q;
 
   // RESPONSE RECORDS
   // An INV names the line in the victim-line field, the victim's when a miss evicts it.
@@ -406,7 +416,7 @@ module l2c_l1_port
   end
 
   assign l1_rsp_valid = out_valid_q & rst_n;
-  assign l1_rsp_data = out_data_q;
+  assign l1_rsp_data = 80'(out_data_q);
   assign rsp_stall = rsp_stall_q;
 
 endmodule

@@ -47,7 +47,8 @@ module l2c_match_hub
   logic [BANKS-1:0][MSHR_COUNT-1:0] mshr_match;
   logic [BANKS-1:0][VB_LINES-1:0]   vb_match;
   logic [BANKS-1:0][39:0]           answer;
-  logic [BANKS-1:0][39:0]           answer_q;
+  logic [BANKS-1:0][MCH_BI_OK-1:0]  answer_q;          // up to bi_ok, which every bank shares
+  logic                             bi_ok_q;
   logic [BANKS-1:0]                 vb_hit_late_q;
   logic [BANKS-1:0][3:0]            vb_hit_id_late_q;
 
@@ -258,19 +259,25 @@ module l2c_match_hub
       answer[b][MCH_ALLOC_MSHR_ID +: 5] = mshr_grant_second[b] ? mshr_last : mshr_first;
       answer[b][MCH_ALLOC_VB_OK] = vb_grant[b];
       answer[b][MCH_ALLOC_VB_ID +: 4] = vb_grant_second[b] ? vb_last : vb_first;
-      answer[b][MCH_BI_OK] = bi_ok;
     end
   end
 
   always_ff @(posedge clk) begin
+    bi_ok_q <= bi_ok;
     for (int b = 0; b < BANKS; b++) begin
-      answer_q[b] <= answer[b];
+      answer_q[b] <= answer[b][MCH_BI_OK-1:0];
       vb_hit_late_q[b] <= answer_q[b][MCH_VB_HIT];
       vb_hit_id_late_q[b] <= answer_q[b][MCH_VB_ID +: 4];
     end
   end
 
-  assign mch_data = answer_q;
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      mch_data[b] = '0;
+      mch_data[b][MCH_BI_OK-1:0] = answer_q[b];
+      mch_data[b][MCH_BI_OK] = bi_ok_q;
+    end
+  end
   assign vb_hit_late = vb_hit_late_q;
   assign vb_hit_id_late = vb_hit_id_late_q;
 

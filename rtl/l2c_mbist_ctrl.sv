@@ -42,7 +42,7 @@ module l2c_mbist_ctrl
   logic [2:0] drain_q;
   logic       done_q;
   logic       bist_en_q;
-  logic [3:0] bist_op_q;
+  logic [2:0] bist_op_q;      // read, write, background
   logic [7:0] bist_addr_q;
   logic       bist_clear_q;
   logic       start_edge;
@@ -151,7 +151,7 @@ module l2c_mbist_ctrl
       bist_clear_q <= 1'b0;
     end else begin
       bist_en_q <= (state_q == STATE_IDLE) ? start_edge : 1'b1;
-      bist_op_q <= (state_q == STATE_RUN) ? operation : 4'd0;
+      bist_op_q <= (state_q == STATE_RUN) ? operation[2:0] : 3'd0;
       bist_clear_q <= (state_q == STATE_IDLE) & start_edge;
     end
   end
@@ -160,8 +160,9 @@ module l2c_mbist_ctrl
     bist_addr_q <= address_q;
   end
 
+  // March C- compares every read, so the compare bit is the read bit
   assign bist_en = bist_en_q;
-  assign bist_op = bist_op_q;
+  assign bist_op = {bist_op_q[0], bist_op_q};
   assign bist_addr = bist_addr_q;
   assign bist_clear = bist_clear_q;
   assign done = done_q;

@@ -96,13 +96,15 @@ module l2c_probe_queue
   logic                          answer_data;
 
   // WRITE_L1WB STAGES
+  localparam int WB_FIELDS_W = DACMD_ID - DACMD_SET;  // set, way and mask; the opcode is fixed
+
   logic [31:0]                   answer_command;
   logic                          stage_a_valid_q;
   logic [1:0]                    stage_a_bank_q;
-  logic [31:0]                   stage_a_data_q;
+  logic [WB_FIELDS_W-1:0]        stage_a_data_q;
   logic                          stage_b_valid_q;
   logic [1:0]                    stage_b_bank_q;
-  logic [31:0]                   stage_b_data_q;
+  logic [WB_FIELDS_W-1:0]        stage_b_data_q;
 
   // ACK SELECTION
   logic [BI_ENTRIES-1:0]         ack_ready;
@@ -115,9 +117,12 @@ module l2c_probe_queue
   logic                          ack_final;
   logic                          ack_with_data;
   logic [LINE_W-1:0]             ack_line;
-  logic [63:0]                   ack_pick;
   logic                          ack_valid_q;
-  logic [63:0]                   ack_req_q;
+  logic [3:0]                    ack_index_q;
+  logic                          ack_source_q;
+  logic                          ack_final_q;
+  logic                          ack_with_data_q;
+  logic [LINE_W-1:0]             ack_line_q;
 
   // PROBE ALLOCATION
   always_comb begin
@@ -391,16 +396,6 @@ module l2c_probe_queue
     end
   end
 
-  always_comb begin
-    ack_pick = '0;
-    ack_pick[RQ_KIND +: 3] = RQ_ACK;
-    ack_pick[RQ_LINE +: LINE_W] = ack_line;
-    ack_pick[RQ_SRC] = ack_source;
-    ack_pick[RQ_ID +: 8] = 8'(ack_index);
-    ack_pick[RQ_FINAL] = ack_final;
-    ack_pick[RQ_WITH_DATA] = ack_with_data;
-  end
-
   // ACK OUTPUT REGISTER
   // The router always takes a registered acknowledgement, because ack_room already counts it.
   always_ff @(posedge clk) begin
@@ -409,11 +404,24 @@ module l2c_probe_queue
     end else begin
       ack_valid_q <= ack_any;
     end
-    ack_req_q <= ack_pick;
+    ack_index_q <= ack_index;
+    ack_source_q <= ack_source;
+    ack_final_q <= ack_final;
+    ack_with_data_q <= ack_with_data;
+    ack_line_q <= ack_line;
+  end
+
+  always_comb begin
+    ack_req = '0;
+    ack_req[RQ_KIND +: 3] = RQ_ACK;
+    ack_req[RQ_LINE +: LINE_W] = ack_line_q;
+    ack_req[RQ_SRC] = ack_source_q;
+    ack_req[RQ_ID +: 8] = 8'(ack_index_q);
+    ack_req[RQ_FINAL] = ack_final_q;
+    ack_req[RQ_WITH_DATA] = ack_with_data_q;
   end
 
   assign ack_valid = ack_valid_q;
-  assign ack_req = ack_req_q;
 
   // BACK-INVALIDATION ENTRY STATE
   always_ff @(posedge clk) begin
@@ -471,7 +479,6 @@ module l2c_probe_queue
 
   always_comb begin
     answer_command = '0;
-    answer_command[DACMD_OP +: 3] = DA_WRITE_L1WB;
     answer_command[DACMD_SET +: SET_W] = bi_line_q[answer_entry][2 +: SET_W];
     answer_command[DACMD_WAY +: 3] = bi_way_q[answer_entry];
     answer_command[DACMD_MASK +: 2] = answer_source ? 2'b10 : 2'b01;
@@ -479,13 +486,18 @@ module l2c_probe_queue
 
   always_ff @(posedge clk) begin
     stage_a_bank_q <= bi_line_q[answer_entry][1:0];
-    stage_a_data_q <= answer_command;
+    stage_a_data_q <= answer_command[DACMD_SET +: WB_FIELDS_W];
     stage_b_bank_q <= stage_a_bank_q;
     stage_b_data_q <= stage_a_data_q;
   end
 
+  always_comb begin
+    l1wb_data = '0;
+    l1wb_data[DACMD_OP +: 3] = DA_WRITE_L1WB;
+    l1wb_data[DACMD_SET +: WB_FIELDS_W] = stage_b_data_q;
+  end
+
   assign l1wb_valid = stage_b_valid_q;
   assign l1wb_bank = stage_b_bank_q;
-  assign l1wb_data = stage_b_data_q;
 
 endmodule

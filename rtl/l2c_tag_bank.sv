@@ -40,6 +40,7 @@ module l2c_tag_bank
 );
 
   localparam int MACROS = 5;
+  localparam int RES_SET = RES_LINE + 2;  // set bits of the result's line address
 
   // QUEUE AND REPLAY BUFFER
   logic [2:0]                         queue_valid;
@@ -70,9 +71,6 @@ module l2c_tag_bank
   logic                               cmd_read_to_l1;
   logic                               cmd_read_to_slice;
   logic                               cmd_write_fill;
-  logic [SET_W-1:0]                   cmd_set;
-  logic [2:0]                         cmd_way;
-  logic [1:0]                         cmd_mask;
   logic [7:0]                         cmd_id;
 
   // SRAMS
@@ -160,9 +158,6 @@ module l2c_tag_bank
     .cmd_read_to_l1        (cmd_read_to_l1),
     .cmd_read_to_slice     (cmd_read_to_slice),
     .cmd_write_fill        (cmd_write_fill),
-    .cmd_set               (cmd_set),
-    .cmd_way               (cmd_way),
-    .cmd_mask              (cmd_mask),
     .cmd_id                (cmd_id),
     .sram_ce               (func_ce),
     .sram_we               (func_we),
@@ -178,10 +173,10 @@ module l2c_tag_bank
     .read_to_l1    (cmd_read_to_l1),
     .read_to_slice (cmd_read_to_slice),
     .write_fill    (cmd_write_fill),
-    .set           (cmd_set),
-    .way           (cmd_way),
-    .mask          (cmd_mask),
     .id            (cmd_id),
+    .set           (res_data[RES_SET +: SET_W]),
+    .way           (res_data[RES_WAY +: 3]),
+    .mask          (res_data[RES_MASK +: 2]),
     .da_cmd_valid  (da_cmd_valid),
     .da_cmd_data   (da_cmd_data)
   );

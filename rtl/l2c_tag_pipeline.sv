@@ -50,9 +50,6 @@ module l2c_tag_pipeline
   output logic                              cmd_read_to_l1,
   output logic                              cmd_read_to_slice,
   output logic                              cmd_write_fill,
-  output logic [SET_W-1:0]                  cmd_set,
-  output logic [2:0]                        cmd_way,
-  output logic [1:0]                        cmd_mask,
   output logic [7:0]                        cmd_id,
 
   // SRAMS (0 to 3 tags of ways {0,1} to {6,7}, 4 state)
@@ -115,7 +112,8 @@ module l2c_tag_pipeline
   logic                       iss_wb_grant_q;
   logic                       iss_ack_q;
   logic                       lkp_valid_q;
-  logic [2:0]                 lkp_need_q;
+  logic                       lkp_get_q;     // may allocate an MSHR and evict a victim
+  logic                       lkp_probe_q;
 
   // READ-CYCLE PRECOMPUTE
   logic                       same_set_q;
@@ -123,12 +121,16 @@ module l2c_tag_pipeline
   logic                       fill_parity_q;
 
   // PREVIOUS LOOKUP
-  logic [SET_W-1:0]           last_set_q;
+  logic [SET_W-1:0]           last_set;      // set field of the result register
   logic                       last_changed_q;
 
   // RESULT REGISTER
+  // The victim line shares the lookup's set and bank, so only its tag is registered
   logic                       res_valid_q;
-  logic [127:0]               res_data_q;
+  logic [RES_VICTIM_LINE-1:0] res_data_q;
+  logic [TAG_W-1:0]           res_victim_tag_q;
+  logic                       res_read_unique_q;
+  logic                       res_parity_q;
 
   // ISSUE SELECT
   logic                       slot_open;
@@ -233,15 +235,14 @@ module l2c_tag_pipeline
       iss_grant_q <= (issue_kind == RQ_GRANT);
       iss_wb_grant_q <= (issue_kind == RQ_WB_GRANT);
       iss_ack_q <= pick_ack;
-      lkp_need_q[0] <= (issue_kind == RQ_GET_S) | (issue_kind == RQ_GET_M);
-      lkp_need_q[1] <= (issue_kind == RQ_GET_S) | (issue_kind == RQ_GET_M);
-      lkp_need_q[2] <= (issue_kind == RQ_PROBE_INV) | (issue_kind == RQ_PROBE_SHARED);
+      lkp_get_q <= (issue_kind == RQ_GET_S) | (issue_kind == RQ_GET_M);
+      lkp_probe_q <= (issue_kind == RQ_PROBE_INV) | (issue_kind == RQ_PROBE_SHARED);
     end
   end
 
   assign lkp_valid = lkp_valid_q;
   assign lkp_line = {iss_tag_q, iss_set_q, iss_bank_q};
-  assign lkp_need = lkp_need_q;
+  assign lkp_need = {lkp_probe_q, lkp_get_q, lkp_get_q};
 
   // KIND GROUPS
   logic is_get;
@@ -261,7 +262,7 @@ module l2c_tag_pipeline
   assign replay_lookup_set = iss_set_q;
 
   always_ff @(posedge clk) begin
-    same_set_q <= iss_follows_q & last_changed_q & (iss_set_q == last_set_q);
+    same_set_q <= iss_follows_q & last_changed_q & (iss_set_q == last_set);
     order_q <= is_down & replay_order_conflict;
     fill_parity_q <= ^iss_tag_q;
   end
@@ -812,13 +813,24 @@ module l2c_tag_pipeline
 
   always_ff @(posedge clk) begin
     if (decide_q) begin
-      res_data_q <= result;
-      last_set_q <= iss_set_q;
+      res_data_q <= result[RES_VICTIM_LINE-1:0];
+      res_victim_tag_q <= result[RES_VICTIM_LINE + TAG_LSB +: TAG_W];
+      res_read_unique_q <= result[RES_READ_UNIQUE];
+      res_parity_q <= result[RES_PARITY];
     end
   end
 
+  assign last_set = res_data_q[RES_LINE + SET_LSB +: SET_W];
+
+  always_comb begin
+    res_data = '0;
+    res_data[RES_VICTIM_LINE-1:0] = res_data_q;
+    res_data[RES_VICTIM_LINE +: LINE_W] = {res_victim_tag_q, res_data_q[RES_LINE +: TAG_LSB]};
+    res_data[RES_READ_UNIQUE] = res_read_unique_q;
+    res_data[RES_PARITY] = res_parity_q;
+  end
+
   assign res_valid = res_valid_q;
-  assign res_data = res_data_q;
 
   // REPLAY BUFFER UPDATE
   // A lookup leaves the buffer on every outcome but REPLAY and BACK_INV. This is the
@@ -844,9 +856,6 @@ module l2c_tag_pipeline
   assign cmd_read_to_l1 = out_hit;
   assign cmd_read_to_slice = out_vb_used;
   assign cmd_write_fill = out_fill;
-  assign cmd_set = iss_set_q;
-  assign cmd_way = result_way;
-  assign cmd_mask = result_mask;
   assign cmd_id = out_fill ? iss_id_q : 8'd0;
 
 endmodule

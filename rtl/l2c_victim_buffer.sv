@@ -49,8 +49,9 @@ module l2c_victim_buffer
   input  logic                            beat_taken,
 
   // BIST
+  // Every March C- read is compared, so the compare bit of bist_op is not taken here
   input  logic                            bist_en,
-  input  logic [3:0]                      bist_op,
+  input  logic [2:0]                      bist_op,
   input  logic [7:0]                      bist_addr,
   input  logic                            bist_clear,
   output logic [1:0]                      bist_fail,
@@ -118,7 +119,7 @@ module l2c_victim_buffer
   logic [127:0]                    sram_write_data;
 
   // BIST COLLAR
-  logic [3:0]                      bist_op_q;
+  logic [2:0]                      bist_op_q;
   logic [7:0]                      bist_addr_q;
   logic                            bist_clear_q;
   logic                            bist_in_range;
@@ -379,7 +380,7 @@ module l2c_victim_buffer
     if (!rst_n) begin
       compare_q <= 1'b0;
     end else begin
-      compare_q <= bist_in_range & bist_op_q[0] & bist_op_q[3];
+      compare_q <= bist_in_range & bist_op_q[0];
     end
     expect_q <= bist_op_q[2];
     compare_addr_q <= bist_addr_q;

@@ -448,7 +448,7 @@ module moray_l2c
     .beat_data         (beat_data),
     .beat_taken        (beat_taken),
     .bist_en           (bist_en),
-    .bist_op           (bist_op),
+    .bist_op           (bist_op[2:0]),
     .bist_addr         (bist_addr),
     .bist_clear        (bist_clear),
     .bist_fail         (vb_bist_fail),
