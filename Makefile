@@ -9,6 +9,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 -include flow/top/top.mk
 -include tb/bench.mk
 -include model/model.mk
+-include flow/signoff.mk
+-include flow/flat.mk
 
 .PHONY: help lock check-bench check-bench-bank check-bench-top check-early ci ci-steps
 
@@ -18,6 +20,9 @@ help:
 	@echo "make model        Murphi models (outside CI)"
 	@echo "make bank-place   partition through detailed placement"
 	@echo "make top-place    top level through detailed placement"
+	@echo "make bank-gds     partition to GDS, make top-gds the top"
+	@echo "make signoff      both levels to GDS, the sign-off command and the own checks"
+	@echo "make handoff      hand-off views of the top in build/handoff"
 
 lock:
 	signoff lock

@@ -43,3 +43,154 @@ name = "scan_*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
+
+# CLOCK-DOMAIN CROSSINGS
+# clk and hclk are asynchronous, and every crossing between them is one of those that the
+# specification lists. Shift only moves the chains, each of which runs on one clock.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.start_q"]
+reason = "BIST start is a level written over AHB-Lite on hclk and read on clk only through u_ahb_regs.u_start_sync. A run starts on the synchronized rising edge, and the edge register follows the synchronized level during reset, so no reset alone makes an edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_done", "parity_error_q"]
+reason = "BIST done and the sticky parity-error flag are levels on clk, read on hclk only through u_ahb_regs.u_done_sync and u_ahb_regs.u_error_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bist_fail", "bist_fail_addr", "u_bank*.bist_fail", "u_bank*.bist_fail_addr"]
+reason = "the fail flags and first-fail addresses of the banks' collars and of the victim buffer's collar stay still from the end of a run until the next start. The AHB read multiplexer passes them only while the hclk view of the synchronized done flag is set, and a start write clears that view"
+
+# Tied low inside the partition, so its timing view gives them no clock
+[[crossing]]
+scheme = "static"
+from = ["u_bank*.da_cmd_data[2]", "u_bank*.da_cmd_data[24]", "u_bank*.da_cmd_data[25]", "u_bank*.da_cmd_data[26]", "u_bank*.da_cmd_data[27]",
+        "u_bank*.da_cmd_data[28]", "u_bank*.da_cmd_data[29]", "u_bank*.da_cmd_data[30]", "u_bank*.da_cmd_data[31]"]
+reason = "opcode bit 2 and the reserved bits [31:24] of each bank's data-array command are constant inside the partition. Only the top's own WRITE_L1WB sets bit 2, after the bank's output"
+
+# RESET SYNCHRONIZERS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and enters only the two-flop reset synchronizer of its own domain. Every other flop resets synchronously from the synchronizer's output"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["mbist"]
+reason = "in at-speed BIST each reset pin still enters only its own reset synchronizer, since neither scan nor the BIST select bypasses a reset"
+
+# RESERVED FIELDS AND UNUSED BITS
+[[allow]]
+what = "constant_output"
+names = ["l1_rsp_data[52]", "l1_rsp_data[53]", "l1_rsp_data[54]", "l1_rsp_data[55]", "l1_rsp_data[56]", "l1_rsp_data[57]", "l1_rsp_data[58]", "l1_rsp_data[59]",
+         "l1_rsp_data[60]", "l1_rsp_data[61]", "l1_rsp_data[62]", "l1_rsp_data[63]", "l1_rsp_data[64]", "l1_rsp_data[65]", "l1_rsp_data[66]", "l1_rsp_data[67]",
+         "l1_rsp_data[68]", "l1_rsp_data[69]", "l1_rsp_data[70]", "l1_rsp_data[71]", "l1_rsp_data[72]", "l1_rsp_data[73]", "l1_rsp_data[74]", "l1_rsp_data[75]",
+         "l1_rsp_data[76]", "l1_rsp_data[77]", "l1_rsp_data[78]", "l1_rsp_data[79]", "ha_req_data[50]", "ha_req_data[51]", "ha_req_data[52]", "ha_req_data[53]",
+         "ha_req_data[54]", "ha_req_data[55]", "ha_req_data[56]", "ha_req_data[57]", "ha_req_data[58]", "ha_req_data[59]", "ha_req_data[60]", "ha_req_data[61]",
+         "ha_req_data[62]", "ha_req_data[63]", "ha_rsp_data[140]", "ha_rsp_data[141]", "ha_rsp_data[142]", "ha_rsp_data[143]"]
+reason = "reserved fields of the L1 response and of the home agent's request and response messages, sent as zero (Moray-L2C interface)"
+
+[[allow]]
+what = "constant_output"
+names = ["ha_req_data[7]", "ha_req_data[8]", "ha_req_data[9]"]
+reason = "the upper three bits of the 8-bit request id. The id is an MSHR index (at most 24) or a victim-buffer index (16), so the home port keeps five bits of it"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register has a field in these bits, and the ID value 0x4C32_4301 has zeros there, so every read returns zero in them (Moray-L2C interface, AHB-Lite registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave answers every transfer with OKAY (Moray-L2C interface, AHB-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["l1_req_data[51]", "l1_req_data[52]", "l1_req_data[53]", "l1_req_data[54]", "l1_req_data[55]", "l1_req_data[56]", "l1_req_data[57]", "l1_req_data[58]",
+         "l1_req_data[59]", "l1_req_data[60]", "l1_req_data[61]", "l1_req_data[62]", "l1_req_data[63]", "l1_req_data[64]", "l1_req_data[65]", "l1_req_data[66]",
+         "l1_req_data[67]", "l1_req_data[68]", "l1_req_data[69]", "l1_req_data[70]", "l1_req_data[71]", "l1_req_data[72]", "l1_req_data[73]", "l1_req_data[74]",
+         "l1_req_data[75]", "l1_req_data[76]", "l1_req_data[77]", "l1_req_data[78]", "l1_req_data[79]", "l1_wb_info[6]", "l1_wb_info[7]", "ha_dn_data[51]",
+         "ha_dn_data[52]", "ha_dn_data[53]", "ha_dn_data[54]", "ha_dn_data[55]", "ha_dn_data[56]", "ha_dn_data[57]", "ha_dn_data[58]", "ha_dn_data[59]",
+         "ha_dn_data[60]", "ha_dn_data[61]", "ha_dn_data[62]", "ha_dn_data[63]"]
+reason = "reserved fields of the L1 request, the L1 writeback information and the home agent's down messages, sent as zero and ignored (Moray-L2C interface)"
+
+[[allow]]
+what = "unread_input"
+names = ["l1_wb_data"]
+reason = "the data arrays capture the L1 writeback beats from the shared link, and the slice never stores them (Moray-L2C interface, L1 writeback link)"
+
+[[allow]]
+what = "unread_input"
+names = ["l1_wb_info[3]", "l1_wb_info[4]"]
+reason = "the beat number of an L1 writeback transfer. The slice acts only on the transfer marked last, and the data arrays count the beats"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]",
+         "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]",
+         "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+         "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+         "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave supports only 32-bit transfers, so the size and the byte address are not decoded, and htrans[1] alone tells a transfer from IDLE or BUSY. Only bit 0 of BIST_CTRL is writable, so the other write-data bits are not read (Moray-L2C interface, AHB-Lite slave)"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL leaves the top's scan_in bits unread and ties the top's scan_out bits low. The chains are stitched on the placed database, where the clock gates' test enables also join scan_en"
+
+# POWER
+# Micro-bumps on a 43.2 um array, VDD and VSS alternating, each over an M9 strap of its own
+# net. The feed points follow from the top's power grid and are written by the command below.
+[power]
+workload = "test=workload"
+# BEGIN BUMP POINTS: openroad -python -exit scripts/bump_points.py build/moray_l2c/3_pdn.odb signoff/moray_l2c.toml
+# VDD: 19 bumps, 76 points
+sources.VDD = [
+    ["M9", 13.070, 10.200], ["M9", 13.070, 14.200], ["M9", 13.070, 18.200], ["M9", 13.070, 22.200],
+    ["M9", 13.070, 96.600], ["M9", 13.070, 100.600], ["M9", 13.070, 104.600], ["M9", 13.070, 108.600],
+    ["M9", 13.070, 183.000], ["M9", 13.070, 187.000], ["M9", 13.070, 191.000], ["M9", 13.070, 195.000],
+    ["M9", 13.070, 269.400], ["M9", 13.070, 273.400], ["M9", 13.070, 277.400], ["M9", 13.070, 281.400],
+    ["M9", 56.270, 53.400], ["M9", 56.270, 57.400], ["M9", 56.270, 61.400], ["M9", 56.270, 65.400],
+    ["M9", 56.270, 139.800], ["M9", 56.270, 143.800], ["M9", 56.270, 147.800], ["M9", 56.270, 151.800],
+    ["M9", 56.270, 226.200], ["M9", 56.270, 230.200], ["M9", 56.270, 234.200], ["M9", 56.270, 238.200],
+    ["M9", 99.470, 10.200], ["M9", 99.470, 14.200], ["M9", 99.470, 18.200], ["M9", 99.470, 22.200],
+    ["M9", 99.470, 96.600], ["M9", 99.470, 100.600], ["M9", 99.470, 104.600], ["M9", 99.470, 108.600],
+    ["M9", 99.470, 183.000], ["M9", 99.470, 187.000], ["M9", 99.470, 191.000], ["M9", 99.470, 195.000],
+    ["M9", 99.470, 269.400], ["M9", 99.470, 273.400], ["M9", 99.470, 277.400], ["M9", 99.470, 281.400],
+    ["M9", 142.670, 53.400], ["M9", 142.670, 57.400], ["M9", 142.670, 61.400], ["M9", 142.670, 65.400],
+    ["M9", 142.670, 139.800], ["M9", 142.670, 143.800], ["M9", 142.670, 147.800], ["M9", 142.670, 151.800],
+    ["M9", 142.670, 226.200], ["M9", 142.670, 230.200], ["M9", 142.670, 234.200], ["M9", 142.670, 238.200],
+    ["M9", 185.870, 10.200], ["M9", 185.870, 14.200], ["M9", 185.870, 18.200], ["M9", 185.870, 22.200],
+    ["M9", 185.870, 96.600], ["M9", 185.870, 100.600], ["M9", 185.870, 104.600], ["M9", 185.870, 108.600],
+    ["M9", 229.070, 53.400], ["M9", 229.070, 57.400], ["M9", 229.070, 61.400], ["M9", 229.070, 65.400],
+    ["M9", 272.270, 10.200], ["M9", 272.270, 14.200], ["M9", 272.270, 18.200], ["M9", 272.270, 22.200],
+    ["M9", 272.270, 96.600], ["M9", 272.270, 100.600], ["M9", 272.270, 104.600], ["M9", 272.270, 108.600],
+]
+# VSS: 18 bumps, 72 points
+sources.VSS = [
+    ["M9", 11.070, 53.400], ["M9", 11.070, 57.400], ["M9", 11.070, 61.400], ["M9", 11.070, 65.400],
+    ["M9", 11.070, 139.800], ["M9", 11.070, 143.800], ["M9", 11.070, 147.800], ["M9", 11.070, 151.800],
+    ["M9", 11.070, 226.200], ["M9", 11.070, 230.200], ["M9", 11.070, 234.200], ["M9", 11.070, 238.200],
+    ["M9", 54.270, 10.200], ["M9", 54.270, 14.200], ["M9", 54.270, 18.200], ["M9", 54.270, 22.200],
+    ["M9", 54.270, 96.600], ["M9", 54.270, 100.600], ["M9", 54.270, 104.600], ["M9", 54.270, 108.600],
+    ["M9", 54.270, 183.000], ["M9", 54.270, 187.000], ["M9", 54.270, 191.000], ["M9", 54.270, 195.000],
+    ["M9", 54.270, 269.400], ["M9", 54.270, 273.400], ["M9", 54.270, 277.400], ["M9", 54.270, 281.400],
+    ["M9", 97.470, 53.400], ["M9", 97.470, 57.400], ["M9", 97.470, 61.400], ["M9", 97.470, 65.400],
+    ["M9", 97.470, 139.800], ["M9", 97.470, 143.800], ["M9", 97.470, 147.800], ["M9", 97.470, 151.800],
+    ["M9", 97.470, 226.200], ["M9", 97.470, 230.200], ["M9", 97.470, 234.200], ["M9", 97.470, 238.200],
+    ["M9", 140.670, 10.200], ["M9", 140.670, 14.200], ["M9", 140.670, 18.200], ["M9", 140.670, 22.200],
+    ["M9", 140.670, 96.600], ["M9", 140.670, 100.600], ["M9", 140.670, 104.600], ["M9", 140.670, 108.600],
+    ["M9", 140.670, 183.000], ["M9", 140.670, 187.000], ["M9", 140.670, 191.000], ["M9", 140.670, 195.000],
+    ["M9", 140.670, 269.400], ["M9", 140.670, 273.400], ["M9", 140.670, 277.400], ["M9", 140.670, 281.400],
+    ["M9", 183.870, 53.400], ["M9", 183.870, 57.400], ["M9", 183.870, 61.400], ["M9", 183.870, 65.400],
+    ["M9", 227.070, 10.200], ["M9", 227.070, 14.200], ["M9", 227.070, 18.200], ["M9", 227.070, 22.200],
+    ["M9", 227.070, 96.600], ["M9", 227.070, 100.600], ["M9", 227.070, 104.600], ["M9", 227.070, 108.600],
+    ["M9", 270.270, 53.400], ["M9", 270.270, 57.400], ["M9", 270.270, 61.400], ["M9", 270.270, 65.400],
+]
+# END BUMP POINTS

@@ -14,7 +14,7 @@ set hold_margin 15
 
 # ECO ON THE ROUTED DATABASE
 set eco_setup_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 12
 
 # ROUTING
 set route_adjustment 0.25
