@@ -1,7 +1,7 @@
 Moray-L2C integration notes
 ===========================
 
-The slice `moray_l2c` is one hard macro for each core, an L-shaped block of 315 by 315 um whose north-east quarter is left to the core's clock and power controller. It connects to the core's two L1 caches on its west edge, to the data arrays on its south edge, to the home agent on its east edge below the notch, and to the fabric's AHB-Lite and the test controller on its north edge. This note gives what chip integration must wire and guarantee around it. Port and message formats are in "Moray-L2C interface", and the slice's structure and budgets in "Moray-L2C specification".
+The slice `moray_l2c` is one hard macro for each core, an L in a 291.6 um square whose north-east quarter (145.8 by 145.8 um) is left to the core's clock and power controller. It connects to the core's two L1 caches on its west edge, to the data arrays on its south edge, to the home agent on its east edge below the notch, and to the fabric's AHB-Lite and the test controller on its north edge. This note gives what chip integration must wire and guarantee around it. Port and message formats are in "Moray-L2C interface", and the slice's structure and budgets in "Moray-L2C specification".
 
 All slice ports are registered at the pins. The budgets outside the slice, counted from the mean clock arrival at the slice's registers, are 445 ps for the L1 links, 500 ps for the data arrays, 610 ps for the home-agent channels and 1.1 ns for AHB-Lite.
 
@@ -56,7 +56,7 @@ The internal reset asserts two `clk` edges after `rst_n` falls and releases two 
 Clock and reset
 ---------------
 
-`clk` (0.9 GHz) and `rst_n` come from the core's clock and power controller and enter on the notch edges next to the notch's inner corner, at (157.5, 157.5) um from the slice's south-west corner. The slice's clock tree starts there, and its insertion delay to the registers is part of the Liberty views. The chip's clock tree must balance the slice's `clk` pin against the registers of the L1s, the home agent and the data arrays, because the port budgets above count from the mean clock arrival at the slice's registers.
+`clk` (0.9 GHz) and `rst_n` come from the core's clock and power controller and enter on the notch edges next to the notch's inner corner, at (145.8, 145.8) um from the slice's south-west corner. The slice's clock tree starts there, and its insertion delay to the registers is part of the Liberty views. The chip's clock tree must balance the slice's `clk` pin against the registers of the L1s, the home agent and the data arrays, because the port budgets above count from the mean clock arrival at the slice's registers.
 
 `rst_n` is active low and asynchronous at the pin, and a two-flop synchronizer inside the slice makes it synchronous. `clk` must run during reset and after it. After release each bank writes zero to its 256 state words (256 cycles). Requests taken in that time wait in the bank queues, and every port accepts transfers from the first cycle after release.
 
@@ -65,7 +65,7 @@ Fabric clock domain
 
 `hclk` (450 MHz) and `hresetn` enter on the north edge and run only the AHB-Lite slave, which holds the BIST control and status and the error and information registers. `hclk` is asynchronous to `clk`, and the slice synchronizes every signal that crosses. A reset of `hclk` alone clears the AHB slave and `BIST_CTRL` and leaves traffic and a BIST run undisturbed. A reset of `clk` alone leaves the AHB side readable. The slave answers every transfer with zero wait states.
 
-In scan shift both clock ports run at 100 MHz. The 41 scan chains have their own `scan_in` and `scan_out` pins on the north edge, and `scan_en` also enables the clock gates.
+In scan shift both clock ports run at 100 MHz. The 47 scan chains have their own `scan_in` and `scan_out` pins on the north edge, and `scan_en` also enables the clock gates.
 
 Power
 -----
@@ -91,16 +91,16 @@ Hand-off views
      - the routed slice with the four partitions merged, SRAM macros as references without layout
      - built by make handoff into build/handoff
    * - LEF
-     - abstract with the L outline (the notch free of pins and obstructions), pins and obstructions on M1 to M9
+     - abstract with pins on the slice's edges and the L outline given as obstructions on every layer, because the ASAP7 technology LEF has no overlap layer. The notch is free of pins and obstructions
      - built by make handoff into build/handoff
    * - Liberty
-     - one file for each corner (SS 0.63 V 100 C, FF), with the timing of every port and the clock pin
+     - one file for each corner, SS (0.63 V, 100 C), TT and FF, each written in a session of its own, with the timing of every port and the clock pin
      - built by make handoff into build/handoff
    * - netlist
      - Verilog of the top with the partitions as instances, and of the partition
      - built by make handoff into build/handoff
    * - SPEF
-     - parasitics of the top and of the partition, for flat timing
+     - parasitics of the top and of the partition for each corner, for flat timing
      - built by make handoff into build/handoff
    * - SDC
      - constraints for `func`, `mbist` and `shift` at the slice's pins

@@ -476,7 +476,7 @@ Test ports
      - `SCAN_CHAINS`
      - one output a chain; tied low in the RTL and stitched after placement
 
-At the top `SCAN_CHAINS` = 47: chains 0 to 13 are the top's `clk` chains, chain 14 the top's `hclk` chain, and chains 15 + 8b to 22 + 8b are bank b's. Each partition has eight chains of its own. The counts follow the first synthesis: the top has about 8,360 `clk` flops at `MSHR_COUNT` = 24, which gives 14 chains of about 600 flops against the plan's 640, and a partition has 1,660 flops in 8 chains of 208.
+At the top `SCAN_CHAINS` = 47: chains 0 to 13 are the top's `clk` chains, chain 14 the top's `hclk` chain, and chains 15 + 8b to 22 + 8b are bank b's. Each partition has eight chains of its own. The counts follow the first synthesis: the top has about 8,360 `clk` flops at `MSHR_COUNT` = 24, which gives 14 chains of about 600 flops against the plan's 640, and a partition has 1,634 flops at synthesis in 8 chains of about 205.
 
 Resets alone
 ------------

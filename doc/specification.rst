@@ -94,32 +94,32 @@ Units
 Floorplan and clocking
 ----------------------
 
-The slice is an L in a square of side S = 315 um. The core's clock and power controller takes the north-east quarter (S/2 by S/2), which is outside the slice. Banks are identical hard macros placed in three orientations. A horizontal top-level spine runs from the west edge (L1) to the east edge (home agent), and banks 0, 1 and 2 touch it.
+The slice is an L in a square of side S = 291.6 um. The core's clock and power controller takes the north-east quarter (S/2 by S/2, 145.8 by 145.8 um), which is outside the slice. Banks are identical hard macros placed in three orientations. A horizontal top-level spine runs from the west edge (L1) to the east edge (home agent), and banks 0, 1 and 2 touch it. The coordinates below are those that the floorplan script gives with the partition's LEF (139.752 by 72.36 um).
 
 ::
 
     y (um)
-    315.0 +---------------------+ . . . . . . . . . . . . . . . . . . . +
-          | port strip          |                                       .
-    282.4 +-------------------+ |                                       .
-          | bank 3 (MX)       | |   clock and power controller          .
-    200.3 +-------------------+ |   (notch)                             .
-          | channel             |                                       .
-    188.5 +-------------------+ |                                       .
-          | bank 2 (MX)       | o---------------------------------------+ 157.5
-          |                   |      pocket: MSHRs, probe queue,        |
-          |                   |   VB VB      home port                  |
-    106.4 +-------------------+                                         +
-          | spine: L1 port, router, match hub, MBIST controller         |
-     82.1 +-------------------+--+--------------------------------------+
-          | bank 0 (R0)       |ch| bank 1 (MY)                          |
-      0.0 +-------------------+--+--------------------------------------+
-          0               151.5  163.5                              315.0
+    291.60 +---------------------+ . . . . . . . . . . . . . . . . . . . +
+           | port strip          |                                       .
+    255.96 +-------------------+ |                                       .
+           | bank 3 (MX)       | |   clock and power controller          .
+    183.60 +-------------------+ |   (notch)                             .
+           | channel             |                                       .
+    171.72 +-------------------+ |                                       .
+           | bank 2 (MX)       | o---------------------------------------+ 145.80
+           |                   |      pocket: MSHRs, probe queue,        |
+           |                   |   VB VB      home port                  |
+     99.36 +-------------------+                                         +
+           | spine: L1 port, router, match hub, MBIST controller         |
+     74.52 +-------------------+--+--------------------------------------+
+           | bank 0 (R0)       |ch| bank 1 (MY)                          |
+      0.00 +-------------------+--+--------------------------------------+
+           0             140.184  151.2                              291.6
 
-    o   clk and rst_n at the notch's inner corner (157.5, 157.5)
+    o   clk and rst_n at the notch's inner corner (145.8, 145.8)
     VB  the two victim-buffer macros, across the spine's top edge
 
-.. list-table:: Regions (the floorplan script snaps them to the site and row grid)
+.. list-table:: Regions
    :header-rows: 1
 
    * - region
@@ -127,49 +127,49 @@ The slice is an L in a square of side S = 315 um. The core's clock and power con
      - y (um)
      - orientation
    * - bank 0
-     - 0 to 151.5
-     - 0 to 82.1
+     - 0.432 to 140.184
+     - 2.16 to 74.52
      - R0
    * - middle channel
-     - 151.5 to 163.5
-     - 0 to 82.1
+     - 140.184 to 151.2
+     - 0 to 74.52
      -
    * - bank 1
-     - 163.5 to 315.0
-     - 0 to 82.1
+     - 151.2 to 290.952
+     - 2.16 to 74.52
      - MY
    * - spine
-     - 0 to 315.0
-     - 82.1 to 106.4
+     - 0 to 291.6
+     - 74.52 to 99.36
      -
    * - bank 2
-     - 0 to 151.5
-     - 106.4 to 188.5
+     - 0.432 to 140.184
+     - 99.36 to 171.72
      - MX
    * - channel between banks 2 and 3
-     - 0 to 151.5
-     - 188.5 to 200.3
+     - 0.432 to 140.184
+     - 171.72 to 183.6
      -
    * - bank 3
-     - 0 to 151.5
-     - 200.3 to 282.4
+     - 0.432 to 140.184
+     - 183.6 to 255.96
      - MX
    * - port strip
-     - 0 to 157.5
-     - 282.4 to 315.0
+     - 0 to 145.8
+     - 255.96 to 291.33
      -
    * - strip beside the notch
-     - 151.5 to 157.5
-     - 106.4 to 282.4
+     - 140.184 to 145.8
+     - 99.36 to 255.96
      -
    * - pocket
-     - 163.5 to 315.0
-     - 106.4 to 157.5
+     - 151.2 to 291.6
+     - 99.36 to 145.8
      -
 
 Banks and spine:
 
-- Banks 0 and 1 sit on the south edge with the 12 um middle channel between them. The 24.3 um spine lies directly above them across the full width, and bank 2 sits on the spine. The notch pushes bank 3 above bank 2, farthest from the home agent.
+- Banks 0 and 1 sit on the south edge with the 11.016 um middle channel between them. The 24.84 um spine lies directly above them across the full width, and bank 2 sits on the spine. The notch pushes bank 3 above bank 2, farthest from the home agent.
 - Plain channels between partitions are 12 um at most. Over a partition the top routes only on M7, which is vertical. East-west top traffic uses the spine and the channels. Bank 3 reaches the spine over bank 2 on M7.
 - Each bank has its clock, reset, request, lookup, match, result, BIST and scan pins on its spine-facing edge and its `da_cmd_` pins on the edge that faces the middle channel (or, for banks 2 and 3, the strip beside the notch). Banks 2 and 3 are mirrored about X so that the pin edge faces south, and bank 1 is mirrored about Y so that its `da_cmd_` pins face the middle channel. One pin placement therefore serves all three orientations.
 - Inside a bank the five SRAMs stand in a row along the edge opposite the pins (42 um tall), alternately in R0 and MY so that pairs of pin edges face a channel that holds their hold buffers.
@@ -177,7 +177,7 @@ Banks and spine:
 Top-level blocks:
 
 - The match hub sits at the spine's middle, nearest all four banks, with the router and the MBIST controller beside it. The L1 port sits at the spine's west end.
-- The two victim-buffer macros (8.36 by 28 um) are taller than the spine. They stand in R0 just east of the middle channel, across the spine's top edge at about y = 98 to 126, with their pins facing the hub. The 8.6 um gap between them holds the second macro's pin buffers.
+- The two victim-buffer macros (8.36 by 28 um) are taller than the spine. They stand in R0 just east of the middle channel, `u_data_hi` at x = 153.36 um and `u_data_lo` at x = 170.37 um, both from y = 90.72 to 118.72 um across the spine's top edge, with their pins facing the hub. The 8.65 um gap between them holds the second macro's pin buffers.
 - The home port and the MSHR file fill the rest of the pocket next to the east pins. The probe queue with the back-invalidation table sits between them and the hub.
 - `da_rdata` enters at the foot of the middle channel and climbs to the victim buffer. The `da_cmd` re-registers and the `da_rdata` pin registers sit in the middle channel near its foot.
 
@@ -195,15 +195,15 @@ Top-level blocks:
      - M7, centred on the middle channel and continuing over banks 0 and 1
    * - east, below the notch
      - `ha_`
-     - M6 between bank 1 and the notch (y = 82.1 to 157.5)
+     - M6 between bank 1 and the notch (y = 74.52 to 145.8)
    * - north
      - `ahb_`, `scan_`, `hclk`, `hresetn`
      - M5 along the port strip
    * - notch, inner corner
      - `clk`, `rst_n`
-     - on the notch edges next to (157.5, 157.5)
+     - on the notch edges next to (145.8, 145.8)
 
-The south edge carries 261 data-array pins, and only the 12 um foot of the middle channel is top-level area there. The pins therefore sit on M7, which the top may use over a partition, and their wires climb on M7 to the spine.
+The south edge carries 261 data-array pins, and only the 11 um foot of the middle channel is top-level area there. The pins therefore sit on M7, which the top may use over a partition, and their wires climb on M7 to the spine.
 
 `clk` and `rst_n` come from the clock and power controller at the notch's inner corner. The top's reset synchronizer sits there, and the clock tree starts there with branches of similar length to the four banks' clock pins. `hclk` and `hresetn` enter on the north edge and serve only the AHB-Lite slave.
 
@@ -211,7 +211,8 @@ Layers and power:
 
 - Partitions route and strap on M1 to M6. Their grid has M1 and M2 rails and M5 and M6 straps, with power pins on M6.
 - The top routes signals on M1 to M7. Its grid has the same rails and straps over the top's rows, and a mesh on M7 to M9 over the whole L at a 21.6 um pitch. Its M7 straps stay sparse because M7 is the top's only signal layer over a bank. The M7 straps cross the partitions' M6 pins and connect to them. The victim-buffer macros carry their own M5 to M7 straps up to the M8 mesh.
-- M8 and M9 carry the slice's supply. In analysis they are fed by ideal sources on the pitch that the power-grid script states.
+- M8 and M9 carry the slice's supply. In analysis they are fed at bumps on a 43.2 um array, twice the M9 strap pitch, with VDD and VSS alternating and each bump on an M9 strap of its own net.
+- The row along each bank's north and south edge is left without cells. Its outer rail lies on the bank's edge, where the top's M5 straps stop short of the bank's M5 obstruction, so that rail reaches M5 through only one to three vias over 140 um.
 - Static IR drop is limited to 3% a rail, split into 1.0% inside a partition and 2.0% at the top, because the drops of the two levels add. The analysis takes 2.0 mW for each `fakeram_256x64` and 1.5 mW for each `fakeregfile_64x64`.
 - Macros stay in R0, MX, MY or R180, on the placement grid, and flush with a row edge where taps would otherwise be lost.
 
@@ -364,9 +365,9 @@ The partition holds its cells and five 16.72 by 42 um SRAMs (702.2 um2 each) at 
 
   area = (cell area + 5 x 702.2 um2) / 0.54
 
-With 22,000 cells at about 0.145 um2 a cell the cell area is about 3,190 um2, and the area is (3,190 + 3,511) / 0.54, about 12,400 um2. The average assumes about one cell in ten is a scan flop (0.36 um2) and the rest are gates and buffers of 0.06 to 0.26 um2. The first synthesis replaces it with the measured cell area. We shape the partition as 151.5 by 82.1 um (2,806 sites by 304 rows, 12,440 um2), wide enough for the SRAM row and the pin edge.
+The floorplan stage applies this to the synthesized cell area. The partition comes out at 139.752 by 72.36 um (2,588 sites by 268 rows, 10,112 um2), with a starting utilization of 53.7% against the specification's 54%. Its width is set by the row of five SRAMs, which needs 132 um with its three channels, so the core is made half as tall as it is wide.
 
-The side of the square follows from the bottom row: S = 2 x 151.5 + 12 = 315.0 um. The west column then holds bank 0, the 24.3 um spine, bank 2, an 11.9 um channel and bank 3, 282.4 um in all, and leaves a 32.6 um port strip on the north edge. Bank 2 ends at 151.5 um, inside the notch's edge at S/2 = 157.5 um. The slice covers three quarters of S squared, 74,400 um2, of which the banks take 49,700 um2. The top-level logic needs about 5,700 um2 at 54% (18,000 cells at 0.145 um2 plus two 234 um2 macros), against about 15,400 um2 in the spine and the pocket alone.
+The side of the square follows from the bottom row. Two banks, the 12 um channel limit and a 0.27 um core margin on each side need 292.04 um, and S is rounded down to the 1.08 um grid (four rows and twenty sites) so that the channel stays within its limit, which gives S = 291.6 um. Bank 0 starts at x = 0.432 um and bank 1 ends flush with the core at x = 290.952 um, so the bottom row is 2 x 139.752 um of bank and an 11.016 um middle channel. The west column then holds bank 0, the 24.84 um spine, bank 2, an 11.88 um channel and bank 3 from y = 2.16 to 255.96 um, and leaves a 35.37 um port strip below the core's top edge at 291.33 um. Bank 2 ends at x = 140.184 um, inside the notch's edge at S/2 = 145.8 um. The slice covers three quarters of S squared, 63,773 um2, of which the four banks take 40,450 um2. The remaining 23,300 um2 is top-level area in the spine, the pocket, the channels and the strips.
 
 Lookups per cycle
 ~~~~~~~~~~~~~~~~~

@@ -76,9 +76,28 @@ foreach entry $sram_pins {
         }
     }
     set input [[$best findITerm A] getNet]
+    set macro [$pin getInst]
+    if {[info exists cts_macro_buffer]} {
+        # The top's register-file macros bring two clock pins each, which loaded the leaf's
+        # input net enough to slow every leaf on it by 200 ps. Each macro gets a buffer of its
+        # own beside its pins instead, in parallel with the leaves.
+        set block [ord::get_db_block]
+        set name [string map {. _ / _} [$macro getName]]_clock
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_macro_buffer] ${name}_buffer]
+            set net [odb::dbNet_create $block $name]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation [expr {int($x) - [$block getDbUnitsPerMicron]}] [expr {int($y)}]
+            $buffer setPlacementStatus PLACED
+        }
+        set input $net
+    }
     $pin connect $input
-    puts [format "sram %s clock on %s (%.1f um from %s)" [[$pin getInst] getName] [$input getName] \
-        [expr {$best_distance / 1000.0}] [$best getName]]
+    puts [format "sram %s %s on %s (%.1f um from %s)" [$macro getName] [[$pin getMTerm] getName] [$input getName] \
+        [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}] [$best getName]]
 }
 
 # TIMING WITH THE TREE

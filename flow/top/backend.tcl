@@ -6,6 +6,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_register_tree_macros {fakeregfile_64x64}
+set cts_macro_buffer BUFx8_ASAP7_75t_L
 
 # REPAIR
 # mbist times every functional path and the BIST paths besides, and the free scan enable
