@@ -6,6 +6,15 @@ set_parasitics
 read_built_mode repair
 dont_use_cells
 
+# HIGH-FANOUT NETS
+# The top's scan enable reaches 8,690 flops once the chains are stitched and has no buffer
+# tree until repair, so the top repairs slew and capacitance before it routes.
+if {[info exists route_repair_first] && $route_repair_first} {
+    estimate_parasitics -placement
+    repair_design -slew_margin 10 -cap_margin 10
+    detailed_placement
+}
+
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
 pin_access

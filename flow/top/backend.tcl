@@ -21,6 +21,7 @@ set eco_setup_margin 10
 set eco_hold_margin 5
 
 # ROUTING
+set route_repair_first 1
 set route_adjustment 0.25
 set route_iterations 64
 
