@@ -24,6 +24,7 @@
   captured_t captured [$];
   logic [511:0] beats_in [2];
   longint l1wb_writes = 0;
+  int reads_to_l1 [logic [39:0]];
 
   function automatic logic [12:0] array_key(int bank, int set, int way);
     return {2'(bank), 8'(set), 3'(way)};
@@ -52,6 +53,9 @@
         end
         if (mask == 0)
           fail($sformatf("READ_TO_L1 of %s with no receiver", where(bank, set, way)));
+        if (!reads_to_l1.exists(array_line[key]))
+          reads_to_l1[array_line[key]] = 0;
+        reads_to_l1[array_line[key]]++;
         for (int source = 0; source < 2; source++)
           if (mask[source])
             l1_deliver(source, array_line[key], array_data[key]);
@@ -138,6 +142,7 @@
     array_reads.delete();
     array_beat = 0;
     captured.delete();
+    reads_to_l1.delete();
   endfunction
 
   function automatic bit array_idle();

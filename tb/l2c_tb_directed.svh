@@ -106,6 +106,71 @@
     wait_quiet();
   endtask
 
+  // DOWN ORDER ACROSS REPLAY SLOTS
+  // L1I misses behind a held READ_UNIQUE fill the lowest replay slots, with a probe that waits on
+  // L1I in the given slot among them and a second one in the slot after them. Acknowledgements then
+  // pass one at a time. A third probe to the second one's set reuses the first one's slot, and later
+  // probes to that set reuse the second one's. Every pair of slots thus holds two probes to one set
+  // in both age orders, and the probes must leave in arrival order.
+  task automatic down_order_in_replay_slots(int bank, int first_slot, int misses, int round);
+    logic [39:0] held [3];
+    logic [39:0] unique_line = make_line(bank, 200 + round % 28, 5000 + round);
+    int probes [6];
+    held[0] = make_line(bank, 130, 1000 + round);
+    held[1] = make_line(bank, 131, 2000 + round);
+    held[2] = make_line(bank, 131, 3000 + round);
+    foreach (held[i])
+      void'(l1_send(L1I, L1_GET_S, held[i]));
+    wait_quiet(20);
+
+    // Misses and the first two probes
+    grant_hold = 1;
+    void'(l1_send(L1D, L1_GET_M, unique_line));
+    wait_read(unique_line);
+    wb_pass = 0;
+    inv_seen[L1I] = 0;
+    for (int i = 0; i < first_slot; i++)
+      void'(l1_send(L1I, L1_GET_S, unique_line));
+    cycles(40);
+    probes[0] = ha_probe(HA_PROBE_INV, held[0]);
+    wait_inv(L1I, 1);
+    for (int i = first_slot; i < misses; i++)
+      void'(l1_send(L1I, L1_GET_S, unique_line));
+    cycles(60);
+    probes[1] = ha_probe(HA_PROBE_INV, held[1]);
+    wait_inv(L1I, 2);
+
+    // Third probe in the first one's slot
+    wb_pass = 1;
+    wait_probe(probes[0]);
+    probes[2] = ha_probe(HA_PROBE_INV, held[2]);
+    cycles(40);
+    if (ha_probes[probes[2]].acked || inv_seen[L1I] != 2)
+      fail($sformatf("probe of line %s acted while an older probe to its set waits", hex_line(held[2])));
+
+    // Later probes in the second one's slot
+    wb_pass = 1;
+    wait_probe(probes[1]);
+    wait_inv(L1I, 3);
+    for (int i = 3; i < 6; i++)
+      probes[i] = ha_probe(i % 2 ? HA_PROBE_SHARED : HA_PROBE_INV, make_line(bank, 131, 4000 + 4 * round + i));
+    cycles(40);
+    for (int i = 3; i < 6; i++)
+      if (ha_probes[probes[i]].acked)
+        fail($sformatf("probe of line %s answered while an older probe to its set waits", hex_line(ha_probes[probes[i]].line)));
+    wb_pass = -1;
+    for (int i = 2; i < 6; i++)
+      wait_probe(probes[i]);
+    for (int i = 2; i < 6; i++)
+      if (probe_ack_cycle[probes[i]] <= probe_ack_cycle[probes[i - 1]])
+        fail($sformatf("probes to set 131 of bank %0d answered out of arrival order, first probe in replay slot %0d after %0d misses",
+                       bank, first_slot, misses));
+
+    void'(ha_grant_now(unique_line));
+    grant_hold = 0;
+    wait_quiet();
+  endtask
+
   // PROBE QUEUE PAST ITS FIRST ENTRIES
   // Fourteen probes park in two banks behind probes that wait on L1I, so later probes take
   // entries 14 and 15. A dirty line's data then leaves from there while no lower entry has data.
@@ -251,6 +316,7 @@
     int txn;
     int id;
     int reads_before;
+    int round;
     longint start;
     grant_policy = 1;
     other_core_writes = 1;
@@ -288,6 +354,25 @@
         if (reads_seen - reads_before != 1)
           fail($sformatf("%0d misses to line %s sent %0d reads", count, hex_line(line), reads_seen - reads_before));
       end
+
+    // Six misses behind a held grant, of which the fill serves four and hits serve two
+    for (int bank = 0; bank < BANKS; bank++) begin
+      line = make_line(bank, 32, 6);
+      grant_hold = 1;
+      reads_before = reads_seen;
+      for (int i = 0; i < 6; i++)
+        void'(l1_send(i % 2 ? L1D : L1I, L1_GET_S, line));
+      wait_read(line);
+      cycles(100);
+      grant_hold = 0;
+      wait_quiet();
+      if (reads_seen - reads_before != 1)
+        fail($sformatf("6 misses to line %s sent %0d reads", hex_line(line), reads_seen - reads_before));
+      if (!reads_to_l1.exists(line) || reads_to_l1[line] != 2)
+        fail($sformatf("6 misses to line %s with its grant held: %0d served by READ_TO_L1, not the 2 beyond the MSHR's 4",
+                       hex_line(line), reads_to_l1.exists(line) ? reads_to_l1[line] : 0));
+    end
+
     // R2 refused upgrade, then a read
     for (int bank = 0; bank < BANKS; bank++) begin
       line = make_line(bank, 31, 5);
@@ -445,6 +530,13 @@
     down_order_behind_lock(1, 1);
     down_order_behind_lock(2, 4);
     down_order_behind_lock(3, 0);
+    round = 0;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int misses = 0; misses < 7; misses++)
+        for (int slot = 0; slot <= misses; slot++) begin
+          down_order_in_replay_slots(bank, slot, misses, round);
+          round++;
+        end
     probe_queue_high_entries();
     table_high_entries();
 
@@ -457,6 +549,7 @@
     logic [39:0] line;
     logic [39:0] held [16];
     int ids [16];
+    int probed;
     longint start;
     grant_policy = 1;
     other_core_writes = 0;
@@ -561,6 +654,14 @@
       cycles(1);
     if (wbs_active() < VB_LINES - 1)
       fail($sformatf("only %0d writebacks wait for their grant", wbs_active()));
+
+    // Two waiting lines probed, so only their writebacks may be cancelled
+    probed = 0;
+    foreach (ha_wbs[i])
+      if (ha_wbs[i].active && probed < 2) begin
+        probe(probed ? HA_PROBE_INV : HA_PROBE_SHARED, ha_wbs[i].line);
+        probed++;
+      end
     request(L1I, L1_GET_S, make_line(0, 110, 1));
     for (int i = 0; i < 9; i++)
       void'(ha_probe(i % 2 ? HA_PROBE_INV : HA_PROBE_SHARED, make_line(0, 110 + i, 1 + i % 2)));
