@@ -94,7 +94,7 @@ Units
 Floorplan and clocking
 ----------------------
 
-The slice is an L in a square of side S = 291.6 um. The core's clock and power controller takes the north-east quarter (S/2 by S/2, 145.8 by 145.8 um), which is outside the slice. Banks are identical hard macros placed in three orientations. A horizontal top-level spine runs from the west edge (L1) to the east edge (home agent), and banks 0, 1 and 2 touch it. The coordinates below are those that the floorplan script gives with the partition's LEF (139.752 by 72.36 um).
+The slice is an L in a square of side S = 291.6 um. The core's clock and power controller takes the north-east quarter (S/2 by S/2, 145.8 by 145.8 um), which is outside the slice. Banks are identical hard macros placed in three orientations. A horizontal top-level spine runs from the west edge (L1) to the east edge (home agent), and banks 0, 1 and 2 touch it. The coordinates below are those that the floorplan script gives with the partition's LEF (139.536 by 72.36 um).
 
 ::
 
@@ -114,7 +114,7 @@ The slice is an L in a square of side S = 291.6 um. The core's clock and power c
      74.52 +-------------------+--+--------------------------------------+
            | bank 0 (R0)       |ch| bank 1 (MY)                          |
       0.00 +-------------------+--+--------------------------------------+
-           0             140.184  151.2                              291.6
+           0             139.968  151.416                            291.6
 
     o   clk and rst_n at the notch's inner corner (145.8, 145.8)
     VB  the two victim-buffer macros, across the spine's top edge
@@ -127,15 +127,15 @@ The slice is an L in a square of side S = 291.6 um. The core's clock and power c
      - y (um)
      - orientation
    * - bank 0
-     - 0.432 to 140.184
+     - 0.432 to 139.968
      - 2.16 to 74.52
      - R0
    * - middle channel
-     - 140.184 to 151.2
+     - 139.968 to 151.416
      - 0 to 74.52
      -
    * - bank 1
-     - 151.2 to 290.952
+     - 151.416 to 290.952
      - 2.16 to 74.52
      - MY
    * - spine
@@ -143,15 +143,15 @@ The slice is an L in a square of side S = 291.6 um. The core's clock and power c
      - 74.52 to 99.36
      -
    * - bank 2
-     - 0.432 to 140.184
+     - 0.432 to 139.968
      - 99.36 to 171.72
      - MX
    * - channel between banks 2 and 3
-     - 0.432 to 140.184
+     - 0.432 to 139.968
      - 171.72 to 183.6
      -
    * - bank 3
-     - 0.432 to 140.184
+     - 0.432 to 139.968
      - 183.6 to 255.96
      - MX
    * - port strip
@@ -159,17 +159,17 @@ The slice is an L in a square of side S = 291.6 um. The core's clock and power c
      - 255.96 to 291.33
      -
    * - strip beside the notch
-     - 140.184 to 145.8
+     - 139.968 to 145.8
      - 99.36 to 255.96
      -
    * - pocket
-     - 151.2 to 291.6
+     - 151.416 to 291.6
      - 99.36 to 145.8
      -
 
 Banks and spine:
 
-- Banks 0 and 1 sit on the south edge with the 11.016 um middle channel between them. The 24.84 um spine lies directly above them across the full width, and bank 2 sits on the spine. The notch pushes bank 3 above bank 2, farthest from the home agent.
+- Banks 0 and 1 sit on the south edge with the 11.448 um middle channel between them. The 24.84 um spine lies directly above them across the full width, and bank 2 sits on the spine. The notch pushes bank 3 above bank 2, farthest from the home agent.
 - Plain channels between partitions are 12 um at most. Over a partition the top routes only on M7, which is vertical. East-west top traffic uses the spine and the channels. Bank 3 reaches the spine over bank 2 on M7.
 - Each bank has its clock, reset, request, lookup, match, result, BIST and scan pins on its spine-facing edge and its `da_cmd_` pins on the edge that faces the middle channel (or, for banks 2 and 3, the strip beside the notch). Banks 2 and 3 are mirrored about X so that the pin edge faces south, and bank 1 is mirrored about Y so that its `da_cmd_` pins face the middle channel. One pin placement therefore serves all three orientations.
 - Inside a bank the five SRAMs stand in a row along the edge opposite the pins (42 um tall), alternately in R0 and MY so that pairs of pin edges face a channel that holds their hold buffers.
@@ -177,7 +177,7 @@ Banks and spine:
 Top-level blocks:
 
 - The match hub sits at the spine's middle, nearest all four banks, with the router and the MBIST controller beside it. The L1 port sits at the spine's west end.
-- The two victim-buffer macros (8.36 by 28 um) are taller than the spine. They stand in R0 just east of the middle channel, `u_data_hi` at x = 153.36 um and `u_data_lo` at x = 170.37 um, both from y = 90.72 to 118.72 um across the spine's top edge, with their pins facing the hub. The 8.65 um gap between them holds the second macro's pin buffers.
+- The two victim-buffer macros (8.36 by 28 um) are taller than the spine. They stand in R0 just east of the middle channel, `u_data_hi` at x = 153.576 um and `u_data_lo` at x = 170.586 um, both from y = 90.72 to 118.72 um across the spine's top edge, with their pins facing the hub. The 8.65 um gap between them holds the second macro's pin buffers.
 - The home port and the MSHR file fill the rest of the pocket next to the east pins. The probe queue with the back-invalidation table sits between them and the hub.
 - `da_rdata` enters at the foot of the middle channel and climbs to the victim buffer. The `da_cmd` re-registers and the `da_rdata` pin registers sit in the middle channel near its foot.
 
@@ -365,9 +365,9 @@ The partition holds its cells and five 16.72 by 42 um SRAMs (702.2 um2 each) at 
 
   area = (cell area + 5 x 702.2 um2) / 0.54
 
-The floorplan stage applies this to the synthesized cell area. The partition comes out at 139.752 by 72.36 um (2,588 sites by 268 rows, 10,112 um2), with a starting utilization of 53.7% against the specification's 54%. Its width is set by the row of five SRAMs, which needs 132 um with its three channels, so the core is made half as tall as it is wide.
+The floorplan stage applies this to the synthesized cell area. The partition comes out at 139.536 by 72.36 um (2,584 sites by 268 rows, 10,097 um2), with a starting utilization of 53.6% against the specification's 54%. Its width is set by the row of five SRAMs, which needs 132 um with its three channels, so the core is made half as tall as it is wide.
 
-The side of the square follows from the bottom row. Two banks, the 12 um channel limit and a 0.27 um core margin on each side need 292.04 um, and S is rounded down to the 1.08 um grid (four rows and twenty sites) so that the channel stays within its limit, which gives S = 291.6 um. Bank 0 starts at x = 0.432 um and bank 1 ends flush with the core at x = 290.952 um, so the bottom row is 2 x 139.752 um of bank and an 11.016 um middle channel. The west column then holds bank 0, the 24.84 um spine, bank 2, an 11.88 um channel and bank 3 from y = 2.16 to 255.96 um, and leaves a 35.37 um port strip below the core's top edge at 291.33 um. Bank 2 ends at x = 140.184 um, inside the notch's edge at S/2 = 145.8 um. The slice covers three quarters of S squared, 63,773 um2, of which the four banks take 40,450 um2. The remaining 23,300 um2 is top-level area in the spine, the pocket, the channels and the strips.
+The side of the square follows from the bottom row. Two banks, the 12 um channel limit and a 0.27 um core margin on each side need 291.61 um, and S is rounded down to the 1.08 um grid (four rows and twenty sites) so that the channel stays within its limit, which gives S = 291.6 um. Bank 0 starts at x = 0.432 um and bank 1 ends flush with the core at x = 290.952 um, so the bottom row is 2 x 139.536 um of bank and an 11.448 um middle channel. The west column then holds bank 0, the 24.84 um spine, bank 2, an 11.88 um channel and bank 3 from y = 2.16 to 255.96 um, and leaves a 35.37 um port strip below the core's top edge at 291.33 um. Bank 2 ends at x = 139.968 um, inside the notch's edge at S/2 = 145.8 um. The slice covers three quarters of S squared, 63,773 um2, of which the four banks take 40,387 um2. The remaining 23,400 um2 is top-level area in the spine, the pocket, the channels and the strips.
 
 Lookups per cycle
 ~~~~~~~~~~~~~~~~~
@@ -715,13 +715,21 @@ A Python reference model applies whole transactions one at a time and checks own
      - case files of the reference model (basic, evictions, probes, random) applied one transaction at a time
      -
    * - `test=races`
-     - miss with a dirty victim followed at once by a probe and an L1 miss to the victim, four misses to one line in consecutive slots, an upgrade refused by a lock then a read, a grant refused then a probe behind it, a second L1 missing while the grant is in the bank, an L1 writeback then a read hit, a read during a back-invalidation of L1D's modified copy, two and three misses in one set, and an L1 writeback behind queued lookups and a replay
+     - miss with a dirty victim followed at once by a probe and an L1 miss to the victim, four misses to one line in consecutive slots, an upgrade refused by a lock then a read, a grant refused then a probe behind it, a second L1 missing while the grant is in the bank, an L1 writeback then a read hit, a read during a back-invalidation of L1D's modified copy, two and three misses in one set, an L1 writeback behind queued lookups and a replay, a waiting probe in every replay-buffer slot of every bank with up to six same-set misses replaying around it (probes to one set answered in arrival order), and six misses to one line with the grant held (one read, two `READ_TO_L1` beyond the MSHR's four merges)
      - R1, R2, R3, R5, R7, S2, S3, S5
    * - `test=limits`
-     - every MSHR busy but one with misses from two banks in consecutive cycles, an MSHR retiring during a merge, MSHRs and up-class queues full while 16 probes need back-invalidation, dirty probes with `ha_rsp` credits withheld, an eviction on `da_rdata` in the same cycles as a dirty `l1_wb` line, and sixteen dirty evictions waiting for `WB_GRANT` behind nine probes
+     - every MSHR busy but one with misses from two banks in consecutive cycles, an MSHR retiring during a merge, MSHRs and up-class queues full while 16 probes need back-invalidation, dirty probes with `ha_rsp` credits withheld, an eviction on `da_rdata` in the same cycles as a dirty `l1_wb` line, sixteen dirty evictions waiting for `WB_GRANT` behind nine probes, and probes to two of fifteen victims waiting for their grant (only those two writebacks cancelled)
      - R4, R6, S1, S4
    * - `test=stress`
      - random traffic over a pool of sets in all banks with random stalls, writeback gaps and array latency, then a hot pool of one set a bank
      -
 
 Besides the bench, a scan shift simulation passes a pattern through every chain, and a four-state Icarus simulation checks that no control output is unknown after reset.
+
+Three of the top's sampled mutants survive the bench (27 of 30 caught). We list them because no test at the pins can catch them:
+
+- A stuck bit on the hold path of a bank's `da_cmd` id register changes `da_cmd_data` only in cycles where its valid is low. The interface note does not define the data of an idle command slot, and the RTL neither zeroes nor holds it.
+- The MSHR file's own limit of four merges never acts, because the match hub answers "merge" only below four and the same-set rule replays the one lookup that could see a stale count.
+- The request queue's push guard never acts, because the router's per-class credits equal the queue sizes and share their reset.
+
+Two control mutants survive at the top (18 of 20 caught). One needs a dirty victim in the victim buffer's last line, which no run reaches, and one sits on a register's hold path like the first above. Three survive at the partition (17 of 20) and have not been analysed.
