@@ -1,9 +1,9 @@
-Partition back end and first sign-off run
-=========================================
+Partition back end and sign-off runs
+====================================
 
-The partition `l2c_tag_bank` was taken from its scan-stitched placed database (`5_1_scan.odb`, eight chains of 1,656 flops) through the clock tree, global and detailed routing, the ECO stage, fill, GDS and its views with `make bank-gds bank-abstract`. Every stage after placement repairs and reports at SS and FF in one session. Repair runs under the mbist constraints with `scan_en` left free, so the functional, BIST and shift paths are all repaired in the same pass. The die is 139.752 by 72.36 um (10,112 um2) with the five `fakeram_256x64` along the south edge.
+The partition `l2c_tag_bank` was taken from its scan-stitched placed database (`5_1_scan.odb`) through the clock tree, global and detailed routing, the ECO stage, fill, GDS and its views with `make bank-gds bank-abstract`. Every stage after placement repairs and reports at SS and FF in one session. Repair runs under the mbist constraints with `scan_en` left free, so the functional, BIST and shift paths are all repaired in the same pass.
 
-We routed the partition twice. The first run took the RTL as it was placed and went through a whole sign-off run, which decided the fixes below. The second run took the restored tag pipeline, mapped for an 800 ps target, with those fixes in place.
+We routed the partition three times. The first run took the RTL as it was placed and went through a whole sign-off run, which decided the back-end fixes below. The second took the restored tag pipeline, mapped for an 800 ps target, and failed only `rtl` and `record`. The third took the RTL of c4a9eca, which stores no register that synthesis proves constant, unread or equal to another, and the flow of 6e843b2 (ECO hold margin 12 ps) at six threads. It signed off. Its die is 139.536 by 72.36 um (10,097 um2, 53.6% start), 0.216 um narrower than before because the RTL change took cell area down.
 
 .. image:: l2c_tag_bank_route.png
 
@@ -167,9 +167,85 @@ Functional SRAM paths
 
 `make bank-sram-paths-bad` runs the same check with `tests/cases/sram_path_tight_func.sdc`, which adds 300 ps of setup uncertainty, and passes only because the check then fails (-230.7 ps into the SRAMs, -249.9 ps out of them).
 
+Third run: sign-off
+-------------------
+
+The tree stage inserted 619 hold buffers and the global-route stage 36 repair and 160 hold buffers. Detailed routing took 28 minutes on six threads and ended with 0 violations. The ECO stage found hold under its new 12 ps margin at FF (9.1 ps before), added three buffers and rerouted their nets.
+
+.. list-table:: Third run, worst slack in ps
+   :header-rows: 1
+
+   * - stage
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - after the tree
+     - 45.0
+     - 30.7
+     - 254.2
+     - 15.0
+   * - after global route
+     - 45.1
+     - 37.9
+     - 246.2
+     - 15.0
+   * - before the ECO, extracted
+     - 60.9
+     - 33.4
+     - 262.8
+     - 9.1
+   * - final, func and mbist
+     - 60.8
+     - 33.4
+     - 262.8
+     - 11.7
+   * - final, shift
+     - 5,493
+     - 40.5
+     - 5,596
+     - 12.2
+
+`signoff run signoff/l2c_tag_bank.toml -j 4 --record` on this database (commit 6e843b2's flow and c4a9eca's RTL, bench of that time) passed every check that applies, in 26 minutes:
+
+::
+
+   PASS  rtl          6 of 6 items passed, 1191 s
+   PASS  drc          3 of 3 items passed, 1472 s
+   PASS  mutants      2 of 2 items passed, 1584 s
+   SIGNOFF PASS l2c_tag_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: Third run, sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, every mode at SS
+     - 60.8 ps
+   * - hold slack, every mode at FF
+     - 11.7 ps
+   * - clock latency, clock skew, port skew
+     - 189 ps, 43 ps, 30 ps
+   * - clock slew
+     - 31.3 ps
+   * - router violations, DRC violations
+     - 0, 0 (10,046 stock markers in 14 rules, on 36 of 112 windows)
+   * - power on the workload
+     - 26.9 mW
+   * - static drop
+     - 0.95% (limit 1.0%)
+   * - cells, synthesis and placed
+     - 11,261 and 12,121
+   * - utilization
+     - 56.6%
+   * - registers proved by `rtl`
+     - 1,634 of 1,634
+
+The run wrote the partition's row of `runs/signoff.csv`, which `record` compares later runs with. `make bank-sram-paths` on the same database gives 60.8 ps into the SRAMs (the state macro) and 60.8 ps out of them (the tag macro of ways 6 and 7), against the 40 ps bar.
+
 Open points
 -----------
 
-- The second run's clock-tree stage also buffered the `clk` port, because the first version of the port check missed clock ports. That BUFx4 stands ahead of the tree's root in this database. The stage now leaves clock sources alone, so the next build from the tree differs there.
-- The views (`l2c_tag_bank.lef`, `_slow.lib`, `_fast.lib`) were written from the second run, one corner a session, and the top has not read them yet.
-- `runs/signoff.csv` is not written yet, so `record` stays open.
+- The bench gained stimulus in `test=races` and `test=limits` while this run was under way, so its bench, mutant and coverage checks read the bench as it stood then.
+- The static drop leaves 0.05% of the partition's 1.0% share.
+- Hold at FF is 11.7 ps alone. Flat timing reads hold inside a partition a few ps worse, which the 12 ps ECO margin was set for.
