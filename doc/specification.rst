@@ -733,3 +733,8 @@ Three of the top's sampled mutants survive the bench (27 of 30 caught). We list 
 - The request queue's push guard never acts, because the router's per-class credits equal the queue sizes and share their reset.
 
 Two control mutants survive at the top (18 of 20 caught). One needs a dirty victim in the victim buffer's last line, which no run reaches, and one sits on a register's hold path like the first above. Three survive at the partition (17 of 20) and have not been analysed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c4a9eca (`rtl/` and the project's macro models in `models/`). At that commit the bench passes every run with line and branch coverage of 100% at both levels, which `make ci` measures on every change, the sign-off `rtl` check proves every register of both levels against synthesis, and the partition is signed off on its layout. From here on an RTL change needs a reason from a report, a review or a failing test, and its commit message names it.
