@@ -145,7 +145,11 @@ for layer in tech.getLayers():
 # The row along a bank's north or south edge stays empty. Its outer rail lies on that edge,
 # where the core grid's M5 straps stop short of the bank's M5 obstruction, so the rail has no
 # via up to M5 over the bank's whole width.
-blocked = [notch]
+# The west column above the spine holds no rows. The top's logic placed there (port strip, the
+# channel between banks 2 and 3 and the strips beside the notch) joined the spine and the
+# pocket by about 800 nets, which could only cross bank 2 on M7 or round the notch's corner,
+# and global routing overflowed there.
+blocked = [notch, odb.Rect(bank2.xMin(), bank2.yMin(), half, die.yMax())]
 for inst in banks:
     box = inst.getBBox()
     blocked.append(odb.Rect(box.xMin(), box.yMin() - row_height, box.xMax(), box.yMax() + row_height))

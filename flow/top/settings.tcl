@@ -47,7 +47,7 @@ set tap_distance 25
 # PLACEMENT AND ROUTING
 set min_route_layer M2
 set max_route_layer M7
-set place_density 0.55
+set place_density 0.62
 set repair_mode mbist
 set repair_free_ports {scan_en}
 
