@@ -105,3 +105,25 @@ Each run that decided something has a record beside this table. Figures are wors
      - 0 (10,214 stock markers)
      - 12,274 cells, 56.7%
      - l2c_tag_bank_route.rst
+   * - partition routed, third run
+     - partition
+     - c4a9eca (flow of 6e843b2)
+     - routed, GDS, whole sign-off: SIGNOFF PASS
+     - +60.8 SS, +262.8 FF
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0 (10,046 stock markers)
+     - 12,121 cells, 56.6%, die 139.536 x 72.36 um
+     - l2c_tag_bank_route.rst
+   * - top tree and global route
+     - top
+     - c4a9eca (flow of 98e85c8)
+     - clock tree, global route stopped
+     - -33.9 SS after the tree
+     - -0.16
+     - +13.6 (FF)
+     - 249,845 at a 0.1 adjustment
+     -
+     - 68,863 cells after the tree
+     - top_route.rst
