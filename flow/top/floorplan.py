@@ -149,7 +149,11 @@ for layer in tech.getLayers():
 # channel between banks 2 and 3 and the strips beside the notch) joined the spine and the
 # pocket by about 800 nets, which could only cross bank 2 on M7 or round the notch's corner,
 # and global routing overflowed there.
-blocked = [notch, odb.Rect(bank2.xMin(), bank2.yMin(), half, die.yMax())]
+# A placement blockage keeps the global placer out of it too, since the legalizer cannot move
+# a cell from there to the nearest row.
+west_column = odb.Rect(bank2.xMin(), bank2.yMin(), half, die.yMax())
+odb.dbBlockage_create(block, west_column.xMin(), west_column.yMin(), west_column.xMax(), west_column.yMax())
+blocked = [notch, west_column]
 for inst in banks:
     box = inst.getBBox()
     blocked.append(odb.Rect(box.xMin(), box.yMin() - row_height, box.xMax(), box.yMax() + row_height))
