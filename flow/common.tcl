@@ -34,3 +34,14 @@ proc dont_use_cells {} {
     global dont_use
     set_dont_use [get_lib_cells $dont_use]
 }
+
+# LEGALIZATION
+# A level may let cells travel farther than the legalizer's default reach (dpl_max_displacement,
+# in um), where placement or repair puts them over an area without rows.
+proc legalize {} {
+    if {[info exists ::dpl_max_displacement]} {
+        detailed_placement -max_displacement $::dpl_max_displacement
+    } else {
+        detailed_placement
+    }
+}

@@ -108,11 +108,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-detailed_placement
+legalize
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent 40 -repair_tns 100
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 global_connect

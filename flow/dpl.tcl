@@ -10,7 +10,7 @@ repair_design -slew_margin 20 -cap_margin 20
 report_design_area
 
 # LEGALIZATION
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

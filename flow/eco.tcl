@@ -36,7 +36,7 @@ buffer_bare_ports
 
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -max_buffer_percent 10 -repair_tns 100
-detailed_placement
+legalize
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/8_1_eco_congestion.rpt
 global_connect

@@ -12,7 +12,7 @@ dont_use_cells
 if {[info exists route_repair_first] && $route_repair_first} {
     estimate_parasitics -placement
     repair_design -slew_margin 10 -cap_margin 10
-    detailed_placement
+    legalize
 }
 
 # GLOBAL ROUTE
@@ -26,14 +26,14 @@ report_worst_slack -min
 # REPAIR ON ROUTED WIRES
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/7_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent 40 -repair_tns 100
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/7_congestion_timing.rpt
 check_placement -verbose
 global_connect

@@ -11,17 +11,17 @@ estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # SETUP REPAIR
 # A second round from the legalized placement took the worst slack from -193 to -82 ps at
 # 24 MSHRs, where the first had stopped with RSZ-0062.
 repair_timing -setup -setup_margin 10 -max_utilization 75
-detailed_placement
+legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -max_utilization 75
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 report_design_area

@@ -48,6 +48,9 @@ set tap_distance 25
 set min_route_layer M2
 set max_route_layer M7
 set place_density 0.62
+# Repair buffers long nets from the north pins over the west column, which has no rows, and the
+# nearest row can be 170 um away.
+set dpl_max_displacement {200 200}
 set repair_mode mbist
 set repair_free_ports {scan_en}
 
