@@ -56,3 +56,29 @@ The first global route stopped in its overflow iterations with `GRT-0229` (an ed
 Binned by region, the overflow lay over bank 2 (19,400, two thirds of it vertical), in the notch (15,500, mostly horizontal at y = 150 to 230 um) and over bank 3 (10,300), with little in the spine (100) or the pocket (100). About 800 nets crossed bank 2 from south to north, and about 800 joined the west column above the notch's corner to the pocket. Only about 120 of them were partition ports (`res_data`, BIST results); the rest joined top-level cells that placement had spread into the port strip, the channel between banks 2 and 3 and the strips beside the notch, which together held 2,770 um2 of the top's 9,350 um2 of cells after the tree. Over a bank the top has only M7, and round the notch it has only the 5.8 um strip, so those nets had nowhere to go.
 
 Commit 7c8f500 removes the rows of the west column above the spine, so that the top's logic stays in the spine, the pocket and the middle channel (14,356 um2 of rows, 50% at the start), and raises the placement density target from 0.55 to 0.62.
+
+Second floorplan
+----------------
+
+With the west column's rows removed, global placement still left 98 cells there (port buffers, tie cells of bank 3's constant inputs, and wire buffers that repair put along the long nets from the north pins), and detailed placement stopped with DPL-0036 because its default reach is 27 um. A placement blockage over the column (722b915) did not change that, since repair inserts the wire buffers after global placement. The flow now legalizes through one procedure whose reach a level may widen, and the top lets cells travel 200 um (fa9b652). The top then placed with 59,935 cells, and its floorplan check reads channels of 11.448 and 11.880 um, 0 misplaced pins, no net above M7 and 6.2% SLVT. The scan shift simulation passes all 47 chains on the stitched placement (683 shift cycles, 136 s).
+
+.. list-table:: Tree stage, flow of fa9b652, worst slack in ps
+   :header-rows: 1
+
+   * - point
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - before repair
+     - -416.8
+     -
+     -
+     - -108.0
+   * - after repair
+     - +10.4
+     - +28.4
+     - +193.2
+     - +14.7
+
+Repair after the tree inserted 4,677 hold buffers (65,279 cells after the stage), against 619 in a partition. We have not yet looked at which paths took them.
