@@ -127,3 +127,14 @@ Each run that decided something has a record beside this table. Figures are wors
      -
      - 68,863 cells after the tree
      - top_route.rst
+   * - top, second floorplan
+     - top
+     - c4a9eca (flow of fa9b652)
+     - clock tree, global route stopped
+     - +10.4 SS after the tree
+     - 0
+     - +14.7 (FF)
+     - 72,304 at a 0.1 adjustment after three rounds
+     -
+     - 59,935 cells placed, 65,279 after the tree
+     - top_route.rst

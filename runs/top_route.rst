@@ -82,3 +82,23 @@ With the west column's rows removed, global placement still left 98 cells there 
      - +14.7
 
 Repair after the tree inserted 4,677 hold buffers (65,279 cells after the stage), against 619 in a partition. We have not yet looked at which paths took them.
+
+Global routing on the second floorplan
+--------------------------------------
+
+The flow's global route (adjustment 0.25) again entered its overflow iterations and was still iterating after 38 of 50 rounds, when it was stopped. A run of three rounds at a 0.1 adjustment on the same tree database gave:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              778946        363882           46.71%             6 /  1 / 11358
+   M3             1002568        478435           47.72%             1 /  7 / 49866
+   M4              722741        340388           47.10%             6 /  1 / 4039
+   M5              705470        174940           24.80%             1 /  5 / 5026
+   M6              521025        191765           36.81%             5 /  0 / 1780
+   M7              554713         44466            8.02%             1 /  4 / 235
+   Total          4285463       1593876           37.19%            20 / 18 / 72304
+
+The overflow fell to 72,304 from 249,845. Most of what is left lies on layers that the banks block (14,600 over the west column, 6,400 over bank 0 and 3,500 over bank 1), where the router spilled wires that the spine could not hold. The spine's own horizontal overflow (5,500) sits between x = 90 and 180 um, round the match hub, where the four banks' buses meet the L1 port's and the pocket's.
+
+The next step is a taller spine in the west half. The port strip above bank 3 now holds no cells, so banks 2 and 3 can move up by about 29 um (spine 54 um instead of 24.84 um, port strip 6 um), which adds about 4,000 um2 of rows and a third more horizontal tracks west of the middle channel without changing the die. It has not been tried.
