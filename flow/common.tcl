@@ -45,3 +45,15 @@ proc legalize {} {
         detailed_placement
     }
 }
+
+# NETLIST
+# Without the physical-only cells, which have no function.
+proc write_netlist {path} {
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
+        }
+    }
+    write_verilog -remove_cells $physical $path
+}

@@ -8,13 +8,7 @@ global_connect
 # Written before extraction, which drops the router's patches.
 write_db $results/final.odb
 write_def $results/final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
-    }
-}
-write_verilog -remove_cells $physical $results/final.v
+write_netlist $results/final.v
 
 # PARASITICS
 # The platform has one set of extraction rules, so both corners read the same values.

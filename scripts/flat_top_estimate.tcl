@@ -7,10 +7,4 @@ set_parasitics
 estimate_parasitics -placement -spef_file $results/$design.spef
 
 # NETLIST
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
-    }
-}
-write_verilog -remove_cells $physical $results/$design.v
+write_netlist $results/$design.v

@@ -142,18 +142,19 @@ for layer in tech.getLayers():
 
 # ROWS
 # Rows end at the notch and at the macros, the victim buffer keeping a halo for its buffers.
-# The row along a bank's north or south edge stays empty. Its outer rail lies on that edge,
-# where the core grid's M5 straps stop short of the bank's M5 obstruction, so the rail has no
-# via up to M5 over the bank's whole width.
 # The west column above the spine holds no rows. The top's logic placed there (port strip, the
 # channel between banks 2 and 3 and the strips beside the notch) joined the spine and the
 # pocket by about 800 nets, which could only cross bank 2 on M7 or round the notch's corner,
-# and global routing overflowed there.
-# A placement blockage keeps the global placer out of it too, since the legalizer cannot move
-# a cell from there to the nearest row.
+# and global routing overflowed there. A placement blockage keeps the global placer out of it
+# as well; the wire buffers that repair puts there later come back by the top's wider
+# legalizer reach (dpl_max_displacement).
 west_column = odb.Rect(bank2.xMin(), bank2.yMin(), half, die.yMax())
 odb.dbBlockage_create(block, west_column.xMin(), west_column.yMin(), west_column.xMax(), west_column.yMax())
 blocked = [notch, west_column]
+
+# The row along a bank's north or south edge stays empty. Its outer rail lies on that edge,
+# where the core grid's M5 straps stop short of the bank's M5 obstruction, so the rail has no
+# via up to M5 over the bank's whole width.
 for inst in banks:
     box = inst.getBBox()
     blocked.append(odb.Rect(box.xMin(), box.yMin() - row_height, box.xMax(), box.yMax() + row_height))
