@@ -113,11 +113,12 @@ if bank3.yMax() > core.yMax() or bank2.xMax() > half:
     sys.exit("floorplan.py: the west column does not fit beside the notch")
 
 # VICTIM BUFFER
-# Both macros stand just east of the middle channel, across the spine's top edge, pins west
-# toward the match hub. The gap between them holds the second macro's pin buffers.
+# Both macros stand just east of the middle channel against the notch's south edge, pins west
+# toward the match hub. Bank 1's buses pass beneath them on their way west to the hub, which
+# the macros and their straps blocked when they stood lower. The gap between them holds the
+# second macro's pin buffers.
 halo = setting("buffer_halo")
-spine_top = bank0.yMax() + spine
-y = (spine_top - setting("victim_below_spine_top")) // row_height * row_height
+y = (die.yMin() + half - halo - victims[0].getMaster().getHeight()) // row_height * row_height
 x = bank1.xMin() + halo
 for inst in victims:
     # The macro is not a whole number of sites wide, so each one starts on the next site.

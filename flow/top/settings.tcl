@@ -18,11 +18,10 @@ set floorplan_script flow/top/floorplan.py
 set macro_halo 0
 set bank_estimate 151.524x82.08
 set bank_channel 12.0
-set spine_height 24.3
+set spine_height 54.0
 set bank_gap 11.88
 set buffer_halo 2.16
 set victim_gap 8.64
-set victim_below_spine_top 8.1
 
 # PINS
 set pins_script flow/top/pins.py
