@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/macro_obstructions.tcl
 read_corners
 read_db $results/8_drt.odb
 set_parasitics
@@ -29,6 +30,7 @@ proc placement_signature {} {
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 set placed_before [placement_signature]
+set lifted [lift_macro_obstructions]
 global_route -start_incremental
 
 # PORT BUFFERS
@@ -39,6 +41,7 @@ repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hol
 legalize
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/8_1_eco_congestion.rpt
+restore_macro_obstructions $lifted
 global_connect
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 

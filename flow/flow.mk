@@ -111,7 +111,7 @@ $(1)-cts: $$($(1)_START_TARGET)
 	@cat $$($(1)_DB)/reports/6_cts.rpt
 
 $(1)-grt: $(1)-cts
-	$$(call flow_stage,$(1),7_grt,7_grt.odb,$$($(1)_DB)/6_cts.odb flow/grt.tcl $$($(1)_BACK_INPUTS),\
+	$$(call flow_stage,$(1),7_grt,7_grt.odb,$$($(1)_DB)/6_cts.odb flow/grt.tcl flow/macro_obstructions.tcl $$($(1)_BACK_INPUTS),\
 	    export $$($(1)_BACK_ENV); $(OPENROAD) flow/grt.tcl)
 	@cat $$($(1)_DB)/reports/7_grt.rpt
 
@@ -123,7 +123,7 @@ $(1)-route: $(1)-grt
 # The last setup and hold fixes, on extracted parasitics of the routed database. A partition's
 # timing views enter here, so new views rerun only the fixes, while a new LEF reruns the level.
 $(1)-eco: $(1)-route
-	$$(call flow_stage,$(1),8_1_eco,8_1_eco.odb,$$($(1)_DB)/8_drt.odb flow/extract.tcl flow/eco.tcl $$($(1)_BACK_INPUTS) \
+	$$(call flow_stage,$(1),8_1_eco,8_1_eco.odb,$$($(1)_DB)/8_drt.odb flow/extract.tcl flow/eco.tcl flow/macro_obstructions.tcl $$($(1)_BACK_INPUTS) \
 	    $$(call $(1)_SETTING,extra_libs) $$(call $(1)_SETTING,extra_libs_fast),\
 	    export $$($(1)_BACK_ENV); FLOW_STAGE=8_drt $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
 	@cat $$($(1)_DB)/reports/8_1_eco.rpt

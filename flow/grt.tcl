@@ -1,10 +1,12 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/macro_obstructions.tcl
 read_corners
 read_db $results/6_cts.odb
 set_parasitics
 read_built_mode repair
 dont_use_cells
+set lifted [lift_macro_obstructions]
 
 # HIGH-FANOUT NETS
 # The top's scan enable reaches 8,690 flops once the chains are stitched and has no buffer
@@ -50,4 +52,5 @@ close $summary
 puts [exec cat $reports/7_grt.rpt]
 
 write_guides $results/7_grt.guide
+restore_macro_obstructions $lifted
 write_db $results/7_grt.odb

@@ -21,8 +21,13 @@ set eco_setup_margin 10
 set eco_hold_margin 5
 
 # ROUTING
+# The banks' abstract blocks M6, which the global router would take as M7 too (see
+# lift_macro_obstructions), so it routes with their M6 obstruction on the block.
+set route_block_obstructions {l2c_tag_bank M6}
 set route_repair_first 1
-set route_adjustment 0.25
+# Every net between the west half and the pocket crosses x = 145.8 um in the 71 um between
+# the spine's foot and the notch, about 2,000 nets, which a 0.25 adjustment overflows.
+set route_adjustment 0.1
 set route_iterations 64
 
 # FILL
