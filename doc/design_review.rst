@@ -82,7 +82,7 @@ Every fix below is part of the design as the specification and the two notes des
    * - R14
      - The victim-buffer macros (8.36 by 28 um) do not fit in the 24 um spine.
      - medium
-     - They stand in the pocket east of the middle channel, across the spine's top edge.
+     - They stand in the pocket east of the middle channel, against the notch's south edge.
      - floorplan check script (macros inside the top area, no overlap, orientation)
    * - R15
      - `da_cmd` was said to be registered at the pins, yet banks 2 and 3 drove it from 250 um away with no register.

@@ -101,23 +101,23 @@ The slice is an L in a square of side S = 291.6 um. The core's clock and power c
     y (um)
     291.60 +---------------------+ . . . . . . . . . . . . . . . . . . . +
            | port strip          |                                       .
-    255.96 +-------------------+ |                                       .
+    286.20 +-------------------+ |                                       .
            | bank 3 (MX)       | |   clock and power controller          .
-    183.60 +-------------------+ |   (notch)                             .
+    213.84 +-------------------+ |   (notch)                             .
            | channel             |                                       .
-    171.72 +-------------------+ |                                       .
-           | bank 2 (MX)       | o---------------------------------------+ 145.80
-           |                   |      pocket: MSHRs, probe queue,        |
-           |                   |   VB VB      home port                  |
-     99.36 +-------------------+                                         +
-           | spine: L1 port, router, match hub, MBIST controller         |
+    201.96 +-------------------+ |                                       .
+           | bank 2 (MX)       | |                                       .
+           |                   | o---------------------------------------+ 145.80
+    129.60 +-------------------+       VB VB                             |
+           | spine: L1 port,     pocket: MSHRs, probe queue, home port   |
+           | router, match hub, MBIST controller                         |
      74.52 +-------------------+--+--------------------------------------+
            | bank 0 (R0)       |ch| bank 1 (MY)                          |
       0.00 +-------------------+--+--------------------------------------+
            0             139.968  151.416                            291.6
 
     o   clk and rst_n at the notch's inner corner (145.8, 145.8)
-    VB  the two victim-buffer macros, across the spine's top edge
+    VB  the two victim-buffer macros, against the notch's south edge
 
 .. list-table:: Regions
    :header-rows: 1
@@ -139,37 +139,37 @@ The slice is an L in a square of side S = 291.6 um. The core's clock and power c
      - 2.16 to 74.52
      - MY
    * - spine
-     - 0 to 291.6
-     - 74.52 to 99.36
+     - 0 to 145.8
+     - 74.52 to 129.6
      -
    * - bank 2
      - 0.432 to 139.968
-     - 99.36 to 171.72
+     - 129.6 to 201.96
      - MX
    * - channel between banks 2 and 3
      - 0.432 to 139.968
-     - 171.72 to 183.6
+     - 201.96 to 213.84
      -
    * - bank 3
      - 0.432 to 139.968
-     - 183.6 to 255.96
+     - 213.84 to 286.2
      - MX
    * - port strip
      - 0 to 145.8
-     - 255.96 to 291.33
+     - 286.2 to 291.33
      -
    * - strip beside the notch
      - 139.968 to 145.8
-     - 99.36 to 255.96
+     - 129.6 to 286.2
      -
    * - pocket
-     - 151.416 to 291.6
-     - 99.36 to 145.8
+     - 145.8 to 291.6
+     - 74.52 to 145.8
      -
 
 Banks and spine:
 
-- Banks 0 and 1 sit on the south edge with the 11.448 um middle channel between them. The 24.84 um spine lies directly above them across the full width, and bank 2 sits on the spine. The notch pushes bank 3 above bank 2, farthest from the home agent.
+- Banks 0 and 1 sit on the south edge with the 11.448 um middle channel between them. The spine lies directly above them. It is 55.08 um tall in the west half, where bank 2 sits on it, and opens into the pocket in the east half, which reaches up to the notch. The notch pushes bank 3 above bank 2, farthest from the home agent.
 - Plain channels between partitions are 12 um at most. Over a partition the top routes only on M7, which is vertical. East-west top traffic uses the spine and the channels. Bank 3 reaches the spine over bank 2 on M7.
 - Each bank has its clock, reset, request, lookup, match, result, BIST and scan pins on its spine-facing edge and its `da_cmd_` pins on the edge that faces the middle channel (or, for banks 2 and 3, the strip beside the notch). Banks 2 and 3 are mirrored about X so that the pin edge faces south, and bank 1 is mirrored about Y so that its `da_cmd_` pins face the middle channel. One pin placement therefore serves all three orientations.
 - Inside a bank the five SRAMs stand in a row along the edge opposite the pins (42 um tall), alternately in R0 and MY so that pairs of pin edges face a channel that holds their hold buffers.
@@ -177,7 +177,7 @@ Banks and spine:
 Top-level blocks:
 
 - The match hub sits at the spine's middle, nearest all four banks, with the router and the MBIST controller beside it. The L1 port sits at the spine's west end.
-- The two victim-buffer macros (8.36 by 28 um) are taller than the spine. They stand in R0 just east of the middle channel, `u_data_hi` at x = 153.576 um and `u_data_lo` at x = 170.586 um, both from y = 90.72 to 118.72 um across the spine's top edge, with their pins facing the hub. The 8.65 um gap between them holds the second macro's pin buffers.
+- The two victim-buffer macros (8.36 by 28 um) are taller than the spine. They stand in R0 just east of the middle channel, `u_data_hi` at x = 153.576 um and `u_data_lo` at x = 170.586 um, both from y = 114.48 to 142.48 um against the notch's south edge, with their pins facing the hub. Bank 1's buses pass beneath them on their way west. The 8.65 um gap between them holds the second macro's pin buffers.
 - The home port and the MSHR file fill the rest of the pocket next to the east pins. The probe queue with the back-invalidation table sits between them and the hub.
 - `da_rdata` enters at the foot of the middle channel and climbs to the victim buffer. The `da_cmd` re-registers and the `da_rdata` pin registers sit in the middle channel near its foot.
 
@@ -367,7 +367,7 @@ The partition holds its cells and five 16.72 by 42 um SRAMs (702.2 um2 each) at 
 
 The floorplan stage applies this to the synthesized cell area. The partition comes out at 139.536 by 72.36 um (2,584 sites by 268 rows, 10,097 um2), with a starting utilization of 53.6% against the specification's 54%. Its width is set by the row of five SRAMs, which needs 132 um with its three channels, so the core is made half as tall as it is wide.
 
-The side of the square follows from the bottom row. Two banks, the 12 um channel limit and a 0.27 um core margin on each side need 291.61 um, and S is rounded down to the 1.08 um grid (four rows and twenty sites) so that the channel stays within its limit, which gives S = 291.6 um. Bank 0 starts at x = 0.432 um and bank 1 ends flush with the core at x = 290.952 um, so the bottom row is 2 x 139.536 um of bank and an 11.448 um middle channel. The west column then holds bank 0, the 24.84 um spine, bank 2, an 11.88 um channel and bank 3 from y = 2.16 to 255.96 um, and leaves a 35.37 um port strip below the core's top edge at 291.33 um. Bank 2 ends at x = 139.968 um, inside the notch's edge at S/2 = 145.8 um. The slice covers three quarters of S squared, 63,773 um2, of which the four banks take 40,387 um2. The remaining 23,400 um2 is top-level area in the spine, the pocket, the channels and the strips.
+The side of the square follows from the bottom row. Two banks, the 12 um channel limit and a 0.27 um core margin on each side need 291.61 um, and S is rounded down to the 1.08 um grid (four rows and twenty sites) so that the channel stays within its limit, which gives S = 291.6 um. Bank 0 starts at x = 0.432 um and bank 1 ends flush with the core at x = 290.952 um, so the bottom row is 2 x 139.536 um of bank and an 11.448 um middle channel. The west column then holds bank 0, the 55.08 um spine, bank 2, an 11.88 um channel and bank 3 from y = 2.16 to 286.2 um, and leaves a 5.13 um port strip below the core's top edge at 291.33 um. The port strip holds no cells, so the spine takes all the height that the column can spare. Bank 2 ends at x = 139.968 um, inside the notch's edge at S/2 = 145.8 um. The slice covers three quarters of S squared, 63,773 um2, of which the four banks take 40,387 um2. The remaining 23,400 um2 is top-level area in the spine, the pocket, the channels and the strips.
 
 Lookups per cycle
 ~~~~~~~~~~~~~~~~~
