@@ -42,8 +42,9 @@ set_output_delay {*}$outside -max 889 $hclk_scan_outputs
 set_output_delay {*}$outside -min 0 $hclk_scan_outputs
 
 # RESETS
-# Both resets are asynchronous at the pins and enter only the first stage of their
-# synchronizer, so each is bounded by one period of its clock, without hold.
+# Each reset pin clears both stages of its own synchronizer and reaches nothing else, so its
+# release is bounded by one period of its clock, without hold. l1_wb_ready and ahb_hreadyout
+# follow the second stage, so they fall as soon as their reset is asserted.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
