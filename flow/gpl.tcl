@@ -8,7 +8,13 @@ dont_use_cells
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_[lindex $vt_list 0]
 
 # PLACEMENT
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# A level whose logic meets in a narrow window sets place_routability_driven, so that the
+# placer spreads the cells where the estimated routing demand exceeds the tracks.
+set placement_options {}
+if {[info exists place_routability_driven] && $place_routability_driven} {
+    lappend placement_options -routability_driven
+}
+global_placement -timing_driven {*}$placement_options -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 global_connect

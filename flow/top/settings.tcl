@@ -47,6 +47,9 @@ set tap_distance 25
 set min_route_layer M2
 set max_route_layer M7
 set place_density 0.62
+# The west half and the pocket meet in the 71 um between the spine's foot and the notch, which
+# about 2,000 nets cross, so the placer spreads the cells where its routing estimate overflows.
+set place_routability_driven 1
 # Repair buffers long nets from the north pins over the west column, which has no rows, and the
 # nearest row can be 170 um away.
 set dpl_max_displacement {200 200}
