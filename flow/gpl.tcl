@@ -8,13 +8,53 @@ dont_use_cells
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_[lindex $vt_list 0]
 
 # PLACEMENT
-# A level whose logic meets in a narrow window sets place_routability_driven, so that the
-# placer spreads the cells where the estimated routing demand exceeds the tracks.
-set placement_options {}
-if {[info exists place_routability_driven] && $place_routability_driven} {
-    lappend placement_options -routability_driven
+# A level may hold the registers of a unit in a box while the placer runs (place_anchors:
+# a name pattern and a box in um, in groups of five), spread over the box on the site grid,
+# so that the logic between units takes the side that the floorplan gives it. The anchors
+# are released after a first placement, and a second one from the cells' places spreads them
+# to the target density, which the first cannot reach round the held cells.
+proc anchor_cells {anchors} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    set anchored {}
+    foreach {pattern x0 y0 x1 y1} $anchors {
+        set cells {}
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} { lappend cells [list [$inst getName] $inst] }
+        }
+        if {![llength $cells]} { error "place_anchors: no cell matches $pattern" }
+        set x0 [expr {round($x0 * $micron)}]
+        set y0 [expr {round($y0 * $micron)}]
+        set x1 [expr {round($x1 * $micron)}]
+        set y1 [expr {round($y1 * $micron)}]
+        set count [llength $cells]
+        set columns [expr {max(1, int(sqrt($count * double($x1 - $x0) / ($y1 - $y0))))}]
+        set lines [expr {($count + $columns - 1) / $columns}]
+        set index 0
+        foreach pair [lsort -index 0 $cells] {
+            set inst [lindex $pair 1]
+            set x [expr {$x0 + ($x1 - $x0) * ($index % $columns) / $columns}]
+            set y [expr {$y0 + ($y1 - $y0) * ($index / $columns) / $lines}]
+            $inst setLocation [expr {$x / $site_width * $site_width}] [expr {$y / $row_height * $row_height}]
+            $inst setPlacementStatus FIRM
+            lappend anchored $inst
+            incr index
+        }
+        puts "anchors: $count cells matching $pattern"
+    }
+    return $anchored
 }
-global_placement -timing_driven {*}$placement_options -density $place_density -pad_left 1 -pad_right 1
+
+set anchored {}
+if {[info exists place_anchors]} { set anchored [anchor_cells $place_anchors] }
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+if {[llength $anchored]} {
+    foreach inst $anchored { $inst setPlacementStatus PLACED }
+    global_placement -skip_initial_place -timing_driven -density $place_density -pad_left 1 -pad_right 1
+}
 estimate_parasitics -placement
 
 global_connect

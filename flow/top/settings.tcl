@@ -47,9 +47,12 @@ set tap_distance 25
 set min_route_layer M2
 set max_route_layer M7
 set place_density 0.62
-# The west half and the pocket meet in the 71 um between the spine's foot and the notch, which
-# about 2,000 nets cross, so the placer spreads the cells where its routing estimate overflows.
-set place_routability_driven 1
+# The west half and the pocket meet only in the 71 um between the spine's foot and the notch.
+# Left alone, the placer put the MSHR file in the west half and the match hub and the probe
+# queue in the pocket, and 2,541 nets crossed there. The MSHR file's registers are held in the
+# pocket by the home port, as the floorplan places them, and the probe queue's in the west
+# half beside the L1 port, which cut the crossing nets to 1,945 in a trial placement.
+set place_anchors {u_mshr_file.* 170 78 280 120 u_probe_queue.* 60 78 135 128}
 # Repair buffers long nets from the north pins over the west column, which has no rows, and the
 # nearest row can be 170 um away.
 set dpl_max_displacement {200 200}
