@@ -109,8 +109,8 @@ The slice is an L in a square of side S = 291.6 um. The core's clock and power c
            | bank 2 (MX)       | |                                       .
            |                   | o---------------------------------------+ 145.80
     129.60 +-------------------+       VB VB                             |
-           | spine: L1 port,     pocket: MSHRs, probe queue, home port   |
-           | router, match hub, MBIST controller                         |
+           | spine: L1 port,     pocket: MSHRs, home port                |
+           | probe queue, router, match hub, MBIST controller            |
      74.52 +-------------------+--+--------------------------------------+
            | bank 0 (R0)       |ch| bank 1 (MY)                          |
       0.00 +-------------------+--+--------------------------------------+
@@ -178,7 +178,8 @@ Top-level blocks:
 
 - The match hub sits at the spine's middle, nearest all four banks, with the router and the MBIST controller beside it. The L1 port sits at the spine's west end.
 - The two victim-buffer macros (8.36 by 28 um) are taller than the spine. They stand in R0 just east of the middle channel, `u_data_hi` at x = 153.576 um and `u_data_lo` at x = 170.586 um, both from y = 114.48 to 142.48 um against the notch's south edge, with their pins facing the hub. Bank 1's buses pass beneath them on their way west. The 8.65 um gap between them holds the second macro's pin buffers.
-- The home port and the MSHR file fill the rest of the pocket next to the east pins. The probe queue with the back-invalidation table sits between them and the hub.
+- The home port and the MSHR file fill the rest of the pocket next to the east pins. The probe queue with the back-invalidation table sits in the spine's west half, between the L1 port and the hub, where the banks' results and the router reach it without crossing into the pocket.
+- The west half and the pocket meet only in the 71 um between the spine's foot and the notch. The top's global placement therefore holds the MSHR file's registers in the pocket and the probe queue's in the west half while it first spreads the cells, then releases them and spreads again from there (`place_anchors` in the top's flow settings). In a trial placement this cut the nets that cross that window from 2,541 to 1,945.
 - `da_rdata` enters at the foot of the middle channel and climbs to the victim buffer. The `da_cmd` re-registers and the `da_rdata` pin registers sit in the middle channel near its foot.
 
 .. list-table:: Pin edges
@@ -430,7 +431,7 @@ Latency counts from the edge that accepts a transfer at the pins (E0). N cycles 
      - east pins
    * - E1
      - probe queue entry
-     - pocket
+     - spine, west half
    * - E2
      - router output register
      - spine

@@ -138,3 +138,80 @@ Each run that decided something has a record beside this table. Figures are wors
      -
      - 59,935 cells placed, 65,279 after the tree
      - top_route.rst
+   * - top, taller spine
+     - top
+     - c4a9eca (flow of 27c9d4d before the victim-buffer move)
+     - clock tree, three global-route rounds
+     - -41.9 SS after the tree
+     - -0.60
+     - +14.0 (FF)
+     - 52,079 at a 0.1 adjustment after three rounds, nearly all over banks 2 and 3
+     -
+     - 63,684 cells after the tree
+     - top_route.rst
+   * - top, M7 open over the banks
+     - top
+     - c4a9eca (flow of 90740b4)
+     - clock tree, global route
+     - -16.0 SS after the tree
+     - -0.08
+     - +14.6 (FF)
+     - 18,427 at a 0.25 adjustment after three rounds; the flow's route at 0.1 was cut off in its extra iterations
+     -
+     - 60,265 cells placed, 64,100 after the tree
+     - top_route.rst
+   * - partition rebuilt
+     - partition
+     - 58d43ea
+     - GDS, whole sign-off
+     - +60.8 (func SS)
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 12,121 cells
+     - l2c_tag_bank_route.rst (same database, rebuilt from an empty build folder)
+   * - top, routability-driven placement
+     - top
+     - a13a879
+     - clock tree, global route stopped
+     - -84.0 SS after the tree
+     - not read
+     - +14.9 (FF)
+     - not read (2,963 nets across the window after placement)
+     -
+     -
+     - top_route.rst
+   * - top, placed as is
+     - top
+     - a13a879 with the routability option off (8 threads)
+     - clock tree, global route stopped after 38 extra iterations
+     - -16.0 SS after the tree
+     - not read
+     - +14.6 (FF)
+     - 1,942 at a 0.1 adjustment after three rounds (2,541 nets across the window)
+     -
+     - 64,100 cells after the tree
+     - top_route.rst
+   * - top, units held in placement
+     - top
+     - 58d43ea (8 threads)
+     - clock tree, global route
+     - -4.2 SS after the tree
+     - not read
+     - +14.2 (FF)
+     - 619 at a 0.1 adjustment after three rounds (1,945 nets across the window after placement); FLOW_GRT
+     -
+     - 60,112 cells placed, 65,195 after the tree
+     - top_route.rst
+   * - top, channel foot only (trial)
+     - top
+     - 58d43ea with a channel blockage and density 0.65 (8 threads)
+     - clock tree, three global-route rounds
+     - +19.3 SS after the tree
+     - not read
+     - +14.6 (FF)
+     - 1,586 at a 0.1 adjustment after three rounds, at the channel's foot
+     -
+     -
+     - top_route.rst

@@ -102,3 +102,90 @@ The flow's global route (adjustment 0.25) again entered its overflow iterations 
 The overflow fell to 72,304 from 249,845. Most of what is left lies on layers that the banks block (14,600 over the west column, 6,400 over bank 0 and 3,500 over bank 1), where the router spilled wires that the spine could not hold. The spine's own horizontal overflow (5,500) sits between x = 90 and 180 um, round the match hub, where the four banks' buses meet the L1 port's and the pocket's.
 
 The next step is a taller spine in the west half. The port strip above bank 3 now holds no cells, so banks 2 and 3 can move up by about 29 um (spine 54 um instead of 24.84 um, port strip 6 um), which adds about 4,000 um2 of rows and a third more horizontal tracks west of the middle channel without changing the die. It has not been tried.
+
+Taller spine
+------------
+
+Banks 2 and 3 moved up by 30.24 um (commit 27c9d4d), so the spine is 55.08 um tall in the west half and the port strip 5.13 um. The tree stage then read -41.9 ps of setup at SS (26 endpoints, the worst on `scan_out[21]`, which carries bank 0's chain to the north edge) and +14.0 ps of hold at FF after 3,149 hold buffers. Three global-route rounds at a 0.1 adjustment gave 52,079 units, nearly all vertical over banks 2 and 3:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              748873        409853           54.73%             5 /  1 / 911
+   M3              994618        563653           56.67%             1 /  5 / 40711
+   M4              721010        384848           53.38%             5 /  0 / 702
+   M5              707325        215323           30.44%             1 /  4 / 8674
+   M6              521180        182508           35.02%             4 /  0 / 1012
+   M7              555688         49578            8.92%             1 /  3 / 69
+   Total          4248694       1805763           42.50%            17 / 13 / 52079
+
+Every overflowing cell over a bank had a capacity of 0, though only 465 nets cross bank 2 (328 from bank 3, 137 from the north pins) and M7 has about 2,000 tracks over it. With only 200 of those nets routed, the router still put them on M3 and overflowed by 24,926 units, and M7's resources were 628,332 against 1,630,252 with the banks removed. The banks' abstract blocks M1 to M6 and has nothing on M7, but the global router closes the layer above every obstruction of a macro's master: with the M6 obstruction cut to the bank's north half, M7 closed over that half only. It does not do so for an obstruction of the block.
+
+Commit 90740b4 routes with a copy of the bank master whose M6 obstruction stands on the block instead (`flow/macro_obstructions.tcl`, in the grt and eco stages); the real master comes back before the database is written, so the detailed router and sign-off see only that one. With the 200 nets, overflow fell to 0 and they used M7. On the whole top, three rounds at a 0.25 adjustment then gave 16,015 units, all horizontal, in a column from x = 120 to 180 um. Every net between the west half and the pocket crosses x = 145.8 um in the 71 um between the spine's foot and the notch, about 2,000 of them (`res_data` of banks 0, 2 and 3 to the match hub, which placement put in the pocket, and the victim buffer's read data), which at that adjustment leaves about 3,300 horizontal tracks, before the rails and the pin access on M2.
+
+Raising the victim-buffer macros to the notch's south edge, so that bank 1's buses pass beneath them, did not help: three rounds at 0.25 read 18,427 units on that floorplan. The top now routes at a 0.1 adjustment. The flow's global route at 0.1 on that placement was still in its extra iterations (21 of 50, about 1.5 minutes each) when that run was cut off.
+
+Placement by unit
+-----------------
+
+A probe counted the nets with pins on both sides of x = 145.8 um on the globally placed top and traced each back and forward through logic to the registers of the units it joins (the netlist is flat, and only registers keep their unit's name). On the placement of flow a13a879 with the routability option off, 2,541 nets crossed. The placer had put the MSHR file's registers in the west half (1,004 of 1,032, median x = 90 um) and the match hub's and the probe queue's in the pocket (median x = 228 and 252 um), so the banks' lookup lines went east to the hub and the probe queue, and the hub's compare against the MSHR lines was split between the halves.
+
+Trials, each one global placement from the same floorplan (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - nets across x = 145.8 um
+     - note
+   * - as placed, flow of a13a879 without the routability option
+     - 2,541
+     - overflow 0.10 reached
+   * - routability-driven (flow a13a879, the whole flow at 8 threads)
+     - 2,963
+     - -84.0 ps at SS after the tree, against -16.0 ps without it
+   * - MSHR file and match hub each fenced with an OpenDB region
+     - 2,541
+     - the global placer ignored the regions
+   * - match hub's registers held in the spine west of the window
+     - 2,521
+     - the MSHR file moved east on its own
+   * - MSHR file's registers held in the pocket
+     - 1,929
+     - the hub moved to the window
+   * - MSHR file in the pocket, probe queue in the pocket beside it
+     - 2,141
+     -
+   * - MSHR file in the pocket, probe queue in the west half
+     - 1,503
+     - stopped on divergence at overflow 0.18
+   * - the same with one register in four held
+     - 1,491
+     - stopped on divergence at overflow 0.19
+   * - MSHR file in the pocket, probe queue in the west half, then released and placed again from there
+     - 1,945
+     - overflow 0.0985 reached
+
+The placer's minimum feasible density is 0.62, the same as the target, so every bin is full, and with the held registers the timing-driven pass diverged before the cells spread. The last row, which spreads the cells to the target, is what the flow does now (`place_anchors`, commit 58d43ea).
+
+Three global-route rounds at a 0.1 adjustment (a probe with the flow's routing setup, on each run's tree-stage database, 2 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - tree stage, SS / FF hold
+     - overflow after three rounds
+     - wire length
+   * - as placed (flow of a13a879, routability option off)
+     - -16.0 ps / +14.6 ps
+     - 1,942 (M6 1,218, M4 410, M2 298)
+     - 1,186,646 um
+   * - units held during the first placement (commit 58d43ea)
+     - -4.2 ps / +14.2 ps
+     - 619 (M6 538)
+     - 1,028,676 um
+
+With the units held, the window between the halves carries about 100 units of overflow. The other 515 lie in gcells of capacity 0 on the flanks of the middle channel, from x = 133 to 139 um over bank 0 and from 151 to 160 um over bank 1, between y = 20 and 80 um: the placer fills the 11.4 um channel with the hub's victim-line registers and repair buffers up to the spine, and the horizontal wires that the channel cannot hold spill onto the banks' edges, where no horizontal layer is free. The flow's own global route on the run without held units was still in its extra iterations after 110 minutes (38 of 50) and was stopped.
+
+A trial that kept rows in the middle channel only in its lowest 18.9 um (a placement blockage above, with the placement density raised from 0.62 to 0.65 for the lost rows) read +19.3 ps at SS and +14.6 ps of hold at FF after the tree and 1,619 nets across the window, but 1,586 units of overflow after three rounds (M6 1,334). The overflow moved to the channel's foot and the south strip from x = 150 to 180 um and y = 0 to 30 um, 1,265 units of it in gcells of capacity 0 over bank 1: the pin registers squeezed into the foot and the `da_rdata` pins, which run to x = 162 um under bank 1, need more horizontal tracks than the 2.16 um strip below the bank holds. The trial was not kept.
