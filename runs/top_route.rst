@@ -189,3 +189,24 @@ Three global-route rounds at a 0.1 adjustment (a probe with the flow's routing s
 With the units held, the window between the halves carries about 100 units of overflow. The other 515 lie in gcells of capacity 0 on the flanks of the middle channel, from x = 133 to 139 um over bank 0 and from 151 to 160 um over bank 1, between y = 20 and 80 um: the placer fills the 11.4 um channel with the hub's victim-line registers and repair buffers up to the spine, and the horizontal wires that the channel cannot hold spill onto the banks' edges, where no horizontal layer is free. The flow's own global route on the run without held units was still in its extra iterations after 110 minutes (38 of 50) and was stopped.
 
 A trial that kept rows in the middle channel only in its lowest 18.9 um (a placement blockage above, with the placement density raised from 0.62 to 0.65 for the lost rows) read +19.3 ps at SS and +14.6 ps of hold at FF after the tree and 1,619 nets across the window, but 1,586 units of overflow after three rounds (M6 1,334). The overflow moved to the channel's foot and the south strip from x = 150 to 180 um and y = 0 to 30 um, 1,265 units of it in gcells of capacity 0 over bank 1: the pin registers squeezed into the foot and the `da_rdata` pins, which run to x = 162 um under bank 1, need more horizontal tracks than the 2.16 um strip below the bank holds. The trial was not kept.
+
+A second trial capped the channel above its foot at 40% density with a partial placement blockage (density 0.64) instead. It stopped at detailed placement: 396 of the rows' end cells failed the legalizer's row check. The cause was not looked into, and the trial was not kept.
+
+Flat timing estimate
+--------------------
+
+`make flat-timing FLAT_TOP=placed FLAT_TOP_DB=build/moray_l2c/6_cts.odb FLAT_CLOCKS=propagated FLAT_PLACED=build/flat/cts`, with the routed partition's own netlist and extracted SPEF in every bank (`FLAT_BANK_NETLIST` and `FLAT_BANK_SPEF_*` set to the partition's final outputs) and the top's tree-stage database of commit 58d43ea on placement estimates. Every figure is an estimate:
+
+::
+
+   flat_timing func SS setup WNS -103.2 ps TNS -23624.3 ps hold WNS 20.3 ps TNS 0.0 ps
+   flat_timing func FF setup WNS 77.1 ps TNS 0.0 ps hold WNS 0.0 ps TNS 0.0 ps
+   flat_timing mbist SS setup WNS -103.2 ps TNS -23624.3 ps hold WNS 20.3 ps TNS 0.0 ps
+   flat_timing shift SS setup WNS 810.8 ps TNS 0.0 ps hold WNS -67.0 ps TNS -133.9 ps
+   flat_timing shift FF setup WNS 977.4 ps TNS 0.0 ps hold WNS -44.9 ps TNS -89.7 ps
+   boundary u_bank0 SS top_mean 325.3 ps top_spread 33.0 ps bank_mean 335.1 ps bank_spread 43.2 ps skew 9.8 ps
+   boundary u_bank1 SS top_mean 325.6 ps top_spread 69.2 ps bank_mean 348.9 ps bank_spread 43.2 ps skew 23.4 ps
+   boundary u_bank2 SS top_mean 325.2 ps top_spread 68.1 ps bank_mean 307.9 ps bank_spread 43.1 ps skew -17.3 ps
+   boundary u_bank3 SS top_mean 325.3 ps top_spread 70.6 ps bank_mean 345.2 ps bank_spread 43.2 ps skew 19.9 ps
+
+The worst setup path runs from the hub's `mch_data[132]` register to an SRAM of bank 3, the decision leg to the bank farthest from the hub. The shift misses are the removal checks of `rst_n` and `hresetn` at the first stage of their reset synchronizers, which shift still times. Neither has been worked on.
