@@ -200,7 +200,7 @@ Each run that decided something has a record beside this table. Figures are wors
      - -4.2 SS after the tree
      - not read
      - +14.2 (FF)
-     - 619 at a 0.1 adjustment after three rounds (1,945 nets across the window after placement); FLOW_GRT
+     - 619 at a 0.1 adjustment after three rounds (1,945 nets across the window after placement); the flow's route stopped at 49 after 50 extra iterations (GRT-0116)
      -
      - 60,112 cells placed, 65,195 after the tree
      - top_route.rst

@@ -210,3 +210,22 @@ Flat timing estimate
    boundary u_bank3 SS top_mean 325.3 ps top_spread 70.6 ps bank_mean 345.2 ps bank_spread 43.2 ps skew 19.9 ps
 
 The worst setup path runs from the hub's `mch_data[132]` register to an SRAM of bank 3, the decision leg to the bank farthest from the hub. The shift misses are the removal checks of `rst_n` and `hresetn` at the first stage of their reset synchronizers, which shift still times. Neither has been worked on.
+
+The flow's global route
+-----------------------
+
+The flow's own global route on the 58d43ea top (8 threads, 0.1 adjustment, M6 over the banks on the block) ran its 50 extra iterations, about 1 minute each at first and 5 minutes at the end, and stopped with 49 units of overflow (GRT-0116, 2 h 25 min):
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              749756        381436           50.87%             1 /  0 /  1
+   M3              994606        423338           42.56%             0 /  0 /  0
+   M4              720844        319869           44.37%             0 /  0 /  0
+   M5              707160        127891           18.09%             0 /  1 /  2
+   M6              521678        159775           30.63%             1 /  0 / 41
+   M7             1442756        165786           11.49%             1 /  0 /  5
+   Total          5136800       1578095           30.72%             3 /  1 / 49
+   [INFO GRT-0018] Total wirelength: 1064771 um
+
+43 of the 48 congested gcells have a capacity of 0 and lie on bank 0's east flank (x = 130 to 140 um, y = 0 to 70 um), beside the middle channel; the window between the halves is clear. The route writes no database when it ends congested, so the stages after it have not run.
