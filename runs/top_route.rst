@@ -195,7 +195,7 @@ A second trial capped the channel above its foot at 40% density with a partial p
 Flat timing estimate
 --------------------
 
-`make flat-timing FLAT_TOP=placed FLAT_TOP_DB=build/moray_l2c/6_cts.odb FLAT_CLOCKS=propagated FLAT_PLACED=build/flat/cts`, with the routed partition's own netlist and extracted SPEF in every bank (`FLAT_BANK_NETLIST` and `FLAT_BANK_SPEF_*` set to the partition's final outputs) and the top's tree-stage database of commit 58d43ea on placement estimates. Every figure is an estimate:
+`make flat-timing FLAT_TOP=placed FLAT_TOP_DB=build/moray_l2c/6_cts.odb FLAT_CLOCKS=propagated FLAT_PLACED=build/flat/cts`, with the routed partition's own netlist and extracted SPEF in every bank (`FLAT_BANK_NETLIST=build/l2c_tag_bank/final.v FLAT_BANK_SPEF_SS=build/l2c_tag_bank/final_slow.spef FLAT_BANK_SPEF_FF=build/l2c_tag_bank/final_fast.spef`, since the sign-off run of the partition here wrote no SPEF of its own) and the top's tree-stage database of commit 58d43ea on placement estimates. Every figure is an estimate:
 
 ::
 
