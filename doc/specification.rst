@@ -180,7 +180,7 @@ Top-level blocks:
 - The two victim-buffer macros (8.36 by 28 um) are taller than the spine. They stand in R0 just east of the middle channel, `u_data_hi` at x = 153.576 um and `u_data_lo` at x = 170.586 um, both from y = 114.48 to 142.48 um against the notch's south edge, with their pins facing the hub. Bank 1's buses pass beneath them on their way west. The 8.65 um gap between them holds the second macro's pin buffers.
 - The home port and the MSHR file fill the rest of the pocket next to the east pins. The probe queue with the back-invalidation table sits in the spine's west half, between the L1 port and the hub, where the banks' results and the router reach it without crossing into the pocket.
 - The west half and the pocket meet only in the 71 um between the spine's foot and the notch. The top's global placement therefore holds the MSHR file's registers in the pocket and the probe queue's in the west half while it first spreads the cells, then releases them and spreads again from there (`place_anchors` in the top's flow settings). In a trial placement this cut the nets that cross that window from 2,541 to 1,945.
-- `da_rdata` enters at the foot of the middle channel and climbs to the victim buffer. The `da_cmd` re-registers and the `da_rdata` pin registers sit in the middle channel near its foot.
+- `da_rdata` enters at the foot of the middle channel and climbs to the victim buffer. The `da_cmd` re-registers and the `da_rdata` pin registers sit in the middle channel's foot, the lowest 18.9 um above the banks' south edge, which is the only part of the channel with rows. Above the foot the channel is for routing only: with rows there, the placer filled it with the spine's logic, whose wires could leave the channel only up it or sideways over a bank, where the top has no horizontal layer, and global routing overflowed along both flanks.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -193,7 +193,7 @@ Top-level blocks:
      - M6 across the spine's west end
    * - south
      - `da_`
-     - M7, centred on the middle channel and continuing over banks 0 and 1
+     - within the middle channel's width: outputs on M5, inputs on M7
    * - east, below the notch
      - `ha_`
      - M6 between bank 1 and the notch (y = 74.52 to 145.8)
@@ -204,7 +204,7 @@ Top-level blocks:
      - `clk`, `rst_n`
      - on the notch edges next to (145.8, 145.8)
 
-The south edge carries 261 data-array pins, and only the 11 um foot of the middle channel is top-level area there. The pins therefore sit on M7, which the top may use over a partition, and their wires climb on M7 to the spine.
+The south edge carries 261 data-array pins, and only the 11 um foot of the middle channel is top-level area there. The 132 outputs take M5 and the 129 inputs M7, the two vertical layers above the cells' own, one pin a track, so that every pin lies within the channel's width. Pins over a bank would need an east-west hop over the bank, which has no horizontal layer for the top. Pins keep off the power straps of their own layer near their edge (the pin script runs again once the grid exists).
 
 `clk` and `rst_n` come from the clock and power controller at the notch's inner corner. The top's reset synchronizer sits there, and the clock tree starts there with branches of similar length to the four banks' clock pins. `hclk` and `hresetn` enter on the north edge and serve only the AHB-Lite slave.
 

@@ -49,8 +49,9 @@ $(1)-floorplan: $(1)-synth
 	    $(OPENROAD_PYTHON) flow/scan.py swap $($(1)_SETTINGS) $$($(1)_DB)/2_2_floorplan.odb $$($(1)_DB)/2_floorplan.odb)
 
 $(1)-pdn: $(1)-floorplan
-	$$(call flow_stage,$(1),3_pdn,3_pdn.odb,$$($(1)_DB)/2_floorplan.odb flow/pdn.tcl $$(call $(1)_SETTING,pdn_script) $(FLOW_COMMON) $($(1)_SETTINGS),\
-	    $(OPENROAD) flow/pdn.tcl)
+	$$(call flow_stage,$(1),3_pdn,3_pdn.odb,$$($(1)_DB)/2_floorplan.odb flow/pdn.tcl $$(call $(1)_SETTING,pdn_script) $(FLOW_COMMON) $($(1)_SETTINGS) \
+	    $$(call $(1)_SETTING,pins_after_pdn),\
+	    $(OPENROAD) flow/pdn.tcl $$(foreach script,$$(call $(1)_SETTING,pins_after_pdn),&& $(OPENROAD_PYTHON) $$(script) $($(1)_SETTINGS) $$($(1)_DB)/3_pdn.odb))
 
 $(1)-gpl: $(1)-pdn
 	$$(call flow_stage,$(1),4_gpl,4_gpl.odb,$$($(1)_DB)/3_pdn.odb flow/gpl.tcl $(FLOW_COMMON) $($(1)_SETTINGS) $$($(1)_SDC),\

@@ -153,6 +153,16 @@ west_column = odb.Rect(bank2.xMin(), bank2.yMin(), half, die.yMax())
 odb.dbBlockage_create(block, west_column.xMin(), west_column.yMin(), west_column.xMax(), west_column.yMax())
 blocked = [notch, west_column]
 
+# The middle channel holds rows only at its foot, for the data-array pin registers and the
+# re-registers beside the banks' da_cmd_ pins. Above the foot it is a routing channel. With
+# rows there the placer filled it with the spine's logic, whose wires could leave it only up
+# the channel or sideways over a bank, and a bank gives the top no horizontal layer: global
+# routing overflowed along both of the channel's flanks.
+foot = bank0.yMin() + setting("channel_foot") // row_height * row_height
+channel = odb.Rect(bank0.xMax(), foot, bank1.xMin(), bank0.yMax())
+odb.dbBlockage_create(block, channel.xMin(), channel.yMin(), channel.xMax(), channel.yMax())
+blocked.append(channel)
+
 # The row along a bank's north or south edge stays empty. Its outer rail lies on that edge,
 # where the core grid's M5 straps stop short of the bank's M5 obstruction, so the rail has no
 # via up to M5 over the bank's whole width.

@@ -38,11 +38,42 @@ def bank(name):
     return inst.getBBox()
 
 
-def tracks(layer_name, low, high):
+# SUPPLY STRAPS
+# The script runs twice: in the floorplan stage, before the grid exists, and again once the
+# power grid is built, when a pin must not lie under a strap of its own layer that comes
+# within REACH of the pin's edge, where its wire could leave the edge only by a via.
+REACH = int(10.0 * micron)
+
+
+def straps(layer, edge_at):
+    spans = []
+    vertical = layer.getDirection() == "VERTICAL"
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia() or box.getTechLayer() != layer:
+                    continue
+                if vertical and box.getDY() > box.getDX() and box.yMin() - REACH < edge_at < box.yMax() + REACH:
+                    spans.append((box.xMin(), box.xMax()))
+                elif not vertical and box.getDX() > box.getDY() and box.xMin() - REACH < edge_at < box.xMax() + REACH:
+                    spans.append((box.yMin(), box.yMax()))
+    return spans
+
+
+def tracks(layer_name, low, high, edge_at, edge=margin):
     layer = tech.findLayer(layer_name)
     grid = block.findTrackGrid(layer)
     positions = grid.getGridY() if layer.getDirection() == "HORIZONTAL" else grid.getGridX()
-    return layer, [position for position in positions if low + margin <= position <= high - margin]
+    clear = layer.getSpacing() + layer.getWidth() // 2
+    blocked = straps(layer, edge_at)
+    return layer, [
+        position
+        for position in positions
+        if low + edge <= position <= high - edge
+        and not any(start - clear < position < end + clear for start, end in blocked)
+    ]
 
 
 def place(bterm, layer, position, edge, side):
@@ -92,21 +123,28 @@ horizontal_edge = flow_settings.scalar(settings, "pin_layer_horizontal_edge")
 over_banks = flow_settings.scalar(settings, "pin_layer_over_banks")
 
 # WEST: L1 LINKS ACROSS THE SPINE'S WEST END
-layer, free = tracks(vertical_edge, bank0.yMax(), bank2.yMin())
+layer, free = tracks(vertical_edge, bank0.yMax(), bank2.yMin(), die.xMin())
 spread(ports["west"], layer, free, die.xMin(), "west")
 
 # EAST: HOME AGENT BETWEEN BANK 1 AND THE NOTCH
-layer, free = tracks(vertical_edge, bank1.yMax(), half)
+layer, free = tracks(vertical_edge, bank1.yMax(), half, die.xMax())
 spread(ports["east"], layer, free, die.xMax(), "east")
 
 # SOUTH: DATA ARRAYS AT THE FOOT OF THE MIDDLE CHANNEL
-# The channel is too narrow for every bit, so the pins continue on M7 over the banks,
-# which route no higher than M6.
-layer, free = tracks(over_banks, die.xMin(), die.xMax())
-spread(ports["south"], layer, free, die.yMin(), "south", centre=(bank0.xMax() + bank1.xMin()) // 2, widest=2)
+# Every pin stands within the channel's width, so that no wire has to turn east-west over a
+# bank, which has no horizontal capacity for the top. Outputs (commands) take M5 and inputs
+# (read data) take M7, the two vertical layers above the cells' own, each on the track
+# nearest the channel's middle first.
+south_layers = {"OUTPUT": horizontal_edge, "INPUT": over_banks}
+for io_type, layer_name in south_layers.items():
+    group = [bterm for bterm in ports["south"] if bterm.getIoType() == io_type]
+    layer, free = tracks(layer_name, bank0.xMax(), bank1.xMin(), die.yMin(), edge=int(0.3 * micron))
+    spread(group, layer, free, die.yMin(), "south", centre=(bank0.xMax() + bank1.xMin()) // 2, widest=2)
+if sum(1 for bterm in ports["south"] if bterm.getIoType() not in south_layers):
+    sys.exit("pins.py: a south port is neither input nor output")
 
 # NORTH: AHB, TEST AND FABRIC CLOCK ALONG THE WEST COLUMN
-layer, free = tracks(horizontal_edge, die.xMin(), half)
+layer, free = tracks(horizontal_edge, die.xMin(), half, die.yMax())
 spread(ports["north"], layer, free, die.yMax(), "north")
 
 # NOTCH CORNER: CLK AND RST_N FROM THE CLOCK AND POWER CONTROLLER
@@ -114,10 +152,10 @@ spread(ports["north"], layer, free, die.yMax(), "north")
 # rectangular die until the hand-off LEF gives the L outline.
 for bterm in ports["notch"]:
     if bterm.getName() == "clk":
-        layer, free = tracks(over_banks, half, half + int(4 * micron))
+        layer, free = tracks(over_banks, half, half + int(4 * micron), half)
         place(bterm, layer, free[0], half, "north")
     else:
-        layer, free = tracks(vertical_edge, half, half + int(4 * micron))
+        layer, free = tracks(vertical_edge, half, half + int(4 * micron), half)
         place(bterm, layer, free[0], half, "east")
 print("pins: notch " + ", ".join(bterm.getName() for bterm in ports["notch"]))
 

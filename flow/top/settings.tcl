@@ -22,9 +22,13 @@ set spine_height 54.0
 set bank_gap 11.88
 set buffer_halo 2.16
 set victim_gap 8.64
+# Rows of the middle channel end this far above the banks' south edge (see floorplan.py).
+set channel_foot 18.9
 
 # PINS
 set pins_script flow/top/pins.py
+# Placed again once the power grid exists, off the straps of each pin's layer.
+set pins_after_pdn flow/top/pins.py
 set pins_north {ahb_ hclk hresetn scan_}
 set pins_south {da_}
 set pins_east {ha_}
