@@ -2,17 +2,31 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/macro_obstructions.tcl
 read_corners
-read_db $results/8_drt.odb
+
+# PASSES
+# The first pass repairs setup and hold in the repair mode on the routed database. Each mode
+# that the level's make file names besides (ECO_HOLD_MODES) then gets a hold pass in a session
+# of its own (FLOW_ECO_MODE), on the database and extracted parasitics of the pass before,
+# since one session holds one mode's constraints.
+if {[info exists ::env(FLOW_ECO_MODE)]} {
+    set eco_mode $::env(FLOW_ECO_MODE)
+    set start 8_1_eco
+} else {
+    set eco_mode repair
+    set start 8_drt
+}
+read_db $results/$start.odb
 set_parasitics
-read_built_mode repair
+read_built_mode $eco_mode
 dont_use_cells
 
 # EXTRACTED PARASITICS
 # From a session of their own, so that this one keeps the router's patches.
-read_spef -corner slow $results/8_drt.spef
-read_spef -corner fast $results/8_drt.spef
+read_spef -corner slow $results/$start.spef
+read_spef -corner fast $results/$start.spef
 
-set summary [open $reports/8_1_eco.rpt w]
+set summary [open $reports/8_1_eco.rpt [expr {$eco_mode eq "repair" ? "w" : "a"}]]
+puts $summary "mode $eco_mode"
 foreach corner {slow fast} {
     puts $summary "before [slack_line setup max $corner]"
     puts $summary "before [slack_line hold min $corner]"
@@ -33,11 +47,14 @@ set placed_before [placement_signature]
 set lifted [lift_macro_obstructions]
 global_route -start_incremental
 
-# PORT BUFFERS
-buffer_bare_ports
-
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -max_buffer_percent 10 -repair_tns 100
+if {$eco_mode eq "repair"} {
+    # PORT BUFFERS
+    buffer_bare_ports
+    repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+        -max_buffer_percent 10 -repair_tns 100
+} else {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+}
 legalize
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/8_1_eco_congestion.rpt
@@ -84,4 +101,5 @@ foreach corner {slow fast} {
 puts $summary "cells added $added"
 close $summary
 
-write_db $results/8_1_eco.odb
+# A hold pass that changed nothing leaves the database as the pass before wrote it.
+if {$eco_mode eq "repair" || [llength $touched]} { write_db $results/8_1_eco.odb }

@@ -5,12 +5,14 @@ FLAT_BUILD := build/flat
 FLAT_MODES := func shift mbist
 FLAT_CORNERS := SS FF
 FLAT_STA := sta -no_init -exit -threads 4
-FLAT_BANK_NETLIST ?= build/signoff/l2c_tag_bank/layout/final.v
-FLAT_BANK_SPEF_SS ?= build/signoff/l2c_tag_bank/parasitics/SS.spef
-FLAT_BANK_SPEF_FF ?= build/signoff/l2c_tag_bank/parasitics/FF.spef
-FLAT_TOP_NETLIST ?= build/signoff/moray_l2c/layout/final.v
-FLAT_TOP_SPEF_SS ?= build/signoff/moray_l2c/parasitics/SS.spef
-FLAT_TOP_SPEF_FF ?= build/signoff/moray_l2c/parasitics/FF.spef
+# The sign-off command keeps no parasitics in its output folder, so these are the flow's own
+# final netlists and the SPEF that its final stage extracts at each corner.
+FLAT_BANK_NETLIST ?= build/l2c_tag_bank/final.v
+FLAT_BANK_SPEF_SS ?= build/l2c_tag_bank/final_slow.spef
+FLAT_BANK_SPEF_FF ?= build/l2c_tag_bank/final_fast.spef
+FLAT_TOP_NETLIST ?= build/moray_l2c/final.v
+FLAT_TOP_SPEF_SS ?= build/moray_l2c/final_slow.spef
+FLAT_TOP_SPEF_FF ?= build/moray_l2c/final_fast.spef
 FLAT_CLOCKS ?= propagated
 FLAT_OUT ?= $(FLAT_BUILD)
 FLAT_INPUTS :=
