@@ -215,3 +215,25 @@ Each run that decided something has a record beside this table. Figures are wors
      -
      -
      - top_route.rst
+   * - top, pins within the middle channel, rows only at its foot
+     - top
+     - dc9959e (8 threads)
+     - global route; detailed route running (18,795 violations after its second iteration)
+     - +12.0 SS after the tree, +30.5 SS after the global-route repairs
+     - 0
+     - +10.2 (FF) after the tree, +14.7 (FF) after global routing
+     - 0 after two extra iterations (0 after three rounds on the placed database)
+     -
+     - 59,809 cells placed, 64,132 after the tree, 64,736 after global routing
+     - top_route.rst
+   * - top, 120 ps input transition limit in the partition's views (trial)
+     - top
+     - 5d36257 with the limit written into the views (6 threads)
+     - global route
+     - -25.8 SS after the tree, +30.0 SS after the global-route repairs; flat estimate -52.3 (func SS)
+     - 0
+     - +14.2 (FF)
+     - 0
+     -
+     -
+     - top_route.rst

@@ -229,3 +229,65 @@ The flow's own global route on the 58d43ea top (8 threads, 0.1 adjustment, M6 ov
    [INFO GRT-0018] Total wirelength: 1064771 um
 
 43 of the 48 congested gcells have a capacity of 0 and lie on bank 0's east flank (x = 130 to 140 um, y = 0 to 70 um), beside the middle channel; the window between the halves is clear. The route writes no database when it ends congested, so the stages after it have not run.
+
+The middle channel as a routing channel
+---------------------------------------
+
+The congestion report of that route names the nets in the capacity-0 gcells. A probe placed the data-array pins within the channel's width (flow/top/pins.py of commit dc9959e) on a copy of the 58d43ea tree-stage database, with every cell where it stood, and routed three rounds at 0.1: 777 units of overflow (M6 674), still on both flanks between y = 20 and 80 um, so the pins over the banks were not the cause. The nets there belong to the spine's logic that the placer had packed into the channel: victim-line registers of the match hub, their AO222 multiplexers, repair buffers and an hclk tree buffer, with loads in the pocket and the spine. From a cell beside a bank's edge, a wire can leave the channel only up the channel, which these cells crowd, or sideways onto the bank's M7, and the hop onto the bank crosses gcells in which the top has no horizontal layer.
+
+Commit dc9959e keeps rows in the channel only in its lowest 18.9 um (a placement blockage above, rows cut there) and puts the 261 data-array pins within the channel's width: the 132 outputs on M5 and the 129 inputs on M7, one pin a track, centred on the channel. The pin script runs again once the power grid exists and keeps each pin off the straps of its own layer near its edge; on the tree-stage database of the first try, 30 pins had stood under an M5 or M7 strap. The earlier foot-only trial had failed only because the `da_rdata` pins then ran to x = 162 um under bank 1.
+
+Figures of the flow of dc9959e (RTL of c4a9eca, partition of 58d43ea, 8 threads):
+
+- placement: target density raised by the placer to 0.64 (GPL-0302, the cut rows); 59,809 cells placed and repaired, 64,132 after the tree, 64,736 after global routing and its repairs
+- floorplan check: 0 failures, channels 11.448 and 11.880 um, 0 misplaced pins, SLVT 6.2% (3,714 of 59,809)
+- three global-route rounds at 0.1 on the placed database (probe, 4 threads, 2 min 36 s): 0 units of overflow
+- tree stage: setup +12.0 ps at SS and +121.3 ps at FF, hold +24.8 ps at SS and +10.2 ps at FF (estimated parasitics)
+- the flow's global route: no overflow after two extra iterations, 1,000,690 um of wire, 65,773 nets, 15 minutes for the stage; setup -29.0 ps at SS on global-route parasitics before repair, then +30.5 ps at SS and +190.8 ps at FF, hold +35.6 ps at SS and +14.7 ps at FF
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              753749        368607           48.90%             0 /  0 /  0
+   M3              995728        398427           40.01%             0 /  0 /  0
+   M4              721124        291840           40.47%             0 /  0 /  0
+   M5              707160        118085           16.70%             0 /  0 /  0
+   M6              521678        189005           36.23%             0 /  0 /  0
+   M7             1442756        128929            8.94%             0 /  0 /  0
+   Total          5142195       1494893           29.07%             0 /  0 /  0
+
+The removal of `rst_n` at its reset synchronizer in shift, read on the global-route database of this run: -55.3 ps at SS and -39.3 ps at FF, at both flops of `u_rst_sync` (the second is named `l1_wb_ready`, the port it drives). Shift holds every port to the tester's budget, 0 to 4 ns outside the clock's mean arrival, and these two flops are clocked 49 ps after that mean; the repair mode (mbist) has no such check, since the functional budgets take the reset as asynchronous. The routed database's ECO stage therefore gets a hold pass in shift after its repair (`top_ECO_HOLD_MODES` in flow/top/top.mk, one session a mode).
+
+Flat timing estimate on the global-route database
+-------------------------------------------------
+
+`make flat-timing FLAT_TOP=placed FLAT_TOP_DB=build/moray_l2c/7_grt.odb FLAT_CLOCKS=propagated FLAT_PLACED=build/flat/grt` at commit 5d36257, whose defaults now take the routed partition's netlist and extracted SPEF (build/l2c_tag_bank/final.v, final_slow.spef and final_fast.spef). The top's wires are placement estimates, so every figure is an estimate:
+
+::
+
+   flat_timing func SS setup WNS -68.1 ps TNS -9921.5 ps hold WNS 29.5 ps TNS 0.0 ps
+   flat_timing func FF setup WNS 105.8 ps TNS 0.0 ps hold WNS 0.1 ps TNS 0.0 ps
+   flat_timing shift SS setup WNS 902.5 ps TNS 0.0 ps hold WNS -60.7 ps TNS -121.2 ps
+   flat_timing shift FF setup WNS 1002.8 ps TNS 0.0 ps hold WNS -43.6 ps TNS -86.9 ps
+   flat_timing mbist SS setup WNS -68.1 ps TNS -9921.5 ps hold WNS 29.5 ps TNS 0.0 ps
+   flat_timing mbist FF setup WNS 105.8 ps TNS 0.0 ps hold WNS 0.1 ps TNS 0.0 ps
+   boundary u_bank0 SS top_mean 325.6 ps top_spread 63.4 ps bank_mean 334.7 ps bank_spread 43.2 ps skew 9.1 ps
+   boundary u_bank1 SS top_mean 325.5 ps top_spread 62.1 ps bank_mean 348.5 ps bank_spread 43.2 ps skew 23.0 ps
+   boundary u_bank2 SS top_mean 325.7 ps top_spread 65.5 ps bank_mean 307.5 ps bank_spread 43.1 ps skew -18.3 ps
+   boundary u_bank3 SS top_mean 325.5 ps top_spread 65.6 ps bank_mean 344.8 ps bank_spread 43.2 ps skew 19.2 ps
+
+The shift misses are the removal of `rst_n` above, which the routed ECO's shift pass is for. The setup miss is again the decision leg from the hub to bank 3: `mch_data[130]` through a BUFx3 that drives 47 fF of wire from the spine over bank 2 to bank 3's pin, where the edge arrives with a slew of 450 to 530 ps, and on through the partition's input buffer (292 ps with the wire) to an SRAM's write data. The top's own timing of the same path on the same database, with the partition's timing view, reads +31.7 ps (global-route parasitics) and +34.5 ps (placement estimates). The view's setup and hold constraints are scalars (437.5 ps of setup at `mch_data[10]`), taken at the sharp edge of a port without a driving cell, and its input pins carry no transition limit, so at the top neither the slow edge nor its cost inside the partition is seen, and repair leaves the weak driver. A trial, not kept, gave each data input of the view a transition limit of 120 ps (written into the view after write_timing_model) and rebuilt the top from global placement (flow of 5d36257, 6 threads). Repair then fixed 252 and 95 slew misses instead of 225, the tree stage read -25.8 ps at SS instead of +12.0 (+30.0 ps after the global-route repairs, hold +14.2 ps at FF, no overflow), and the flat estimate on its global-route database (func only) read -52.3 ps at SS with a TNS of -12.9 ns (against -68.1 ps and -9.9 ns), the worst path now `scan_in[17]` into bank 0's scan chain, then bank 3's `lkp_line` to the hub (-34.5 ps) and bank 1's results to the L1 port (-34.2 ps); +123.3 ps at FF. The limit takes the hub-to-bank-3 leg out of the worst paths but leaves the crossings as a whole short, and the views' scalar constraints remain: a view characterized at the edge that the top delivers, or repeaters between the spine and bank 3 (the west column has no rows), are the choices still to weigh.
+
+Detailed routing
+----------------
+
+The flow's detailed route on the dc9959e top (8 threads, up to 64 iterations), from the router's log:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 55572.
+   [INFO DRT-0267] cpu time = 07:49:49, elapsed time = 01:07:40, memory = 19830.12 (MB), peak = 22752.93 (MB)
+   [INFO DRT-0199]   Number of violations = 18795.
+   [INFO DRT-0267] cpu time = 08:40:16, elapsed time = 01:09:42, memory = 19881.88 (MB), peak = 23442.05 (MB)
+
+Each of the first two iterations took over an hour, against 25 minutes for the whole route of a partition. The route was still running when this was written, so its end, the violation types and the stages after it are not recorded here. The global route left 10% of every layer's tracks in reserve (adjustment 0.1), a setting chosen when the window between the halves overflowed; with the channel's overflow gone, a larger reserve may shorten the detailed route and has not been tried.
