@@ -147,5 +147,5 @@ Every fix below is part of the design as the specification and the two notes des
    * - D5
      - The south edge has 261 data-array pins, but only the 12 um foot of the middle channel is top-level area below M7, about 218 pin sites at two tracks apart on M5 and M7. The plan also put the `da_cmd` re-registers below banks 0 and 1, which sit on the south edge.
      - medium
-     - The `da_` pins sit on M7 along the south edge, centred on the middle channel and continuing over banks 0 and 1. The re-registers and the `da_rdata` pin registers stand in the middle channel near its foot, inside the 581 ps that the port budget leaves.
+     - The `da_` pins sit within the middle channel's width, one a track: the 132 outputs on M5 and the 129 inputs on M7, off the straps of their layer. The re-registers and the `da_rdata` pin registers stand in the channel's foot, the only part of it with rows, inside the 581 ps that the port budget leaves. The first fix, pins on M7 continuing over banks 0 and 1, left wires that had to turn east-west over a bank, and global routing overflowed on the channel's flanks (runs/top_route.rst).
      - floorplan check script (pin sides, layers), `da_` port budgets in sign-off timing
