@@ -290,4 +290,4 @@ The flow's detailed route on the dc9959e top (8 threads, up to 64 iterations), f
    [INFO DRT-0199]   Number of violations = 18795.
    [INFO DRT-0267] cpu time = 08:40:16, elapsed time = 01:09:42, memory = 19881.88 (MB), peak = 23442.05 (MB)
 
-Each of the first two iterations took over an hour, against 25 minutes for the whole route of a partition. The route was still running when this was written, so its end, the violation types and the stages after it are not recorded here. The global route left 10% of every layer's tracks in reserve (adjustment 0.1), a setting chosen when the window between the halves overflowed; with the channel's overflow gone, a larger reserve may shorten the detailed route and has not been tried.
+Each of the first two iterations took over an hour, against 25 minutes for the whole route of a partition. The route was still running when this was written, so its end, the violation types and the stages after it are not recorded here. The global route left 10% of every layer's tracks in reserve (adjustment 0.1), a setting chosen when the window between the halves overflowed. A larger reserve might shorten the detailed route, but three global-route rounds at 0.3 on the same tree-stage database (probe, 3 threads, 8 minutes) overflowed by 1,587 units (M6 788, M4 435, M2 332), so the top holds its wires only at a small reserve.
