@@ -289,5 +289,7 @@ The flow's detailed route on the dc9959e top (8 threads, up to 64 iterations), f
    [INFO DRT-0267] cpu time = 07:49:49, elapsed time = 01:07:40, memory = 19830.12 (MB), peak = 22752.93 (MB)
    [INFO DRT-0199]   Number of violations = 18795.
    [INFO DRT-0267] cpu time = 08:40:16, elapsed time = 01:09:42, memory = 19881.88 (MB), peak = 23442.05 (MB)
+   [INFO DRT-0199]   Number of violations = 17478.
+   [INFO DRT-0267] cpu time = 05:39:59, elapsed time = 00:46:45, memory = 19516.25 (MB), peak = 23442.05 (MB)
 
-Each of the first two iterations took over an hour, against 25 minutes for the whole route of a partition. The route was still running when this was written, so its end, the violation types and the stages after it are not recorded here. The global route left 10% of every layer's tracks in reserve (adjustment 0.1), a setting chosen when the window between the halves overflowed. A larger reserve might shorten the detailed route, but three global-route rounds at 0.3 on the same tree-stage database (probe, 3 threads, 8 minutes) overflowed by 1,587 units (M6 788, M4 435, M2 332), so the top holds its wires only at a small reserve.
+The first two iterations took over an hour each, against 25 minutes for the whole route of a partition, and the third removed only 1,317 of 18,795 violations. The route was still running when this was written; its end, the types and places of the violations (the router writes them only at its end and every tenth iteration) and the stages after it are not recorded here. The log has no pin without an access point. The global route left 10% of every layer's tracks in reserve (adjustment 0.1), a setting chosen when the window between the halves overflowed. A larger reserve might shorten the detailed route, but three global-route rounds at 0.3 on the same tree-stage database (probe, 3 threads, 8 minutes) overflowed by 1,587 units (M6 788, M4 435, M2 332), so the top holds its wires only at a small reserve. Things that would give the detailed router room, none of them tried: wider pitches for the top's M5 and M6 straps over its rows (the M6 pair takes 12% of M6's tracks, and M6 carried most of the overflow at 0.3), and fewer cells in the spine's busiest parts.
