@@ -218,7 +218,7 @@ Each run that decided something has a record beside this table. Figures are wors
    * - top, pins within the middle channel, rows only at its foot
      - top
      - dc9959e (8 threads)
-     - global route; detailed route running (17,478 violations after its third iteration)
+     - global route; detailed route running (337 violations after seven iterations)
      - +12.0 SS after the tree, +30.5 SS after the global-route repairs
      - 0
      - +10.2 (FF) after the tree, +14.7 (FF) after global routing
