@@ -218,12 +218,12 @@ Each run that decided something has a record beside this table. Figures are wors
    * - top, pins within the middle channel, rows only at its foot
      - top
      - dc9959e (8 threads)
-     - global route; detailed route running (337 violations after seven iterations)
+     - global route; detailed route running (33 violations after twelve iterations, along bank 3's pin edge)
      - +12.0 SS after the tree, +30.5 SS after the global-route repairs
      - 0
      - +10.2 (FF) after the tree, +14.7 (FF) after global routing
      - 0 after two extra iterations (0 after three rounds on the placed database)
-     -
+     - 33 router violations after twelve iterations, still running
      - 59,809 cells placed, 64,132 after the tree, 64,736 after global routing
      - top_route.rst
    * - top, 120 ps input transition limit in the partition's views (trial)
