@@ -294,4 +294,4 @@ The flow's detailed route on the dc9959e top (8 threads, up to 64 iterations), f
    [INFO DRT-0199]   Number of violations = 2362.
    [INFO DRT-0267] cpu time = 03:28:04, elapsed time = 00:29:25, memory = 18754.41 (MB), peak = 23442.05 (MB)
 
-The first two iterations took over an hour each, against 25 minutes for the whole route of a partition. The third removed only 1,317 of 18,795 violations, the fourth all but 2,362 of them. The next three left 687, 449 and 337 (9, 5 and 4 minutes), and the five after them 139, 85, 43, 33 and 33, about 5 minutes each. The router's report after its tenth iteration lists 33: 25 metal spacing, 4 end-of-line spacing, 2 end-of-line keep-out and 2 shorts, all but four of them on M5 and M4 between y = 213.64 and 213.84 um, along bank 3's pin edge (bank 3 starts at y = 213.84 um), where the wires from over bank 2 come down to its pins; bank 2's pin edge, in the same orientation, has none. The route runs to 64 iterations, and drt.tcl writes no database while a violation remains, so if these stay the stage ends without one; an ECO-style reroute of those nets, or a database written in any case, is the way on. Not looked into further. The route was still running when this was written; its end, the types and places of the violations (the router writes them only at its end and every tenth iteration) and the stages after it are not recorded here. The log has no pin without an access point. The global route left 10% of every layer's tracks in reserve (adjustment 0.1), a setting chosen when the window between the halves overflowed. A larger reserve might shorten the detailed route, but three global-route rounds at 0.3 on the same tree-stage database (probe, 3 threads, 8 minutes) overflowed by 1,587 units (M6 788, M4 435, M2 332), so the top holds its wires only at a small reserve. At 0.2 (4 threads, 2 min 37 s) three rounds left 92 units (M4 55, M6 28, M2 8), 77 of them around the victim-buffer macros (x = 160 to 180 um, y = 100 to 145 um) and 15 at the channel's foot, few enough that the flow's extra iterations may clear them; a route at 0.2 has not been run. Things that would give the detailed router room, none of them tried: wider pitches for the top's M5 and M6 straps over its rows (the M6 pair takes 12% of M6's tracks, and M6 carried most of the overflow at 0.3), and fewer cells in the spine's busiest parts.
+The first two iterations took over an hour each, against 25 minutes for the whole route of a partition. The third removed only 1,317 of 18,795 violations, the fourth all but 2,362 of them. The next three left 687, 449 and 337 (9, 5 and 4 minutes), and the five after them 139, 85, 43, 33 and 33, about 5 minutes each. The router's report after its eleventh iteration (numbered 10) lists 33: 25 metal spacing, 4 end-of-line spacing, 2 end-of-line keep-out and 2 shorts, all but four of them on M5 and M4 between y = 213.64 and 213.84 um, along bank 3's pin edge (bank 3 starts at y = 213.84 um), where the wires from over bank 2 come down to its pins; bank 2's pin edge, in the same orientation, has none. The route runs to 64 iterations, and drt.tcl writes no database while a violation remains, so if these stay the stage ends without one; an ECO-style reroute of those nets, or a database written in any case, is the way on. Not looked into further. The route was still running when this was written; its end, the types and places of the violations (the router writes them only at its end and every tenth iteration) and the stages after it are not recorded here. The log has no pin without an access point. The global route left 10% of every layer's tracks in reserve (adjustment 0.1), a setting chosen when the window between the halves overflowed. A larger reserve might shorten the detailed route, but three global-route rounds at 0.3 on the same tree-stage database (probe, 3 threads, 8 minutes) overflowed by 1,587 units (M6 788, M4 435, M2 332), so the top holds its wires only at a small reserve. At 0.2 (4 threads, 2 min 37 s) three rounds left 92 units (M4 55, M6 28, M2 8), 77 of them around the victim-buffer macros (x = 160 to 180 um, y = 100 to 145 um) and 15 at the channel's foot, few enough that the flow's extra iterations may clear them; a route at 0.2 has not been run. Things that would give the detailed router room, none of them tried: wider pitches for the top's M5 and M6 straps over its rows (the M6 pair takes 12% of M6's tracks, and M6 carried most of the overflow at 0.3), and fewer cells in the spine's busiest parts.
