@@ -124,6 +124,8 @@ $(1)-route: $(1)-grt
 # The last setup and hold fixes, on extracted parasitics of the routed database. A partition's
 # timing views enter here, so new views rerun only the fixes, while a new LEF reruns the level.
 # $(1)_ECO_HOLD_MODES names the modes besides the repair mode that get a hold pass of their own.
+# It is a make variable of the level's make file, not a setting, because the settings file is
+# an input of every stage and a new entry there would rebuild the level from synthesis.
 $(1)-eco: $(1)-route
 	$$(call flow_stage,$(1),8_1_eco,8_1_eco.odb,$$($(1)_DB)/8_drt.odb flow/extract.tcl flow/eco.tcl flow/macro_obstructions.tcl $$($(1)_BACK_INPUTS) \
 	    $$(call $(1)_SETTING,extra_libs) $$(call $(1)_SETTING,extra_libs_fast),\
