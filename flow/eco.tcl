@@ -88,8 +88,10 @@ if {[llength $touched]} {
     set handle [open $reports/8_1_eco_violations.rpt]
     set violations [regexp -all -line {^violation type} [read $handle]]
     close $handle
+    # As after the detailed route, the database is written with any violations left, and
+    # sign-off's drc judges them.
     puts "eco: $violations violations after the reroute"
-    if {$violations} { error "the reroute left $violations violations" }
+    puts $summary "route violations $violations"
 }
 
 # SUMMARY

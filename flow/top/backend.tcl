@@ -28,7 +28,9 @@ set route_repair_first 1
 # Every net between the west half and the pocket crosses x = 145.8 um in the 71 um between
 # the spine's foot and the notch, about 2,000 nets, which a 0.25 adjustment overflows.
 set route_adjustment 0.1
-set route_iterations 64
+# The first detailed route reached 33 violations after twelve iterations, and iterations 13 and
+# 14 (about 5 minutes each) left 31: past 20 the router's stubborn rounds only cost time.
+set route_iterations 20
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -25,8 +25,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # BANKS
-# Each bank brings its grid up to M6 power pins, which the M7 straps above cross.
-define_pdn_grid -name banks -macro -cells l2c_tag_bank -grid_over_boundary
+# Each bank brings its grid up to M6 power pins, which the M7 straps above cross. The halo
+# stops the core grid's M5 and M6 straps 1 um or more short of every bank (the rails still
+# reach its edge): without it the straps under bank 3 ended 0.126 um from its pin edge, and
+# the detailed route kept about 30 spacing violations there between strap ends and the wires
+# into pins above them.
+define_pdn_grid -name banks -macro -cells l2c_tag_bank -grid_over_boundary -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # VICTIM BUFFER
