@@ -20,14 +20,18 @@ top-scan: top-repair
 # SHIFT SIMULATION
 # The top is simulated with the partition's own stitched netlist in each bank, so every one of
 # its chains is shifted from the top's ports.
+# SCAN_BANK_DB and SCAN_TOP_DB name other databases of the same stitching, such as the routed
+# ones that sign-off simulates; the walk along each chain looks through port and hold buffers.
+SCAN_BANK_DB ?= $(bank_RESULTS)/5_1_scan.odb
+SCAN_TOP_DB ?= $(top_BUILD)/5_1_scan.odb
 scan-shift-bank: bank-scan
-	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_BUILD)/bank $(bank_RESULTS)/5_1_scan.odb $(bank_RESULTS)/scan_chains.txt
+	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_BUILD)/bank $(SCAN_BANK_DB) $(bank_RESULTS)/scan_chains.txt
 
 # The top's level exists only once its settings are written, so its stitching runs in a make of its own.
 scan-shift-top: bank-scan
 	$(MAKE) --no-print-directory top-scan
-	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_BUILD)/top $(top_BUILD)/5_1_scan.odb $(top_BUILD)/scan_chains.txt \
-	    --partition $(bank_RESULTS)/5_1_scan.odb $(bank_RESULTS)/scan_chains.txt
+	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_BUILD)/top $(SCAN_TOP_DB) $(top_BUILD)/scan_chains.txt \
+	    --partition $(SCAN_BANK_DB) $(bank_RESULTS)/scan_chains.txt
 
 # FOUR-STATE RESET SIMULATION
 xcheck:

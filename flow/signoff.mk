@@ -27,11 +27,11 @@ signoff:
 	@$(call signoff_step,bank-abstract,$(MAKE) --no-print-directory bank-abstract)
 	@$(call signoff_level,l2c_tag_bank)
 	@$(call signoff_step,bank-sram-paths,$(MAKE) --no-print-directory bank-sram-paths)
-	@$(call signoff_step,scan-shift-bank,$(MAKE) --no-print-directory scan-shift-bank)
+	@$(call signoff_step,scan-shift-bank,$(MAKE) --no-print-directory scan-shift-bank SCAN_BANK_DB=$(bank_RESULTS)/final.odb)
 # TOP
 	@$(call signoff_step,top-gds,$(MAKE) --no-print-directory top-gds)
 	@$(call signoff_step,top-check-floorplan,$(MAKE) --no-print-directory top-check-floorplan)
-	@$(call signoff_step,scan-shift-top,$(MAKE) --no-print-directory scan-shift-top)
+	@$(call signoff_step,scan-shift-top,$(MAKE) --no-print-directory scan-shift-top SCAN_BANK_DB=$(bank_RESULTS)/final.odb SCAN_TOP_DB=$(top_BUILD)/final.odb)
 	@$(call signoff_level,moray_l2c)
 # BOTH LEVELS
 	@$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)

@@ -13,6 +13,7 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^(){}]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\\\S+|\S+)\s*;", re.M)
 SCAN_FLOP = re.compile(r"SDFHx\d_ASAP7_75t_\w+$")
+BUFFER = re.compile(r"(BUFx\d+f?|HB\dxp67)_ASAP7_75t_\w+$")
 
 
 def run(command, log, **options):
@@ -98,13 +99,32 @@ def black_box(name, pins):
 def scan_links(netlist_text):
     links = {}
     ends = {}
+    buffers = {}
     for master, name, body in INSTANCE.findall(netlist_text):
         if SCAN_FLOP.match(master):
             pins = dict(PIN.findall(body))
             links[bare(pins["SI"])] = (bare(name), bare(pins["QN"]))
+        elif BUFFER.match(master):
+            pins = dict(PIN.findall(body))
+            if pins.get("A") and pins.get("Y"):
+                buffers.setdefault(bare(pins["A"]), []).append(bare(pins["Y"]))
     for port, net in ASSIGN.findall(netlist_text):
         ends[bare(net)] = port
-    return links, ends
+    return links, ends, buffers
+
+
+# A routed netlist has port and hold buffers between the links of a chain, so the walk goes on
+# through non-inverting buffers until it meets a listed SI net, a port or a dead end.
+def through_buffers(net, links, ends, buffers, seen=None):
+    seen = set() if seen is None else seen
+    if net in links or net in ends or net.startswith("scan_out[") or net in seen:
+        return net
+    seen.add(net)
+    for output in buffers.get(net, []):
+        found = through_buffers(output, links, ends, buffers, seen)
+        if found in links or found in ends or found.startswith("scan_out["):
+            return found
+    return net
 
 
 def read_chains(path):
@@ -122,13 +142,14 @@ def read_chains(path):
 
 # Walk each chain from its scan_in bit along SI pins and compare with the chain list.
 def trace(netlist_text, chains, label):
-    links, ends = scan_links(netlist_text)
+    links, ends, buffers = scan_links(netlist_text)
     faults = 0
     for number, expected in sorted(chains.items()):
-        net = f"scan_in[{number}]"
+        net = through_buffers(f"scan_in[{number}]", links, ends, buffers)
         found = []
         while net in links and len(found) <= len(expected):
             name, net = links[net]
+            net = through_buffers(net, links, ends, buffers)
             found.append(name)
         closed = ends.get(net) == f"scan_out[{number}]" or net == f"scan_out[{number}]"
         if found != expected or not closed:
