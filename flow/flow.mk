@@ -129,7 +129,7 @@ $(1)-route: $(1)-grt
 $(1)-eco: $(1)-route
 	$$(call flow_stage,$(1),8_1_eco,8_1_eco.odb,$$($(1)_DB)/8_drt.odb flow/extract.tcl flow/eco.tcl flow/macro_obstructions.tcl $$($(1)_BACK_INPUTS) \
 	    $$(call $(1)_SETTING,extra_libs) $$(call $(1)_SETTING,extra_libs_fast),\
-	    export $$($(1)_BACK_ENV); FLOW_STAGE=8_drt $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl \
+	    export $$($(1)_BACK_ENV) FLOW_ECO_FRESH_ROUTE=$$($(1)_ECO_FRESH_ROUTE); FLOW_STAGE=8_drt $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl \
 	    $$(foreach mode,$$($(1)_ECO_HOLD_MODES),&& FLOW_STAGE=8_1_eco $(OPENROAD) flow/extract.tcl && FLOW_ECO_MODE=$$(mode) $(OPENROAD) flow/eco.tcl))
 	@cat $$($(1)_DB)/reports/8_1_eco.rpt
 

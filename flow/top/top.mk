@@ -17,6 +17,11 @@ TOP_CELL_STUBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
 # the repair mode (mbist) leaves out, so the top's routed database gets a shift hold pass too.
 top_ECO_HOLD_MODES := shift
 
+# FRESH GLOBAL ROUTE IN THE ECO
+# The top's repair on its routed database stopped with RSZ-0074 on the guides that the global
+# route stage wrote (see flow/eco.tcl), so each of its ECO passes routes globally again first.
+top_ECO_FRESH_ROUTE := 1
+
 # SETTINGS WITH THE DIE
 # Included so that make writes the settings before it reads the level's variables, and only
 # for the top's own targets.
