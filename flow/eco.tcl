@@ -45,17 +45,6 @@ set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 set placed_before [placement_signature]
 set lifted [lift_macro_obstructions]
-
-# FRESH GLOBAL ROUTE
-# The guides in the routed database were made before the detailed router chose its own pin
-# access points. On the top, repair_timing then stopped with RSZ-0074 (a touched net's global
-# route reached one of the two pins in a gcell), so a level whose make file sets
-# $(1)_ECO_FRESH_ROUTE routes globally again, with its adjustment, before the incremental
-# session. Existing wires are kept.
-if {[info exists ::env(FLOW_ECO_FRESH_ROUTE)] && $::env(FLOW_ECO_FRESH_ROUTE) eq "1"} {
-    set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
-    global_route -congestion_report_file $reports/8_1_eco_fresh_congestion.rpt
-}
 global_route -start_incremental
 
 if {$eco_mode eq "repair"} {

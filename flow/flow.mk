@@ -126,11 +126,15 @@ $(1)-route: $(1)-grt
 # $(1)_ECO_HOLD_MODES names the modes besides the repair mode that get a hold pass of their own.
 # It is a make variable of the level's make file, not a setting, because the settings file is
 # an input of every stage and a new entry there would rebuild the level from synthesis.
+# $(1)_ECO_BYPASS, where a level's make file sets it, says why that level's ECO cannot run yet:
+# the stage then passes the routed database on unchanged and its report says so.
 $(1)-eco: $(1)-route
 	$$(call flow_stage,$(1),8_1_eco,8_1_eco.odb,$$($(1)_DB)/8_drt.odb flow/extract.tcl flow/eco.tcl flow/macro_obstructions.tcl $$($(1)_BACK_INPUTS) \
-	    $$(call $(1)_SETTING,extra_libs) $$(call $(1)_SETTING,extra_libs_fast),\
-	    export $$($(1)_BACK_ENV) FLOW_ECO_FRESH_ROUTE=$$($(1)_ECO_FRESH_ROUTE); FLOW_STAGE=8_drt $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl \
-	    $$(foreach mode,$$($(1)_ECO_HOLD_MODES),&& FLOW_STAGE=8_1_eco $(OPENROAD) flow/extract.tcl && FLOW_ECO_MODE=$$(mode) $(OPENROAD) flow/eco.tcl))
+	    $$(call $(1)_SETTING,extra_libs) $$(call $(1)_SETTING,extra_libs_fast) $$(wildcard flow/$(1)/$(1).mk),\
+	    $$(if $$($(1)_ECO_BYPASS),\
+	        cp $$($(1)_DB)/8_drt.odb $$($(1)_DB)/8_1_eco.odb && echo "mode bypass: $$($(1)_ECO_BYPASS)" > $$($(1)_DB)/reports/8_1_eco.rpt,\
+	        export $$($(1)_BACK_ENV); FLOW_STAGE=8_drt $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl \
+	        $$(foreach mode,$$($(1)_ECO_HOLD_MODES),&& FLOW_STAGE=8_1_eco $(OPENROAD) flow/extract.tcl && FLOW_ECO_MODE=$$(mode) $(OPENROAD) flow/eco.tcl)))
 	@cat $$($(1)_DB)/reports/8_1_eco.rpt
 
 $(1)-fill: $(1)-eco
