@@ -1,5 +1,7 @@
+import os
 import re
 import sys
+import tempfile
 
 import pya
 
@@ -12,7 +14,27 @@ arguments = {name: globals()[name] for name in ("tech", "lefs", "def_file", "cel
 technology = pya.Technology()
 technology.load(arguments["tech"])
 options = technology.load_layout_options
-options.lefdef_config.lef_files = arguments["lefs"].split()
+
+
+# LEF COPIES WITH AN ORIGIN
+# KLayout's DEF reader places a FOREIGN macro whose LEF has no ORIGIN statement without the
+# shift that its orientation needs: the top's mirrored banks landed one bank width or height
+# off their places. Each such LEF is read from a run-time copy with ORIGIN 0 0 in those macros.
+def with_origin(path, folder):
+    text = open(path).read()
+    macros = re.compile(r"^MACRO (\S+)\n(.*?)^END \1\b", re.M | re.S)
+    if all("ORIGIN" in body for _, body in macros.findall(text)):
+        return path
+    text = macros.sub(lambda m: m.group(0) if "ORIGIN" in m.group(2)
+                      else f"MACRO {m.group(1)}\n  ORIGIN 0 0 ;\n{m.group(2)}END {m.group(1)}", text)
+    copy = os.path.join(folder, os.path.basename(path))
+    open(copy, "w").write(text)
+    print(f"gds: {path} read with ORIGIN 0 0 added")
+    return copy
+
+
+folder = tempfile.mkdtemp(prefix="gds_lef_")
+options.lefdef_config.lef_files = [with_origin(path, folder) for path in arguments["lefs"].split()]
 options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
 layout.read(arguments["def_file"], options)
