@@ -237,3 +237,14 @@ Each run that decided something has a record beside this table. Figures are wors
      -
      -
      - top_route.rst
+   * - top, straps short of the banks, first routed top and its first sign-off run
+     - top
+     - 9d04d2d to the route, ec89ece for the ECO (passed on) and final stage, bacd04c for the GDS; 14 threads
+     - sign-off (SIGNOFF FAIL)
+     - -52.5 SS (top with views), -110.0 SS flat
+     - -1.2 (top with views), -57.9 flat
+     - +9.4 (FF); shift removal -62.6 (SS)
+     - 0
+     - 1 router violation; sign-off drc PASS
+     - 64,738 cells after global routing; 9,061.7 um2 of cells, die 291.6 um square (85,031 um2)
+     - top_signoff.rst
