@@ -114,7 +114,7 @@ Each miss stands in `signoff/pending`:
 - electrical: slew on the top's long wires, which no repair after global routing has seen; the ECO's repair would.
 - clocks: the hclk side's clock slew at TT, not analysed yet.
 - ir: the cells at the far ends of the rows just above banks 0 and 1 hang on their M1 and M2 rails alone, since the 1 um halo starts the M5 straps above those rows (VSS from y = 75.847 um, against 74.767 without the halo). A probe of the pdn stage with a 0.2 um halo started most VSS straps at 75.307 um and still ended the straps under bank 3 at 208.314 um, so a halo alone does not give both a clear pin edge and strapped rows; pdngen cuts a strap back to its last connection. Not yet solved.
-- levels: the partition's own passing run had been written to another folder, so no run under build/signoff had judged its GDS. The partition is being run whole again into build/signoff/l2c_tag_bank.
+- levels: the partition's own passing run had been written to another folder, so no run under build/signoff had judged its GDS. The partition was then run whole again into build/signoff/l2c_tag_bank, on its new GDS: SIGNOFF PASS, 28 checks passed, setup +60.8 ps at SS and hold +11.7 ps at FF as before. The top has not been run again since, so this row stays until a top run reads that result.
 - record: no top run with --record yet.
 
 What was not done: no ECO, so no setup, hold or slew repair on the routed top; the top's sign-off was not run again after the pending list was written, so its verdict with that list (SIGNOFF OPEN expected) is not measured.
