@@ -23,12 +23,12 @@ options = technology.load_layout_options
 def with_origin(path, folder):
     text = open(path).read()
     macros = re.compile(r"^MACRO (\S+)\n(.*?)^END \1\b", re.M | re.S)
-    if all("ORIGIN" in body for _, body in macros.findall(text)):
+    patched = macros.sub(lambda m: m.group(0) if "ORIGIN" in m.group(2)
+                         else f"MACRO {m.group(1)}\n  ORIGIN 0 0 ;\n{m.group(2)}END {m.group(1)}", text)
+    if patched == text:
         return path
-    text = macros.sub(lambda m: m.group(0) if "ORIGIN" in m.group(2)
-                      else f"MACRO {m.group(1)}\n  ORIGIN 0 0 ;\n{m.group(2)}END {m.group(1)}", text)
     copy = os.path.join(folder, os.path.basename(path))
-    open(copy, "w").write(text)
+    open(copy, "w").write(patched)
     print(f"gds: {path} read with ORIGIN 0 0 added")
     return copy
 
