@@ -52,7 +52,7 @@ Setup at SS lost 81.5 ps between the global-route estimate (+29.0 ps) and the ex
 GDS
 ---
 
-The first GDS placed the three mirrored banks off their places: KLayout's DEF reader put each at its DEF point without the shift that its orientation needs, because the partition's abstract LEF has FOREIGN but no ORIGIN statement (bank 2 over y = 57.24 to 129.6 um, bank 1 over x = 11.88 to 151.416 um). sign-off's lvs caught it (gds/cells: 6 cells differ). `flow/gds.py` now reads any LEF whose macros lack ORIGIN from a run-time copy with ORIGIN 0 0 (commit bacd04c), and the four banks stand at their places (bank 1 m90 at 290.952, 2.16 um; banks 2 and 3 m0 at 0.432, 201.96 and 0.432, 286.2 um). The same fault sat unseen in the partition's GDS: its two mirrored SRAMs (FN), black boxes without layout, stood one SRAM width west of their places, partly outside the partition's outline, and its sign-off did not flag them, since the cells have no layout. Made again with the new script, the partition's GDS has them at their places (m90 at 18.88 and 69.532 um) and a new md5 (99fdbd6e..., 3da38c66... before). The top's GDS of bacd04c was streamed before that and still holds the old partition cell; the top's GDS stage does not list the partition's GDS among its inputs. `build/moray_l2c/final.gds` has 191 cells; the SRAM and register-file macros stay black boxes, since the platform ships no layout for them.
+The first GDS placed the three mirrored banks off their places: KLayout's DEF reader put each at its DEF point without the shift that its orientation needs, because the partition's abstract LEF has FOREIGN but no ORIGIN statement (bank 2 over y = 57.24 to 129.6 um, bank 1 over x = 11.88 to 151.416 um). sign-off's lvs caught it (gds/cells: 6 cells differ). `flow/gds.py` now reads any LEF whose macros lack ORIGIN from a run-time copy with ORIGIN 0 0 (commit bacd04c), and the four banks stand at their places (bank 1 m90 at 290.952, 2.16 um; banks 2 and 3 m0 at 0.432, 201.96 and 0.432, 286.2 um). The same fault sat unseen in the partition's GDS: its two mirrored SRAMs (FN), black boxes without layout, stood one SRAM width west of their places, partly outside the partition's outline, and its sign-off did not flag them, since the cells have no layout. Made again with the new script, the partition's GDS has them at their places (m90 at 18.88 and 69.532 um). A GDS's md5 says nothing here, since the header carries the time it was written: two streams of the same partition read as identical layouts in KLayout's LayoutDiff and differ in md5. The top's GDS of bacd04c was streamed before that and still holds the old partition cell; the top's GDS stage does not list the partition's GDS among its inputs. `build/moray_l2c/final.gds` has 191 cells; the SRAM and register-file macros stay black boxes, since the platform ships no layout for them.
 
 .. image:: moray_l2c_route.png
    :width: 320
@@ -114,7 +114,7 @@ Each miss stands in `signoff/pending`:
 - electrical: slew on the top's long wires, which no repair after global routing has seen; the ECO's repair would.
 - clocks: the hclk side's clock slew at TT, not analysed yet.
 - ir: the cells at the far ends of the rows just above banks 0 and 1 hang on their M1 and M2 rails alone, since the 1 um halo starts the M5 straps above those rows (VSS from y = 75.847 um, against 74.767 without the halo). A probe of the pdn stage with a 0.2 um halo started most VSS straps at 75.307 um and still ended the straps under bank 3 at 208.314 um, so a halo alone does not give both a clear pin edge and strapped rows; pdngen cuts a strap back to its last connection. Not yet solved.
-- levels: the partition's own passing run had been written to another folder, so no run under build/signoff had judged its GDS. The partition was then run whole again into build/signoff/l2c_tag_bank, on its new GDS: SIGNOFF PASS, 28 checks passed, setup +60.8 ps at SS and hold +11.7 ps at FF as before. The top has not been run again since, so this row stays until a top run reads that result.
+- levels: the partition's own passing run had been written to another folder, so no run under build/signoff had judged its GDS. The partition was then run whole again into build/signoff/l2c_tag_bank, on its new GDS: SIGNOFF PASS, 28 checks passed, setup +60.8 ps at SS and hold +11.7 ps at FF as before; again the same at 3c3a864, after its GDS was streamed once more by that commit's script. The top has not been run again since, so this row stays until a top run reads that result.
 - record: no top run with --record yet.
 
 What was not done: no ECO, so no setup, hold or slew repair on the routed top; the top's sign-off was not run again after the pending list was written, so its verdict with that list (SIGNOFF OPEN expected) is not measured.
