@@ -56,10 +56,13 @@ for column, pair in enumerate(columns):
         x = (strap[0] + strap[2]) / 2
         y = first_row + row * PITCH
 
-        # A pad beside the notch moves west, as long as it still covers its strap.
+        # A pad beside the notch moves west, as long as it still covers its strap, and one on
+        # the notch's south edge moves south.
         centre = x
         if y + PAD / 2 > half:
             centre = min(x, half - PAD / 2)
+        if centre + PAD / 2 < strap[2] and y - PAD / 2 < half < y + PAD / 2:
+            centre, y = x, half - PAD / 2
         if centre + PAD / 2 < strap[2] or not inside_l(centre - PAD / 2, y - PAD / 2, centre + PAD / 2, y + PAD / 2):
             continue
         feeds = [y - PAD / 2 + STEP / 2 + index * STEP for index in range(int(PAD / STEP))]

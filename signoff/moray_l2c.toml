@@ -150,7 +150,7 @@ reason = "the RTL leaves the top's scan_in bits unread and ties the top's scan_o
 [power]
 workload = "test=workload"
 # BEGIN BUMP POINTS: openroad -python -exit scripts/bump_points.py build/moray_l2c/3_pdn.odb signoff/moray_l2c.toml
-# VDD: 19 bumps, 76 points
+# VDD: 20 bumps, 80 points
 sources.VDD = [
     ["M9", 13.070, 10.200], ["M9", 13.070, 14.200], ["M9", 13.070, 18.200], ["M9", 13.070, 22.200],
     ["M9", 13.070, 96.600], ["M9", 13.070, 100.600], ["M9", 13.070, 104.600], ["M9", 13.070, 108.600],
@@ -169,10 +169,11 @@ sources.VDD = [
     ["M9", 185.870, 10.200], ["M9", 185.870, 14.200], ["M9", 185.870, 18.200], ["M9", 185.870, 22.200],
     ["M9", 185.870, 96.600], ["M9", 185.870, 100.600], ["M9", 185.870, 104.600], ["M9", 185.870, 108.600],
     ["M9", 229.070, 53.400], ["M9", 229.070, 57.400], ["M9", 229.070, 61.400], ["M9", 229.070, 65.400],
+    ["M9", 229.070, 131.800], ["M9", 229.070, 135.800], ["M9", 229.070, 139.800], ["M9", 229.070, 143.800],
     ["M9", 272.270, 10.200], ["M9", 272.270, 14.200], ["M9", 272.270, 18.200], ["M9", 272.270, 22.200],
     ["M9", 272.270, 96.600], ["M9", 272.270, 100.600], ["M9", 272.270, 104.600], ["M9", 272.270, 108.600],
 ]
-# VSS: 18 bumps, 72 points
+# VSS: 20 bumps, 80 points
 sources.VSS = [
     ["M9", 11.070, 53.400], ["M9", 11.070, 57.400], ["M9", 11.070, 61.400], ["M9", 11.070, 65.400],
     ["M9", 11.070, 139.800], ["M9", 11.070, 143.800], ["M9", 11.070, 147.800], ["M9", 11.070, 151.800],
@@ -189,8 +190,10 @@ sources.VSS = [
     ["M9", 140.670, 183.000], ["M9", 140.670, 187.000], ["M9", 140.670, 191.000], ["M9", 140.670, 195.000],
     ["M9", 140.670, 269.400], ["M9", 140.670, 273.400], ["M9", 140.670, 277.400], ["M9", 140.670, 281.400],
     ["M9", 183.870, 53.400], ["M9", 183.870, 57.400], ["M9", 183.870, 61.400], ["M9", 183.870, 65.400],
+    ["M9", 183.870, 131.800], ["M9", 183.870, 135.800], ["M9", 183.870, 139.800], ["M9", 183.870, 143.800],
     ["M9", 227.070, 10.200], ["M9", 227.070, 14.200], ["M9", 227.070, 18.200], ["M9", 227.070, 22.200],
     ["M9", 227.070, 96.600], ["M9", 227.070, 100.600], ["M9", 227.070, 104.600], ["M9", 227.070, 108.600],
     ["M9", 270.270, 53.400], ["M9", 270.270, 57.400], ["M9", 270.270, 61.400], ["M9", 270.270, 65.400],
+    ["M9", 270.270, 131.800], ["M9", 270.270, 135.800], ["M9", 270.270, 139.800], ["M9", 270.270, 143.800],
 ]
 # END BUMP POINTS

@@ -165,10 +165,17 @@ blocked.append(channel)
 
 # The row along a bank's north or south edge stays empty. Its outer rail lies on that edge,
 # where the core grid's M5 straps stop short of the bank's M5 obstruction, so the rail has no
-# via up to M5 over the bank's whole width.
+# via up to M5 over the bank's whole width. Along the pin edge the grid keeps its straps 1 um
+# clear of the bank (flow/top/pdn.tcl), so four more rows stay empty there. Rows within that
+# gap had rails with no strap across them for the bank's whole width, and cells at their ends
+# read up to 48% of static drop.
+pin_edge_band = row_height + dbu(1.0)
 for inst in banks:
     box = inst.getBBox()
-    blocked.append(odb.Rect(box.xMin(), box.yMin() - row_height, box.xMax(), box.yMax() + row_height))
+    north_pins = inst.getOrient() in ("R0", "MY")
+    below = pin_edge_band if not north_pins else row_height
+    above = pin_edge_band if north_pins else row_height
+    blocked.append(odb.Rect(box.xMin(), box.yMin() - below, box.xMax(), box.yMax() + above))
 for inst in victims:
     box = inst.getBBox()
     blocked.append(odb.Rect(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))

@@ -29,7 +29,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # stops the core grid's M5 and M6 straps 1 um or more short of every bank (the rails still
 # reach its edge): without it the straps under bank 3 ended 0.126 um from its pin edge, and
 # the detailed route kept about 30 spacing violations there between strap ends and the wires
-# into pins above them.
+# into pins above them. Rows in the gap would hang on their rails alone, so the floorplan
+# leaves none along a pin edge.
 define_pdn_grid -name banks -macro -cells l2c_tag_bank -grid_over_boundary -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
 
