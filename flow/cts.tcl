@@ -31,6 +31,76 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
 
+# WIDE LEAVES
+# The tree builder stops splitting a clock's region once it holds 15 sinks or fewer, so a
+# clock with few, scattered registers keeps leaf nets well over a cluster's width. A level may
+# cap their span (cts_leaf_span, the half perimeter round the driver and its clock pins): the
+# clock pins of a wider leaf then get one buffer for each square of the cluster diameter that
+# holds some.
+if {[info exists cts_leaf_span]} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set span [expr {round($cts_leaf_span * $micron)}]
+    set square [expr {round($cts_cluster_diameter * $micron)}]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[[$iterm getInst] getMaster] isBlock]} {
+                lappend sinks $iterm
+            }
+        }
+        if {[llength $sinks] < 2} continue
+        set xs {}
+        set ys {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] ok x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x0 [tcl::mathfunc::min {*}$xs]
+        set y0 [tcl::mathfunc::min {*}$ys]
+        set all_x $xs
+        set all_y $ys
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] ok x y
+            lappend all_x $x
+            lappend all_y $y
+        }
+        set width [expr {[tcl::mathfunc::max {*}$all_x] - [tcl::mathfunc::min {*}$all_x] + \
+                         [tcl::mathfunc::max {*}$all_y] - [tcl::mathfunc::min {*}$all_y]}]
+        if {$width <= $span} continue
+        set groups [dict create]
+        foreach iterm $sinks x $xs y $ys {
+            dict lappend groups [expr {($x - $x0) / $square}],[expr {($y - $y0) / $square}] [list $iterm $x $y]
+        }
+        set index 0
+        dict for {key members} $groups {
+            set pins {}
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                lassign $member iterm x y
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set count [llength $members]
+            set name [$net getName]_span$index
+            insert_buffer -buffer_cell [lindex $cts_buffers 0] -net [get_nets [$net getName]] -load_pins $pins \
+                -location [list [expr {double($sum_x) / $count / $micron}] [expr {double($sum_y) / $count / $micron}]] \
+                -buffer_name ${name}_buffer -net_name $name
+            incr index
+        }
+        puts [format "leaf %s: %d sinks over %.1f um, %d buffers" [$net getName] [llength $sinks] \
+            [expr {double($width) / $micron}] $index]
+        incr split
+    }
+    puts "wide leaves: $split"
+}
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM joins the input net of the leaf buffer nearest its clock pin, one buffer above
 # the registers. The earlier edge eases the macros' 50 ps input hold, and the issue-register
