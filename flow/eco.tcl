@@ -50,6 +50,9 @@ global_route -start_incremental
 if {$eco_mode eq "repair"} {
     # PORT BUFFERS
     buffer_bare_ports
+    if {[info exists eco_repair_design] && $eco_repair_design} {
+        repair_design -slew_margin 10 -cap_margin 10
+    }
     repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
         -max_buffer_percent 10 -repair_tns 100
 } else {

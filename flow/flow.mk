@@ -154,7 +154,7 @@ $(1)-final: $(1)-fill
 # Cells keep their library layouts as instances, and the platform macros, which ship no
 # layout, stay empty black boxes.
 $(1)-gds: $(1)-final
-	$$(call flow_stage,$(1),final_gds,final.gds,$$($(1)_DB)/final.odb $$($(1)_DB)/final.def flow/gds.py,\
+	$$(call flow_stage,$(1),final_gds,final.gds,$$($(1)_DB)/final.odb $$($(1)_DB)/final.def flow/gds.py $$(call $(1)_SETTING,extra_gds),\
 	    klayout -zz -r flow/gds.py -rd tech=$(ASAP7)/KLayout/asap7.lyt \
 	        -rd lefs="$$(call level_lefs,$(1))" -rd def_file=$$($(1)_DB)/final.def \
 	        -rd cells="$$(foreach vt,$$(call $(1)_SETTING,vt_list),$(ASAP7)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds) $$(call $(1)_SETTING,extra_gds)" \

@@ -40,6 +40,15 @@ global_route -end_incremental -congestion_report_file $reports/7_congestion_timi
 check_placement -verbose
 global_connect
 
+# GUIDES FROM THE REPAIRED PLACEMENT
+# A level whose repairs here move and add many cells can route again from scratch
+# (route_fresh_guides), so that its guides start from pin access on the final placement.
+# Without it, the top's ECO on the routed database stopped in repair_timing with RSZ-0074.
+if {[info exists route_fresh_guides] && $route_fresh_guides} {
+    pin_access
+    global_route -congestion_report_file $reports/7_congestion_fresh.rpt -verbose
+}
+
 # SUMMARY
 estimate_parasitics -global_routing
 set summary [open $reports/7_grt.rpt w]

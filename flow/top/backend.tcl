@@ -7,6 +7,9 @@ set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_register_tree_macros {fakeregfile_64x64}
 set cts_macro_buffer BUFx8_ASAP7_75t_L
+# hclk has 44 registers spread over the spine and the strip south of bank 0, and its leaves
+# reached 173 um: 37 of their clock pins were over the clock slew limit at TT.
+set cts_leaf_span 90
 
 # REPAIR
 # mbist times every functional path and the BIST paths besides, and the free scan enable
@@ -19,12 +22,16 @@ set hold_margin 15
 # ECO ON THE ROUTED DATABASE
 set eco_setup_margin 10
 set eco_hold_margin 5
+# The first routed top had 273 pins over the slew limit at SS on long wires, which the
+# estimates at global route had kept under it.
+set eco_repair_design 1
 
 # ROUTING
 # The banks' abstract blocks M6, which the global router would take as M7 too (see
 # lift_macro_obstructions), so it routes with their M6 obstruction on the block.
 set route_block_obstructions {l2c_tag_bank M6}
 set route_repair_first 1
+set route_fresh_guides 1
 # Every net between the west half and the pocket crosses x = 145.8 um in the 71 um between
 # the spine's foot and the notch, about 2,000 nets, which a 0.25 adjustment overflows.
 set route_adjustment 0.1

@@ -17,14 +17,6 @@ TOP_CELL_STUBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
 # the repair mode (mbist) leaves out, so the top's routed database gets a shift hold pass too.
 top_ECO_HOLD_MODES := shift
 
-# ECO NOT YET RUNNING
-# On the routed top, repair_timing in the ECO's incremental global-route session stops with
-# RSZ-0074 (the global route of a touched net reaches one of the two pins in a gcell): the
-# guides come from the global-route stage, whose repairs moved and added cells after its pin
-# access. Until the global-route stage writes guides from its final pin access, the top's ECO
-# passes its routed database on unchanged, and its setup and hold misses stay open.
-top_ECO_BYPASS := RSZ-0074 in the repair on the routed top (flow/top/top.mk)
-
 # SETTINGS WITH THE DIE
 # Included so that make writes the settings before it reads the level's variables, and only
 # for the top's own targets.
