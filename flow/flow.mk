@@ -141,14 +141,25 @@ $(1)-fill: $(1)-eco
 	$$(call flow_stage,$(1),9_fill,9_fill.odb,$$($(1)_DB)/8_1_eco.odb flow/fill.tcl $$($(1)_BACK_INPUTS),\
 	    export $$($(1)_BACK_ENV); $(OPENROAD) flow/fill.tcl)
 
-# The database, DEF, netlist and one SPEF a corner, then the routed timing of every mode.
+# The database, DEF, netlist and one SPEF a corner, then the routed timing of every mode, each
+# with a stamp of its own.
+$(1)_REPORT_INPUTS = $$($(1)_DB)/final.odb $$($(1)_DB)/final_slow.spef $$($(1)_DB)/final_fast.spef flow/report.tcl \
+    $$($(1)_BACK_INPUTS) $$(call $(1)_SETTING,extra_libs) $$(call $(1)_SETTING,extra_libs_fast)
 $(1)-final: $(1)-fill
 	$$(call flow_stage,$(1),final,final.odb,$$($(1)_DB)/9_fill.odb flow/final.tcl $$($(1)_BACK_INPUTS),\
 	    export $$($(1)_BACK_ENV); $(OPENROAD) flow/final.tcl)
 	@for mode in $$(call $(1)_SETTING,modes); do \
-	    export $$($(1)_BACK_ENV) FLOW_MODE=$$$$mode; \
-	    $(OPENROAD) flow/report.tcl > $$($(1)_DB)/logs/final_timing_$$$$mode.log 2>&1 || exit 1; \
-	    tail -7 $$($(1)_DB)/reports/final_timing_$$$$mode.rpt; \
+	    stamp=$$($(1)_DB)/final_timing_$$$$mode.stamp; \
+	    report=$$($(1)_DB)/reports/final_timing_$$$$mode.rpt; \
+	    if $(PYTHON) flow/stamp.py fresh $$$$stamp $$$$report $$($(1)_REPORT_INPUTS); then \
+	        echo "$(1) final timing $$$$mode: up to date"; \
+	    else \
+	        rm -f $$$$stamp; \
+	        export $$($(1)_BACK_ENV) FLOW_MODE=$$$$mode; \
+	        $(OPENROAD) flow/report.tcl > $$($(1)_DB)/logs/final_timing_$$$$mode.log 2>&1 || exit 1; \
+	        $(PYTHON) flow/stamp.py write $$$$stamp $$$$report; \
+	    fi; \
+	    tail -7 $$$$report; \
 	done
 
 # Cells keep their library layouts as instances, and the platform macros, which ship no
