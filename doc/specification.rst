@@ -212,8 +212,8 @@ Layers and power:
 
 - Partitions route and strap on M1 to M6. Their grid has M1 and M2 rails and M5 and M6 straps, with power pins on M6.
 - The top routes signals on M1 to M7. Its grid has the same rails and straps over the top's rows, and a mesh on M7 to M9 over the whole L at a 21.6 um pitch. Its M7 straps stay sparse because M7 is the top's only signal layer over a bank. The M7 straps cross the partitions' M6 pins and connect to them. The victim-buffer macros carry their own M5 to M7 straps up to the M8 mesh.
-- M8 and M9 carry the slice's supply. In analysis they are fed at bumps on a 43.2 um array, twice the M9 strap pitch, with VDD and VSS alternating and each bump on an M9 strap of its own net.
-- The row along each bank's north and south edge is left without cells. The top's M5 straps must end far enough from a bank's pin edge that a wire into a pin does not meet a strap's end (0.126 um was too little, 0.247 um routed clean), and near enough that the rows beside the bank still reach them through vias: a 1 um halo round each bank in the grid left the rows just above banks 0 and 1 on their M1 and M2 rails alone.
+- M8 and M9 carry the slice's supply. In analysis they are fed at bumps on a 43.2 um array, twice the M9 strap pitch, with VDD and VSS alternating and each bump on an M9 strap of its own net. A bump that would overlap the notch moves west or, on the notch's south edge, south, so that the pocket under the notch keeps its bumps.
+- The top's M5 and M6 straps stop 1 um short of every bank (a halo in the grid), since a wire into a bank pin must not meet a strap's end (0.126 um was too little). No row lies in that gap along a bank's pin edge, because a row there would hang on its M1 and M2 rails alone: the first routed top read 48% of drop at the ends of such rows. Along a bank's other edges the one row next to the bank is left out.
 - Static IR drop is limited to 3% a rail, split into 1.0% inside a partition and 2.0% at the top, because the drops of the two levels add. The analysis takes 2.0 mW for each `fakeram_256x64` and 1.5 mW for each `fakeregfile_64x64`.
 - Macros stay in R0, MX, MY or R180, on the placement grid, and flush with a row edge where taps would otherwise be lost.
 
