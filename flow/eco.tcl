@@ -87,7 +87,31 @@ if {[llength $touched]} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     puts "eco: [dict size $nets] nets rerouted"
-    detailed_route -output_drc $reports/8_1_eco_violations.rpt -droute_end_iter $route_iterations -verbose 1
+
+    # A pin of an untouched cell can lose its access points to a new neighbour, and the router
+    # then stops with DRT-1231. The nets of that cell lose their wires too, and it runs again.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc $reports/8_1_eco_violations.rpt -droute_end_iter $route_iterations -verbose 1
+        } message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        if {$attempt == 5 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
+            error $message
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+        if {$inst eq "NULL"} { error "eco: no instance $name after DRT-1231" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        puts "eco: DRT-1231 at $name, its nets rerouted too (attempt $attempt)"
+        puts $summary "DRT-1231 at $name"
+    }
     set handle [open $reports/8_1_eco_violations.rpt]
     set violations [regexp -all -line {^violation type} [read $handle]]
     close $handle
