@@ -89,7 +89,9 @@ if {[llength $touched]} {
     puts "eco: [dict size $nets] nets rerouted"
 
     # A pin of an untouched cell can lose its access points to a new neighbour, and the router
-    # then stops with DRT-1231. The nets of that cell lose their wires too, and it runs again.
+    # then stops with DRT-1231. That cell then gets one free site on each side: the placer
+    # moves it (or it stays where it has them), the nets of every cell that moved lose their
+    # wires and get new guides, and the router runs again.
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {
@@ -103,14 +105,30 @@ if {[llength $touched]} {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
         if {$inst eq "NULL"} { error "eco: no instance $name after DRT-1231" }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        set placed_before [placement_signature]
+        set lifted [lift_macro_obstructions]
+        global_route -start_incremental
+        dpl::set_padding_inst $inst 1 1
+        legalize
+        dpl::set_padding_inst $inst 0 0
+        check_placement -verbose
+        set moved [list [$inst getName]]
+        dict for {other entry} [placement_signature] {
+            if {[dict get $placed_before $other] ne $entry && $other ne [$inst getName]} { lappend moved $other }
         }
-        puts "eco: DRT-1231 at $name, its nets rerouted too (attempt $attempt)"
-        puts $summary "DRT-1231 at $name"
+        foreach other $moved {
+            foreach iterm [[$block findInst $other] getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                set wire [$net getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            }
+        }
+        global_route -end_incremental
+        restore_macro_obstructions $lifted
+        lappend touched {*}$moved
+        puts "eco: DRT-1231 at $name, [llength $moved] cells moved for a free site each side, their nets rerouted (attempt $attempt)"
+        puts $summary "DRT-1231 at $name, [llength $moved] cells moved"
     }
     set handle [open $reports/8_1_eco_violations.rpt]
     set violations [regexp -all -line {^violation type} [read $handle]]
