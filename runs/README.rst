@@ -248,3 +248,14 @@ Each run that decided something has a record beside this table. Figures are wors
      - 1 router violation; sign-off drc PASS
      - 64,738 cells after global routing; 9,061.7 um2 of cells, die 291.6 um square (85,031 um2)
      - top_signoff.rst
+   * - top, rows and bumps by the banks and notch, split hclk leaves, fresh guides, ECO with repair_design
+     - top
+     - 7db92dc to 93df0a8 (14 threads); rebuilt from an empty build folder at 93df0a8
+     - ECO (reroute stopped with DRT-1231); the rebuild through global routing
+     - +11.7 SS after the tree, -4.3 SS on the fresh guides, +10.3 SS after the ECO's repair (estimate)
+     - -0.004 on the fresh guides
+     - +14.1 (FF) after the tree, +10.2 (FF) on the fresh guides
+     - 0 (976,322 um; 977,636 um after the fresh route)
+     - 1 router violation after 20 iterations
+     - die 291.6 um square, 57.3% starting utilization
+     - top_second_pass.rst
