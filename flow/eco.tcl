@@ -41,6 +41,32 @@ proc placement_signature {} {
     return $found
 }
 
+# The cells added, resized or moved since a placement signature was taken.
+proc changed_cells {before} {
+    set changed {}
+    dict for {name entry} [placement_signature] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $entry} { lappend changed $name }
+    }
+    return $changed
+}
+
+# The signal nets of the named cells lose their wires; returns how many nets.
+proc destroy_cell_wires {names} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name $names {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    return [dict size $nets]
+}
+
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 set placed_before [placement_signature]
@@ -67,26 +93,11 @@ set added [expr {[llength [$block getInsts]] - $cells_before}]
 
 # REROUTE
 # Only the nets of new, resized or moved cells lose their wires. If the router then stops
-# on a pin without an access point (DRT-1231), those nets need their wires destroyed too.
-set placed_after [placement_signature]
-set touched {}
-dict for {name entry} $placed_after {
-    if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $entry} { lappend touched $name }
-}
+# on a pin without an access point (DRT-1231), the loop below makes room at that pin's cell.
+set touched [changed_cells $placed_before]
 puts "eco: [llength $touched] cells added or changed"
 if {[llength $touched]} {
-    set nets {}
-    foreach name $touched {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-        }
-    }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: [dict size $nets] nets rerouted"
+    puts "eco: [destroy_cell_wires $touched] nets rerouted"
 
     # A pin of an untouched cell can lose its access points to a new neighbour, and the router
     # then stops with DRT-1231. That cell then gets one free site on each side: the placer
@@ -112,22 +123,11 @@ if {[llength $touched]} {
         legalize
         dpl::set_padding_inst $inst 0 0
         check_placement -verbose
-        set moved [list [$inst getName]]
-        dict for {other entry} [placement_signature] {
-            if {[dict get $placed_before $other] ne $entry && $other ne [$inst getName]} { lappend moved $other }
-        }
-        foreach other $moved {
-            foreach iterm [[$block findInst $other] getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial]} continue
-                set wire [$net getWire]
-                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-            }
-        }
+        set moved [changed_cells $placed_before]
+        set rerouted [destroy_cell_wires [lsort -unique [concat [list [$inst getName]] $moved]]]
         global_route -end_incremental
         restore_macro_obstructions $lifted
-        lappend touched {*}$moved
-        puts "eco: DRT-1231 at $name, [llength $moved] cells moved for a free site each side, their nets rerouted (attempt $attempt)"
+        puts "eco: DRT-1231 at $name, padded a site each side, [llength $moved] cells moved, $rerouted nets rerouted (attempt $attempt)"
         puts $summary "DRT-1231 at $name, [llength $moved] cells moved"
     }
     set handle [open $reports/8_1_eco_violations.rpt]
