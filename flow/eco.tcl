@@ -102,7 +102,9 @@ if {[llength $touched]} {
     # A pin of an untouched cell can lose its access points to a new neighbour, and the router
     # then stops with DRT-1231. That cell then gets one free site on each side: the placer
     # moves it (or it stays where it has them), the nets of every cell that moved lose their
-    # wires and get new guides, and the router runs again.
+    # wires and get new guides, and the router runs again. The macros keep their real masters
+    # for these guides: once the router has run in a session, swapping a macro's master for
+    # its copy without obstructions stops the session (map::at).
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {
@@ -117,7 +119,6 @@ if {[llength $touched]} {
         if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
         if {$inst eq "NULL"} { error "eco: no instance $name after DRT-1231" }
         set placed_before [placement_signature]
-        set lifted [lift_macro_obstructions]
         global_route -start_incremental
         dpl::set_padding_inst $inst 1 1
         legalize
@@ -126,7 +127,6 @@ if {[llength $touched]} {
         set moved [changed_cells $placed_before]
         set rerouted [destroy_cell_wires [lsort -unique [concat [list [$inst getName]] $moved]]]
         global_route -end_incremental
-        restore_macro_obstructions $lifted
         puts "eco: DRT-1231 at $name, padded a site each side, [llength $moved] cells moved, $rerouted nets rerouted (attempt $attempt)"
         puts $summary "DRT-1231 at $name, [llength $moved] cells moved"
     }
