@@ -47,7 +47,7 @@ The first run's ECO stopped with RSZ-0074. With `repair_design` ahead of `repair
 
 On the new route, the repair mode fixed 144 slew violations (88 buffers, 43 resized cells) and took setup at SS from -69.4 to +10.3 ps on estimates (312 more cells resized), with hold at +5.1 ps. Its reroute of 1,260 nets stopped 8 minutes in with DRT-1231: the SI pin of `u_probe_queue.probe_line_vb_q[42]`, a flop the ECO had not touched, had lost its access point. The reroute now destroys the wires of that cell's nets too and runs again (commit 93df0a8).
 
-The run ended there: the machine's build folder was lost with the ECO's second attempt unfinished, and no top database of this pass is left. Destroying the wires of the cell's own nets cannot bring its pin access back, since the access point is lost to a new neighbour, so the retry now pads the cell by one site on each side, legalizes it inside an incremental global route, and reroutes the nets of every cell that moved (commit 59d80d1). With a DRT-1231 injected after the partition's ECO route (a copy of the stage script, on the partition's routed database, 4 threads), at a flop with free sites on both sides already, no cell moved and the route ended with 0 violations; the stage's message then counted the padded cell as moved, which it was not. Injected again (3 threads, the stage script of the following commit) at a flop with neighbours abutting on both sides (`u_queue.g_class[1].entry_q[1][34]`), the retry moved 2 cells, rerouted 8 nets and the route ended with 0 violations. Without an injection the partition's ECO database is the same, byte for byte (`8_1_eco.odb` e2868583). On the top's rebuild (14 threads) the detailed route again left 1 violation after 20 iterations, and the ECO's repair again fixed 144 slew violations (88 buffers, 43 resized); its reroute met DRT-1231 at the same flop, and the retry of 59d80d1 stopped the session with `map::at` right after it had read the copy of the partition's abstract for its global route: the macro obstructions' swap of the banks' master, which runs clean before any detailed route, stops the session once the router has run in it. The retry now keeps the banks' real masters for its guides. That change has not yet run on the top: a test session that routes the top once and then takes the retry's steps was still in its first routing iteration when this record was written.
+The run ended there: the machine's build folder was lost with the ECO's second attempt unfinished, and no top database of this pass is left. Destroying the wires of the cell's own nets cannot bring its pin access back, since the access point is lost to a new neighbour, so the retry now pads the cell by one site on each side, legalizes it inside an incremental global route, and reroutes the nets of every cell that moved (commit 59d80d1). With a DRT-1231 injected after the partition's ECO route (a copy of the stage script, on the partition's routed database, 4 threads), at a flop with free sites on both sides already, no cell moved and the route ended with 0 violations; the stage's message then counted the padded cell as moved, which it was not. Injected again (3 threads, the stage script of the following commit) at a flop with neighbours abutting on both sides (`u_queue.g_class[1].entry_q[1][34]`), the retry moved 2 cells, rerouted 8 nets and the route ended with 0 violations. Without an injection the partition's ECO database is the same, byte for byte (`8_1_eco.odb` e2868583). On the top's rebuild (14 threads) the detailed route again left 1 violation after 20 iterations, and the ECO's repair again fixed 144 slew violations (88 buffers, 43 resized); its reroute met DRT-1231 at the same flop, and the retry of 59d80d1 stopped the session with `map::at` right after it had read the copy of the partition's abstract for its global route: the macro obstructions' swap of the banks' master, which runs clean before any detailed route, stops the session once the router has run in it. The retry now keeps the banks' real masters for its guides. That change has not yet run on the top: a test session that routes the top once and then takes the retry's steps was still in its first routing iteration when this record was written. In that test the router, run again on the top's unchanged routed database (after one round of the obstruction swap and an incremental global route with no change, 6 threads), stopped with the same DRT-1231 at the same flop. So the lost access point does not come from a new neighbour placed by the ECO: the pin has one in the detailed route's own session but none when a later session runs the router on the saved database, and padding the cell may not cure it. The cause is open.
 
 Rebuild from an empty build folder
 ----------------------------------
