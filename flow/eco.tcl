@@ -99,12 +99,15 @@ puts "eco: [llength $touched] cells added or changed"
 if {[llength $touched]} {
     puts "eco: [destroy_cell_wires $touched] nets rerouted"
 
-    # A pin of an untouched cell can lose its access points to a new neighbour, and the router
-    # then stops with DRT-1231. That cell then gets one free site on each side: the placer
-    # moves it (or it stays where it has them), the nets of every cell that moved lose their
-    # wires and get new guides, and the router runs again. The macros keep their real masters
-    # for these guides: once the router has run in a session, swapping a macro's master for
-    # its copy without obstructions stops the session (map::at).
+    # The router can stop with DRT-1231 (a pin without an access point) on a cell that the
+    # ECO did not touch; it did so on the top's routed database even with no change at all.
+    # The first time a cell's pin fails, that cell's nets lose their wires too and keep their
+    # guides, and the router runs again. If the same cell fails again, it gets one free site
+    # on each side: the placer moves it (or it stays where it has them), the nets of every cell
+    # that moved lose their wires and get new guides, and the router runs again. The macros
+    # keep their real masters for these guides: once the router has run in a session, swapping
+    # a macro's master for its copy without obstructions stops the session (map::at).
+    set cleared {}
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {
@@ -112,12 +115,20 @@ if {[llength $touched]} {
         } message]
         set output [utl::teeStringEnd]
         if {!$failed} break
-        if {$attempt == 5 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
+        if {$attempt == 6 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
             error $message
         }
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
         if {$inst eq "NULL"} { error "eco: no instance $name after DRT-1231" }
+        set name [$inst getName]
+        if {$name ni $cleared} {
+            lappend cleared $name
+            set rerouted [destroy_cell_wires [list $name]]
+            puts "eco: DRT-1231 at $name, its $rerouted nets rerouted (attempt $attempt)"
+            puts $summary "DRT-1231 at $name, its nets rerouted"
+            continue
+        }
         set placed_before [placement_signature]
         global_route -start_incremental
         dpl::set_padding_inst $inst 1 1
@@ -125,10 +136,10 @@ if {[llength $touched]} {
         dpl::set_padding_inst $inst 0 0
         check_placement -verbose
         set moved [changed_cells $placed_before]
-        set rerouted [destroy_cell_wires [lsort -unique [concat [list [$inst getName]] $moved]]]
+        set rerouted [destroy_cell_wires [lsort -unique [concat [list $name] $moved]]]
         global_route -end_incremental
-        puts "eco: DRT-1231 at $name, padded a site each side, [llength $moved] cells moved, $rerouted nets rerouted (attempt $attempt)"
-        puts $summary "DRT-1231 at $name, [llength $moved] cells moved"
+        puts "eco: DRT-1231 at $name again, padded a site each side, [llength $moved] cells moved, $rerouted nets rerouted (attempt $attempt)"
+        puts $summary "DRT-1231 at $name again, [llength $moved] cells moved"
     }
     set handle [open $reports/8_1_eco_violations.rpt]
     set violations [regexp -all -line {^violation type} [read $handle]]
