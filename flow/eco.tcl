@@ -67,6 +67,33 @@ proc destroy_cell_wires {names} {
     return [dict size $nets]
 }
 
+# The signal nets named in a router violation report, as database names.
+proc violation_nets {path} {
+    set block [ord::get_db_block]
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+        if {$net eq "NULL"} { error "violation_nets: no net $name in $path" }
+        if {![$net isSpecial]} { lappend nets [$net getName] }
+    }
+    return [lsort -unique $nets]
+}
+
+# The named nets lose their wires; returns how many had one.
+proc destroy_net_wires {names} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr count }
+    }
+    return $count
+}
+
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 set placed_before [placement_signature]
@@ -92,12 +119,17 @@ global_connect
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 
 # REROUTE
-# Only the nets of new, resized or moved cells lose their wires. If the router then stops
-# on a pin without an access point (DRT-1231), the loop below makes room at that pin's cell.
+# Only the nets of new, resized or moved cells lose their wires, and the nets named in the
+# violations that the route before left, so that the router takes those up from their guides
+# afresh. If the router then stops on a pin without an access point (DRT-1231), the loop
+# below makes room at that pin's cell.
 set touched [changed_cells $placed_before]
 puts "eco: [llength $touched] cells added or changed"
-if {[llength $touched]} {
+set left_nets [violation_nets $reports/[expr {$eco_mode eq "repair" ? "8_drt" : "8_1_eco"}]_violations.rpt]
+puts $summary "nets in the violations before [llength $left_nets]"
+if {[llength $touched] || [llength $left_nets]} {
     puts "eco: [destroy_cell_wires $touched] nets rerouted"
+    puts "eco: [destroy_net_wires $left_nets] nets in the violations before rerouted: $left_nets"
 
     # The router can stop with DRT-1231 (a pin without an access point) on a cell that the
     # ECO did not touch; it did so on the top's routed database even with no change at all.
@@ -148,6 +180,9 @@ if {[llength $touched]} {
     # sign-off's drc judges them.
     puts "eco: $violations violations after the reroute"
     puts $summary "route violations $violations"
+} elseif {$eco_mode eq "repair"} {
+    # No reroute: the detailed route's violations stand, and the next pass reads them here.
+    file copy -force $reports/8_drt_violations.rpt $reports/8_1_eco_violations.rpt
 }
 
 # SUMMARY
@@ -160,4 +195,4 @@ puts $summary "cells added $added"
 close $summary
 
 # A hold pass that changed nothing leaves the database as the pass before wrote it.
-if {$eco_mode eq "repair" || [llength $touched]} { write_db $results/8_1_eco.odb }
+if {$eco_mode eq "repair" || [llength $touched] || [llength $left_nets]} { write_db $results/8_1_eco.odb }
