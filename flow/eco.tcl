@@ -94,6 +94,17 @@ proc destroy_net_wires {names} {
     return $count
 }
 
+# Every signal net loses its wires and keeps its guides; returns how many had one.
+proc destroy_all_wires {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr count }
+    }
+    return $count
+}
+
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 set placed_before [placement_signature]
@@ -123,22 +134,34 @@ set added [expr {[llength [$block getInsts]] - $cells_before}]
 # violations that the route before left, so that the router takes those up from their guides
 # afresh. If the router then stops on a pin without an access point (DRT-1231), the loop
 # below makes room at that pin's cell.
+# Above partial_reroute_cells changed cells, every signal net loses its wires instead and is
+# routed again from its guides: on the top, 517 changed cells met DRT-1231 at a different
+# untouched flop's scan pin in each of three tries, while the detailed route from guides
+# alone never has.
+set partial_reroute_cells 100
 set touched [changed_cells $placed_before]
 puts "eco: [llength $touched] cells added or changed"
 set left_nets [violation_nets $reports/[expr {$eco_mode eq "repair" ? "8_drt" : "8_1_eco"}]_violations.rpt]
 puts $summary "nets in the violations before [llength $left_nets]"
 if {[llength $touched] || [llength $left_nets]} {
-    puts "eco: [destroy_cell_wires $touched] nets rerouted"
-    puts "eco: [destroy_net_wires $left_nets] nets in the violations before rerouted: $left_nets"
+    set whole [expr {[llength $touched] > $partial_reroute_cells}]
+    if {$whole} {
+        puts "eco: every signal net rerouted from its guides, [destroy_all_wires] nets"
+        puts $summary "whole reroute"
+    } else {
+        puts "eco: [destroy_cell_wires $touched] nets rerouted"
+        puts "eco: [destroy_net_wires $left_nets] nets in the violations before rerouted: $left_nets"
+    }
 
     # The router can stop with DRT-1231 (a pin without an access point) on a cell that the
     # ECO did not touch; it did so on the top's routed database even with no change at all.
     # The first time a cell's pin fails, that cell's nets lose their wires too and keep their
     # guides, and the router runs again. If the same cell fails again, it gets one free site
     # on each side: the placer moves it (or it stays where it has them), the nets of every cell
-    # that moved lose their wires and get new guides, and the router runs again. The macros
-    # keep their real masters for these guides: once the router has run in a session, swapping
-    # a macro's master for its copy without obstructions stops the session (map::at).
+    # that moved lose their wires and get new guides, and the router runs again. After three
+    # cells have failed, every signal net is rerouted from its guides. The macros keep their
+    # real masters for these guides: once the router has run in a session, swapping a macro's
+    # master for its copy without obstructions stops the session (map::at).
     set cleared {}
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
@@ -147,8 +170,14 @@ if {[llength $touched] || [llength $left_nets]} {
         } message]
         set output [utl::teeStringEnd]
         if {!$failed} break
-        if {$attempt == 6 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
+        if {$attempt == 8 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
             error $message
+        }
+        if {!$whole && [llength $cleared] >= 3} {
+            set whole 1
+            puts "eco: DRT-1231 at [llength $cleared] cells and at $name, every signal net rerouted from its guides, [destroy_all_wires] nets (attempt $attempt)"
+            puts $summary "DRT-1231 at $name, whole reroute"
+            continue
         }
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
