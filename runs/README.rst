@@ -259,3 +259,14 @@ Each run that decided something has a record beside this table. Figures are wors
      - 1 router violation after 20 iterations
      - die 291.6 um square, 57.3% starting utilization
      - top_second_pass.rst
+   * - top, ECO with a whole reroute, make signoff from an empty build folder
+     - top
+     - 0dc5772 (through the detailed route), 39666da (ECO to sign-off); 14 threads
+     - sign-off (SIGNOFF FAIL); flat timing
+     - -8.9 SS (top with views), -60.4 SS flat
+     - -0.022 (top with views), -58.75 flat
+     - +5.2 (FF) with views, +2.6 (FF) flat
+     - 0
+     - 2 router violations (one short, also in lvs); sign-off drc PASS
+     - 59,290 cells synthesized, 9,072.3 um2 of cells, die 291.6 um square (85,031 um2)
+     - top_third_pass.rst
