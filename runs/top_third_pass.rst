@@ -168,3 +168,21 @@ Hand-off views
 - Liberty at SS, TT and FF, each in a session of its own;
 - both levels' netlists and slow-corner SPEF;
 - the SDC of each of func, shift and mbist.
+
+Pending rows
+------------
+
+After `signoff/pending` was rewritten, the groups with misses were run again on the same database (`signoff run signoff/moray_l2c.toml --only routing,lvs,slack,clocks,levels,ir,electrical -j 4 --out build/signoff/moray_l2c_pending`, at ba25d68). Every miss was matched by a row:
+
+::
+
+   OPEN  lvs          6 of 7 items passed
+   OPEN  electrical   10 of 19 items passed
+   OPEN  slack        64 of 66 items passed
+   OPEN  routing      4 of 7 items passed
+   OPEN  ir           0 of 2 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PARTIAL moray_l2c (not signed off)
+
+The whole run stays SIGNOFF FAIL on its own record (above). Until the top passes, it has no `record` row.
