@@ -50,6 +50,16 @@ proc changed_cells {before} {
     return $changed
 }
 
+# The given nets (database objects) lose their wires; returns how many had one.
+proc destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr count }
+    }
+    return $count
+}
+
 # The signal nets of the named cells lose their wires; returns how many nets.
 proc destroy_cell_wires {names} {
     set block [ord::get_db_block]
@@ -60,10 +70,7 @@ proc destroy_cell_wires {names} {
             if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
         }
     }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+    destroy_wires [dict values $nets]
     return [dict size $nets]
 }
 
@@ -86,23 +93,18 @@ proc violation_nets {path} {
 # The named nets lose their wires; returns how many had one.
 proc destroy_net_wires {names} {
     set block [ord::get_db_block]
-    set count 0
-    foreach name $names {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr count }
-    }
-    return $count
+    set nets {}
+    foreach name $names { lappend nets [$block findNet $name] }
+    return [destroy_wires $nets]
 }
 
 # Every signal net loses its wires and keeps its guides; returns how many had one.
 proc destroy_all_wires {} {
-    set count 0
+    set nets {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr count }
+        if {![$net isSpecial]} { lappend nets $net }
     }
-    return $count
+    return [destroy_wires $nets]
 }
 
 set block [ord::get_db_block]
