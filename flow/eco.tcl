@@ -4,17 +4,22 @@ source flow/macro_obstructions.tcl
 read_corners
 
 # PASSES
-# The first pass repairs setup and hold in the repair mode on the routed database. Each mode
-# that the level's make file names besides (ECO_HOLD_MODES) then gets a hold pass in a session
-# of its own (FLOW_ECO_MODE), on the database and extracted parasitics of the pass before,
-# since one session holds one mode's constraints.
+# The first pass repairs setup and hold in the repair mode on the routed database. Each pass
+# that the level's make file names besides (ECO_HOLD_MODES) then runs in a session of its own
+# (FLOW_ECO_MODE), on the database and extracted parasitics of the pass before, since one
+# session holds one mode's constraints. A mode's name gives a hold pass in that mode. The name
+# refine gives a second repair pass, with slew and capacitance, setup and hold: a whole reroute
+# after the first pass moves wires that its repair had timed, and on the top it left 3 setup
+# endpoints at -8.9 ps and 56 slew pins where the first pass had read +10.3 ps on the route
+# before.
 if {[info exists ::env(FLOW_ECO_MODE)]} {
-    set eco_mode $::env(FLOW_ECO_MODE)
+    set eco_pass $::env(FLOW_ECO_MODE)
     set start 8_1_eco
 } else {
-    set eco_mode repair
+    set eco_pass repair
     set start 8_drt
 }
+set eco_mode [expr {$eco_pass eq "refine" ? "repair" : $eco_pass}]
 read_db $results/$start.odb
 set_parasitics
 read_built_mode $eco_mode
@@ -25,8 +30,8 @@ dont_use_cells
 read_spef -corner slow $results/$start.spef
 read_spef -corner fast $results/$start.spef
 
-set summary [open $reports/8_1_eco.rpt [expr {$eco_mode eq "repair" ? "w" : "a"}]]
-puts $summary "mode $eco_mode"
+set summary [open $reports/8_1_eco.rpt [expr {$eco_pass eq "repair" ? "w" : "a"}]]
+puts $summary "pass $eco_pass, mode $eco_mode"
 foreach corner {slow fast} {
     puts $summary "before [slack_line setup max $corner]"
     puts $summary "before [slack_line hold min $corner]"
@@ -115,7 +120,7 @@ global_route -start_incremental
 
 if {$eco_mode eq "repair"} {
     # PORT BUFFERS
-    buffer_bare_ports
+    if {$eco_pass eq "repair"} { buffer_bare_ports }
     if {[info exists eco_repair_design] && $eco_repair_design} {
         repair_design -slew_margin 10 -cap_margin 10
     }
@@ -143,7 +148,7 @@ set added [expr {[llength [$block getInsts]] - $cells_before}]
 set partial_reroute_cells 100
 set touched [changed_cells $placed_before]
 puts "eco: [llength $touched] cells added or changed"
-set left_nets [violation_nets $reports/[expr {$eco_mode eq "repair" ? "8_drt" : "8_1_eco"}]_violations.rpt]
+set left_nets [violation_nets $reports/[expr {$eco_pass eq "repair" ? "8_drt" : "8_1_eco"}]_violations.rpt]
 puts $summary "nets in the violations before [llength $left_nets]"
 if {[llength $touched] || [llength $left_nets]} {
     set whole [expr {[llength $touched] > $partial_reroute_cells}]
@@ -211,7 +216,7 @@ if {[llength $touched] || [llength $left_nets]} {
     # sign-off's drc judges them.
     puts "eco: $violations violations after the reroute"
     puts $summary "route violations $violations"
-} elseif {$eco_mode eq "repair"} {
+} elseif {$eco_pass eq "repair"} {
     # No reroute: the detailed route's violations stand, and the next pass reads them here.
     file copy -force $reports/8_drt_violations.rpt $reports/8_1_eco_violations.rpt
 }
@@ -225,5 +230,5 @@ foreach corner {slow fast} {
 puts $summary "cells added $added"
 close $summary
 
-# A hold pass that changed nothing leaves the database as the pass before wrote it.
-if {$eco_mode eq "repair" || [llength $touched] || [llength $left_nets]} { write_db $results/8_1_eco.odb }
+# A later pass that changed nothing leaves the database as the pass before wrote it.
+if {$eco_pass eq "repair" || [llength $touched] || [llength $left_nets]} { write_db $results/8_1_eco.odb }

@@ -123,7 +123,8 @@ $(1)-route: $(1)-grt
 
 # The last setup and hold fixes, on extracted parasitics of the routed database. A partition's
 # timing views enter here, so new views rerun only the fixes, while a new LEF reruns the level.
-# $(1)_ECO_HOLD_MODES names the modes besides the repair mode that get a hold pass of their own.
+# $(1)_ECO_HOLD_MODES names the passes after the first: a mode's name gives a hold pass in that
+# mode, and refine a second repair pass (flow/eco.tcl).
 # It is a make variable of the level's make file, not a setting, because the settings file is
 # an input of every stage and a new entry there would rebuild the level from synthesis.
 # $(1)_ECO_BYPASS, where a level's make file sets it, says why that level's ECO cannot run yet:

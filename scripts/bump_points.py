@@ -2,10 +2,10 @@ import sys
 
 import odb
 
-# Micro-bumps on a 43.2 um array, twice the M9 strap pitch, VDD and VSS alternating like a
-# chessboard, so each rail has a bump every 61.1 um diagonally. A pad covers 16 um of the one
-# strap of its own net beneath it, and is fed there at four points 4 um apart, because the
-# thin M9 spreads the current of a single point badly.
+# Micro-bumps on a 43.2 um array, VDD and VSS alternating like a chessboard, so each rail has
+# a bump every 61.1 um diagonally. A pad is 16 um square and is fed on every M9 strap of its own
+# net that lies wholly beneath it, at four points 4 um apart on each, because the thin M9
+# spreads the current of a single point badly.
 PITCH = 43.2
 PAD = 16.0
 STEP = 4.0
@@ -34,10 +34,15 @@ nets = {name: straps(name) for name in ("VDD", "VSS")}
 if any(box[2] - box[0] > box[3] - box[1] for boxes in nets.values() for box in boxes):
     sys.exit("bump_points: expected vertical M9 straps")
 
-# Each column of the array sits on every second pair of straps, each pair being one VSS and
-# one VDD strap side by side.
+# Each column of the array sits on the pair of straps nearest to its place on the bump pitch,
+# each pair being one VSS and one VDD strap side by side, counted from the first pair whose
+# pad lies inside the die.
 pairs = list(zip(nets["VSS"], nets["VDD"]))
-columns = pairs[::2]
+first = min(centre for centre in ((pair[0][0] + pair[1][2]) / 2 for pair in pairs) if centre >= PAD / 2)
+columns = []
+while first + len(columns) * PITCH + PAD / 2 <= side:
+    place = first + len(columns) * PITCH
+    columns.append(min(pairs, key=lambda pair: abs((pair[0][0] + pair[1][2]) / 2 - place)))
 rows = int((side - PAD) / PITCH) + 1
 first_row = (side - (rows - 1) * PITCH) / 2
 
@@ -45,6 +50,19 @@ first_row = (side - (rows - 1) * PITCH) / 2
 def inside_l(x_min, y_min, x_max, y_max):
     in_die = x_min >= 0 and y_min >= 0 and x_max <= side and y_max <= side
     return in_die and not (x_max > half and y_max > half)
+
+
+def fed_straps(name, x_min, x_max, feeds):
+    """The centre lines of a net's straps that lie wholly within a pad's width and carry every
+    feed point, a strap being the boxes that share one x range."""
+    found = []
+    for x0, x1 in sorted({(box[0], box[2]) for box in nets[name]}):
+        if x0 < x_min or x1 > x_max:
+            continue
+        spans = [(box[1], box[3]) for box in nets[name] if (box[0], box[2]) == (x0, x1)]
+        if all(any(low <= feed <= high for low, high in spans) for feed in feeds):
+            found.append((x0 + x1) / 2)
+    return found
 
 
 points = {"VDD": [], "VSS": []}
@@ -69,7 +87,8 @@ for column, pair in enumerate(columns):
         if feeds[0] < strap[1] or feeds[-1] > strap[3]:
             continue
         bumps[name] += 1
-        points[name] += [(x, feed) for feed in feeds]
+        for strap_x in fed_straps(name, centre - PAD / 2, centre + PAD / 2, feeds):
+            points[name] += [(strap_x, feed) for feed in feeds]
 
 # CHECK
 # Every point must lie on a strap of its own net and on no strap of the other.

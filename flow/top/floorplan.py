@@ -179,6 +179,22 @@ for inst in banks:
 for inst in victims:
     box = inst.getBBox()
     blocked.append(odb.Rect(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+
+# The rows within 1.08 um (four rows) of the L outline's edges, the notch's included, stay
+# empty. On the south edge between banks 0 and 1 the data-array pins stand on M5 and M7 at
+# their minimum pitch, and a hold buffer in the second row took a via stack up through them,
+# which the detailed route left as an M5 short between two of those ports. Under the notch's
+# south edge a scan-out driver's via to M5 landed 0.03 um from the notch's obstruction, a
+# spacing violation that both reroutes kept.
+edge_band = 4 * row_height
+blocked += [
+    odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMin() + edge_band),
+    odb.Rect(die.xMin(), die.yMax() - edge_band, notch.xMin(), die.yMax()),
+    odb.Rect(die.xMin(), die.yMin(), die.xMin() + edge_band, die.yMax()),
+    odb.Rect(die.xMax() - edge_band, die.yMin(), die.xMax(), notch.yMin()),
+    odb.Rect(notch.xMin(), notch.yMin() - edge_band, die.xMax(), notch.yMin()),
+    odb.Rect(notch.xMin() - edge_band, notch.yMin(), notch.xMin(), die.yMax()),
+]
 kept = 0
 for row in rows:
     box = row.getBBox()

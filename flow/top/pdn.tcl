@@ -6,15 +6,20 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, M5 and M6 straps over the top's own rows, and the mesh on M7 to M9 over
-# the whole L. M7 is also the top's only signal layer over a bank, so its straps stay sparse.
+# the whole L. M7 is also the top's only signal layer over a bank: its straps, a pair every
+# 10.8 um, take about 11% of its tracks, where global routing used 9% of them. M8 and M9 carry
+# no signals, so their straps are as wide as the deck allows (2 um) and a pair stands every
+# 5.4 um, 1 um from the next. Each bank draws about 38 mA through its M6 pins; with a pair every
+# 21.6 um on M7 to M9 (1.6 um wide on M8 and M9) the static drop read 5.1% in the middle of the
+# banks, and 1.7% with this grid on the same routed database and the same bumps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 10.8
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.4 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -12,10 +12,12 @@ TOP_BANK_RTL = $(shell $(PYTHON) flow/settings.py flow/bank/settings.tcl rtl_fil
 TOP_CELL_STUBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
     $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
-# HOLD PASSES AFTER THE ROUTED REPAIR
-# Shift times the reset pins' removal at their synchronizers against the tester's budget, which
-# the repair mode (mbist) leaves out, so the top's routed database gets a shift hold pass too.
-top_ECO_HOLD_MODES := shift
+# PASSES AFTER THE ROUTED REPAIR
+# The first pass changes more cells than a partial reroute takes, so every wire is routed
+# again, and a second repair pass (refine) works on the parasitics of that route. Shift times
+# the reset pins' removal at their synchronizers against the tester's budget, which the repair
+# mode (mbist) leaves out, so the top's routed database gets a shift hold pass last.
+top_ECO_HOLD_MODES := refine shift
 
 # SETTINGS WITH THE DIE
 # Included so that make writes the settings before it reads the level's variables, and only
