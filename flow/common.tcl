@@ -24,6 +24,23 @@ proc set_parasitics {} {
     set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 }
 
+# PARTITION DERATE
+# A top may time its hardened partitions' arcs slower in repair than sign-off does
+# (partition_derate: an instance pattern and a late cell-delay derate, which replaces the
+# SDC's 1.05 on those instances). A partition's timing views end at its pins, so they cannot
+# carry the resistance of the wire inside it between a register's output buffer and the pin:
+# flat timing read the paths that leave a partition up to 70 ps slower than the top's timing
+# on the views, on clock-to-output arcs of about 330 ps.
+proc derate_partitions {} {
+    global partition_derate
+    if {![info exists partition_derate]} return
+    lassign $partition_derate pattern factor
+    set cells [get_cells -quiet $pattern]
+    if {![llength $cells]} { error "partition_derate: no instance matches $pattern" }
+    set_timing_derate -late -cell_delay $factor $cells
+    puts "partition derate: late cell delay $factor on [llength $cells] instances"
+}
+
 proc read_mode {mode} {
     global design
     global sdc_dir

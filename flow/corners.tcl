@@ -32,6 +32,7 @@ proc read_repair_mode {} {
     global repair_mode repair_free_ports
     read_mode $repair_mode
     foreach port $repair_free_ports { unset_case_analysis [get_ports $port] }
+    derate_partitions
 }
 
 # After the tree the port budgets move to the mean register arrival, which the SDC finds

@@ -36,11 +36,6 @@ set pdn_script flow/bank/pdn.tcl
 set tap_distance 25
 
 # PLACEMENT AND ROUTING
-# Port buffers stand at their pins (within 6 um), so that the timing views, which cannot
-# carry the resistance of a wire inside the partition, time the boundary nets as flat timing
-# does.
-set port_buffers_at_pins 1
-set pin_buffer_reach 6
 set min_route_layer M2
 set max_route_layer M6
 set place_density 0.65

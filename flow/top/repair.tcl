@@ -5,6 +5,7 @@ read_stage $results/5_dpl.odb
 # repair, so the top repairs under the mbist constraints. They time every functional path
 # as well, with the select left free.
 read_mode mbist
+derate_partitions
 set_parasitics
 dont_use_cells
 estimate_parasitics -placement

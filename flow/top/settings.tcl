@@ -62,6 +62,10 @@ set place_anchors {u_mshr_file.* 170 78 280 120 u_probe_queue.* 60 78 135 128}
 set dpl_max_displacement {200 200}
 set repair_mode mbist
 set repair_free_ports {scan_en}
+# Repair times the banks' arcs 21% slower than sign-off does (1.27 in place of 1.05): on the
+# views, the worst path out of bank 1 read +9.1 ps, and -60.4 ps in flat timing, most of it in
+# the wire between the bank's output buffer, 68 um inside the bank, and the top's first gate.
+set partition_derate {u_bank* 1.27}
 
 # TIMING
 set modes {func shift mbist}
