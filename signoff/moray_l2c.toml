@@ -150,50 +150,128 @@ reason = "the RTL leaves the top's scan_in bits unread and ties the top's scan_o
 [power]
 workload = "test=workload"
 # BEGIN BUMP POINTS: openroad -python -exit scripts/bump_points.py build/moray_l2c/3_pdn.odb signoff/moray_l2c.toml
-# VDD: 20 bumps, 80 points
+# VDD: 20 bumps, 232 points
 sources.VDD = [
-    ["M9", 13.070, 10.200], ["M9", 13.070, 14.200], ["M9", 13.070, 18.200], ["M9", 13.070, 22.200],
-    ["M9", 13.070, 96.600], ["M9", 13.070, 100.600], ["M9", 13.070, 104.600], ["M9", 13.070, 108.600],
-    ["M9", 13.070, 183.000], ["M9", 13.070, 187.000], ["M9", 13.070, 191.000], ["M9", 13.070, 195.000],
-    ["M9", 13.070, 269.400], ["M9", 13.070, 273.400], ["M9", 13.070, 277.400], ["M9", 13.070, 281.400],
-    ["M9", 56.270, 53.400], ["M9", 56.270, 57.400], ["M9", 56.270, 61.400], ["M9", 56.270, 65.400],
-    ["M9", 56.270, 139.800], ["M9", 56.270, 143.800], ["M9", 56.270, 147.800], ["M9", 56.270, 151.800],
-    ["M9", 56.270, 226.200], ["M9", 56.270, 230.200], ["M9", 56.270, 234.200], ["M9", 56.270, 238.200],
-    ["M9", 99.470, 10.200], ["M9", 99.470, 14.200], ["M9", 99.470, 18.200], ["M9", 99.470, 22.200],
-    ["M9", 99.470, 96.600], ["M9", 99.470, 100.600], ["M9", 99.470, 104.600], ["M9", 99.470, 108.600],
-    ["M9", 99.470, 183.000], ["M9", 99.470, 187.000], ["M9", 99.470, 191.000], ["M9", 99.470, 195.000],
-    ["M9", 99.470, 269.400], ["M9", 99.470, 273.400], ["M9", 99.470, 277.400], ["M9", 99.470, 281.400],
-    ["M9", 142.670, 53.400], ["M9", 142.670, 57.400], ["M9", 142.670, 61.400], ["M9", 142.670, 65.400],
-    ["M9", 142.670, 139.800], ["M9", 142.670, 143.800], ["M9", 142.670, 147.800], ["M9", 142.670, 151.800],
-    ["M9", 142.670, 226.200], ["M9", 142.670, 230.200], ["M9", 142.670, 234.200], ["M9", 142.670, 238.200],
-    ["M9", 185.870, 10.200], ["M9", 185.870, 14.200], ["M9", 185.870, 18.200], ["M9", 185.870, 22.200],
-    ["M9", 185.870, 96.600], ["M9", 185.870, 100.600], ["M9", 185.870, 104.600], ["M9", 185.870, 108.600],
-    ["M9", 229.070, 53.400], ["M9", 229.070, 57.400], ["M9", 229.070, 61.400], ["M9", 229.070, 65.400],
-    ["M9", 229.070, 131.800], ["M9", 229.070, 135.800], ["M9", 229.070, 139.800], ["M9", 229.070, 143.800],
-    ["M9", 272.270, 10.200], ["M9", 272.270, 14.200], ["M9", 272.270, 18.200], ["M9", 272.270, 22.200],
-    ["M9", 272.270, 96.600], ["M9", 272.270, 100.600], ["M9", 272.270, 104.600], ["M9", 272.270, 108.600],
+    ["M9", 5.370, 10.200], ["M9", 5.370, 14.200], ["M9", 5.370, 18.200], ["M9", 5.370, 22.200],
+    ["M9", 10.770, 10.200], ["M9", 10.770, 14.200], ["M9", 10.770, 18.200], ["M9", 10.770, 22.200],
+    ["M9", 16.170, 10.200], ["M9", 16.170, 14.200], ["M9", 16.170, 18.200], ["M9", 16.170, 22.200],
+    ["M9", 5.370, 96.600], ["M9", 5.370, 100.600], ["M9", 5.370, 104.600], ["M9", 5.370, 108.600],
+    ["M9", 10.770, 96.600], ["M9", 10.770, 100.600], ["M9", 10.770, 104.600], ["M9", 10.770, 108.600],
+    ["M9", 16.170, 96.600], ["M9", 16.170, 100.600], ["M9", 16.170, 104.600], ["M9", 16.170, 108.600],
+    ["M9", 5.370, 183.000], ["M9", 5.370, 187.000], ["M9", 5.370, 191.000], ["M9", 5.370, 195.000],
+    ["M9", 10.770, 183.000], ["M9", 10.770, 187.000], ["M9", 10.770, 191.000], ["M9", 10.770, 195.000],
+    ["M9", 16.170, 183.000], ["M9", 16.170, 187.000], ["M9", 16.170, 191.000], ["M9", 16.170, 195.000],
+    ["M9", 5.370, 269.400], ["M9", 5.370, 273.400], ["M9", 5.370, 277.400], ["M9", 5.370, 281.400],
+    ["M9", 10.770, 269.400], ["M9", 10.770, 273.400], ["M9", 10.770, 277.400], ["M9", 10.770, 281.400],
+    ["M9", 16.170, 269.400], ["M9", 16.170, 273.400], ["M9", 16.170, 277.400], ["M9", 16.170, 281.400],
+    ["M9", 48.570, 53.400], ["M9", 48.570, 57.400], ["M9", 48.570, 61.400], ["M9", 48.570, 65.400],
+    ["M9", 53.970, 53.400], ["M9", 53.970, 57.400], ["M9", 53.970, 61.400], ["M9", 53.970, 65.400],
+    ["M9", 59.370, 53.400], ["M9", 59.370, 57.400], ["M9", 59.370, 61.400], ["M9", 59.370, 65.400],
+    ["M9", 48.570, 139.800], ["M9", 48.570, 143.800], ["M9", 48.570, 147.800], ["M9", 48.570, 151.800],
+    ["M9", 53.970, 139.800], ["M9", 53.970, 143.800], ["M9", 53.970, 147.800], ["M9", 53.970, 151.800],
+    ["M9", 59.370, 139.800], ["M9", 59.370, 143.800], ["M9", 59.370, 147.800], ["M9", 59.370, 151.800],
+    ["M9", 48.570, 226.200], ["M9", 48.570, 230.200], ["M9", 48.570, 234.200], ["M9", 48.570, 238.200],
+    ["M9", 53.970, 226.200], ["M9", 53.970, 230.200], ["M9", 53.970, 234.200], ["M9", 53.970, 238.200],
+    ["M9", 59.370, 226.200], ["M9", 59.370, 230.200], ["M9", 59.370, 234.200], ["M9", 59.370, 238.200],
+    ["M9", 91.770, 10.200], ["M9", 91.770, 14.200], ["M9", 91.770, 18.200], ["M9", 91.770, 22.200],
+    ["M9", 97.170, 10.200], ["M9", 97.170, 14.200], ["M9", 97.170, 18.200], ["M9", 97.170, 22.200],
+    ["M9", 102.570, 10.200], ["M9", 102.570, 14.200], ["M9", 102.570, 18.200], ["M9", 102.570, 22.200],
+    ["M9", 91.770, 96.600], ["M9", 91.770, 100.600], ["M9", 91.770, 104.600], ["M9", 91.770, 108.600],
+    ["M9", 97.170, 96.600], ["M9", 97.170, 100.600], ["M9", 97.170, 104.600], ["M9", 97.170, 108.600],
+    ["M9", 102.570, 96.600], ["M9", 102.570, 100.600], ["M9", 102.570, 104.600], ["M9", 102.570, 108.600],
+    ["M9", 91.770, 183.000], ["M9", 91.770, 187.000], ["M9", 91.770, 191.000], ["M9", 91.770, 195.000],
+    ["M9", 97.170, 183.000], ["M9", 97.170, 187.000], ["M9", 97.170, 191.000], ["M9", 97.170, 195.000],
+    ["M9", 102.570, 183.000], ["M9", 102.570, 187.000], ["M9", 102.570, 191.000], ["M9", 102.570, 195.000],
+    ["M9", 91.770, 269.400], ["M9", 91.770, 273.400], ["M9", 91.770, 277.400], ["M9", 91.770, 281.400],
+    ["M9", 97.170, 269.400], ["M9", 97.170, 273.400], ["M9", 97.170, 277.400], ["M9", 97.170, 281.400],
+    ["M9", 102.570, 269.400], ["M9", 102.570, 273.400], ["M9", 102.570, 277.400], ["M9", 102.570, 281.400],
+    ["M9", 134.970, 53.400], ["M9", 134.970, 57.400], ["M9", 134.970, 61.400], ["M9", 134.970, 65.400],
+    ["M9", 140.370, 53.400], ["M9", 140.370, 57.400], ["M9", 140.370, 61.400], ["M9", 140.370, 65.400],
+    ["M9", 145.770, 53.400], ["M9", 145.770, 57.400], ["M9", 145.770, 61.400], ["M9", 145.770, 65.400],
+    ["M9", 134.970, 139.800], ["M9", 134.970, 143.800], ["M9", 134.970, 147.800], ["M9", 134.970, 151.800],
+    ["M9", 140.370, 139.800], ["M9", 140.370, 143.800], ["M9", 140.370, 147.800], ["M9", 140.370, 151.800],
+    ["M9", 134.970, 226.200], ["M9", 134.970, 230.200], ["M9", 134.970, 234.200], ["M9", 134.970, 238.200],
+    ["M9", 140.370, 226.200], ["M9", 140.370, 230.200], ["M9", 140.370, 234.200], ["M9", 140.370, 238.200],
+    ["M9", 178.170, 10.200], ["M9", 178.170, 14.200], ["M9", 178.170, 18.200], ["M9", 178.170, 22.200],
+    ["M9", 183.570, 10.200], ["M9", 183.570, 14.200], ["M9", 183.570, 18.200], ["M9", 183.570, 22.200],
+    ["M9", 188.970, 10.200], ["M9", 188.970, 14.200], ["M9", 188.970, 18.200], ["M9", 188.970, 22.200],
+    ["M9", 178.170, 96.600], ["M9", 178.170, 100.600], ["M9", 178.170, 104.600], ["M9", 178.170, 108.600],
+    ["M9", 183.570, 96.600], ["M9", 183.570, 100.600], ["M9", 183.570, 104.600], ["M9", 183.570, 108.600],
+    ["M9", 188.970, 96.600], ["M9", 188.970, 100.600], ["M9", 188.970, 104.600], ["M9", 188.970, 108.600],
+    ["M9", 221.370, 53.400], ["M9", 221.370, 57.400], ["M9", 221.370, 61.400], ["M9", 221.370, 65.400],
+    ["M9", 226.770, 53.400], ["M9", 226.770, 57.400], ["M9", 226.770, 61.400], ["M9", 226.770, 65.400],
+    ["M9", 232.170, 53.400], ["M9", 232.170, 57.400], ["M9", 232.170, 61.400], ["M9", 232.170, 65.400],
+    ["M9", 221.370, 131.800], ["M9", 221.370, 135.800], ["M9", 221.370, 139.800], ["M9", 221.370, 143.800],
+    ["M9", 226.770, 131.800], ["M9", 226.770, 135.800], ["M9", 226.770, 139.800], ["M9", 226.770, 143.800],
+    ["M9", 232.170, 131.800], ["M9", 232.170, 135.800], ["M9", 232.170, 139.800], ["M9", 232.170, 143.800],
+    ["M9", 264.570, 10.200], ["M9", 264.570, 14.200], ["M9", 264.570, 18.200], ["M9", 264.570, 22.200],
+    ["M9", 269.970, 10.200], ["M9", 269.970, 14.200], ["M9", 269.970, 18.200], ["M9", 269.970, 22.200],
+    ["M9", 275.370, 10.200], ["M9", 275.370, 14.200], ["M9", 275.370, 18.200], ["M9", 275.370, 22.200],
+    ["M9", 264.570, 96.600], ["M9", 264.570, 100.600], ["M9", 264.570, 104.600], ["M9", 264.570, 108.600],
+    ["M9", 269.970, 96.600], ["M9", 269.970, 100.600], ["M9", 269.970, 104.600], ["M9", 269.970, 108.600],
+    ["M9", 275.370, 96.600], ["M9", 275.370, 100.600], ["M9", 275.370, 104.600], ["M9", 275.370, 108.600],
 ]
-# VSS: 20 bumps, 80 points
+# VSS: 20 bumps, 240 points
 sources.VSS = [
-    ["M9", 11.070, 53.400], ["M9", 11.070, 57.400], ["M9", 11.070, 61.400], ["M9", 11.070, 65.400],
-    ["M9", 11.070, 139.800], ["M9", 11.070, 143.800], ["M9", 11.070, 147.800], ["M9", 11.070, 151.800],
-    ["M9", 11.070, 226.200], ["M9", 11.070, 230.200], ["M9", 11.070, 234.200], ["M9", 11.070, 238.200],
-    ["M9", 54.270, 10.200], ["M9", 54.270, 14.200], ["M9", 54.270, 18.200], ["M9", 54.270, 22.200],
-    ["M9", 54.270, 96.600], ["M9", 54.270, 100.600], ["M9", 54.270, 104.600], ["M9", 54.270, 108.600],
-    ["M9", 54.270, 183.000], ["M9", 54.270, 187.000], ["M9", 54.270, 191.000], ["M9", 54.270, 195.000],
-    ["M9", 54.270, 269.400], ["M9", 54.270, 273.400], ["M9", 54.270, 277.400], ["M9", 54.270, 281.400],
-    ["M9", 97.470, 53.400], ["M9", 97.470, 57.400], ["M9", 97.470, 61.400], ["M9", 97.470, 65.400],
-    ["M9", 97.470, 139.800], ["M9", 97.470, 143.800], ["M9", 97.470, 147.800], ["M9", 97.470, 151.800],
-    ["M9", 97.470, 226.200], ["M9", 97.470, 230.200], ["M9", 97.470, 234.200], ["M9", 97.470, 238.200],
-    ["M9", 140.670, 10.200], ["M9", 140.670, 14.200], ["M9", 140.670, 18.200], ["M9", 140.670, 22.200],
-    ["M9", 140.670, 96.600], ["M9", 140.670, 100.600], ["M9", 140.670, 104.600], ["M9", 140.670, 108.600],
-    ["M9", 140.670, 183.000], ["M9", 140.670, 187.000], ["M9", 140.670, 191.000], ["M9", 140.670, 195.000],
-    ["M9", 140.670, 269.400], ["M9", 140.670, 273.400], ["M9", 140.670, 277.400], ["M9", 140.670, 281.400],
-    ["M9", 183.870, 53.400], ["M9", 183.870, 57.400], ["M9", 183.870, 61.400], ["M9", 183.870, 65.400],
-    ["M9", 183.870, 131.800], ["M9", 183.870, 135.800], ["M9", 183.870, 139.800], ["M9", 183.870, 143.800],
-    ["M9", 227.070, 10.200], ["M9", 227.070, 14.200], ["M9", 227.070, 18.200], ["M9", 227.070, 22.200],
-    ["M9", 227.070, 96.600], ["M9", 227.070, 100.600], ["M9", 227.070, 104.600], ["M9", 227.070, 108.600],
-    ["M9", 270.270, 53.400], ["M9", 270.270, 57.400], ["M9", 270.270, 61.400], ["M9", 270.270, 65.400],
-    ["M9", 270.270, 131.800], ["M9", 270.270, 135.800], ["M9", 270.270, 139.800], ["M9", 270.270, 143.800],
+    ["M9", 2.970, 53.400], ["M9", 2.970, 57.400], ["M9", 2.970, 61.400], ["M9", 2.970, 65.400],
+    ["M9", 8.370, 53.400], ["M9", 8.370, 57.400], ["M9", 8.370, 61.400], ["M9", 8.370, 65.400],
+    ["M9", 13.770, 53.400], ["M9", 13.770, 57.400], ["M9", 13.770, 61.400], ["M9", 13.770, 65.400],
+    ["M9", 2.970, 139.800], ["M9", 2.970, 143.800], ["M9", 2.970, 147.800], ["M9", 2.970, 151.800],
+    ["M9", 8.370, 139.800], ["M9", 8.370, 143.800], ["M9", 8.370, 147.800], ["M9", 8.370, 151.800],
+    ["M9", 13.770, 139.800], ["M9", 13.770, 143.800], ["M9", 13.770, 147.800], ["M9", 13.770, 151.800],
+    ["M9", 2.970, 226.200], ["M9", 2.970, 230.200], ["M9", 2.970, 234.200], ["M9", 2.970, 238.200],
+    ["M9", 8.370, 226.200], ["M9", 8.370, 230.200], ["M9", 8.370, 234.200], ["M9", 8.370, 238.200],
+    ["M9", 13.770, 226.200], ["M9", 13.770, 230.200], ["M9", 13.770, 234.200], ["M9", 13.770, 238.200],
+    ["M9", 46.170, 10.200], ["M9", 46.170, 14.200], ["M9", 46.170, 18.200], ["M9", 46.170, 22.200],
+    ["M9", 51.570, 10.200], ["M9", 51.570, 14.200], ["M9", 51.570, 18.200], ["M9", 51.570, 22.200],
+    ["M9", 56.970, 10.200], ["M9", 56.970, 14.200], ["M9", 56.970, 18.200], ["M9", 56.970, 22.200],
+    ["M9", 46.170, 96.600], ["M9", 46.170, 100.600], ["M9", 46.170, 104.600], ["M9", 46.170, 108.600],
+    ["M9", 51.570, 96.600], ["M9", 51.570, 100.600], ["M9", 51.570, 104.600], ["M9", 51.570, 108.600],
+    ["M9", 56.970, 96.600], ["M9", 56.970, 100.600], ["M9", 56.970, 104.600], ["M9", 56.970, 108.600],
+    ["M9", 46.170, 183.000], ["M9", 46.170, 187.000], ["M9", 46.170, 191.000], ["M9", 46.170, 195.000],
+    ["M9", 51.570, 183.000], ["M9", 51.570, 187.000], ["M9", 51.570, 191.000], ["M9", 51.570, 195.000],
+    ["M9", 56.970, 183.000], ["M9", 56.970, 187.000], ["M9", 56.970, 191.000], ["M9", 56.970, 195.000],
+    ["M9", 46.170, 269.400], ["M9", 46.170, 273.400], ["M9", 46.170, 277.400], ["M9", 46.170, 281.400],
+    ["M9", 51.570, 269.400], ["M9", 51.570, 273.400], ["M9", 51.570, 277.400], ["M9", 51.570, 281.400],
+    ["M9", 56.970, 269.400], ["M9", 56.970, 273.400], ["M9", 56.970, 277.400], ["M9", 56.970, 281.400],
+    ["M9", 89.370, 53.400], ["M9", 89.370, 57.400], ["M9", 89.370, 61.400], ["M9", 89.370, 65.400],
+    ["M9", 94.770, 53.400], ["M9", 94.770, 57.400], ["M9", 94.770, 61.400], ["M9", 94.770, 65.400],
+    ["M9", 100.170, 53.400], ["M9", 100.170, 57.400], ["M9", 100.170, 61.400], ["M9", 100.170, 65.400],
+    ["M9", 89.370, 139.800], ["M9", 89.370, 143.800], ["M9", 89.370, 147.800], ["M9", 89.370, 151.800],
+    ["M9", 94.770, 139.800], ["M9", 94.770, 143.800], ["M9", 94.770, 147.800], ["M9", 94.770, 151.800],
+    ["M9", 100.170, 139.800], ["M9", 100.170, 143.800], ["M9", 100.170, 147.800], ["M9", 100.170, 151.800],
+    ["M9", 89.370, 226.200], ["M9", 89.370, 230.200], ["M9", 89.370, 234.200], ["M9", 89.370, 238.200],
+    ["M9", 94.770, 226.200], ["M9", 94.770, 230.200], ["M9", 94.770, 234.200], ["M9", 94.770, 238.200],
+    ["M9", 100.170, 226.200], ["M9", 100.170, 230.200], ["M9", 100.170, 234.200], ["M9", 100.170, 238.200],
+    ["M9", 132.570, 10.200], ["M9", 132.570, 14.200], ["M9", 132.570, 18.200], ["M9", 132.570, 22.200],
+    ["M9", 137.970, 10.200], ["M9", 137.970, 14.200], ["M9", 137.970, 18.200], ["M9", 137.970, 22.200],
+    ["M9", 143.370, 10.200], ["M9", 143.370, 14.200], ["M9", 143.370, 18.200], ["M9", 143.370, 22.200],
+    ["M9", 132.570, 96.600], ["M9", 132.570, 100.600], ["M9", 132.570, 104.600], ["M9", 132.570, 108.600],
+    ["M9", 137.970, 96.600], ["M9", 137.970, 100.600], ["M9", 137.970, 104.600], ["M9", 137.970, 108.600],
+    ["M9", 143.370, 96.600], ["M9", 143.370, 100.600], ["M9", 143.370, 104.600], ["M9", 143.370, 108.600],
+    ["M9", 132.570, 183.000], ["M9", 132.570, 187.000], ["M9", 132.570, 191.000], ["M9", 132.570, 195.000],
+    ["M9", 137.970, 183.000], ["M9", 137.970, 187.000], ["M9", 137.970, 191.000], ["M9", 137.970, 195.000],
+    ["M9", 143.370, 183.000], ["M9", 143.370, 187.000], ["M9", 143.370, 191.000], ["M9", 143.370, 195.000],
+    ["M9", 132.570, 269.400], ["M9", 132.570, 273.400], ["M9", 132.570, 277.400], ["M9", 132.570, 281.400],
+    ["M9", 137.970, 269.400], ["M9", 137.970, 273.400], ["M9", 137.970, 277.400], ["M9", 137.970, 281.400],
+    ["M9", 143.370, 269.400], ["M9", 143.370, 273.400], ["M9", 143.370, 277.400], ["M9", 143.370, 281.400],
+    ["M9", 175.770, 53.400], ["M9", 175.770, 57.400], ["M9", 175.770, 61.400], ["M9", 175.770, 65.400],
+    ["M9", 181.170, 53.400], ["M9", 181.170, 57.400], ["M9", 181.170, 61.400], ["M9", 181.170, 65.400],
+    ["M9", 186.570, 53.400], ["M9", 186.570, 57.400], ["M9", 186.570, 61.400], ["M9", 186.570, 65.400],
+    ["M9", 175.770, 131.800], ["M9", 175.770, 135.800], ["M9", 175.770, 139.800], ["M9", 175.770, 143.800],
+    ["M9", 181.170, 131.800], ["M9", 181.170, 135.800], ["M9", 181.170, 139.800], ["M9", 181.170, 143.800],
+    ["M9", 186.570, 131.800], ["M9", 186.570, 135.800], ["M9", 186.570, 139.800], ["M9", 186.570, 143.800],
+    ["M9", 218.970, 10.200], ["M9", 218.970, 14.200], ["M9", 218.970, 18.200], ["M9", 218.970, 22.200],
+    ["M9", 224.370, 10.200], ["M9", 224.370, 14.200], ["M9", 224.370, 18.200], ["M9", 224.370, 22.200],
+    ["M9", 229.770, 10.200], ["M9", 229.770, 14.200], ["M9", 229.770, 18.200], ["M9", 229.770, 22.200],
+    ["M9", 218.970, 96.600], ["M9", 218.970, 100.600], ["M9", 218.970, 104.600], ["M9", 218.970, 108.600],
+    ["M9", 224.370, 96.600], ["M9", 224.370, 100.600], ["M9", 224.370, 104.600], ["M9", 224.370, 108.600],
+    ["M9", 229.770, 96.600], ["M9", 229.770, 100.600], ["M9", 229.770, 104.600], ["M9", 229.770, 108.600],
+    ["M9", 262.170, 53.400], ["M9", 262.170, 57.400], ["M9", 262.170, 61.400], ["M9", 262.170, 65.400],
+    ["M9", 267.570, 53.400], ["M9", 267.570, 57.400], ["M9", 267.570, 61.400], ["M9", 267.570, 65.400],
+    ["M9", 272.970, 53.400], ["M9", 272.970, 57.400], ["M9", 272.970, 61.400], ["M9", 272.970, 65.400],
+    ["M9", 262.170, 131.800], ["M9", 262.170, 135.800], ["M9", 262.170, 139.800], ["M9", 262.170, 143.800],
+    ["M9", 267.570, 131.800], ["M9", 267.570, 135.800], ["M9", 267.570, 139.800], ["M9", 267.570, 143.800],
+    ["M9", 272.970, 131.800], ["M9", 272.970, 135.800], ["M9", 272.970, 139.800], ["M9", 272.970, 143.800],
 ]
 # END BUMP POINTS

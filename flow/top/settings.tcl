@@ -65,7 +65,8 @@ set repair_free_ports {scan_en}
 # Repair times the banks' arcs 21% slower than sign-off does (1.27 in place of 1.05): on the
 # views, the worst path out of bank 1 read +9.1 ps, and -60.4 ps in flat timing, most of it in
 # the wire between the bank's output buffer, 68 um inside the bank, and the top's first gate.
-set partition_derate {u_bank* 1.27}
+# The pattern matches the four banks alone: u_bank* also matched 100 of the top's own cells.
+set partition_derate {u_bank? 1.27}
 
 # TIMING
 set modes {func shift mbist}
