@@ -270,3 +270,14 @@ Each run that decided something has a record beside this table. Figures are wors
      - 2 router violations (one short, also in lvs); sign-off drc PASS
      - 59,290 cells synthesized, 9,072.3 um2 of cells, die 291.6 um square (85,031 um2)
      - top_third_pass.rst
+   * - top, denser grid, edge rows, the banks' derate in repair; ECO stopped in its refine pass
+     - top
+     - 70936e6 (14 threads); the first ECO pass's database through fill and GDS in a scratch copy
+     - partial sign-off (ir, slack, electrical, routing, clocks, lvs); flat timing
+     - +2.7 SS (top with views), -28.1 SS flat
+     - 0.0 (top with views), -0.252 flat
+     - -10.9 (FF) with views and flat; shift removal -73.8 (SS), its pass not run
+     - 0 (M7 at 7.9%)
+     - 9 after the detailed route, 16 after the ECO's whole reroute (3 shorts, also in lvs)
+     - 59,296 cells synthesized, die 291.6 um square; static drop VDD 1.57%, VSS 1.18% (limit 2%)
+     - top_fourth_pass.rst

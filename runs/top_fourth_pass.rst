@@ -1,7 +1,7 @@
 Top fourth pass: the static drop, the gap between flat timing and the views, and the edge rows
 =================================================================================================
 
-This pass analysed the four groups of misses that the third pass (runs/top_third_pass.rst) left on the top, changed the flow for each, and rebuilt the top from synthesis with the RTL of c4a9eca. The partition is unchanged: its rebuild at 414fe02 gave the same `8_1_eco.odb` (e2868583) and `final.odb` (fa1a3ff3) as before.
+This pass analysed the four groups of misses that the third pass (runs/top_third_pass.rst) left on the top, changed the flow for each, and rebuilt the top from synthesis up to its ECO with the RTL of c4a9eca, which did not end in the session (see below). The top's stages ran with the flow of 6507661; 70936e6, named below for the scratch runs, adds only the first part of this record to it. The partition is unchanged: its rebuild at 414fe02 gave the same `8_1_eco.odb` (e2868583) and `final.odb` (fa1a3ff3) as before.
 
 Static drop at the banks
 ------------------------
@@ -79,3 +79,94 @@ ECO
 ---
 
 The top's ECO gets a second repair pass, `refine`, after the first pass's whole reroute and before the shift hold pass (flow/eco.tcl, `top_ECO_HOLD_MODES` in flow/top/top.mk). It repairs slew and capacitance, setup and hold on the parasitics of that reroute. In the third pass, that reroute had left 3 setup endpoints at -8.9 ps and 56 slew pins, where the first pass's repair had read +10.3 ps on the route before.
+
+ECO results and where the pass stopped
+--------------------------------------
+
+All figures here are from the flow of 70936e6 at 14 threads (`make top-gds`), in `build/moray_l2c`.
+
+The first pass (repair mode, the banks' derate on; `reports/8_1_eco.rpt`):
+
+::
+
+   pass repair   before: setup -78.4 ps SS, hold -5.0 ps FF     after: setup -78.4 ps SS, hold +5.1 ps FF (estimates)
+                 repair_design: 144 slew misses, 35 cells resized, 95 buffers; setup: 340 cells resized, 2 cloned,
+                 91 pin swaps; 21 hold buffers; 525 cells changed, 118 added
+                 every signal net rerouted from its guides (64,758 nets, 1 h 34 min); 16 violations left
+
+Its setup figure is under the derate: the worst endpoint, `scan_out[44]`, reads +6.2 ps on the plain views at the detailed route, and -78.4 ps under the derate, which adds about 80 ps to bank 3's 403 ps clock-to-output arc.
+
+The refine pass then worked 93 cells (20 slew buffers, 52 cells resized, 6 hold buffers) and rerouted 240 nets of them and the 15 nets of the violations before. Its partial reroute went `5732 ... 899 552 186 123 72 67` over 7 iterations in 35 minutes, much slower than the shift pass's partial reroute in the third pass. It was stopped there, at 06:45, because neither it nor the shift pass after it could end within this session. The build's `8_1_eco.odb` is therefore the first pass's, and the ECO stage has no stamp: the next `make` runs the whole ECO again.
+
+Measurement of the first pass's database
+----------------------------------------
+
+To measure the new grid, the edge rows and the derate on a routed top, a scratch copy of the build took the first pass's `8_1_eco.odb` through fill, the final stage and the GDS (`make top-gds` in a clean clone of 70936e6, with a stamp written for that database). This database is not the flow's result: it lacks the refine and shift passes, so its shift hold and removal are not repaired.
+
+The top's own timing with the partition's views (final stage):
+
+::
+
+   func and mbist   setup +2.7 ps at SS, +114.6 ps at FF      hold +19.3 ps at SS, -10.9 ps at FF
+   shift            setup +868.3 ps at SS                     hold -74.3 ps at SS, -53.8 ps at FF
+
+`signoff run signoff/moray_l2c.toml --only ir,slack,electrical,routing,clocks,lvs -j 10`, on that GDS:
+
+::
+
+   ir          PASS on both rails: VDD 1.57%, VSS 1.18% (limit 2%), worst at the victim buffer's u_data_hi macro
+               (157.8, 128.4) um; the item failing is the pending row, under which nothing fails any more
+   slack       setup passes in every mode (nothing fails under the setup row)
+               hold/func, mbist and shift at FF: -10.9 ps, u_victim_buffer.rdata_q[55] to the u_data_lo macro's wdata_in[55], 1 endpoint
+               removal/shift at SS, TT and FF: -73.8, -60.6 and -52.7 ps, rst_n to u_rst_sync.stage1_q (the shift pass's work)
+   electrical  slew: 82 pins over 0.32 ns at SS (worst 0.370 ns at wire31647/A), 46 at TT, 75 at FF
+   lvs         2 shorts: VDD to _021889_ to net29951, and _004070_ to net29500
+   clocks      PASS, 24 of 24
+
+The 16 router violations, three of them shorts, that the ECO's whole reroute left lie in the spine and the pocket, between x = 184 and 225 um and y = 89 and 136 um, mostly signal wires against VDD or VSS on M3 and M4. They have not been analysed. The refine pass had taken their 15 nets up again when it was stopped. The old spacing under the notch and the old short on the south edge are gone: nothing failed under their pending rows.
+
+The routed picture `runs/moray_l2c_route_fourth.png` is of this scratch final database (`make top-route-image`, flow of 70936e6). M7 (pink) carries the west column's buses over banks 2 and 3, M6 (blue) runs east-west in the spine.
+
+`make flat-timing` in the same scratch copy (both levels' final netlists and SPEF):
+
+::
+
+   func and mbist  SS  setup -28.1 ps (TNS -251.7 ps), mch_data[131] to bank 3's g_sram[4] write data wd_in[8]   hold +19.8 ps
+                   FF  setup +99.3 ps   hold -10.9 ps (the victim buffer's write data, as above)
+   shift           SS  setup +868.3 ps  hold -73.8 ps (rst_n removal)
+                   FF  setup +971.2 ps  hold -52.7 ps
+   boundary skew at SS: bank 0 +2.7, bank 1 +5.1, bank 2 -30.2, bank 3 -6.6 ps (third pass: +8.8, +17.6, -33.9, -4.3)
+
+Flat setup went from -60.4 ps (TNS -58.75 ns) to -28.1 ps (TNS -0.25 ns). No path out of bank 1's result outputs is among the worst any more. The worst path now runs into a bank, from a top register into an SRAM's write data.
+
+Partition
+---------
+
+The partition was not signed off again in this pass. Its databases are byte-identical to the ones that got SIGNOFF PASS in the `make signoff` run at 39666da (`8_1_eco.odb` e2868583, `final.odb` fa1a3ff3), after its rebuild with the flow of 414fe02 (8 threads). The partition's timing views were not rewritten either: `final_fast.spef` and `final_slow.spef` are the same file, and a fast view written from `final_fast.spef` was identical to the one the top reads.
+
+Pending rows
+------------
+
+`signoff/pending` was rewritten for the misses above. The rows for the notch's spacing, the south-edge short, setup and the static drop are gone, since nothing failed under them. The same groups were run again on the same database with the new rows (`signoff run --only routing,lvs,slack,electrical,ir,clocks -j 14`, scratch copy of 70936e6 with these rows). Every miss was matched by a row:
+
+::
+
+   OPEN  electrical   10 of 19 items passed
+   OPEN  lvs          6 of 7 items passed
+   OPEN  routing      4 of 12 items passed
+   OPEN  slack        60 of 66 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PARTIAL moray_l2c (not signed off)
+
+No whole sign-off run of the top was made in this pass, and the top has no `record` row.
+
+Noticed and left
+----------------
+
+- The ECO's whole reroute now leaves 16 violations, where the third pass's left 4. They are all in the spine and the pocket.
+- The refine pass's partial reroute took 5 minutes an iteration from its seventh on. The third pass's shift-pass partial reroute ran in about 25 minutes in all.
+- `make signoff` from an empty build folder now needs about 5 hours for the top alone, more than half of a session.
+- The derate is one factor for every arc of the four banks. The flat gap differs from port to port with the length of the wire behind each output buffer.
+- Bank 2's registers are still clocked 30 ps before the top's. Bank 1's clock pin sees a 230 ps slew from the top's tree, and the views take no account of the clock's slew.
+- The top's own output buffers can stand far from their ports as well: `scan_out[44]`'s buffer drives 63.4 fF through a 304 ps wire.
