@@ -272,7 +272,7 @@ Each run that decided something has a record beside this table. Figures are wors
      - top_third_pass.rst
    * - top, denser grid, edge rows, the banks' derate in repair; ECO stopped in its refine pass
      - top
-     - 70936e6 (14 threads); the first ECO pass's database through fill and GDS in a scratch copy
+     - 6507661 to the ECO (14 threads); the first ECO pass's database through fill and GDS in a scratch clone of 70936e6, the same flow
      - partial sign-off (ir, slack, electrical, routing, clocks, lvs); flat timing
      - +2.7 SS (top with views), -28.1 SS flat
      - 0.0 (top with views), -0.252 flat

@@ -83,7 +83,7 @@ The top's ECO gets a second repair pass, `refine`, after the first pass's whole 
 ECO results and where the pass stopped
 --------------------------------------
 
-All figures here are from the flow of 70936e6 at 14 threads (`make top-gds`), in `build/moray_l2c`.
+All figures here are from the flow of 6507661 at 14 threads (`make top-gds`), in `build/moray_l2c`.
 
 The first pass (repair mode, the banks' derate on; `reports/8_1_eco.rpt`):
 
