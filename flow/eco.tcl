@@ -4,20 +4,23 @@ source flow/macro_obstructions.tcl
 read_corners
 
 # PASSES
-# The first pass repairs setup and hold in the repair mode on the routed database. Each pass
-# that the level's make file names besides (ECO_HOLD_MODES) then runs in a session of its own
-# (FLOW_ECO_MODE), on the database and extracted parasitics of the pass before, since one
-# session holds one mode's constraints. A mode's name gives a hold pass in that mode. The name
-# refine gives a second repair pass, with slew and capacitance, setup and hold: a whole reroute
-# after the first pass moves wires that its repair had timed, and on the top it left 3 setup
+# The first pass repairs setup and hold in the repair mode on the routed database (8_drt) and
+# writes 8_1_eco. Each pass that the level's make file names besides (ECO_HOLD_MODES) then runs
+# in a session of its own (FLOW_ECO_MODE), on the database and extracted parasitics of the pass
+# before (FLOW_ECO_START), and writes a database of its own (FLOW_ECO_OUT), since one session
+# holds one mode's constraints. A mode's name gives a hold pass in that mode. The name refine
+# gives a second repair pass, with slew and capacitance, setup and hold: a whole reroute after
+# the first pass moves wires that its repair had timed, and on the top it left 3 setup
 # endpoints at -8.9 ps and 56 slew pins where the first pass had read +10.3 ps on the route
 # before.
 if {[info exists ::env(FLOW_ECO_MODE)]} {
     set eco_pass $::env(FLOW_ECO_MODE)
-    set start 8_1_eco
+    set start $::env(FLOW_ECO_START)
+    set out $::env(FLOW_ECO_OUT)
 } else {
     set eco_pass repair
     set start 8_drt
+    set out 8_1_eco
 }
 set eco_mode [expr {$eco_pass eq "refine" ? "repair" : $eco_pass}]
 read_db $results/$start.odb
@@ -30,7 +33,7 @@ dont_use_cells
 read_spef -corner slow $results/$start.spef
 read_spef -corner fast $results/$start.spef
 
-set summary [open $reports/8_1_eco.rpt [expr {$eco_pass eq "repair" ? "w" : "a"}]]
+set summary [open $reports/$out.rpt w]
 puts $summary "pass $eco_pass, mode $eco_mode"
 foreach corner {slow fast} {
     puts $summary "before [slack_line setup max $corner]"
@@ -131,7 +134,7 @@ if {$eco_mode eq "repair"} {
 }
 legalize
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/8_1_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${out}_congestion.rpt
 restore_macro_obstructions $lifted
 global_connect
 set added [expr {[llength [$block getInsts]] - $cells_before}]
@@ -148,7 +151,7 @@ set added [expr {[llength [$block getInsts]] - $cells_before}]
 set partial_reroute_cells 100
 set touched [changed_cells $placed_before]
 puts "eco: [llength $touched] cells added or changed"
-set left_nets [violation_nets $reports/[expr {$eco_pass eq "repair" ? "8_drt" : "8_1_eco"}]_violations.rpt]
+set left_nets [violation_nets $reports/${start}_violations.rpt]
 puts $summary "nets in the violations before [llength $left_nets]"
 if {[llength $touched] || [llength $left_nets]} {
     set whole [expr {[llength $touched] > $partial_reroute_cells}]
@@ -173,7 +176,7 @@ if {[llength $touched] || [llength $left_nets]} {
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {
-            detailed_route -output_drc $reports/8_1_eco_violations.rpt -droute_end_iter $route_iterations -verbose 1
+            detailed_route -output_drc $reports/${out}_violations.rpt -droute_end_iter $route_iterations -verbose 1
         } message]
         set output [utl::teeStringEnd]
         if {!$failed} break
@@ -209,16 +212,16 @@ if {[llength $touched] || [llength $left_nets]} {
         puts "eco: DRT-1231 at $name again, padded a site each side, [llength $moved] cells moved, $rerouted nets rerouted (attempt $attempt)"
         puts $summary "DRT-1231 at $name again, [llength $moved] cells moved"
     }
-    set handle [open $reports/8_1_eco_violations.rpt]
+    set handle [open $reports/${out}_violations.rpt]
     set violations [regexp -all -line {^violation type} [read $handle]]
     close $handle
     # As after the detailed route, the database is written with any violations left, and
     # sign-off's drc judges them.
     puts "eco: $violations violations after the reroute"
     puts $summary "route violations $violations"
-} elseif {$eco_pass eq "repair"} {
-    # No reroute: the detailed route's violations stand, and the next pass reads them here.
-    file copy -force $reports/8_drt_violations.rpt $reports/8_1_eco_violations.rpt
+} else {
+    # No reroute: the route's violations stand, and the next pass reads them here.
+    file copy -force $reports/${start}_violations.rpt $reports/${out}_violations.rpt
 }
 
 # SUMMARY
@@ -230,5 +233,4 @@ foreach corner {slow fast} {
 puts $summary "cells added $added"
 close $summary
 
-# A later pass that changed nothing leaves the database as the pass before wrote it.
-if {$eco_pass eq "repair" || [llength $touched] || [llength $left_nets]} { write_db $results/8_1_eco.odb }
+write_db $results/$out.odb

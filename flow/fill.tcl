@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
-read_db $results/8_1_eco.odb
+# The database of the ECO's last pass (FLOW_ECO_LAST, set by the make file)
+read_db $results/$::env(FLOW_ECO_LAST).odb
 
 # FILL
 # Plain fillers only, because decaps added after routing can break spacing to the wires.

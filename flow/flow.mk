@@ -127,20 +127,41 @@ $(1)-route: $(1)-grt
 # mode, and refine a second repair pass (flow/eco.tcl).
 # It is a make variable of the level's make file, not a setting, because the settings file is
 # an input of every stage and a new entry there would rebuild the level from synthesis.
+# The first pass writes 8_1_eco.odb, and pass n of the list after it 8_<n+1>_<name>.odb, each
+# with a stamp of its own, so that a pass reruns only when its own inputs change. Fill starts
+# from the last one, $(1)_ECO_LAST.
 # $(1)_ECO_BYPASS, where a level's make file sets it, says why that level's ECO cannot run yet:
 # the stage then passes the routed database on unchanged and its report says so.
+$(1)_ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/macro_obstructions.tcl $$($(1)_BACK_INPUTS) \
+    $$(call $(1)_SETTING,extra_libs) $$(call $(1)_SETTING,extra_libs_fast) $$(wildcard flow/$(1)/$(1).mk)
+$(1)_ECO_LAST = $$(if $$($(1)_ECO_HOLD_MODES),8_$$(words x $$($(1)_ECO_HOLD_MODES))_$$(lastword $$($(1)_ECO_HOLD_MODES)),8_1_eco)
 $(1)-eco: $(1)-route
-	$$(call flow_stage,$(1),8_1_eco,8_1_eco.odb,$$($(1)_DB)/8_drt.odb flow/extract.tcl flow/eco.tcl flow/macro_obstructions.tcl $$($(1)_BACK_INPUTS) \
-	    $$(call $(1)_SETTING,extra_libs) $$(call $(1)_SETTING,extra_libs_fast) $$(wildcard flow/$(1)/$(1).mk),\
+	$$(call flow_stage,$(1),8_1_eco,8_1_eco.odb,$$($(1)_DB)/8_drt.odb $$($(1)_ECO_INPUTS),\
 	    $$(if $$($(1)_ECO_BYPASS),\
 	        cp $$($(1)_DB)/8_drt.odb $$($(1)_DB)/8_1_eco.odb && echo "mode bypass: $$($(1)_ECO_BYPASS)" > $$($(1)_DB)/reports/8_1_eco.rpt,\
-	        export $$($(1)_BACK_ENV); FLOW_STAGE=8_drt $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl \
-	        $$(foreach mode,$$($(1)_ECO_HOLD_MODES),&& FLOW_STAGE=8_1_eco $(OPENROAD) flow/extract.tcl && FLOW_ECO_MODE=$$(mode) $(OPENROAD) flow/eco.tcl)))
+	        export $$($(1)_BACK_ENV); FLOW_STAGE=8_drt $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl))
 	@cat $$($(1)_DB)/reports/8_1_eco.rpt
+	@start=8_1_eco; number=1; \
+	for pass in $$($(1)_ECO_HOLD_MODES); do \
+	    number=$$$$((number + 1)); out=8_$$$${number}_$$$$pass; \
+	    if $(PYTHON) flow/stamp.py fresh $$($(1)_DB)/$$$$out.stamp $$($(1)_DB)/$$$$out.odb $$($(1)_DB)/$$$$start.odb $$($(1)_ECO_INPUTS); then \
+	        echo "$(1) $$$$out: up to date"; \
+	    else \
+	        echo "$(1) $$$$out: running"; \
+	        rm -f $$($(1)_DB)/$$$$out.stamp; \
+	        export $$($(1)_ENV) $$($(1)_BACK_ENV); \
+	        ( FLOW_STAGE=$$$$start $(OPENROAD) flow/extract.tcl && \
+	          FLOW_ECO_MODE=$$$$pass FLOW_ECO_START=$$$$start FLOW_ECO_OUT=$$$$out $(OPENROAD) flow/eco.tcl ) \
+	            > $$($(1)_DB)/logs/$$$$out.log 2>&1 || { tail -40 $$($(1)_DB)/logs/$$$$out.log; exit 1; }; \
+	        $(PYTHON) flow/stamp.py write $$($(1)_DB)/$$$$out.stamp $$($(1)_DB)/$$$$out.odb; \
+	    fi; \
+	    cat $$($(1)_DB)/reports/$$$$out.rpt; \
+	    start=$$$$out; \
+	done
 
 $(1)-fill: $(1)-eco
-	$$(call flow_stage,$(1),9_fill,9_fill.odb,$$($(1)_DB)/8_1_eco.odb flow/fill.tcl $$($(1)_BACK_INPUTS),\
-	    export $$($(1)_BACK_ENV); $(OPENROAD) flow/fill.tcl)
+	$$(call flow_stage,$(1),9_fill,9_fill.odb,$$($(1)_DB)/$$($(1)_ECO_LAST).odb flow/fill.tcl $$($(1)_BACK_INPUTS),\
+	    export $$($(1)_BACK_ENV) FLOW_ECO_LAST=$$($(1)_ECO_LAST); $(OPENROAD) flow/fill.tcl)
 
 # The database, DEF, netlist and one SPEF a corner, then the routed timing of every mode, each
 # with a stamp of its own.
