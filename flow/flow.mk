@@ -159,8 +159,11 @@ $(1)-eco: $(1)-route
 	    start=$$$$out; \
 	done
 
+# Before the fillers, fill moves the cells at router violations against the supply's via
+# stacks that the ECO's last reroute left, and routes their nets again (flow/route_fix.tcl).
 $(1)-fill: $(1)-eco
-	$$(call flow_stage,$(1),9_fill,9_fill.odb,$$($(1)_DB)/$$($(1)_ECO_LAST).odb flow/fill.tcl $$($(1)_BACK_INPUTS),\
+	$$(call flow_stage,$(1),9_fill,9_fill.odb,$$($(1)_DB)/$$($(1)_ECO_LAST).odb $$($(1)_DB)/reports/$$($(1)_ECO_LAST)_violations.rpt flow/fill.tcl flow/route_fix.tcl \
+	    flow/macro_obstructions.tcl $$($(1)_BACK_INPUTS),\
 	    export $$($(1)_BACK_ENV) FLOW_ECO_LAST=$$($(1)_ECO_LAST); $(OPENROAD) flow/fill.tcl)
 
 # The database, DEF, netlist and one SPEF a corner, then the routed timing of every mode, each
