@@ -1,7 +1,7 @@
 Top fourth pass: the static drop, the gap between flat timing and the views, and the edge rows
 =================================================================================================
 
-This pass analysed the four groups of misses that the third pass (runs/top_third_pass.rst) left on the top, changed the flow for each, and rebuilt the top from synthesis up to its ECO with the RTL of c4a9eca, which did not end in the session (see below). The top's stages ran with the flow of 6507661; 70936e6, named below for the scratch runs, adds only the first part of this record to it. The partition is unchanged: its rebuild at 414fe02 gave the same `8_1_eco.odb` (e2868583) and `final.odb` (fa1a3ff3) as before.
+This pass analysed the four groups of misses that the third pass (runs/top_third_pass.rst) left on the top, changed the flow for each, and rebuilt the top from synthesis up to its ECO with the RTL of c4a9eca. The ECO's later passes, fill, GDS and a whole `make signoff` followed at a857ef7 (see "ECO completed and whole sign-off" below). The top's stages ran with the flow of 6507661; 70936e6, named below for the scratch runs, adds only the first part of this record to it. The partition is unchanged: its rebuild at 414fe02 gave the same `8_1_eco.odb` (e2868583) and `final.odb` (fa1a3ff3) as before.
 
 Static drop at the banks
 ------------------------
@@ -170,3 +170,76 @@ Noticed and left
 - The derate is one factor for every arc of the four banks. The flat gap differs from port to port with the length of the wire behind each output buffer.
 - Bank 2's registers are still clocked 30 ps before the top's. Bank 1's clock pin sees a 230 ps slew from the top's tree, and the views take no account of the clock's slew.
 - The top's own output buffers can stand far from their ports as well: `scan_out[44]`'s buffer drives 63.4 fF through a 304 ps wire.
+
+ECO completed and whole sign-off
+--------------------------------
+
+Commit a857ef7 gives each ECO pass after the first a database and a stamp of its own (`8_2_refine.odb`, `8_3_shift.odb` on the top), and fill starts from the last. Before it, all passes wrote `8_1_eco.odb` in turn under one stamp, so a stopped later pass cost the first pass's whole reroute again. The first pass's code did not change, only the names that it reads and writes. The partition's ECO and fill, rerun with this flow at 8 threads, gave the same `8_1_eco.odb` (e2868583) and `final.odb` (fa1a3ff3). The top's `8_1_eco.odb` (1e9ef012, the first pass at 6507661, whose inputs are unchanged but for `flow/eco.tcl`) was kept, and its stamp written for the new inputs. The top's refine and shift passes then ran at 14 threads:
+
+::
+
+   refine  before: setup -79.5 ps SS (under the banks' derate), hold -10.9 ps FF
+           67 slew misses, 20 buffers; 52 cells resized; 5 hold endpoints, 6 hold buffers; 93 cells changed, 27 added
+           240 nets rerouted, and the 15 nets of the violations before; partial reroute
+           5732 899 552 186 123 72 67 67 4 3 3 2 2 2 2 2 2 2 2 2 2 in about 55 minutes: 2 violations left
+   shift   before: hold -74.5 ps SS, -53.9 ps FF (rst_n removal at the reset synchronizer)
+           2 hold endpoints, 6 hold buffers; 20 cells changed; 36 nets rerouted
+           partial reroute 476 28 26 2 ... 1 in about 20 minutes: 1 violation left
+           after: hold +19.1 ps SS, +5.2 ps FF (estimates)
+
+`make signoff FLOW_THREADS=14` in a clean clone of a857ef7, with `build/` a link to the build folder, found every stage of both levels up to date but the top's fill, final stage and GDS, ran those, and then every check (signoff 1.6d, 09:30 to 10:11, 41 minutes in all: the partition's sign-off 4 minutes, the top's fill, final stage and GDS 5, its sign-off 22, flat timing 7):
+
+::
+
+   PASS  bank-gds, bank-abstract
+   PASS  signoff l2c_tag_bank: SIGNOFF PASS (27 passed; setup +60.8 ps SS, hold +11.7 ps FF, 26.93 mW)
+   PASS  bank-sram-paths, scan-shift-bank
+   PASS  top-gds, top-check-floorplan (0 failures), scan-shift-top (47 chains, 683 shift cycles)
+   FAIL  signoff moray_l2c: SIGNOFF FAIL
+   FAIL  flat-timing
+   PASS  xcheck
+
+The top's final stage, on its own extracted parasitics with the partition's views: func and mbist setup +11.0 ps at SS and +120.6 ps at FF, hold +19.2 ps at SS and +5.2 ps at FF; shift setup +868.3 ps, hold +19.2 and +5.2 ps.
+
+The top's sign-off (`build/signoff/moray_l2c`, 24 groups passed):
+
+::
+
+   failed  routing   1 M3 spacing, _030264_ against VSS at (197.419, 89.370) um; 7 pending rows whose misses are gone
+           lvs       the pending row for the shorts, which are gone
+           slack     the pending rows for hold at FF and the shift removal, which are gone; setup +10.7 ps, hold +5.2 ps
+   open    electrical  slew: 49 pins over 0.32 ns at SS (worst 0.373 ns at wire36566/A), 39 at TT, 48 at FF
+           record    no --record run yet
+   passed  drc (3 of 3), ir (VDD 11.5 mV = 1.64%, VSS 8.9 mV = 1.28%), clocks, corners, crossings, gatesim,
+           grid, macros, parasitics, power, sdc, constrained, exceptions, levels, goals and the rest
+   figures setup_slack_ns=0.010654 hold_slack_ns=0.005183 power_mw=139.3 wire_length_um=8.4715e+05
+           die_area_um2=85031 timed_endpoints=55305
+
+Flat timing (`make flat-timing` in the same run):
+
+::
+
+   func and mbist  SS  setup -28.8 ps (TNS -266.3 ps), mch_data[131] to bank 3's g_sram[4] write data wd_in[8]   hold +19.4 ps
+                   FF  setup +105.2 ps   hold +3.9 ps
+   shift           SS  setup +868.3 ps   hold +19.4 ps;  FF setup +971.3 ps, hold +3.9 ps
+   boundary skew at SS: bank 0 +2.2, bank 1 +4.6, bank 2 -30.9, bank 3 -7.2 ps (FF: +12.4, +14.5, -14.7, +5.9)
+
+Hold and removal now pass at every corner, flat as well. The misses left are the one router violation, the slew pins, flat setup at SS, and the record row.
+
+Where the router violations lay
+-------------------------------
+
+Each of the 11 violations between a signal wire and VDD or VSS that the ECO's reroutes left (16 after the first pass) lay on the M3 or M4 pad of a via stack from the M2 rails to the M5 straps. The stacks stand at every rail under each M5 strap pair, VSS at x = 186.51 + 5.4 k um and VDD 0.192 um east of it, which makes a column about 0.3 um wide every 5.4 um where M3 has no free track and M4 loses one track a rail. The other five markers lay within 2 um of such a column. The placement density there, 0.47 to 0.54 in 10 um windows, is that of the rest of the spine. The last one, `_030264_`, is a two-pin net between an AO22x1 and an OR5x1 in neighbouring rows under a VSS column; its only M3 jog runs beside a pad, and the shift pass's reroute from the same pins gave it back.
+
+The fill stage now starts with a route fix (flow/route_fix.tcl): for each violation between one signal net and a supply, the cell of that net nearest the marker moves along its row to the nearest free place that keeps 0.6 um from the marker, the guides are updated, the nets of the moved cells and of the violations are routed again, and fillers follow. A level with no violation passes through untouched. At cd4723a (`make top-gds FLOW_THREADS=14`, with every stage before fill up to date) it moved `_072433_` (the OR5x1) by 0.918 um and routed 6 nets again; the router went `42 39 32 15 15 0` and left no violation; the fill stage took 22 minutes in all. The top's final stage then read setup +10.8 ps at SS and hold +19.1 ps at SS and +5.2 ps at FF in func and mbist (shift hold the same), against +11.0, +19.2 and +5.2 ps before. The partition's fill, rerun with this stage, wrote the same `9_fill.odb` (fa1a3ff3): it has no violation, so the route fix does nothing there.
+
+Slew
+----
+
+The slew pins over 0.32 ns fall in three groups (func at SS, from the final database and SPEF):
+
+- the top's wires from bank 3's `da_cmd_data` outputs to their first repeaters (`wire36566`, `wire36530`, ...; each net has one load): the partition's output driver, as its view gives it, reaches the repeater with 0.34 to 0.37 ns;
+- the loads of two nets with 43 and 45 loads behind placement buffers (`place27139`, BUFx6f, and `place26400`, BUFx24), 0.33 to 0.35 ns;
+- `mch_data` outputs driven by INVx3 (0.33 ns at the port).
+
+The refine pass's repair_design saw 67 slew misses on the first pass's reroute and buffered them. These are on its buffers' first segments and on nets that the reroute lengthened.
