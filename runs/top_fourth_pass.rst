@@ -243,3 +243,19 @@ The slew pins over 0.32 ns fall in three groups (func at SS, from the final data
 - `mch_data` outputs driven by INVx3 (0.33 ns at the port).
 
 The refine pass's repair_design saw 67 slew misses on the first pass's reroute and buffered them. These are on its buffers' first segments and on nets that the reroute lengthened.
+
+Whole sign-off after the route fix
+----------------------------------
+
+`make signoff FLOW_THREADS=14` in a clean clone of cd4723a, with `build/` linked as before (every stage up to date, the top's fill, final stage and GDS from the route-fix run above), signoff 1.6d, 12:35 to 13:07:
+
+::
+
+   PASS  bank-gds, bank-abstract, signoff l2c_tag_bank: SIGNOFF PASS, bank-sram-paths, scan-shift-bank
+   PASS  top-gds, top-check-floorplan, scan-shift-top
+   FAIL  signoff moray_l2c: SIGNOFF OPEN (27 passed; open: electrical, record)
+   FAIL  flat-timing: func and mbist setup -29.0 ps at SS (TNS -270.9 ps, mch_data[131] to bank 3's SRAM wd_in[8]),
+         +105.2 ps at FF; hold +19.6 ps at SS, +3.9 ps at FF; shift passes; boundary skew -31.0 (bank 2) to +4.5 ps at SS
+   PASS  xcheck
+
+The top's sign-off: routing 6 of 6, lvs 7 of 7, slack 66 of 66 (setup +10.8 ps, hold +5.2 ps), drc, ir and clocks pass. Open, each with its row in `signoff/pending`: slew, with the same 49 pins at SS, 39 at TT and 48 at FF, and the record row, which follows a passing run.
