@@ -281,3 +281,25 @@ Each run that decided something has a record beside this table. Figures are wors
      - 9 after the detailed route, 16 after the ECO's whole reroute (3 shorts, also in lvs)
      - 59,296 cells synthesized, die 291.6 um square; static drop VDD 1.57%, VSS 1.18% (limit 2%)
      - top_fourth_pass.rst
+   * - top, ECO's refine and shift passes finished, make signoff in a clean clone
+     - both
+     - 6507661 (first ECO pass), a857ef7 (refine, shift, fill to sign-off); 14 threads
+     - sign-off (partition SIGNOFF PASS, top SIGNOFF FAIL); flat timing
+     - +11.0 SS (top with views), -28.8 SS flat
+     - 0.0 (top with views), -0.266 flat
+     - +5.2 (FF) with views, +3.9 (FF) flat
+     - 0 (M7 at 7.9%)
+     - 1 (M3 spacing to a VSS via-stack pad); sign-off drc PASS, lvs clean
+     - 59,290 cells synthesized, die 291.6 um square (85,031 um2); static drop VDD 1.64%, VSS 1.28%
+     - top_fourth_pass.rst
+   * - top, route fix in the fill stage, make signoff in a clean clone
+     - both
+     - cd4723a (fill to sign-off, other stages as above); 14 threads
+     - sign-off (partition SIGNOFF PASS, top SIGNOFF OPEN: slew and record); flat timing
+     - +10.8 SS (top with views), -29.0 SS flat
+     - 0.0 (top with views), -0.271 flat
+     - +5.2 (FF) with views, +3.9 (FF) flat
+     - 0 (M7 at 7.9%)
+     - 0; sign-off routing, drc and lvs PASS
+     - as above; picture moray_l2c_route_cd4723a.png
+     - top_fourth_pass.rst

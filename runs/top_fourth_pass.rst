@@ -259,3 +259,8 @@ Whole sign-off after the route fix
    PASS  xcheck
 
 The top's sign-off: routing 6 of 6, lvs 7 of 7, slack 66 of 66 (setup +10.8 ps, hold +5.2 ps), drc, ir and clocks pass. Open, each with its row in `signoff/pending`: slew, with the same 49 pins at SS, 39 at TT and 48 at FF, and the record row, which follows a passing run.
+
+The routed picture of this final database is `runs/moray_l2c_route_cd4723a.png` (`make top-route-image` at cd4723a, renamed from `runs/moray_l2c_route.png`, which stays the picture of 39666da).
+
+.. image:: moray_l2c_route_cd4723a.png
+   :width: 300
