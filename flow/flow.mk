@@ -104,7 +104,7 @@ $(1)_START_TARGET ?= $(1)-place
 $(1)_BACK_ENV = $$($(1)_ENV) FLOW_BACKEND=$($(1)_BACKEND)
 $(1)_BACK_INPUTS = flow/corners.tcl $(FLOW_COMMON) $($(1)_SETTINGS) $($(1)_BACKEND) $$($(1)_SDC)
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-fill $(1)-final $(1)-gds $(1)-abstract $(1)-route-image
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-slew $(1)-fill $(1)-final $(1)-gds $(1)-abstract $(1)-route-image
 
 $(1)-cts: $$($(1)_START_TARGET)
 	$$(call flow_stage,$(1),6_cts,6_cts.odb,$$($(1)_DB)/$$($(1)_START).odb flow/cts.tcl $$($(1)_BACK_INPUTS),\
@@ -159,12 +159,27 @@ $(1)-eco: $(1)-route
 	    start=$$$$out; \
 	done
 
+# Slew fix on the extracted parasitics of the ECO's last database (flow/slew_fix.tcl), with
+# the level's own slew limits where flow/LEVEL/slew_limits.tcl exists. A level with no pin
+# over a limit passes through unchanged. It is not in the chain: fill starts from it only with
+# FLOW_SLEW_FIX=1 on make's command line, because both runs of it on the top made the top's
+# setup and flat timing worse than without it (runs/top_fourth_pass.rst, section "Slew fix").
+$(1)_SLEW_LIMITS = $$(wildcard flow/$(1)/slew_limits.tcl)
+$(1)-slew: $(1)-eco
+	$$(call flow_stage,$(1),9_0_slew,9_0_slew.odb,$$($(1)_DB)/$$($(1)_ECO_LAST).odb $$($(1)_DB)/reports/$$($(1)_ECO_LAST)_violations.rpt \
+	    flow/extract.tcl flow/slew_fix.tcl flow/reroute.tcl flow/macro_obstructions.tcl $$($(1)_SLEW_LIMITS) $$($(1)_BACK_INPUTS) \
+	    $$(call $(1)_SETTING,extra_libs) $$(call $(1)_SETTING,extra_libs_fast),\
+	    export $$($(1)_BACK_ENV) FLOW_ECO_LAST=$$($(1)_ECO_LAST) FLOW_SLEW_LIMITS=$$($(1)_SLEW_LIMITS); \
+	    FLOW_STAGE=$$($(1)_ECO_LAST) $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/slew_fix.tcl)
+	@cat $$($(1)_DB)/reports/9_0_slew.rpt
+
 # Before the fillers, fill moves the cells at router violations against the supply's via
-# stacks that the ECO's last reroute left, and routes their nets again (flow/route_fix.tcl).
-$(1)-fill: $(1)-eco
-	$$(call flow_stage,$(1),9_fill,9_fill.odb,$$($(1)_DB)/$$($(1)_ECO_LAST).odb $$($(1)_DB)/reports/$$($(1)_ECO_LAST)_violations.rpt flow/fill.tcl flow/route_fix.tcl \
-	    flow/macro_obstructions.tcl $$($(1)_BACK_INPUTS),\
-	    export $$($(1)_BACK_ENV) FLOW_ECO_LAST=$$($(1)_ECO_LAST); $(OPENROAD) flow/fill.tcl)
+# stacks that the last reroute left, and routes their nets again (flow/route_fix.tcl).
+$(1)_FILL_START = $$(if $$(filter 1,$$(FLOW_SLEW_FIX)),9_0_slew,$$($(1)_ECO_LAST))
+$(1)-fill: $$(if $$(filter 1,$$(FLOW_SLEW_FIX)),$(1)-slew,$(1)-eco)
+	$$(call flow_stage,$(1),9_fill,9_fill.odb,$$($(1)_DB)/$$($(1)_FILL_START).odb $$($(1)_DB)/reports/$$($(1)_FILL_START)_violations.rpt flow/fill.tcl flow/route_fix.tcl \
+	    flow/reroute.tcl flow/macro_obstructions.tcl $$($(1)_BACK_INPUTS),\
+	    export $$($(1)_BACK_ENV) FLOW_FILL_START=$$($(1)_FILL_START); $(OPENROAD) flow/fill.tcl)
 
 # The database, DEF, netlist and one SPEF a corner, then the routed timing of every mode, each
 # with a stamp of its own.

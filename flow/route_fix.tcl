@@ -1,6 +1,7 @@
 # ROUTER VIOLATIONS AT THE SUPPLY VIA STACKS
-# Sourced by the fill stage on the ECO's last database, before the fillers, with the report of
-# the violations that its last reroute left.
+# Sourced by the fill stage on the database it starts from, before the fillers, with the
+# report of the violations that its last reroute left. It uses the procedures of
+# flow/reroute.tcl.
 #
 # On the top, every violation that the ECO's reroutes kept between a signal wire and VDD or
 # VSS lay on the M3 and M4 pads of the via stacks from the M2 rails to the M5 straps, which
@@ -34,14 +35,6 @@ proc read_route_violations {path} {
         lappend found [list [string trim $type] $layer $nets [list $x0 $y0 $x1 $y1]]
     }
     return $found
-}
-
-proc find_net {name} {
-    set block [ord::get_db_block]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
-    if {$net eq "NULL"} { error "route_fix: no net $name" }
-    return $net
 }
 
 # The cells (database objects) that overlap the given row band, as {xmin xmax inst}.
@@ -99,11 +92,11 @@ proc move_off_marker {inst marker} {
 }
 
 proc fix_supply_violations {report out_report} {
-    global route_iterations
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set violations [read_route_violations $report]
     puts "route_fix: [llength $violations] violations in $report"
+    if {![llength $violations]} return
     set moves {}
     set signal_nets {}
     foreach violation $violations {
@@ -128,7 +121,6 @@ proc fix_supply_violations {report out_report} {
         if {$nearest eq "NULL"} { error "route_fix: no cell on [[lindex $signal 0] getName]" }
         lappend moves [list $nearest $marker]
     }
-    if {![llength $violations]} return
     if {![llength $moves]} {
         puts "route_fix: no violation against a supply; the signal nets are routed again"
     }
@@ -153,20 +145,7 @@ proc fix_supply_violations {report out_report} {
     global_connect
 
     # The nets of the moved cells and of the violations lose their wires and keep their guides.
-    foreach name $moved {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set signal_nets [$net getName] $net }
-        }
-    }
-    foreach net [dict values $signal_nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+    set signal_nets [dict merge $signal_nets [cell_nets $moved]]
     puts "route_fix: [dict size $signal_nets] nets routed again: [dict keys $signal_nets]"
-    detailed_route -output_drc $out_report -droute_end_iter $route_iterations -verbose 1
-    set handle [open $out_report]
-    set left [regexp -all -line {^violation type} [read $handle]]
-    close $handle
-    puts "route_fix: $left violations after the reroute"
+    puts "route_fix: [reroute_nets $signal_nets $out_report] violations after the reroute"
 }

@@ -264,3 +264,44 @@ The routed picture of this final database is `runs/moray_l2c_route_cd4723a.png` 
 
 .. image:: moray_l2c_route_cd4723a.png
    :width: 300
+
+Slew fix
+--------
+
+This section reads the final database of cd4723a with its SPEF and the partition's views (one OpenROAD session, func, SS), and then records two runs of a new stage, the slew fix (flow/slew_fix.tcl, `make top-slew`), at 14 threads. Neither run was adopted: fill still starts from the ECO's last database, and starts from the slew fix only with `FLOW_SLEW_FIX=1`.
+
+What lies behind the misses at cd4723a:
+
+- **Flat setup into the banks.** The partition's timing views give each input pin one setup value (a scalar), taken with a sharp edge at the pin, so the top's timing on the views does not see what a slow edge at a bank's input costs inside the bank. The top reached 99 of the banks' input pins with more than 300 ps at SS and 65 more with over 200 ps; the views carry no limit, so neither the flow's repair nor sign-off's slew check sees these pins. The worst flat path, `mch_data[131]` into bank 3's SRAM, had a BUFx3 (`place29003`) driving 230 um of wire (54 fF) to `u_bank3/mch_data[11]`, which arrived with 717 ps; flat timing put 239 ps on that wire and 157 ps on the bank's input buffer behind it.
+- **Ports.** `scan_out[44]` reached its port with 895 ps, 297 ps of wire beyond its output buffer `output989`, and flat timing reads that path at -18.6 ps. Ports carry no limit either.
+- **Slew, bank 3's `da_cmd_data`.** Bank 3 is mirrored (MX), so these outputs sit at its north-east corner (x = 139.9 um, y = 283 um), facing the notch. The banks' column is a hard placement blockage (0.43 to 145.8 um by 129.6 to 291.6 um), so the nearest row is 141 um south, and the first repeater of each net stands there, at the end of 141 um of M3. This cannot be mended on the routed top. It needs rows in the channel east of banks 2 and 3, or these pins on another edge of the partition, and either means a rebuild.
+- **Slew, two nets of 45 and 32 loads** behind the BUFx24 cells `place26400` and `place26410`. Their drivers switch in 26 ps, but the routes run about 200 um over M2 to M4 inside a box of 31 by 37 um, and the far loads see up to 0.36 ns.
+
+The stage reads the ECO's last database with the SPEF that it extracts. It then:
+
+1. limits the partitions' input pins (in run-time copies of the views) and the top's ports (`set_max_transition`) to the bounds in flow/top/slew_limits.tcl;
+2. runs repair_design with a margin;
+3. in the second run, also runs repair_timing;
+4. legalizes the changed cells, and routes again only the nets of those cells and of the violations left before.
+
+A level with no pin over a limit passes through. The partition did so, and its fill and final databases stayed byte-identical (fa1a3ff3).
+
+::
+
+   run  bounds   margin  repair_timing  changed cells  reroute              final stage (func)              flat timing, func SS
+   1    150 ps   20%     no             708 (566 buf)  1172 nets, 36 min,   setup -37.3 ps SS, 32 slew pins  -55.3 ps, TNS -1006.3 ps
+                                                       0 violations
+   2    250 ps   30%     yes            1063 (707 buf) 1939 nets, 49 min,   setup -2.8 ps SS, 29 slew pins   -32.7 ps, TNS -855.0 ps
+                                                       0 violations
+
+   cd4723a, without the stage: final stage setup +10.8 ps SS; sign-off 49 slew pins at SS; flat -29.0 ps, TNS -270.9 ps
+
+The slew pin counts are those of the final stage's own report; at cd4723a sign-off's count was 49 at SS. In run 1 the net into `u_bank3/mch_data[11]` came out as 30 um of M4 from a new repeater (read from its database), and `mch_data[131]`'s path left the top of flat timing's list. Its worst path became `scan_in[28]` into bank 1: there a BUFx2 (`wire37126`) that repair_design added before `u_bank1/scan_in[5]`, for a pin at 144 ps, cost 47 ps. How many bank input pins stayed over their bound after the routes was not counted.
+
+In run 2, repair_timing found 23 endpoints but only swapped the pins of 51 cells. Under the repair mode's derate of 1.27 on the banks' arcs it stood at -73.4 ps, on `scan_out[44]`, before and after. In both runs `scan_out[44]` kept its 300 ps of wire to the port. The two nets of 45 and 32 loads were also left. repair_design times nets on placement estimates, and it reported no miss left on them ("Remaining 0"), so the routed wires are longer than it estimates. This is inferred from its report and was not traced net by net. The remaining pins are the `da_cmd_data` repeaters, which no repair on the routed top can reach (see above).
+
+Both runs made the top's own setup and flat timing worse than without the stage, so the flow keeps fill on the ECO's last database. The database of cd4723a was rebuilt from that (`make top-gds` after the runs). The stage stays in the flow as a target of its own, with its limits, for the next rebuild. What that rebuild needs:
+
+- rows in the channel east of banks 2 and 3, or the `da_cmd_data` pins moved;
+- bank input pin and port limits from the first repair on;
+- a timing view whose input setup follows the slew at the pin.
