@@ -303,3 +303,25 @@ Each run that decided something has a record beside this table. Figures are wors
      - 0; sign-off routing, drc and lvs PASS
      - as above; picture moray_l2c_route_cd4723a.png
      - top_fourth_pass.rst
+   * - top, slew fix after the ECO, run 1 (bounds 150 ps, margin 20%, no timing repair); not adopted
+     - top
+     - uncommitted forerunner of be2c1de's slew_fix.tcl (no repair_timing, bounds 150 ps, margin 20%), fill from its database; ECO databases of a857ef7; 14 threads
+     - final stage; flat timing
+     - -37.3 SS (top with views), -55.3 SS flat
+     - -0.037 (top with views), -1.006 flat
+     - +5.1 (FF) with views, +3.8 (FF) flat
+     - not read
+     - 0 after its reroute
+     - not read (32 slew pins in the final stage's report)
+     - top_fourth_pass.rst
+   * - top, slew fix after the ECO, run 2 (bounds 250 ps, margin 30%, repair_timing); not adopted
+     - top
+     - slew_fix.tcl and slew_limits.tcl of be2c1de, fill from 9_0_slew as make top-final FLOW_SLEW_FIX=1 does; 14 threads
+     - final stage; flat timing
+     - -2.8 SS (top with views), -32.7 SS flat
+     - -0.003 (top with views), -0.855 flat
+     - +4.1 (FF) with views, +3.8 (FF) flat
+     - not read
+     - 0 after its reroute
+     - not read (29 slew pins in the final stage's report)
+     - top_fourth_pass.rst

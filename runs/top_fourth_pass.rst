@@ -300,7 +300,7 @@ The slew pin counts are those of the final stage's own report; at cd4723a sign-o
 
 In run 2, repair_timing found 23 endpoints but only swapped the pins of 51 cells. Under the repair mode's derate of 1.27 on the banks' arcs it stood at -73.4 ps, on `scan_out[44]`, before and after. In both runs `scan_out[44]` kept its 300 ps of wire to the port. The two nets of 45 and 32 loads were also left. repair_design times nets on placement estimates, and it reported no miss left on them ("Remaining 0"), so the routed wires are longer than it estimates. This is inferred from its report and was not traced net by net. The remaining pins are the `da_cmd_data` repeaters, which no repair on the routed top can reach (see above).
 
-Both runs made the top's own setup and flat timing worse than without the stage, so the flow keeps fill on the ECO's last database. The database of cd4723a was rebuilt from that (`make top-gds` after the runs). The stage stays in the flow as a target of its own, with its limits, for the next rebuild. What that rebuild needs:
+Both runs made the top's own setup and flat timing worse than without the stage, so the flow keeps fill on the ECO's last database. The database of cd4723a was rebuilt from that: `make bank-final` and `make top-gds FLOW_THREADS=14` at be2c1de reran both levels' fill, whose scripts had changed, and the final stages. The partition's `final.odb` stayed fa1a3ff3. On the top, the route fix moved the same OR5x1 by 0.918 um and left 0 violations. The top's GDS stage then found its inputs, the final database and DEF, unchanged by content. The final stage read func setup +10.8 ps at SS and hold +19.1 and +5.2 ps, as at cd4723a, and `make flat-timing` read -29.0 ps at SS (TNS -270.9 ps) and +105.2 ps at FF, also as at cd4723a. The stage stays in the flow as a target of its own, with its limits, for the next rebuild. What that rebuild needs:
 
 - rows in the channel east of banks 2 and 3, or the `da_cmd_data` pins moved;
 - bank input pin and port limits from the first repair on;
