@@ -1,7 +1,7 @@
 # SLEW FIX ON THE ROUTED DATABASE
-# A stage between the ECO's last pass and fill: repair_design and then repair_timing on the
-# extracted parasitics of the ECO's last database, the moved and new cells placed, and only
-# their nets routed again.
+# A stage after the ECO's last pass (make LEVEL-slew), which fill starts from only with
+# FLOW_SLEW_FIX=1: repair_design and then repair_timing on the extracted parasitics of the
+# ECO's last database, the moved and new cells placed, and only their nets routed again.
 #
 # The ECO's repair passes time the nets that they change on placement estimates, and the
 # router then lays some of them longer: on the top, the make signoff run at cd4723a read 49
@@ -26,7 +26,7 @@ source flow/reroute.tcl
 
 set start $::env(FLOW_ECO_LAST)
 # repair_design times the nets on placement estimates, which the routed wires exceeded: with a
-# margin of 20% it left 33 pins over the limit at SS on the final parasitics, among them two
+# margin of 20% it left 32 pins over the limit at SS on the final parasitics, among them two
 # nets of 45 and 32 loads behind BUFx24 cells whose routes ran about 200 um over M2 to M4.
 set slew_margin 30
 
@@ -81,15 +81,16 @@ if {[info exists port_slew]} {
     puts "slew_fix: [llength $ports] ports limited to $port_slew ps"
 }
 
-proc slew_line {label} {
-    return "$label pins over a slew limit [sta::max_slew_violation_count]"
+proc slew_line {label count} {
+    return "$label pins over a slew limit $count"
 }
 
 set summary [open $reports/9_0_slew.rpt w]
-puts $summary [slew_line before]
+set over [sta::max_slew_violation_count]
+puts $summary [slew_line before $over]
 # A level with no pin over a limit keeps the ECO's database as it is, byte for byte, so that
 # the stages after it stay up to date.
-if {[sta::max_slew_violation_count] == 0} {
+if {$over == 0} {
     puts $summary "no pin over a slew limit: the database of $start passes unchanged"
     close $summary
     puts [exec cat $reports/9_0_slew.rpt]
@@ -125,7 +126,7 @@ foreach name [route_violation_nets $reports/${start}_violations.rpt] { dict set 
 puts $summary "route violations [reroute_nets $nets $reports/9_0_slew_violations.rpt]"
 
 # On estimates for the changed nets; the final report, after extraction, counts.
-puts $summary [slew_line after]
+puts $summary [slew_line after [sta::max_slew_violation_count]]
 foreach corner {slow fast} { puts $summary "after [slack_line setup max $corner]"; puts $summary "after [slack_line hold min $corner]" }
 close $summary
 puts [exec cat $reports/9_0_slew.rpt]
