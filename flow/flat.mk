@@ -83,3 +83,14 @@ flat-timing-bad: $(FLAT_INPUTS)
 	    echo "flat-timing-bad: the bank without parasitics failed for another reason"; exit 1; \
 	fi
 	@echo "flat-timing-bad: the bank without parasitics was caught"
+
+# SIZES FOR THE TOP'S SLEW FIX
+# From flat timing of func at SS on the final netlists without that stage's edits (build the top
+# with SLEW_FIX_LEVELS= first). The list is committed with its generator and named in
+# flow/top/slew_eco.tcl.
+FLAT_SIZING_OUT ?= flow/top/flat_sizes.txt
+.PHONY: flat-sizing
+flat-sizing:
+	@mkdir -p $(FLAT_OUT)
+	$(call flat_run,func,SS,sizing,FLAT_HOOK=scripts/flat_sizing.tcl FLAT_SIZING_OUT=$(FLAT_SIZING_OUT))
+	@grep "^flat_sizing" $(FLAT_OUT)/sizing.log

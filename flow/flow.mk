@@ -160,23 +160,27 @@ $(1)-eco: $(1)-route
 	done
 
 # Slew fix on the extracted parasitics of the ECO's last database (flow/slew_fix.tcl), with
-# the level's own slew limits where flow/LEVEL/slew_limits.tcl exists. A level with no pin
-# over a limit passes through unchanged. It is not in the chain: fill starts from it only with
-# FLOW_SLEW_FIX=1 on make's command line, because both runs of it on the top made the top's
-# setup and flat timing worse than without it (runs/top_fourth_pass.rst, section "Slew fix").
-$(1)_SLEW_LIMITS = $$(wildcard flow/$(1)/slew_limits.tcl)
+# the level's own file flow/LEVEL/slew_eco.tcl: sizes from flat timing, larger drivers, split
+# high-fanout nets and guides on higher layers for long nets that a partition drives, with only
+# the changed nets routed again. Fill starts from it on the levels named in SLEW_FIX_LEVELS
+# (the top's). Setting SLEW_FIX_LEVELS empty on make's command line builds a level without it,
+# as the flat sizing list needs (flow/flat.mk).
+SLEW_FIX_LEVELS ?= top
+$(1)_SLEW_ECO = $$(wildcard flow/$(1)/slew_eco.tcl)
 $(1)-slew: $(1)-eco
+	$$(if $$($(1)_SLEW_ECO),,$$(error $(1)-slew: flow/$(1)/slew_eco.tcl does not exist))
 	$$(call flow_stage,$(1),9_0_slew,9_0_slew.odb,$$($(1)_DB)/$$($(1)_ECO_LAST).odb $$($(1)_DB)/reports/$$($(1)_ECO_LAST)_violations.rpt \
-	    flow/extract.tcl flow/slew_fix.tcl flow/reroute.tcl flow/macro_obstructions.tcl $$($(1)_SLEW_LIMITS) $$($(1)_BACK_INPUTS) \
+	    flow/extract.tcl flow/slew_fix.tcl flow/reroute.tcl flow/macro_obstructions.tcl $$($(1)_SLEW_ECO) \
+	    $$(if $$($(1)_SLEW_ECO),$$(shell sed -n 's/^set slew_sizes //p' $$($(1)_SLEW_ECO))) $$($(1)_BACK_INPUTS) \
 	    $$(call $(1)_SETTING,extra_libs) $$(call $(1)_SETTING,extra_libs_fast),\
-	    export $$($(1)_BACK_ENV) FLOW_ECO_LAST=$$($(1)_ECO_LAST) FLOW_SLEW_LIMITS=$$($(1)_SLEW_LIMITS); \
+	    export $$($(1)_BACK_ENV) FLOW_ECO_LAST=$$($(1)_ECO_LAST) FLOW_SLEW_ECO=$$($(1)_SLEW_ECO); \
 	    FLOW_STAGE=$$($(1)_ECO_LAST) $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/slew_fix.tcl)
 	@cat $$($(1)_DB)/reports/9_0_slew.rpt
 
 # Before the fillers, fill moves the cells at router violations against the supply's via
 # stacks that the last reroute left, and routes their nets again (flow/route_fix.tcl).
-$(1)_FILL_START = $$(if $$(filter 1,$$(FLOW_SLEW_FIX)),9_0_slew,$$($(1)_ECO_LAST))
-$(1)-fill: $$(if $$(filter 1,$$(FLOW_SLEW_FIX)),$(1)-slew,$(1)-eco)
+$(1)_FILL_START = $$(if $$(filter $(1),$$(SLEW_FIX_LEVELS)),9_0_slew,$$($(1)_ECO_LAST))
+$(1)-fill: $$(if $$(filter $(1),$$(SLEW_FIX_LEVELS)),$(1)-slew,$(1)-eco)
 	$$(call flow_stage,$(1),9_fill,9_fill.odb,$$($(1)_DB)/$$($(1)_FILL_START).odb $$($(1)_DB)/reports/$$($(1)_FILL_START)_violations.rpt flow/fill.tcl flow/route_fix.tcl \
 	    flow/reroute.tcl flow/macro_obstructions.tcl $$($(1)_BACK_INPUTS),\
 	    export $$($(1)_BACK_ENV) FLOW_FILL_START=$$($(1)_FILL_START); $(OPENROAD) flow/fill.tcl)

@@ -1,64 +1,45 @@
-# SLEW FIX ON THE ROUTED DATABASE
-# A stage after the ECO's last pass (make LEVEL-slew), which fill starts from only with
-# FLOW_SLEW_FIX=1: repair_design and then repair_timing on the extracted parasitics of the
-# ECO's last database, the moved and new cells placed, and only their nets routed again.
+# SLEW AND FLAT-TIMING FIXES ON THE ROUTED DATABASE
+# A stage after the ECO's last pass (make LEVEL-slew, 9_0_slew), which fill starts from on the
+# levels that flow.mk names in SLEW_FIX_LEVELS. It works on the extracted parasitics of the
+# ECO's last database and changes only what it names:
+# 1. sizes from flat timing: a list of cells and masters (slew_sizes in the level's file),
+#    written by scripts/flat_sizing.tcl from flat timing across the hierarchy, which the level
+#    alone cannot see: the partitions' timing views give each input one setup value, taken with
+#    a sharp edge at the pin, so a slow edge there costs time that only flat timing shows;
+# 2. every pin over the slew target (the library's limit less slew_margin percent), by kind:
+#    - a driver of the level's own: the next larger size of the same cell and threshold voltage;
+#    - a load on a net of split_min_loads or more loads: the loads are split into clusters of
+#      about split_cluster_loads by location, each behind a split_buffer at its centre, where
+#      the net's driver has split_min_slack of setup slack; the net is promoted (below) where not;
+#    - a load on a net that a partition drives, which the level cannot size: the net's long
+#      straight guides move up to promote_vertical or promote_horizontal, with a via stack at
+#      each end, so that its wire has a third of the resistance;
+#    - a load on a net of fewer loads: its driver as for a driver;
+# 3. the nets named in promote_nets, promoted as above.
+# The cells changed are placed, their nets routed globally, and only those nets and the
+# promoted ones lose their wires and are routed again (flow/reroute.tcl). With FLOW_SLEW_DRY=1
+# the stage stops before the detailed route and writes only its report, to try a file of
+# settings in a few minutes.
 #
-# The ECO's repair passes time the nets that they change on placement estimates, and the
-# router then lays some of them longer: on the top, the make signoff run at cd4723a read 49
-# pins over the library's 320 ps at SS, most of them on repeaters that the refine pass had
-# just added.
-#
-# Two limits that the library does not carry come in here, from the level's own file of
-# slew limits (FLOW_SLEW_LIMITS, flow/LEVEL/slew_limits.tcl where it exists), in ps at SS:
-# - partition_pin_slew, on the input pins of the hardened partitions. Their timing views
-#   give each input one setup value, taken with a sharp edge at the pin, so a slow edge there
-#   costs time that the top's timing does not see. Flat timing at cd4723a read -29.0 ps from
-#   mch_data[131] into bank 3, whose pin the top reached with 717 ps over 230 um of wire from
-#   a BUFx3, where the top on the views read the path as met.
-# - port_slew, on the level's own ports but the clocks'. At cd4723a scan_out[44] reached its
-#   port with 895 ps after 297 ps of wire beyond its output buffer (flat timing -18.6 ps).
-# The views are read here from copies with the limit on each input pin but the clock's; the
-# stage writes nothing back to them.
+# The generic repair that this replaces (repair_design with limits on the partitions' inputs
+# and on the ports, then repair_timing) left 29 and 32 pins over the limit and made setup worse
+# in both runs: it judged the routed nets on placement estimates, and its buffers on paths into
+# the partitions cost flat timing up to 47 ps (runs/top_fourth_pass.rst, section "Slew fix").
 source flow/common.tcl
 source flow/corners.tcl
 source flow/macro_obstructions.tcl
 source flow/reroute.tcl
 
 set start $::env(FLOW_ECO_LAST)
-# repair_design times the nets on placement estimates, which the routed wires exceeded: with a
-# margin of 20% it left 32 pins over the limit at SS on the final parasitics, among them two
-# nets of 45 and 32 loads behind BUFx24 cells whose routes ran about 200 um over M2 to M4.
-set slew_margin 30
-
-proc limited_view {path limit dir} {
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    set count [regsub -all {(\n\s*)direction : input;(?!\s*clock : true;)} $text \
-        "\\1direction : input;\\1max_transition : $limit;" text]
-    if {!$count} { error "slew_fix: no input pin in $path" }
-    set copy $dir/[file tail $path]
-    set handle [open $copy w]
-    puts -nonewline $handle $text
-    close $handle
-    puts "slew_fix: $count input pins of [file tail $path] limited to $limit ps"
-    return $copy
+if {![info exists ::env(FLOW_SLEW_ECO)] || ![file readable $::env(FLOW_SLEW_ECO)]} {
+    error "slew_fix: FLOW_SLEW_ECO names no readable file"
 }
-
-if {[info exists ::env(FLOW_SLEW_LIMITS)] && $::env(FLOW_SLEW_LIMITS) ne ""} { source $::env(FLOW_SLEW_LIMITS) }
-
-if {[info exists partition_pin_slew] && [llength $extra_libs]} {
-    set views $results/slew_views
-    file mkdir $views
-    set copies {}
-    foreach path $extra_libs { lappend copies [limited_view $path $partition_pin_slew $views] }
-    set extra_libs $copies
-    if {[info exists extra_libs_fast]} {
-        set copies {}
-        foreach path $extra_libs_fast { lappend copies [limited_view $path $partition_pin_slew $views] }
-        set extra_libs_fast $copies
-    }
+source $::env(FLOW_SLEW_ECO)
+foreach name {slew_limit slew_margin slew_sizes split_min_loads split_cluster_loads split_buffer split_min_slack
+              promote_vertical promote_horizontal promote_min_length promote_nets} {
+    if {![info exists $name]} { error "slew_fix: $::env(FLOW_SLEW_ECO) sets no $name" }
 }
+set target [expr {$slew_limit * (100.0 - $slew_margin) / 100.0}]
 
 read_corners
 read_db $results/$start.odb
@@ -67,67 +48,296 @@ read_built_mode repair
 dont_use_cells
 read_spef -corner slow $results/$start.spef
 read_spef -corner fast $results/$start.spef
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set micron [$block getDbUnitsPerMicron]
 
-if {[info exists port_slew]} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
-    }
-    set ports {}
-    foreach port [concat [all_inputs] [all_outputs]] {
-        if {[get_full_name $port] ni $clock_ports} { lappend ports $port }
-    }
-    set_max_transition $port_slew $ports
-    puts "slew_fix: [llength $ports] ports limited to $port_slew ps"
+proc ps {seconds} { return [format %.1f [sta::time_sta_ui $seconds]] }
+proc sta_name {name} { return [string map {\[ \\[ \] \\]} $name] }
+# A pin by the name that a report gives: a bus bit of a partition reads as it stands, a register
+# named after a bus bit only with its brackets escaped.
+proc find_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_pins -quiet [sta_name $name]] }
+    if {$pin eq ""} { error "slew_fix: no pin $name" }
+    return $pin
 }
+proc is_partition {inst} { return [[[sta::sta_to_db_inst $inst] getMaster] isBlock] }
 
-proc slew_line {label count} {
-    return "$label pins over a slew limit $count"
+# The pins over the target at either corner, but the partitions' own pins and the ports, which
+# the library does not limit.
+set_max_transition $target [current_design]
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        if {[string first / $name] < 0} continue
+        set pin [find_pin $name]
+        if {[is_partition [get_cells -of_objects $pin]]} continue
+        lappend pins $name
+    }
+    return [lsort -unique $pins]
 }
 
 set summary [open $reports/9_0_slew.rpt w]
-set over [sta::max_slew_violation_count]
-puts $summary [slew_line before $over]
-# A level with no pin over a limit keeps the ECO's database as it is, byte for byte, so that
-# the stages after it stay up to date.
-if {$over == 0} {
-    puts $summary "no pin over a slew limit: the database of $start passes unchanged"
-    close $summary
-    puts [exec cat $reports/9_0_slew.rpt]
-    file copy -force $reports/${start}_violations.rpt $reports/9_0_slew_violations.rpt
-    file copy -force $results/$start.odb $results/9_0_slew.odb
-    exit
-}
+set before [slew_violators]
+puts $summary "target [format %.0f $target] ps ($slew_limit ps less $slew_margin%), pins over it before [llength $before]"
 foreach corner {slow fast} { puts $summary "before [slack_line setup max $corner]"; puts $summary "before [slack_line hold min $corner]" }
-report_check_types -max_slew -violators -scenes slow > $reports/9_0_slew_before.rpt
+report_check_types -max_slew -violators > $reports/9_0_slew_before.rpt
 
-set block [ord::get_db_block]
 set placed_before [placement_signature]
 set lifted [lift_macro_obstructions]
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-# The buffers that repair_design adds are blind to timing: with the limits alone, flat timing
-# fell from -29.0 to -55.3 ps at SS, where a BUFx2 before a bank's scan input cost 47 ps.
-# So setup and hold are repaired after them, as in the ECO's repair passes.
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -max_buffer_percent 10 -repair_tns 100
+
+# 1. SIZES FROM FLAT TIMING
+# Each line: cell, its master in the database that the list was written from, and the new one.
+set applied 0
+if {$slew_sizes ne ""} {
+    set handle [open $slew_sizes]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {[llength $line] != 3} { error "slew_fix: $slew_sizes: cannot read '$line'" }
+        lassign $line name from to
+        set inst [get_cells -quiet [sta_name $name]]
+        if {$inst eq ""} { error "slew_fix: $slew_sizes names $name, which $start does not have" }
+        if {[get_property $inst ref_name] ne $from} {
+            error "slew_fix: $slew_sizes gives $name as $from, $start has [get_property $inst ref_name]: write the list again"
+        }
+        replace_cell $inst $to
+        incr applied
+    }
+    close $handle
+}
+puts $summary "sizes from flat timing $applied"
+
+# 2. PINS OVER THE TARGET
+# get_property gives slews and slacks in the constraints' units, ps.
+proc pin_slew {pin} { return [get_property $pin slew_max] }
+
+proc net_over {net} {
+    foreach pin [get_pins -of_objects $net] {
+        if {[pin_slew $pin] > $::target && ![is_partition [get_cells -of_objects $pin]]} { return 1 }
+    }
+    return 0
+}
+
+# The larger sizes of a cell, smallest first, of the same function and threshold voltage.
+proc larger_sizes {ref} {
+    if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)([a-z]*)_ASAP7_75t_([A-Z]+)$} $ref -> function drive suffix vt]} { return {} }
+    set sizes {}
+    foreach cell [get_lib_cells */${function}x*_ASAP7_75t_$vt] {
+        set name [get_name $cell]
+        set barred 0
+        foreach pattern $::dont_use { if {[string match $pattern $name] && ![string match SDF* $name]} { set barred 1 } }
+        if {$barred} continue
+        if {![regexp "^${function}x(\[0-9\]+)\[a-z\]*_ASAP7_75t_$vt\$" $name -> size]} continue
+        if {$size > $drive} { lappend sizes [list $size $name] }
+    }
+    return [lmap entry [lsort -integer -index 0 -unique $sizes] { lindex $entry 1 }]
+}
+
+# Upsizes a driver until its net has no pin over the target, or to its largest size.
+proc upsize {inst} {
+    set ref [get_property $inst ref_name]
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
+    foreach size [larger_sizes $ref] {
+        replace_cell $inst $size
+        if {![net_over $net]} break
+    }
+    return "$ref [get_property $inst ref_name]"
+}
+
+# k-means on the loads' locations, from k loads spread along x.
+proc clusters {pins count} {
+    set points {}
+    foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        lappend points [list $x $y $pin]
+    }
+    set points [lsort -integer -index 0 $points]
+    set centres {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend centres [lrange [lindex $points [expr {($i * [llength $points] + [llength $points] / 2) / $count}]] 0 1]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+        set groups [lrepeat $count {}]
+        foreach point $points {
+            set best 0
+            set best_distance {}
+            for {set i 0} {$i < $count} {incr i} {
+                lassign [lindex $centres $i] cx cy
+                set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+                if {$best_distance eq {} || $distance < $best_distance} { set best $i; set best_distance $distance }
+            }
+            lset groups $best [concat [lindex $groups $best] [list $point]]
+        }
+        set moved {}
+        for {set i 0} {$i < $count} {incr i} {
+            set group [lindex $groups $i]
+            if {![llength $group]} { lappend moved [lindex $centres $i]; continue }
+            set sx 0; set sy 0
+            foreach point $group { incr sx [lindex $point 0]; incr sy [lindex $point 1] }
+            lappend moved [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+        }
+        if {$moved eq $centres} break
+        set centres $moved
+    }
+    set result {}
+    for {set i 0} {$i < $count} {incr i} {
+        set group [lindex $groups $i]
+        if {[llength $group]} { lappend result [list [lindex $centres $i] [lmap point $group { lindex $point 2 }]] }
+    }
+    return $result
+}
+
+# Drivers are sized first, on the extracted wires, which a new master leaves as they are. The
+# high-fanout nets are split after that and nothing is judged behind them, since their new
+# nets have no wires yet.
+set upsized {}
+set split_nets {}
+set promote {}
+set skipped {}
+foreach name $before {
+    set pin [find_pin $name]
+    if {[pin_slew $pin] <= $target} continue
+    set inst [get_cells -of_objects $pin]
+    if {[get_property $pin direction] eq "output"} {
+        if {![dict exists $upsized [get_full_name $inst]]} { dict set upsized [get_full_name $inst] [upsize $inst] }
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} { lappend skipped "$name: [llength $drivers] driver pins"; continue }
+    set driver_cell [get_cells -of_objects $drivers]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[is_partition $driver_cell]} {
+        dict set promote [get_full_name $net] "a partition drives it"
+    } elseif {[llength $loads] >= $split_min_loads} {
+        if {[dict exists $split_nets [get_full_name $net]]} continue
+        set slack [get_property $drivers slack_max]
+        if {$slack < $split_min_slack} {
+            dict set promote [get_full_name $net] "its driver has [format %.1f $slack] ps of setup slack, too little for a split"
+            continue
+        }
+        dict set split_nets [get_full_name $net] $net
+    } elseif {![dict exists $upsized [get_full_name $driver_cell]]} {
+        dict set upsized [get_full_name $driver_cell] [upsize $driver_cell]
+    }
+}
+set split {}
+dict for {name net} $split_nets {
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set count [expr {([llength $loads] + $split_cluster_loads - 1) / $split_cluster_loads}]
+    set index 0
+    foreach cluster [clusters $loads $count] {
+        lassign $cluster centre members
+        lassign $centre cx cy
+        insert_buffer -buffer_cell $split_buffer -net $net -load_pins $members \
+            -location [list [expr {double($cx) / $micron}] [expr {double($cy) / $micron}]] \
+            -buffer_name slew_split_[dict size $split]_$index -net_name slew_split_net_[dict size $split]_$index
+        incr index
+    }
+    dict set split $name "[llength $loads] loads in $index clusters"
+}
+dict for {name change} $upsized { puts $summary "upsized $name $change" }
+dict for {name change} $split { puts $summary "split $name: $change" }
+foreach line $skipped { puts $summary "left $line" }
+
 legalize
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/9_0_slew_congestion.rpt
 restore_macro_obstructions $lifted
 global_connect
 
-# The nets of the changed cells, and those of the violations that the ECO's route left, lose
-# their wires and are routed again from their guides.
+# PROMOTED GUIDES
+# Each straight guide of at least promote_min_length on a lower layer moves to the promoted
+# layer of its direction, and both of its end cells of the routing grid get guides on every
+# layer between, so that the router can drop to the old guides there.
+proc guide_entries {net} {
+    set entries {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend entries [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+    }
+    return $entries
+}
+
+proc promote_guides {net} {
+    global tech promote_vertical promote_horizontal promote_min_length
+    set grid [[ord::get_db_block] getGCellGrid]
+    set xs [$grid getGridX]
+    set step [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set min_length [expr {int($promote_min_length * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set entries [guide_entries $net]
+    set kept {}
+    set added {}
+    foreach entry $entries {
+        lassign $entry layer_name via_name x0 y0 x1 y1 term
+        set layer [$tech findLayer $layer_name]
+        set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+        set to [$tech findLayer [expr {$vertical ? $promote_vertical : $promote_horizontal}]]
+        set length [expr {$vertical ? $y1 - $y0 : $x1 - $x0}]
+        if {$layer_name ne $via_name || $length < $min_length || [$layer getRoutingLevel] >= [$to getRoutingLevel]} {
+            lappend kept $entry
+            continue
+        }
+        lappend added [list [$to getName] [$to getName] $x0 $y0 $x1 $y1 0]
+        if {$vertical} {
+            set ends [list [list $x0 $y0 $x1 [expr {$y0 + $step}]] [list $x0 [expr {$y1 - $step}] $x1 $y1]]
+        } else {
+            set ends [list [list $x0 $y0 [expr {$x0 + $step}] $y1] [list [expr {$x1 - $step}] $y0 $x1 $y1]]
+        }
+        foreach end $ends {
+            for {set level [$layer getRoutingLevel]} {$level < [$to getRoutingLevel]} {incr level} {
+                set lower [[$tech findRoutingLayer $level] getName]
+                set upper [[$tech findRoutingLayer [expr {$level + 1}]] getName]
+                lappend added [concat [list $lower $upper] $end 0] [concat [list $upper $lower] $end 0]
+            }
+        }
+    }
+    if {![llength $added]} { return 0 }
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    foreach entry [concat $kept $added] {
+        lassign $entry layer_name via_name x0 y0 x1 y1 term
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer_name] [$tech findLayer $via_name] \
+            [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+        if {$term} { $guide setIsConnectedToTerm 1 }
+    }
+    return [expr {[llength $entries] - [llength $kept]}]
+}
+
+foreach name $promote_nets { dict set promote [[find_net $name] getName] "named in promote_nets" }
+set promoted {}
+dict for {name reason} $promote {
+    set net [find_net $name]
+    set count [promote_guides $net]
+    if {!$count} { puts $summary "left $name ($reason): no straight guide of $promote_min_length um or more"; continue }
+    dict set promoted [$net getName] $net
+    puts $summary "promoted $name ($reason): $count guides"
+}
+
+if {[info exists ::env(FLOW_SLEW_DRY)] && $::env(FLOW_SLEW_DRY)} {
+    puts $summary "dry run: no detailed route, no database written"
+    close $summary
+    puts [exec cat $reports/9_0_slew.rpt]
+    exit
+}
+
+# The nets of the changed cells, the promoted nets, and those of the violations that the ECO's
+# route left, lose their wires and are routed again.
 set touched [changed_cells $placed_before]
 puts $summary "cells added or changed [llength $touched]"
-set nets [cell_nets $touched]
+set nets [dict merge [cell_nets $touched] $promoted]
 foreach name [route_violation_nets $reports/${start}_violations.rpt] { dict set nets $name [find_net $name] }
 puts $summary "route violations [reroute_nets $nets $reports/9_0_slew_violations.rpt]"
 
-# On estimates for the changed nets; the final report, after extraction, counts.
-puts $summary [slew_line after [sta::max_slew_violation_count]]
-foreach corner {slow fast} { puts $summary "after [slack_line setup max $corner]"; puts $summary "after [slack_line hold min $corner]" }
+# The new nets have no parasitics here, and the split nets keep those of their old wires, so
+# slew and slack are judged only after extraction, in the final stage's report.
+puts $summary "slew and timing after these changes: see the final stage's report, after extraction"
 close $summary
 puts [exec cat $reports/9_0_slew.rpt]
 

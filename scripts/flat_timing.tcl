@@ -298,6 +298,15 @@ if {[llength $missing]} {
     lappend failures "annotation $mode $corner [llength $missing] nets without parasitics in [join $banks_hit " "], first [lindex $missing 0]"
 }
 
+# A script that works on the loaded design in place of the checks (FLAT_HOOK): the list of
+# sizes for the top's slew fix comes from one (scripts/flat_sizing.tcl, make flat-sizing). Such
+# a run reports no figure of this script.
+if {[info exists ::env(FLAT_HOOK)] && $::env(FLAT_HOOK) ne ""} {
+    close $report
+    source $::env(FLAT_HOOK)
+    exit 0
+}
+
 # CLOCKS
 section "CLOCKS"
 set unclocked [captured check_setup -verbose -no_clock]
