@@ -325,3 +325,14 @@ Each run that decided something has a record beside this table. Figures are wors
      - 0 after its reroute
      - not read (29 slew pins in the final stage's report)
      - top_fourth_pass.rst
+   * - top, targeted slew fix, run 3 (split bound 40 ps); its form adopted in the chain, the bound lowered to 15 ps for run 4
+     - top
+     - 58c8e63 with split_min_slack 40 (committed value 15), fill from 9_0_slew; ECO databases of a857ef7; 14 threads
+     - final stage; flat timing
+     - +10.8 SS (top with views), +7.0 SS flat
+     - 0.0 (top with views), 0.0 flat
+     - +4.4 (FF) with views, +3.9 (FF) flat
+     - not read
+     - 0 after its reroute of 193 nets
+     - 83 cells changed; 39 slew pins in the final stage's report, all loads of four unsplit nets
+     - top_fourth_pass.rst

@@ -305,3 +305,31 @@ Both runs made the top's own setup and flat timing worse than without the stage,
 - rows in the channel east of banks 2 and 3, or the `da_cmd_data` pins moved;
 - bank input pin and port limits from the first repair on;
 - a timing view whose input setup follows the slew at the pin.
+
+Targeted slew fix
+-----------------
+
+The slew fix was written again as targeted edits (flow/slew_fix.tcl with flow/top/slew_eco.tcl), and fill now starts from it on the top (`SLEW_FIX_LEVELS = top` in flow/flow.mk). It works on the extracted parasitics of the ECO's last database (`8_3_shift`) and changes only what it names:
+
+1. **Sizes from flat timing.** `make flat-sizing` (scripts/flat_sizing.tcl, sourced by flat_timing.tcl through `FLAT_HOOK` once the flat design is loaded) takes the top's cells that drive a pin on a failing flat path, tries every master of the same function for each, and keeps the one with the least total negative slack that leaves the worst slack no worse. On the final netlists and SPEF of cd4723a (func, SS) it wrote seven sizes (flow/top/flat_sizes.txt): three registers from SDFHx1 to SDFHx4 (`mch_data[131]`, `mch_data[132]`, `bank_req_data[66]`), one register's threshold voltage from L to SL (`l1_wb_ready`), and three wire buffers one or two sizes smaller, which lightens the long nets that drive them. On the same wires they took flat timing from -29.0 ps (TNS -270.9 ps) to -13.9 ps (TNS -13.9 ps), with `scan_out[44]` left. A flat session at FF with the same sizes read hold +3.9 ps, as before.
+2. **Pins over 288 ps** (the library's 320 ps less 10%), at SS or FF on the flow's own extraction: a driver of the top's takes the next larger size of the same cell and threshold voltage until its net is under the target; a load on a net of 12 loads or more has the loads split into clusters of about 12 by location, each behind a BUFx6f at its centre, where the net's driver has enough setup slack in the repair mode; a load on a net that a partition drives has the net's straight guides of 30 um or more moved up to M7 (vertical) or M6 (horizontal), with guides on every layer between at both ends, and only that net routed again.
+3. **`scan_out[44]` promoted by name**: its output buffer stands 110 um east of the west column, which has no rows, and its wire ran 112 um over M2 and 146 um over M3.
+
+Run 3 (the first of this form; runs 1 and 2 are in the section above), at 58c8e63 but for a split bound of 40 ps, 14 threads:
+
+::
+
+   pins over 288 ps before   133 (flow's extraction of 8_3_shift, SS or FF)
+   sizes from flat timing    7
+   drivers upsized           38 (BUFx3->BUFx4f 14, INVx3->INVx4 10, BUFx2->BUFx3 10, others 4)
+   nets split                2 (40 loads in 4 clusters, 62 loads in 6)
+   nets left unsplit         4 (45, 43, 31, 31 loads; drivers at 18.1 to 38.0 ps in the repair
+                             mode, and no straight guide of 30 um to promote)
+   nets promoted             11 da_cmd_data nets of bank 3, and scan_out[44]
+   cells added or changed    83; reroute of 193 nets, 0 violations; stage 26 min
+   final stage, func         setup +10.8 ps SS, hold +19.2 ps SS and +4.4 ps FF;
+                             39 slew pins, all loads of the four unsplit nets
+   flat timing               func and mbist +7.0 ps SS (worst mch_data[130] into bank 3's
+                             SRAM write data), +198.1 ps FF; hold +19.4 and +3.9 ps; shift passes
+
+The da_cmd_data pins (up to 373 ps at cd4723a), the drivers over the limit and `scan_out[44]` left the list. A flat session on run 3's final database read the four unsplit nets' drivers at 42 to 72 ps of setup slack (func, SS) where the repair mode, with the banks' arcs derated by 1.27, had read 18.1 to 38.0 ps, so the split bound went down to 15 ps for run 4.
