@@ -333,3 +333,27 @@ Run 3 (the first of this form; runs 1 and 2 are in the section above), at 58c8e6
                              SRAM write data), +198.1 ps FF; hold +19.4 and +3.9 ps; shift passes
 
 The da_cmd_data pins (up to 373 ps at cd4723a), the drivers over the limit and `scan_out[44]` left the list. A flat session on run 3's final database read the four unsplit nets' drivers at 42 to 72 ps of setup slack (func, SS) where the repair mode, with the banks' arcs derated by 1.27, had read 18.1 to 38.0 ps, so the split bound went down to 15 ps for run 4.
+
+Rebuild from an empty build folder
+----------------------------------
+
+A new build machine had none of the earlier build folder, so run 4 (the committed split bound of 15 ps) had to start from an empty build folder: `make bank-gds bank-abstract FLOW_THREADS=8`, then `make top-gds FLOW_THREADS=14`, at 67f90f8 (the flow of 58c8e63). Every figure read so far equals the earlier runs' (stage start times from the stamps):
+
+::
+
+   partition   GDS and abstract, 21:50 to 22:15 (8 threads)
+               final stage: func setup +60.8 ps SS, hold +33.4 ps SS and +11.7 ps FF, as in the
+               partition's sign-off run; detailed route and ECO 0 violations
+   top         synthesis 59,296 cells; synthesis to global route 22:16 to 22:44
+               tree: setup -53.0 ps SS, hold +24.2 ps SS and +11.3 ps FF
+               global route: setup -37.4 ps SS, hold -5.3 ps FF
+               detailed route 22:44 to 00:14 (1 h 30 min):
+               56492 20530 19520 3823 1601 1008 702 437 298 167 47 20 19 16 15 14 14 14 9 9 9
+               ECO first pass 00:14 to 01:58 (1 h 44 min): 118 cells added, whole reroute,
+               16 violations; hold +5.1 ps FF after it
+               refine pass 01:58 to 03:05 (1 h 07 min): before setup -79.5 ps SS, hold -10.9 ps FF;
+               27 cells added; partial reroute 5732 899 552 186 123 72 67 67 4 3 3 2 ... 2:
+               2 violations; hold +5.0 ps FF after it
+               shift pass from 03:05: not finished when this was written
+
+The refine pass's figures before and after it are those of a857ef7's refine pass above. The record's short digests of the partition's databases (`final.odb` fa1a3ff3, for instance) match none of the md5, sha1 or sha256 digests of the rebuilt files; which digest they were is not written down, so byte identity was not checked, only the figures above. From an empty build folder the committed flow needs about 6 h 30 min to the top's final stage at these thread counts: the partition 25 minutes, the top to global route 28, its detailed route 1 h 30, the ECO's three passes about 3 h 15, the slew fix about 26 minutes and fill with the final stage about 27 (the last three from the earlier runs). The slew fix's run 4, fill, final stage, flat timing and sign-off on this rebuild have not run yet.
