@@ -356,4 +356,4 @@ A new build machine had none of the earlier build folder, so run 4 (the committe
                2 violations; hold +5.0 ps FF after it
                shift pass from 03:05: not finished when this was written
 
-The refine pass's figures before and after it are those of a857ef7's refine pass above. The record's short digests of the partition's databases (`final.odb` fa1a3ff3, for instance) match none of the md5, sha1 or sha256 digests of the rebuilt files; which digest they were is not written down, so byte identity was not checked, only the figures above. From an empty build folder the committed flow needs about 6 h 30 min to the top's final stage at these thread counts: the partition 25 minutes, the top to global route 28, its detailed route 1 h 30, the ECO's three passes about 3 h 15, the slew fix about 26 minutes and fill with the final stage about 27 (the last three from the earlier runs). The slew fix's run 4, fill, final stage, flat timing and sign-off on this rebuild have not run yet.
+The refine pass's figures before it, its cells added, its reroute and the violations it left are those of a857ef7's refine pass above. The record's short digests of the partition's databases (`final.odb` fa1a3ff3, for instance) match none of the md5, sha1 or sha256 digests of the rebuilt files; which digest they were is not written down, so byte identity was not checked, only the figures above. From an empty build folder the committed flow needs about 6 h 30 min to the top's final stage at these thread counts: the partition 25 minutes, the top to global route 28, its detailed route 1 h 30, the ECO's three passes about 3 h 15, the slew fix about 26 minutes and fill with the final stage about 27 (the shift pass, the slew fix and fill with the final stage timed in the earlier runs, not in this one). The slew fix's run 4, fill, final stage, flat timing and sign-off on this rebuild have not run yet.
