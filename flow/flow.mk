@@ -104,7 +104,7 @@ $(1)_START_TARGET ?= $(1)-place
 $(1)_BACK_ENV = $$($(1)_ENV) FLOW_BACKEND=$($(1)_BACKEND)
 $(1)_BACK_INPUTS = flow/corners.tcl $(FLOW_COMMON) $($(1)_SETTINGS) $($(1)_BACKEND) $$($(1)_SDC)
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-slew $(1)-fill $(1)-final $(1)-gds $(1)-abstract $(1)-route-image
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-slew $(1)-slew-check $(1)-fill $(1)-final $(1)-gds $(1)-abstract $(1)-route-image
 
 $(1)-cts: $$($(1)_START_TARGET)
 	$$(call flow_stage,$(1),6_cts,6_cts.odb,$$($(1)_DB)/$$($(1)_START).odb flow/cts.tcl $$($(1)_BACK_INPUTS),\
@@ -177,10 +177,21 @@ $(1)-slew: $(1)-eco
 	    FLOW_STAGE=$$($(1)_ECO_LAST) $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/slew_fix.tcl)
 	@cat $$($(1)_DB)/reports/9_0_slew.rpt
 
+# Its check pass (9_1_slew): the same script with FLOW_SLEW_PASS=check, on the extraction of the
+# first pass's database, sizes the drivers of pins that the reroute's new neighbours took over
+# the target, and routes only their nets again.
+$(1)-slew-check: $(1)-slew
+	$$(call flow_stage,$(1),9_1_slew,9_1_slew.odb,$$($(1)_DB)/9_0_slew.odb $$($(1)_DB)/reports/9_0_slew_violations.rpt \
+	    flow/extract.tcl flow/slew_fix.tcl flow/reroute.tcl flow/macro_obstructions.tcl $$($(1)_SLEW_ECO) $$($(1)_BACK_INPUTS) \
+	    $$(call $(1)_SETTING,extra_libs) $$(call $(1)_SETTING,extra_libs_fast),\
+	    export $$($(1)_BACK_ENV) FLOW_SLEW_ECO=$$($(1)_SLEW_ECO) FLOW_SLEW_PASS=check; \
+	    FLOW_STAGE=9_0_slew $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/slew_fix.tcl)
+	@cat $$($(1)_DB)/reports/9_1_slew.rpt
+
 # Before the fillers, fill moves the cells at router violations against the supply's via
 # stacks that the last reroute left, and routes their nets again (flow/route_fix.tcl).
-$(1)_FILL_START = $$(if $$(filter $(1),$$(SLEW_FIX_LEVELS)),9_0_slew,$$($(1)_ECO_LAST))
-$(1)-fill: $$(if $$(filter $(1),$$(SLEW_FIX_LEVELS)),$(1)-slew,$(1)-eco)
+$(1)_FILL_START = $$(if $$(filter $(1),$$(SLEW_FIX_LEVELS)),9_1_slew,$$($(1)_ECO_LAST))
+$(1)-fill: $$(if $$(filter $(1),$$(SLEW_FIX_LEVELS)),$(1)-slew-check,$(1)-eco)
 	$$(call flow_stage,$(1),9_fill,9_fill.odb,$$($(1)_DB)/$$($(1)_FILL_START).odb $$($(1)_DB)/reports/$$($(1)_FILL_START)_violations.rpt flow/fill.tcl flow/route_fix.tcl \
 	    flow/reroute.tcl flow/macro_obstructions.tcl $$($(1)_BACK_INPUTS),\
 	    export $$($(1)_BACK_ENV) FLOW_FILL_START=$$($(1)_FILL_START); $(OPENROAD) flow/fill.tcl)

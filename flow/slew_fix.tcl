@@ -1,5 +1,6 @@
 # SLEW AND FLAT-TIMING FIXES ON THE ROUTED DATABASE
-# A stage after the ECO's last pass (make LEVEL-slew, 9_0_slew), which fill starts from on the
+# A stage after the ECO's last pass (make LEVEL-slew, 9_0_slew), with a check pass after it
+# (make LEVEL-slew-check, 9_1_slew, below), which fill starts from on the
 # levels that flow.mk names in SLEW_FIX_LEVELS. It works on the extracted parasitics of the
 # ECO's last database and changes only what it names:
 # 1. sizes from flat timing: a list of cells and masters (slew_sizes in the level's file),
@@ -21,6 +22,15 @@
 # the stage stops before the detailed route and writes only its report, to try a file of
 # settings in a few minutes.
 #
+# With FLOW_SLEW_PASS=check the same script is a second stage (9_1_slew) on the first one's
+# database and its new extraction: the reroute gives nets new neighbours, and at run 4 a wire
+# beside a rerouted net took bank_req_data[119] from 48.9 to 57.0 fF (coupling 29.7 to 45.2 fF)
+# and its INVx3 from 272 to 323 ps. This pass only sizes: every driver of the level's own that
+# has a pin over the target, or that drives a load over it on a net of fewer than
+# split_min_loads loads, takes the next larger size; the pins that sizing cannot reach are
+# listed as left. It applies no flat sizes, splits nothing and promotes nothing, and with no
+# pin over the target it writes the database unchanged.
+#
 # The generic repair that this replaces (repair_design with limits on the partitions' inputs
 # and on the ports, then repair_timing) left 29 and 32 pins over the limit and made setup worse
 # in both runs: it judged the routed nets on placement estimates, and its buffers on paths into
@@ -30,7 +40,16 @@ source flow/corners.tcl
 source flow/macro_obstructions.tcl
 source flow/reroute.tcl
 
-set start $::env(FLOW_ECO_LAST)
+set pass [expr {[info exists ::env(FLOW_SLEW_PASS)] ? $::env(FLOW_SLEW_PASS) : "fix"}]
+if {$pass eq "fix"} {
+    set start $::env(FLOW_ECO_LAST)
+    set out 9_0_slew
+} elseif {$pass eq "check"} {
+    set start 9_0_slew
+    set out 9_1_slew
+} else {
+    error "slew_fix: FLOW_SLEW_PASS is $pass, not fix or check"
+}
 if {![info exists ::env(FLOW_SLEW_ECO)] || ![file readable $::env(FLOW_SLEW_ECO)]} {
     error "slew_fix: FLOW_SLEW_ECO names no readable file"
 }
@@ -82,11 +101,20 @@ proc slew_violators {} {
     return [lsort -unique $pins]
 }
 
-set summary [open $reports/9_0_slew.rpt w]
+set summary [open $reports/$out.rpt w]
+puts $summary "pass $pass, from $start"
 set before [slew_violators]
 puts $summary "target [format %.0f $target] ps ($slew_limit ps less $slew_margin%), pins over it before [llength $before]"
 foreach corner {slow fast} { puts $summary "before [slack_line setup max $corner]"; puts $summary "before [slack_line hold min $corner]" }
-report_check_types -max_slew -violators > $reports/9_0_slew_before.rpt
+report_check_types -max_slew -violators > $reports/${out}_before.rpt
+
+if {$pass eq "check" && ![llength $before]} {
+    puts $summary "no pin over the target: the database is written unchanged"
+    close $summary
+    puts [exec cat $reports/$out.rpt]
+    write_db $results/$out.odb
+    exit
+}
 
 set placed_before [placement_signature]
 set lifted [lift_macro_obstructions]
@@ -95,7 +123,7 @@ global_route -start_incremental
 # 1. SIZES FROM FLAT TIMING
 # Each line: cell, its master in the database that the list was written from, and the new one.
 set applied 0
-if {$slew_sizes ne ""} {
+if {$pass eq "fix" && $slew_sizes ne ""} {
     set handle [open $slew_sizes]
     foreach line [split [read $handle] \n] {
         if {[regexp {^\s*(#|$)} $line]} continue
@@ -213,6 +241,10 @@ foreach name $before {
     if {[llength $drivers] != 1} { lappend skipped "$name: [llength $drivers] driver pins"; continue }
     set driver_cell [get_cells -of_objects $drivers]
     set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {$pass eq "check" && ([is_partition $driver_cell] || [llength $loads] >= $split_min_loads)} {
+        lappend skipped "$name: a load that this pass does not size for ([llength $loads] loads, driven by [get_full_name $driver_cell])"
+        continue
+    }
     if {[is_partition $driver_cell]} {
         dict set promote [get_full_name $net] "a partition drives it"
     } elseif {[llength $loads] >= $split_min_loads} {
@@ -248,7 +280,7 @@ foreach line $skipped { puts $summary "left $line" }
 
 legalize
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/9_0_slew_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${out}_congestion.rpt
 restore_macro_obstructions $lifted
 global_connect
 
@@ -310,7 +342,7 @@ proc promote_guides {net} {
     return [expr {[llength $entries] - [llength $kept]}]
 }
 
-foreach name $promote_nets { dict set promote [[find_net $name] getName] "named in promote_nets" }
+if {$pass eq "fix"} { foreach name $promote_nets { dict set promote [[find_net $name] getName] "named in promote_nets" } }
 set promoted {}
 dict for {name reason} $promote {
     set net [find_net $name]
@@ -323,7 +355,7 @@ dict for {name reason} $promote {
 if {[info exists ::env(FLOW_SLEW_DRY)] && $::env(FLOW_SLEW_DRY)} {
     puts $summary "dry run: no detailed route, no database written"
     close $summary
-    puts [exec cat $reports/9_0_slew.rpt]
+    puts [exec cat $reports/$out.rpt]
     exit
 }
 
@@ -333,12 +365,12 @@ set touched [changed_cells $placed_before]
 puts $summary "cells added or changed [llength $touched]"
 set nets [dict merge [cell_nets $touched] $promoted]
 foreach name [route_violation_nets $reports/${start}_violations.rpt] { dict set nets $name [find_net $name] }
-puts $summary "route violations [reroute_nets $nets $reports/9_0_slew_violations.rpt]"
+puts $summary "route violations [reroute_nets $nets $reports/${out}_violations.rpt]"
 
 # The new nets have no parasitics here, and the split nets keep those of their old wires, so
 # slew and slack are judged only after extraction, in the final stage's report.
 puts $summary "slew and timing after these changes: see the final stage's report, after extraction"
 close $summary
-puts [exec cat $reports/9_0_slew.rpt]
+puts [exec cat $reports/$out.rpt]
 
-write_db $results/9_0_slew.odb
+write_db $results/$out.odb
