@@ -336,3 +336,14 @@ Each run that decided something has a record beside this table. Figures are wors
      - 0 after its reroute of 193 nets
      - 83 cells changed; 39 slew pins in the final stage's report, all loads of four unsplit nets
      - top_fourth_pass.rst
+   * - top, targeted slew fix, run 4 (split bound 15 ps), on the rebuilt build folder, and make signoff
+     - top
+     - 1c93f36 (flow of 58c8e63), 14 threads
+     - GDS; sign-off; flat timing
+     - +10.5 SS (sign-off), +7.0 SS flat
+     - 0.0 (sign-off), 0.0 flat
+     - +4.4 (FF) sign-off, +3.9 (FF) flat
+     - 0
+     - 0 (routing, drc, lvs pass)
+     - 106 cells changed; SIGNOFF OPEN, 28 groups pass: 1 slew pin at SS (none at TT, FF) and the record row
+     - top_fourth_pass.rst

@@ -354,6 +354,39 @@ A new build machine had none of the earlier build folder, so run 4 (the committe
                refine pass 01:58 to 03:05 (1 h 07 min): before setup -79.5 ps SS, hold -10.9 ps FF;
                27 cells added; partial reroute 5732 899 552 186 123 72 67 67 4 3 3 2 ... 2:
                2 violations; hold +5.0 ps FF after it
-               shift pass from 03:05: not finished when this was written
+               shift pass, started again at 03:48 in the next session on the same build folder
+               (the first start died with the session), to 04:24: 6 cells added, 1 violation;
+               shift setup +868.3 ps SS, hold +19.1 ps SS and +5.2 ps FF, as at a857ef7
 
-The refine pass's figures before it, its cells added, its reroute and the violations it left are those of a857ef7's refine pass above. The record's short digests of the partition's databases (`final.odb` fa1a3ff3, for instance) match none of the md5, sha1 or sha256 digests of the rebuilt files; which digest they were is not written down, so byte identity was not checked, only the figures above. From an empty build folder the committed flow needs about 6 h 30 min to the top's final stage at these thread counts: the partition 25 minutes, the top to global route 28, its detailed route 1 h 30, the ECO's three passes about 3 h 15, the slew fix about 26 minutes and fill with the final stage about 27 (the shift pass, the slew fix and fill with the final stage timed in the earlier runs, not in this one). The slew fix's run 4, fill, final stage, flat timing and sign-off on this rebuild have not run yet.
+The refine pass's figures before it, its cells added, its reroute and the violations it left are those of a857ef7's refine pass above. The record's short digests of the partition's databases (`final.odb` fa1a3ff3, for instance) match none of the md5, sha1 or sha256 digests of the rebuilt files; which digest they were is not written down, so byte identity was not checked, only the figures above. From an empty build folder the committed flow needs about 6 h 30 min to the top's final stage at these thread counts: the partition 25 minutes, the top to global route 28, its detailed route 1 h 30, the ECO's three passes about 3 h 15, the slew fix about 26 minutes and fill with the final stage about 27 (the shift pass, the slew fix and fill with the final stage timed in the earlier runs, not in this one). The slew fix's run 4, fill, the final stage, flat timing and sign-off on this rebuild follow in the next section.
+
+Targeted slew fix, run 4, and sign-off at 1c93f36
+-------------------------------------------------
+
+On the rebuilt build folder, `make top-gds FLOW_THREADS=14` at 1c93f36 (the flow of 58c8e63, split bound 15 ps) ran the shift pass above, the slew fix's run 4 (04:24 to 04:54), fill and the final stage with the GDS (04:54 to 04:59). `make signoff FLOW_THREADS=14` followed in the same checkout, signoff 1.6d, with every stage up to date; its last two steps, flat timing and xcheck, ran after a8df1dd had been committed in that checkout, and neither reads the two files that it changes.
+
+::
+
+   pins over 288 ps before   133 (as in run 3)
+   sizes from flat timing    7
+   drivers upsized           38 (the same as run 3)
+   nets split                6: the two of run 3 and the four it left (45 loads in 4 clusters,
+                             43 in 4, 31 in 3, 31 in 3)
+   nets promoted             11 da_cmd_data nets of bank 3, and scan_out[44]
+   cells added or changed    106; reroute of 242 nets, 0 violations; stage 30 min
+   final stage, func         setup +10.5 ps SS and +214.0 ps FF, hold +19.2 ps SS and +4.4 ps FF;
+                             shift setup +868.4 ps; one pin over the slew limit
+
+   make signoff
+   PASS  bank-gds, bank-abstract, signoff l2c_tag_bank: SIGNOFF PASS, bank-sram-paths, scan-shift-bank
+   PASS  top-gds, top-check-floorplan, scan-shift-top
+   FAIL  signoff moray_l2c: SIGNOFF OPEN (28 passed; open: electrical, record)
+   PASS  flat-timing: func and mbist setup +7.0 ps at SS (mch_data[130] into bank 3's SRAM write
+         data), +198.4 ps at FF; hold +19.0 ps at SS, +3.9 ps at FF; shift passes; boundary skew
+         -30.8 (bank 2) to +4.7 ps (bank 1) at SS
+   PASS  xcheck
+
+The top's sign-off: slack 66 of 66 (setup +10.5 ps, hold +4.4 ps), routing 6 of 6, lvs 7 of 7, drc, clocks and the rest pass; ir passes at 1.65% (VDD) and 1.28% (VSS); power 139.3 mW. Electrical is open on one pin at SS, in func, shift and mbist: `_058046_/Y`, an INVx3 at 322.6 ps against 320 ps; TT and FF have none (49, 39 and 48 pins at cd4723a). The record row stays open, as it follows a passing run.
+
+That pin was not over the target before the stage. It drives `bank_req_data[119]` to `u_bank1/req_data[55]` over 187 um of M6, a route that the stage did not change. The flow's extraction of `8_3_shift` read 48.1 fF of wire (29.7 fF of it coupling) and 272 ps; the final extraction read 57.0 fF, of which 45.2 fF is coupling, 16.7 fF of it to `net29676`, the net from `place29679` to `u_bank1/req_data[35]`, which the stage upsized (BUFx2 to BUFx3) and whose net it routed again, now beside this one (read from the final database and SPEF). The stage judges slews only before its reroute, so a new neighbour can take a pin over. A check pass of the stage (`9_1_slew`, a8df1dd) now sizes such drivers on the extraction of the stage's own database.
+
