@@ -390,3 +390,52 @@ The top's sign-off: slack 66 of 66 (setup +10.5 ps, hold +4.4 ps), routing 6 of 
 
 That pin was not over the target before the stage. It drives `bank_req_data[119]` to `u_bank1/req_data[55]` over 187 um of M6, a route that the stage did not change. The flow's extraction of `8_3_shift` read 48.1 fF of wire (29.7 fF of it coupling) and 272 ps; the final extraction read 57.0 fF, of which 45.2 fF is coupling, 16.7 fF of it to `net29676`, the net from `place29679` to `u_bank1/req_data[35]`, which the stage upsized (BUFx2 to BUFx3) and whose net it routed again, now beside this one (read from the final database and SPEF). The stage judges slews only before its reroute, so a new neighbour can take a pin over. A check pass of the stage (`9_1_slew`, a8df1dd) now sizes such drivers on the extraction of the stage's own database.
 
+
+Check pass of the slew fix (run 5) and the top's sign-off
+---------------------------------------------------------
+
+a8df1dd gave the stage a check pass (`9_1_slew`, `FLOW_SLEW_PASS=check`), which fill now starts from. It extracts the first pass's database and sizes the drivers of the level's own that have a pin over the target there; it splits and promotes nothing. `make top-gds FLOW_THREADS=14` at a8df1dd, on the same build folder, ran the first pass again (it repeated run 4: 106 cells, 242 nets routed again, 0 violations; 05:55 to 06:30), then the check pass (06:30 to 06:57), fill, the final stage and the GDS (to 07:02).
+
+::
+
+   check pass, on its own extraction of 9_0_slew
+   pins over 288 ps before   2; setup -29.4 ps SS in the repair mode (banks' arcs derated 1.27)
+   drivers upsized           _058046_ INVx3 -> INVx4 (bank_req_data[119], the pin that sign-off
+                             read at 322.6 ps in run 4), place29008 BUFx2 -> BUFx3
+   cells added or changed    2; reroute of 4 nets, 0 violations; 27 min, most of it the router's
+                             pass over the whole die
+   final stage               func and mbist: setup +10.5 ps SS and +213.8 ps FF, hold +19.2 ps SS
+                             and +4.4 ps FF; shift setup +868.4 ps; no pin over the slew limit
+
+`signoff run signoff/moray_l2c.toml --record -j 10` at 5858c4b on that database (signoff 1.6d), beside `make top-check-floorplan`, `make scan-shift-top`, `make flat-timing`, `make xcheck` and `signoff run signoff/l2c_tag_bank.toml -j 4`:
+
+::
+
+   moray_l2c      every check passed: electrical 19 of 20 items, the 20th the stale pending row
+                  (slew: 0 pins at SS, TT and FF),
+                  slack 66 of 66 (setup +10.5 ps, hold +4.4 ps), routing 6 of 6, lvs 7 of 7, drc,
+                  ir (VDD 11.5 mV, 1.65%; VSS 8.9 mV, 1.28%), clocks, power 139.3 mW and the rest;
+                  verdict SIGNOFF FAIL, only because the two rows of signoff/pending (slew and
+                  record) had no miss left under them; the 17 figures went into runs/signoff.csv
+   l2c_tag_bank   SIGNOFF PASS, 28 checks
+   own checks     top-check-floorplan, scan-shift-top, flat-timing and xcheck PASS
+   flat timing    func and mbist: setup +7.3 ps SS (mch_data[130] into bank 3's SRAM write data),
+                  +198.1 ps FF; hold +19.3 ps SS, +3.9 ps FF; shift passes; boundary skew -30.5
+                  (bank 2) to +5.0 ps (bank 1) at SS
+
+ce60072 commits the record row and empties signoff/pending. The routed picture of this database is `runs/moray_l2c_route_a8df1dd.png` (`make top-route-image`, renamed):
+
+.. image:: moray_l2c_route_a8df1dd.png
+   :width: 300
+
+`make signoff FLOW_THREADS=14` at ce60072 in the same checkout (clean tree, every stage up to date, signoff 1.6d), 07:35 to 08:17:
+
+::
+
+   PASS  bank-gds, bank-abstract, signoff l2c_tag_bank: SIGNOFF PASS, bank-sram-paths, scan-shift-bank
+   PASS  top-gds, top-check-floorplan, scan-shift-top
+   PASS  signoff moray_l2c: SIGNOFF PASS (30 passed; not applicable: frozen, antenna, rebuilt, faults)
+   PASS  flat-timing: the figures above (+7.3 ps at SS, hold +3.9 ps at FF)
+   PASS  xcheck
+
+The top's record item compared its 17 figures with runs/signoff.csv (19 of 19 items): setup +10.5 ps, hold +4.4 ps, 139.3 mW, 59,290 cells from synthesis, 847,581 um of wire. Both levels are signed off on this database. This checkout's build folder was rebuilt from empty at 67f90f8 and carried forward stage by stage as the flow changed (sections above); `make signoff` has not been run from an empty build folder at ce60072.
