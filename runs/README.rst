@@ -347,3 +347,14 @@ Each run that decided something has a record beside this table. Figures are wors
      - 0 (routing, drc, lvs pass)
      - 106 cells changed; SIGNOFF OPEN, 28 groups pass: 1 slew pin at SS (none at TT, FF) and the record row
      - top_fourth_pass.rst
+   * - top, slew fix with its check pass (run 5), --record at 5858c4b, then make signoff at ce60072
+     - top
+     - flow of a8df1dd, 14 threads; sign-off at ce60072
+     - GDS; sign-off; flat timing
+     - +10.5 SS (sign-off), +7.3 SS flat
+     - 0.0 (sign-off), 0.0 flat
+     - +4.4 (FF) sign-off, +3.9 (FF) flat
+     - 0
+     - 0 (routing, drc, lvs pass)
+     - check pass: 2 drivers upsized, 0 slew pins; SIGNOFF PASS at both levels, 30 groups at the top, every own check passing
+     - top_fourth_pass.rst
