@@ -24,7 +24,7 @@ The L2 has 8192 lines in 1024 sets of eight ways. Sets are interleaved over four
    * - tag
      - 30 bits [45:16], one parity bit
    * - MSHRs
-     - `MSHR_COUNT` (16 planned, 12 to 24 accepted), up to four merged L1 misses each
+     - `MSHR_COUNT` = 24 (12 to 24 accepted), up to four merged L1 misses each
    * - probe queue
      - 16 probes
    * - victim buffer
@@ -34,7 +34,7 @@ The L2 has 8192 lines in 1024 sets of eight ways. Sets are interleaved over four
    * - SRAM macros
      - 20 `fakeram_256x64` (5 a bank), 2 `fakeregfile_64x64` (top)
    * - cells
-     - about 22,000 a partition and 18,000 at the top, about 106,000 placed
+     - 11,300 a partition and 59,300 at the top, 104,500 in all (frozen RTL)
 
 Units
 -----
@@ -378,11 +378,27 @@ A bank's single-port SRAMs take a lookup's read and its state write in two cycle
 MSHR count and outstanding-miss limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-`MSHR_COUNT` sets both the number of MSHRs and the slice's outstanding-miss limit. Each MSHR carries one upward read and merges up to four L1 misses. At most `MSHR_COUNT` reads are therefore outstanding on `ha_req`. 16 are planned and 12 to 24 are accepted. The first synthesis counts both levels, and the count is then set within that range to bring the total nearest 106,000 cells, before the floorplan and this limit are final. If the total is still off with the count set, the planned size is corrected and no logic is added or removed for it. The hub's compare budget below holds for 24 entries.
+`MSHR_COUNT` sets both the number of MSHRs and the slice's outstanding-miss limit. Each MSHR carries one upward read and merges up to four L1 misses. At most `MSHR_COUNT` reads are therefore outstanding on `ha_req`. 12 to 24 are accepted, and the count was set within that range to bring the total nearest the 106,000 cells of the requirements. The hub's compare budget below holds for 24 entries.
 
-.. note::
+The first synthesis gave 11,341 cells for the partition and 51,840 for the top's own logic at 16 entries, three times the first estimate of 18,000 (runs/first_synthesis.rst and runs/first_synthesis_top.rst). Each entry costs about 730 cells, so 24 entries bring the total closest, at about 103,000. We corrected the planned sizes to the frozen RTL's counts (11,261 for the partition and 59,296 for the top at 24 entries) and added or removed no logic for them:
 
-   Placeholder. The chosen `MSHR_COUNT` and the first-synthesis cell counts of both levels are recorded in runs/ and will be filled in here.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - sign-off limit on cells
+     - outline goal
+   * - `l2c_tag_bank`
+     - 11,300
+     - 22,600
+     - 10,100 um2 (139.536 by 72.36 um)
+   * - `moray_l2c`, own logic
+     - 59,300
+     - 118,600
+     - 85,100 um2 (the 291.6 um square around the L)
+
+Each cell limit is twice the planned count, because synthesis settings alone move the count by half. Each outline goal is the outline derived under Partition area and S, rounded up to the next 100 um2.
 
 Latency
 ~~~~~~~

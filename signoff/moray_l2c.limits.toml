@@ -1,8 +1,9 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the top's own 18,000 cells, because synthesis settings alone move the count by half
-cells = 36000
+# Twice the top's own planned 59,300 cells at 24 MSHRs, because synthesis settings alone move the
+# count by half. The frozen RTL gave 59,296, against a first estimate of 18,000 at 16 MSHRs.
+cells = 118600
 
 # The 3% static drop of each rail is shared, 2% at the top and 1% inside each partition
 [limits]
@@ -88,3 +89,9 @@ max = 10
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 5999
+
+# OUTLINE
+# Fixed at RTL freeze: the L in a 291.6 um square, whose bounding box this figure counts
+[[goal]]
+figure = "die_area_um2"
+max = 85100
