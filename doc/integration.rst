@@ -26,12 +26,12 @@ The data arrays hold the line data of the L2 and deliver lines to the L1s on the
      - write the grant data of the home agent for MSHR index `id` into (bank, set, way), and deliver the line to the L1s in the L1 mask
      - home agent to the arrays, then to the L1s
    * - `WRITE_L1WB`
-     - write the last four `l1_wb` beats of the source L1 in the L1 mask into (bank, set, way)
+     - write into (bank, set, way) the four data beats of the message of the source L1 in the L1 mask whose last beat was taken at edge T, where the command is valid in the cycle after edge T+3. An `ACK` carries no beat
      - captured `l1_wb` beats
 
 Commands take effect in the order in which they appear at the pins, and commands of one cycle count in bank order. A read that follows a write to the same line at the pins returns the written data.
 
-Reads to the slice. `READ_TO_SLICE` returns the line as four beats in consecutive cycles, beat 0 first, starting no earlier than `DA_READ_LATENCY` = 4 cycles after the command was at the pins. Lines come back in the order of their commands. The slice reserves a victim-buffer line before it issues every `READ_TO_SLICE`, so `da_rdata` needs no flow control and the arrays may return the beats at any latency of at least four cycles.
+Reads to the slice. `READ_TO_SLICE` returns the line as four beats in consecutive cycles, beat 0 first. Beat 0 may be taken at the fourth edge after the edge at which the arrays took the command (`DA_READ_LATENCY` = 4), or later. Lines come back in the order of their commands. The slice reserves a victim-buffer line before it issues every `READ_TO_SLICE`, so `da_rdata` needs no flow control and the arrays may return the beats at any latency of at least four cycles.
 
 Fills. The home agent sends the grant message to the slice on `ha_dn` and the grant's line data to the arrays, marked with the MSHR index that the slice put in its request (`ha_req_data` id). The arrays hold a `WRITE_FILL` until the data for its index has arrived, and later commands to the same line wait behind it. The `WRITE_FILL` reaches the pins at least 7 cycles after the grant message was taken on `ha_dn`. Data sent no later than the grant message is normally there first. The slice sends a new request with an MSHR index only after the `WRITE_FILL` of that index's previous grant has left the pins, so one index never has two fills outstanding at the arrays.
 
@@ -51,7 +51,7 @@ A reset of the slice's `clk` domain alone is a link reset for all three channels
 - After the internal reset releases, the slice returns `DN_CREDITS` = 4 credits on `ha_dn_credit`, one pulse a cycle.
 - The slice's counters for `ha_req` and `ha_rsp` restart from zero, and the home agent returns its credits after the reset in the same way, at most 15 for each channel.
 
-The internal reset asserts two `clk` edges after `rst_n` falls and releases two edges after it rises. The home agent may send again as soon as it has a credit.
+The internal reset asserts as soon as `rst_n` falls, because the pin clears both synchronizer stages at once, so `ha_dn_credit` falls without waiting for a `clk` edge. It releases at the second `clk` edge after `rst_n` rises. The home agent may send again as soon as it has a credit.
 
 Clock and reset
 ---------------

@@ -46,7 +46,7 @@ Clocks and resets
      - core-domain reset, active low, asynchronous at the pin; passes a two-flop synchronizer
    * - `hclk`
      - in
-     - fabric clock, 2.222 ns (450 MHz), asynchronous to `clk`; runs only the AHB-Lite slave
+     - fabric clock, 2.222 ns (450 MHz), asynchronous to `clk`; runs only the AHB-Lite slave, so it may be stopped while coherence traffic runs
    * - `hresetn`
      - in
      - fabric-domain reset, active low, asynchronous at the pin; passes a two-flop synchronizer
@@ -94,7 +94,7 @@ L1 request link (`l1_req`)
      - reserved
      - sent as zero, ignored
 
-The L1s send no message for a clean line that they drop, so the inclusion bits are a superset of the real holders. An L1 may have any number of requests outstanding, each with its own transaction id. L1I sends only `GET_S`.
+The L1s send no message for a clean line that they drop, so the inclusion bits are a superset of the real holders. An L1 may have any number of requests outstanding, each with its own transaction id. L1I sends only `GET_S`. L1D may have a `GET_S` and a `GET_M` of one line outstanding, and the `GET_M` may be granted first. The later `GRANT_S` then comes with a `READ_TO_L1` of the arrays' line, which is older than the L1's own, while the slice still records L1D as the owner. An L1 that holds a line modified therefore keeps its copy and its modified state when the line of another grant for it arrives.
 
 L1 response link (`l1_rsp`)
 ---------------------------
@@ -137,7 +137,7 @@ L1 response link (`l1_rsp`)
      - reserved
      - zero
 
-Messages to one L1 leave in the order the slice decides them. The line data of a grant does not travel on this link: the data arrays deliver it to the L1 on their own path, steered by `da_cmd` (see below). The L1 may hold `l1_rsp_ready` low for a bounded time only, and never waits for one of its own requests before taking a response.
+Messages to one L1 leave in the order the slice decides them. Once `l1_rsp_valid` is high, it and `l1_rsp_data` hold their values until the transfer. The line data of a grant does not travel on this link: the data arrays deliver it to the L1 on their own path, steered by `da_cmd` (see below). The L1 may hold `l1_rsp_ready` low for a bounded time only, and never waits for one of its own requests before taking a response.
 
 L1 writeback link (`l1_wb`)
 ---------------------------
@@ -185,7 +185,7 @@ L1 writeback link (`l1_wb`)
      - reserved
      - zero
 
-Each L1 answers every `INV` and every `WB_GRANT` it receives, in the order it received them, and sends the beats of one message without another L1 message between them. An L1 holding the line modified answers `INV` with `ACK_DATA`. An L1 whose `PUT_M` is still waiting for its answer and which receives `INV` for that line answers `ACK_DATA` and later takes `WB_CANCEL` for the `PUT_M`. The slice holds `l1_wb_ready` high outside reset, so an acknowledgement never waits for a request.
+Each L1 answers every `INV` and every `WB_GRANT` it receives, in the order it received them, and sends the beats of one message without another L1 message between them. Idle cycles may separate the beats of one message, since the slice uses only the message's last transfer and `DA_WB_DELAY` counts from it. An L1 holding the line modified answers `INV` with `ACK_DATA`. An L1 whose `PUT_M` is still waiting for its answer and which receives `INV` for that line answers `ACK_DATA` and later takes `WB_CANCEL` for the `PUT_M`. The slice holds `l1_wb_ready` high outside reset, so an acknowledgement never waits for a request.
 
 Data-array write timing. The data arrays capture every `l1_wb` beat. The slice writes a line that stays in the L2 with a `WRITE_L1WB` command on `da_cmd` that leaves the pins exactly `DA_WB_DELAY` = 4 cycles after the edge that accepted the message's last beat (the command is valid at the pins in the cycle after edge T+3 when the last beat was taken at edge T). The arrays keep the last eight beats (two messages) of each L1 source, because an L1 can send a second message while the first one's command is still due, and drop beats that no command writes (the line then leaves the slice through the victim buffer instead, or it was clean). A `WRITE_L1WB` takes its bank's command slot at the pins in that cycle. A bank command displaced by it leaves one cycle later from a one-entry hold in the top, which always drains because a bank sends at most one command every two cycles. Only `WRITE_L1WB` has a fixed timing.
 
@@ -246,7 +246,7 @@ Three ordered, credit-based channels. A sender may send one transfer per credit 
      - values
    * - [2:0]
      - kind
-     - 0 `PROBE_INV`, 1 `PROBE_SHARED`, 2 `GRANT_S`, 3 `GRANT_E`, 4 `GRANT_M`, 5 `WB_GRANT`
+     - 0 `PROBE_INV`, 1 `PROBE_SHARED`, 2 `GRANT_S`, 3 `GRANT_E`, 4 `GRANT_M`, 5 `WB_GRANT`. `READ_SHARED` is answered by `GRANT_S`, `GRANT_E` or `GRANT_M`, and `READ_UNIQUE` by `GRANT_E` or `GRANT_M`. `GRANT_S` to a `READ_UNIQUE` is forbidden input, because that fill always becomes `OWNED_L1D`
    * - [10:3]
      - id
      - probe id chosen by the home agent; for grants, the MSHR index of the request; for `WB_GRANT`, the victim-buffer index of the request
@@ -367,7 +367,7 @@ Data arrays (`da_cmd`, `da_rdata`)
      - reserved
      - zero
 
-`READ_TO_SLICE` returns the line on `da_rdata` as four beats in consecutive cycles, beat 0 first, starting no earlier than `DA_READ_LATENCY` = 4 cycles after the command was at the pins. Lines come back in the order of their commands at the pins, and commands of the same cycle count in bank order. `da_rdata` has no ready: the slice reserves a victim-buffer line before it issues every `READ_TO_SLICE`, and each beat is written there.
+`READ_TO_SLICE` returns the line on `da_rdata` as four beats in consecutive cycles, beat 0 first. Beat 0 may be taken at the fourth edge after the edge at which the arrays took the command (`DA_READ_LATENCY` = 4), or later. Lines come back in the order of their commands at the pins, and commands of the same cycle count in bank order. `da_rdata` has no ready: the slice reserves a victim-buffer line before it issues every `READ_TO_SLICE`, and each beat is written there.
 
 The arrays apply each bank's commands in the order they reach the pins, so a read after a write to the same line returns the written data. A command behind a `WRITE_FILL` whose data from the home agent has not arrived yet waits for it.
 
@@ -411,7 +411,7 @@ AHB-Lite slave
      - out
      - 1
 
-Only 32-bit transfers are supported. The slave answers every transfer with zero wait states and OKAY, except that a write to a read-only register is ignored and an access to an unused address reads zero.
+Only 32-bit transfers are supported. The slave answers every transfer with zero wait states and OKAY, except that a write to a read-only register is ignored and an access to an unused address reads zero. Register bits that the table does not list (`BIST_CTRL` above bit 0, `SLICE_INFO` above bit 4) read 0 and ignore writes.
 
 .. list-table:: Registers
    :header-rows: 1

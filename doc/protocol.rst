@@ -136,7 +136,7 @@ Acknowledgement class (`ACK`), never replayed and never sent to the hub: clear t
 
 A probe that matches an MSHR is answered from the line's current state. The grant that follows it on `ha_dn` fills the line afterwards.
 
-Pseudo-LRU: a 7-bit tree, updated to point away from the way of each `HIT`, `MISS` and `FILL_DONE`.
+Pseudo-LRU: a 7-bit tree, updated to point away from the way of each `HIT`, `MISS` and `FILL_DONE`. Its root (bit 40 of the state word) chooses between ways 0 to 3 and 4 to 7, the next two nodes (bits 41 and 42) between the pairs of ways 0 to 3 and of ways 4 to 7, and the last four (bits 43 to 46) within the pairs {0,1}, {2,3}, {4,5} and {6,7}. A node at 1 points the victim at its upper half.
 
 Back-invalidation
 -----------------

@@ -263,7 +263,7 @@ The following rules close cases that the protocol note leaves open. Each is list
 - A miss is replayed when no way of its set is both unreserved and unlocked, not only when all eight are reserved.
 - `PUT_GRANT` takes a back-invalidation table entry with L1D as the one L1 to answer, and like `BACK_INV` it is replayed when `bi_ok` is low.
 - A back-invalidation table entry holds the 40-bit line address next to bank, set, way and the L1s still to answer. The `ACK` lookup carries that address, and the bank finds the locked way by tag. The tag is still there because a locked way is not replaced.
-- Up-class lookups may hold at most six of the eight replay-buffer entries. A lookup is issued from the request queue only while its class has a free replay entry, and a replayed lookup keeps its entry until it is accepted.
+- Up-class lookups may hold at most six of the eight replay-buffer entries, and down-class lookups may take all eight. A lookup is issued from the request queue only while its class has a free replay entry, and a replayed lookup keeps its entry until it is accepted.
 
 Memories
 --------
@@ -331,7 +331,7 @@ Crossings
      - a level that software sets and clears, two-flop synchronizer, a run starts on its rising edge. The edge register loads the synchronized level while `rst_n` is asserted, so neither reset alone can make an edge.
    * - BIST done
      - `clk` to `hclk`
-     - level, two-flop synchronizer. Writing `start` clears the `hclk` view, which counts again only after the synchronized flag has been seen low and then high.
+     - level, two-flop synchronizer. Writing `start` = 1 clears the `hclk` view, which counts again only after the synchronized flag has been seen low and then high.
    * - BIST fail flags and first-fail addresses
      - `clk` to `hclk`
      - held stable while done is high and read only behind the synchronized done. The collars clear them when a run starts, not on reset.
