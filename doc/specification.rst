@@ -723,19 +723,19 @@ A Python reference model applies whole transactions one at a time and checks own
      - all registers, read-only writes ignored, unused addresses read zero
      -
    * - `test=reset_clk`
-     - `clk` reset alone in mid-traffic with probes in flight, valid held high on `l1_req`, `l1_wb` and `ha_dn` as it asserts, an access in the first cycle after release, then after a completed BIST run with start left at 1, and a parity error cleared by the next reset
+     - `clk` reset alone in mid-traffic with probes in flight, valid held high on `l1_req`, `l1_wb` and `ha_dn` as it asserts, an access in the first cycle after release, then after a completed BIST run with start left at 1, a parity error cleared by the next reset, and array beats owed across short resets (arrays answering in 30 to 60 cycles, two dirty lines probed after the state clear, data checked)
      - R8, R11, R12
    * - `test=reset_hclk`
-     - `hclk` reset alone in mid-traffic with an AHB read held across it and taken in the first cycle after, then after a completed BIST run with start left at 1
+     - `hclk` reset alone in mid-traffic with an AHB read held across it and taken in the first cycle after, then after a completed BIST run with start left at 1, and in the middle of a run with resets of 6, 17 and 30 `hclk` cycles (`done` reads 0 until a run started after the reset ends)
      - R8, R11
    * - `test=serial`
      - case files of the reference model (basic, evictions, probes, random) applied one transaction at a time
      -
    * - `test=races`
-     - miss with a dirty victim followed at once by a probe and an L1 miss to the victim, four misses to one line in consecutive slots, an upgrade refused by a lock then a read, a grant refused then a probe behind it, a second L1 missing while the grant is in the bank, an L1 writeback then a read hit, a read during a back-invalidation of L1D's modified copy, two and three misses in one set, an L1 writeback behind queued lookups and a replay, a waiting probe in every replay-buffer slot of every bank with up to six same-set misses replaying around it (probes to one set answered in arrival order), and six misses to one line with the grant held (one read, two `READ_TO_L1` beyond the MSHR's four merges)
+     - miss with a dirty victim followed at once by a probe and an L1 miss to the victim, four misses to one line in consecutive slots, an upgrade refused by a lock then a read, a grant refused then a probe behind it, a second L1 missing while the grant is in the bank, an L1 writeback then a read hit, a read during a back-invalidation of L1D's modified copy, two and three misses in one set, an L1 writeback behind queued lookups and a replay, a waiting probe in every replay-buffer slot of every bank with up to six same-set misses replaying around it (probes to one set answered in arrival order), and six misses to one line with the grant held (one read, two `READ_TO_L1` beyond the MSHR's four merges), and requests that back-invalidate an L1 which asks again 0 to 5 cycles after each answer (an L1D upgrade against L1I, an L1I read against L1D, and a ninth-line miss against eight L1I lines), each served within 500 cycles
      - R1, R2, R3, R5, R7, S2, S3, S5
    * - `test=limits`
-     - every MSHR busy but one with misses from two banks in consecutive cycles, an MSHR retiring during a merge, MSHRs and up-class queues full while 16 probes need back-invalidation, dirty probes with `ha_rsp` credits withheld, an eviction on `da_rdata` in the same cycles as a dirty `l1_wb` line, sixteen dirty evictions waiting for `WB_GRANT` behind nine probes, and probes to two of fifteen victims waiting for their grant (only those two writebacks cancelled)
+     - every MSHR busy but one with misses from two banks in consecutive cycles, an MSHR retiring during a merge, MSHRs and up-class queues full while 16 probes need back-invalidation, dirty probes with `ha_rsp` credits withheld, an eviction on `da_rdata` in the same cycles as a dirty `l1_wb` line, sixteen dirty evictions waiting for `WB_GRANT` behind nine probes, probes to two of fifteen victims waiting for their grant (only those two writebacks cancelled), and probes to dirty lines in every bank while L1D misses keep every MSHR busy and the home agent holds every grant, each answered within 200 cycles
      - R4, R6, S1, S4
    * - `test=stress`
      - random traffic over a pool of sets in all banks with random stalls, writeback gaps and array latency, then a hot pool of one set a bank

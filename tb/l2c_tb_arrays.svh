@@ -12,6 +12,9 @@
   int array_beat = 0;
   int array_extra_latency = 0;     // cycles beyond DA_READ_LATENCY
   bit array_random_latency = 0;
+  int array_latency_spread = 0;    // further cycles, drawn from 0 to this
+  bit array_keeps_reads = 0;       // reads owed before a clk reset are still answered
+  longint array_slice_reads = 0;
 
   // L1 lines waiting for WRITE_L1WB
   typedef struct {
@@ -66,6 +69,10 @@
           fail($sformatf("READ_TO_SLICE of %s, which was never filled", where(bank, set, way)));
           return;
         end
+        // Drawn only when asked for, so the other runs keep their random sequence
+        if (array_latency_spread > 0)
+          extra += int'(random_below(array_latency_spread + 1));
+        array_slice_reads++;
         array_reads.push_back('{data: array_data[key], line: array_line[key], first_beat_cycle: cycle + DA_READ_LATENCY + extra});
         if (wb_release_armed) begin
           wb_release_armed = 0;
@@ -139,8 +146,11 @@
     array_data.delete();
     array_line.delete();
     array_fill_cycle.delete();
-    array_reads.delete();
-    array_beat = 0;
+    // The arrays are not reset with the slice
+    if (!array_keeps_reads) begin
+      array_reads.delete();
+      array_beat = 0;
+    end
     captured.delete();
     reads_to_l1.delete();
   endfunction

@@ -700,3 +700,200 @@
     make_pool(4'b0001, 1, 12);
     flush_and_check();
   endtask
+
+  // PROBES WHILE EVERY MSHR IS HELD
+  // A probe line needs no grant, so a probe's answer cannot depend on grants to other lines. In an
+  // idle slice a dirty probe's header leaves after 8 cycles and its last beat after about 21, so
+  // 200 cycles leaves room for twelve probes queued behind four down credits and many replays.
+  localparam int PROBE_BOUND = 200;
+
+  bit offer_misses = 0;
+
+  // L1D offers a GET_S a cycle, up to 60 outstanding
+  // Lines go to the banks in pairs, so all four banks issue in the same cycles and contend for the
+  // hub's two reservations at once. The round sets the cycle modulo four of the first offer.
+  task automatic offer_l1d_misses(int round);
+    int next = 0;
+    while (cycle % 4 != round % 4)
+      cycles(1);
+    while (offer_misses && next < 600) begin
+      if (outstanding(L1D) < 60) begin
+        int bank = (next / 2) % BANKS;
+        int index = (next / (2 * BANKS)) * 2 + next % 2;
+        void'(l1_send(L1D, L1_GET_S, make_line(bank, 100 + index, 300 + round)));
+        next++;
+      end
+      cycles(1);
+    end
+  endtask
+
+  task automatic probe_starve_round(int round);
+    logic [39:0] dirty [12];
+    int ids [12];
+    bit answered [12];
+    bit finished [12];
+    longint start;
+    bit open;
+
+    // Twelve lines in M, no L1 copy
+    forced_grant = HA_GRANT_M;
+    foreach (dirty[i]) begin
+      dirty[i] = make_line(i % BANKS, 20 + 7 * (i / BANKS) + round, 40 + round);
+      void'(l1_send(L1I, L1_GET_S, dirty[i]));
+    end
+    wait_quiet(20);
+    forced_grant = 0;
+    foreach (dirty[i])
+      l1_drop(L1I, dirty[i]);
+
+    // Every MSHR outstanding, later misses replayed
+    grant_hold = 1;
+    offer_misses = 1;
+    fork
+      offer_l1d_misses(round);
+    join_none
+    cycles(300);
+    if (reads_active() < mshr_count)
+      fail($sformatf("%0d of %0d MSHRs outstanding before the probes", reads_active(), mshr_count));
+
+    // Probes back to back, grants still held
+    foreach (dirty[i])
+      ids[i] = ha_probe(HA_PROBE_SHARED, dirty[i]);
+    start = cycle;
+    do begin
+      cycles(1);
+      open = 0;
+      foreach (ids[i])
+        if (ids[i] >= 0) begin
+          answered[i] = answered[i] || ha_probes[ids[i]].acked;
+          finished[i] = finished[i] || !ha_probes[ids[i]].active;
+          if (ha_probes[ids[i]].sent == 0 || (!finished[i] && cycle - ha_probes[ids[i]].sent < PROBE_BOUND))
+            open = 1;
+        end
+    end while (open && cycle - start < 4 * PROBE_BOUND);
+    foreach (ids[i])
+      if (ids[i] < 0)
+        fail($sformatf("bench could not probe line %s", hex_line(dirty[i])));
+      else if (!answered[i])
+        fail($sformatf("PROBE_SHARED id %0d to line %s (bank %0d) taken at cycle %0d not answered within %0d cycles while grants to other lines are held",
+                       ids[i], hex_line(dirty[i]), bank_of(dirty[i]), ha_probes[ids[i]].sent, PROBE_BOUND));
+      else if (!finished[i])
+        fail($sformatf("PROBE_SHARED id %0d to line %s (bank %0d) taken at cycle %0d answered with data, but its four beats not sent within %0d cycles while grants to other lines are held",
+                       ids[i], hex_line(dirty[i]), bank_of(dirty[i]), ha_probes[ids[i]].sent, PROBE_BOUND));
+
+    // Grants released only after the bound
+    offer_misses = 0;
+    grant_hold = 0;
+    wait_quiet(40, 40000);
+  endtask
+
+  task automatic run_probe_starve();
+    grant_policy = 1;
+    other_core_writes = 0;
+    rsp_credits_to_give += 7;
+    req_credits_to_give += 7;
+    for (int round = 0; round < 4; round++)
+      probe_starve_round(round);
+  endtask
+
+  // REQUESTS THAT BACK-INVALIDATE AN EAGER L1
+  // An idle back-invalidation takes about 20 cycles from the lookup to the final ACK, and an
+  // upgrade or miss adds one read on ha_req. 500 cycles allows several replays around a few
+  // competing hits, while the eager L1 asks again about every 18 cycles.
+  localparam int BACK_INV_BOUND = 500;
+
+  // Served within the bound, else reported once
+  task automatic wait_served(int source, int txn, int other, string what, output bit served);
+    longint start = cycle;
+    int invs_before = inv_seen[other];
+    while (txns[source][txn].active && cycle - start < BACK_INV_BOUND)
+      cycles(1);
+    served = !txns[source][txn].active;
+    if (!served)
+      fail($sformatf("%s not served within %0d cycles (L1%s asks again %0d cycles after each answer and was back-invalidated %0d times)",
+                     what, BACK_INV_BOUND, other ? "D" : "I", rerequest_delay, inv_seen[other] - invs_before));
+  endtask
+
+  function automatic void set_rerequest(int source, logic [39:0] line, bit on);
+    rerequest[{1'(source), line}] = on;
+  endfunction
+
+  // Every copy probed away, so the next attempt starts from I
+  task automatic probe_away(logic [39:0] lines [$]);
+    foreach (lines[i])
+      probe(HA_PROBE_INV, lines[i]);
+    wait_quiet(20);
+  endtask
+
+  // GET_M from L1D against an L1I that asks again
+  task automatic upgrade_against_l1i(logic [39:0] line, output bit served);
+    int txn;
+    request(L1I, L1_GET_S, line);
+    wait_quiet(20);
+    set_rerequest(L1I, line, 1);
+    txn = l1_send(L1D, L1_GET_M, line);
+    wait_served(L1D, txn, L1I, $sformatf("GET_M of line %s from L1D, which back-invalidates L1I,", hex_line(line)), served);
+    set_rerequest(L1I, line, 0);
+    wait_quiet(40, 40000);
+    probe_away('{line});
+  endtask
+
+  // GET_S from L1I against an owning L1D that asks again
+  task automatic read_against_l1d(logic [39:0] line, output bit served);
+    int txn;
+    request(L1D, L1_GET_M, line);
+    wait_quiet(20);
+    set_rerequest(L1D, line, 1);
+    txn = l1_send(L1I, L1_GET_S, line);
+    wait_served(L1I, txn, L1D, $sformatf("GET_S of line %s from L1I, which back-invalidates L1D,", hex_line(line)), served);
+    set_rerequest(L1D, line, 0);
+    wait_quiet(40, 40000);
+    probe_away('{line});
+  endtask
+
+  // Miss whose victims L1I asks for again
+  task automatic miss_against_l1i(int set, int tag, output bit served);
+    logic [39:0] lines [$];
+    int txn;
+    for (int way = 0; way < WAYS; way++) begin
+      lines.push_back(make_line(0, set, tag + way));
+      request(L1I, L1_GET_S, lines[way]);
+      set_rerequest(L1I, lines[way], 1);
+    end
+    wait_quiet(20);
+    lines.push_back(make_line(0, set, tag + WAYS));
+    txn = l1_send(L1D, L1_GET_S, lines[WAYS]);
+    wait_served(L1D, txn, L1I, $sformatf("GET_S of line %s from L1D, a miss that back-invalidates its victims in L1I,",
+                                         hex_line(lines[WAYS])), served);
+    for (int way = 0; way < WAYS; way++)
+      set_rerequest(L1I, lines[way], 0);
+    wait_quiet(40, 40000);
+    probe_away(lines);
+  endtask
+
+  // Each variant with the eager L1 asking again 0 to 5 cycles after its answer, up to the first
+  // delay at which the request is starved
+  task automatic run_backinv_livelock();
+    logic [39:0] line = make_line(0, 77, 'h5500);
+    bit served = 1;
+    grant_policy = 1;
+    other_core_writes = 0;
+
+    for (int delay = 0; delay < 6 && served; delay++) begin
+      rerequest_delay = delay;
+      upgrade_against_l1i(line, served);
+    end
+
+    served = 1;
+    for (int delay = 0; delay < 6 && served; delay++) begin
+      rerequest_delay = delay;
+      read_against_l1d(line, served);
+    end
+
+    served = 1;
+    for (int delay = 0; delay < 6 && served; delay++) begin
+      rerequest_delay = delay;
+      miss_against_l1i(78 + delay, 'h5500, served);
+    end
+    rerequest_delay = 0;
+  endtask

@@ -336,7 +336,8 @@
           if (cycle - ha_probes[id].sent > probe_data_latency_max)
             probe_data_latency_max = cycle - ha_probes[id].sent;
           if (ha_probes[id].data !== golden_of(line))
-            fail($sformatf("PROBE_DATA of line %s is not the last value written", hex_line(line)));
+            fail($sformatf("PROBE_DATA of line %s is not the last value written (beat 0 carries line %s, version %0d)",
+                           hex_line(line), hex_line(ha_probes[id].data[79:40]), ha_probes[id].data[127:96]));
           memory[line] = ha_probes[id].data;
           foreach (ha_wbs[i])
             if (ha_wbs[i].active && ha_wbs[i].line == line)

@@ -51,6 +51,8 @@
   int inv_seen [2] = '{0, 0};
   int wb_gap_percent = 0;
   bit l1d_writes = 1;
+  bit rerequest [logic [40:0]];      // ask for the line again once its INV is answered
+  int rerequest_delay = 0;           // cycles from the answer's last transfer to the request
 
   // Statistics
   longint l1_grants_seen = 0;
@@ -221,6 +223,29 @@
     endcase
   endfunction
 
+  // L1I asks again with GET_S, L1D with GET_M
+  typedef struct {
+    int          source;
+    logic [39:0] line;
+    longint      due;
+  } rerequest_t;
+
+  rerequest_t rerequests [$];
+
+  function automatic void l1_rerequest(int source, logic [39:0] line);
+    logic [40:0] key = {1'(source), line};
+    if (rerequest.exists(key) && rerequest[key])
+      rerequests.push_back('{source: source, line: line, due: cycle + rerequest_delay});
+  endfunction
+
+  function automatic void l1_rerequest_due();
+    while (rerequests.size() > 0 && cycle >= rerequests[0].due) begin
+      rerequest_t next = rerequests.pop_front();
+      if (pending_of(next.source, next.line) == 0)
+        void'(l1_send(next.source, next.source == L1D ? L1_GET_M : L1_GET_S, next.line));
+    end
+  endfunction
+
   function automatic void l1_clear();
     foreach (txns[source, t])
       txns[source][t].active = 0;
@@ -229,6 +254,7 @@
                                                         granted: 0, deliveries: 0, killed: 0, accept_cycle: 0};
     wb_queue.delete();
     wb_beat = 0;
+    rerequests.delete();
     l1_state.delete();
     l1_granted.delete();
     l1_recent.delete();

@@ -146,6 +146,8 @@
           wb_pass--;
         if (!ignore && message.kind != WB_ACK)
           captured.push_back('{source: message.source, line: message.line, data: beats_in[message.source], last_cycle: cycle});
+        if (!ignore && message.kind != WB_WB_DATA)
+          l1_rerequest(message.source, message.line);
       end
       else
         wb_beat++;
@@ -157,6 +159,7 @@
     end
 
     // DRIVE L1 REQUEST
+    l1_rerequest_due();
     if (req_queue.size() > 0 && (l1_req_valid || !chance(req_gap_percent))) begin
       l1_req_valid <= 1'b1;
       l1_req_data <= pack_request(req_queue[0]);

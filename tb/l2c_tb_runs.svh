@@ -413,6 +413,137 @@
     flush_and_check();
   endtask
 
+  // CLK RESET WITH ARRAY BEATS OWED
+  // The arrays are not reset with the slice, so a line read before the reset arrives after it and
+  // must be dropped. Two dirty probes follow, so that beats landing in the wrong victim-buffer line
+  // show as wrong data rather than only as a missing line.
+  localparam int PROBE_DATA_BOUND = 300;   // 60 cycles of array latency and about 20 more to ha_rsp
+
+  task automatic wait_slice_read(longint reads_before, int limit = 300);
+    longint start = cycle;
+    while (array_slice_reads == reads_before && cycle - start < limit)
+      cycles(1);
+    if (array_slice_reads == reads_before)
+      fail($sformatf("no READ_TO_SLICE within %0d cycles of a dirty probe", limit));
+  endtask
+
+  // Dirty in the slice, with L1I's inclusion bit left from a silent drop
+  task automatic fill_modified(logic [39:0] line);
+    forced_grant = HA_GRANT_M;
+    request(L1I, L1_GET_S, line);
+    forced_grant = 0;
+    l1_drop(L1I, line);
+  endtask
+
+  task automatic run_reset_clk_beats();
+    logic [39:0] lines [2];
+    int delays [4] = '{0, 6, 3, 1};
+    int lengths [4] = '{4, 8, 6, 5};
+    lines[0] = make_line(0, 40, 1);
+    lines[1] = make_line(1, 41, 1);
+    grant_policy = 1;
+    other_core_writes = 0;
+    array_extra_latency = 30 - DA_READ_LATENCY;
+    array_latency_spread = 30;
+    array_keeps_reads = 1;
+
+    foreach (delays[round]) begin
+      int ids [2];
+      longint start;
+      longint reads_before;
+      int errors_before = errors;
+
+      // Dirty in the slice alone, way 0 of an empty set
+      make_dirty(lines[0]);
+      wait_quiet(20);
+      if (way_of(lines[0]) != 0)
+        fail($sformatf("line %s filled into way %0d of an empty set", hex_line(lines[0]), way_of(lines[0])));
+
+      // Reset while the probe's beats are owed
+      reads_before = array_slice_reads;
+      ids[0] = ha_probe(HA_PROBE_SHARED, lines[0]);
+      wait_slice_read(reads_before);
+      cycles(delays[round]);
+      reset_clk(lengths[round]);
+      if (array_reads.size() == 0)
+        fail("array beats owed before the clk reset were all sent during it");
+
+      // Filled in M again after the state clear, then probed back to back
+      cycles(300);
+      foreach (lines[i])
+        fill_modified(lines[i]);
+      wait_quiet(20);
+      foreach (lines[i])
+        ids[i] = ha_probe(HA_PROBE_SHARED, lines[i]);
+      start = cycle;
+      while ((ha_probes[ids[0]].active || ha_probes[ids[1]].active) && cycle - start < PROBE_DATA_BOUND)
+        cycles(1);
+
+      // Each header with data is followed by its four beats
+      foreach (ids[i]) begin
+        if (!ha_probes[ids[i]].acked)
+          fail($sformatf("PROBE_SHARED id %0d to line %s after a clk reset (%0d cycles low, %0d after READ_TO_SLICE) not answered within %0d cycles",
+                         ids[i], hex_line(lines[i]), lengths[round], delays[round], PROBE_DATA_BOUND));
+        else if (ha_probes[ids[i]].result != PROBE_DATA_FOLLOWS)
+          fail($sformatf("PROBE_SHARED id %0d to line %s in M answered with result %0d, not 2", ids[i], hex_line(lines[i]),
+                         ha_probes[ids[i]].result));
+        else if (ha_probes[ids[i]].active)
+          fail($sformatf("PROBE_ACK id %0d to line %s with data after a clk reset (%0d cycles low, %0d after READ_TO_SLICE) followed by %0d of 4 PROBE_DATA beats in %0d cycles",
+                         ids[i], hex_line(lines[i]), lengths[round], delays[round], ha_probes[ids[i]].beats, PROBE_DATA_BOUND));
+      end
+
+      // One failing round is enough, and the next reset clears what it left
+      if (errors > errors_before) begin
+        fail($sformatf("beats owed by the arrays across a clk reset (%0d cycles low, %0d after READ_TO_SLICE) were not dropped: the next dirty probes did not send their own lines",
+                       lengths[round], delays[round]));
+        reset_clk();
+        cycles(300);
+        break;
+      end
+      foreach (lines[i])
+        probe(HA_PROBE_INV, lines[i]);
+      wait_quiet();
+    end
+    array_keeps_reads = 0;
+    array_extra_latency = 0;
+    array_latency_spread = 0;
+  endtask
+
+  // HCLK RESET DURING A BIST RUN
+  task automatic run_reset_hclk_bist();
+    int lengths [3] = '{6, 17, 30};
+    int offsets [3] = '{400, 1300, 2200};
+    logic [31:0] status;
+    longint unused;
+    foreach (lengths[round]) begin
+      longint start;
+      longint release_at;
+      bit reported = 0;
+
+      // Run going, then hresetn low
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      start = cycle;
+      cycles(offsets[round]);
+      reset_hclk(lengths[round]);
+      release_at = cycle;
+      ahb_expect(REG_BIST_CTRL, 32'h0, 32'h1);
+
+      // The old run ends unseen
+      while (cycle - start < 4000) begin
+        ahb_read(REG_BIST_STATUS, status);
+        if (status[0] && !reported) begin
+          fail($sformatf("BIST_STATUS done read 1 at cycle %0d, %0d cycles after an hclk reset of %0d hclk cycles, with no run started since",
+                         cycle, cycle - release_at, lengths[round]));
+          reported = 1;
+        end
+      end
+
+      // A new run reports
+      bist_run(unused, 0, 32'h0, '{default: 0});
+      ahb_write(REG_BIST_CTRL, 32'h0);
+    end
+  endtask
+
   // STRESS
   task automatic run_stress();
     make_pool(4'b1111, 2, 10);

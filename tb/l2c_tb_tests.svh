@@ -222,12 +222,28 @@
       "latency": run_latency();
       "mbist": run_mbist();
       "ahb": run_ahb();
-      "reset_clk": run_reset_clk();
-      "reset_hclk": run_reset_hclk();
+      "reset_clk": begin
+        run_reset_clk();
+        run_reset_clk_beats();
+      end
+      "reset_hclk": begin
+        run_reset_hclk();
+        run_reset_hclk_bist();
+      end
       "serial": run_serial();
-      "races": run_races();
-      "limits": run_limits();
+      "races": begin
+        run_races();
+        run_backinv_livelock();
+      end
+      "limits": begin
+        run_limits();
+        run_probe_starve();
+      end
       "stress": run_stress();
+      "probe_starve": run_probe_starve();
+      "reset_clk_beats": run_reset_clk_beats();
+      "backinv_livelock": run_backinv_livelock();
+      "reset_hclk_bist": run_reset_hclk_bist();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
