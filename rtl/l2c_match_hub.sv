@@ -66,11 +66,21 @@ module l2c_match_hub
   logic [4:0]            bi_free_count;
   logic                  bi_ok;
 
-  logic [1:0]            rotate_q;
+  logic [BANKS-1:0]      mshr_before [BANKS];   // mshr_before[i][j]: bank i is served before bank j
+  logic [BANKS-1:0]      probe_before [BANKS];
+  logic [BANKS-1:0]      mshr_request;
+  logic [BANKS-1:0]      probe_request;
+  logic [BANKS-1:0]      evict_request;
+  logic [BANKS-1:0][1:0] mshr_ahead;            // requesters served before the bank, 2 for two or more
+  logic [BANKS-1:0][1:0] vb_ahead;
+  logic                  vb_one;
+  logic                  vb_two;
+  logic                  vb_three;
   logic [BANKS-1:0]      mshr_grant;
   logic [BANKS-1:0]      mshr_grant_second;
   logic [BANKS-1:0]      vb_grant;
   logic [BANKS-1:0]      vb_grant_second;
+  logic [BANKS-1:0]      probe_grant;
 
   logic [1:0]            mshr_port_valid;
   logic [1:0][1:0]       mshr_port_bank;
@@ -92,6 +102,19 @@ module l2c_match_hub
   logic [MSHR_COUNT-1:0] merge_set;
   logic [MSHR_COUNT-1:0] merge_hold0_q;
   logic [MSHR_COUNT-1:0] merge_hold1_q;
+
+  // Set bits, counted up to two
+  function automatic logic [1:0] count_to_two(logic [BANKS-1:0] bits);
+    logic one;
+    logic two;
+    one = 1'b0;
+    two = 1'b0;
+    for (int k = 0; k < BANKS; k++) begin
+      two = two | (one & bits[k]);
+      one = one | bits[k];
+    end
+    return two ? 2'd2 : {1'b0, one};
+  endfunction
 
   // ADDRESS COMPARE
   // A bank only looks up its own lines. The bank bits of an entry are decoded once, and the
@@ -182,53 +205,110 @@ module l2c_match_hub
   // answer and the table write.
   assign bi_ok = bi_free_count >= 5'd8;
 
-  // RESERVATION BY ROTATING PRIORITY
-  // An eviction needs one more free line than a probe, to keep a line for probes.
+  // SERVICE ORDER
+  // Each order is a least-recently-served list. A served bank moves behind every bank that was
+  // not served, so a refused bank is passed by no other bank until it is served itself. Two
+  // banks served together swap places. Only the pairs above the diagonal have flops.
+  for (genvar i = 0; i < BANKS; i++) begin : g_row
+    for (genvar j = 0; j < BANKS; j++) begin : g_column
+      if (i == j) begin : g_self
+        assign mshr_before[i][j] = 1'b0;
+        assign probe_before[i][j] = 1'b0;
+      end else if (i > j) begin : g_mirror
+        assign mshr_before[i][j] = ~mshr_before[j][i];
+        assign probe_before[i][j] = ~probe_before[j][i];
+      end else begin : g_pair
+        logic mshr_before_q;
+        logic probe_before_q;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            mshr_before_q <= 1'b1;
+            probe_before_q <= 1'b1;
+          end else begin
+            if (mshr_grant[i] | mshr_grant[j]) begin
+              mshr_before_q <= mshr_grant[j] & ~(mshr_grant[i] & mshr_before_q);
+            end
+            if (probe_grant[i] | probe_grant[j]) begin
+              probe_before_q <= probe_grant[j] & ~(probe_grant[i] & probe_before_q);
+            end
+          end
+        end
+
+        assign mshr_before[i][j] = mshr_before_q;
+        assign probe_before[i][j] = probe_before_q;
+      end
+    end
+  end
+
+  // MSHR RESERVATION
   always_comb begin
-    logic [1:0] mshr_taken;
-    logic [1:0] vb_taken;
-    logic [1:0] bank;
-    logic       evict;
-    mshr_taken = '0;
-    vb_taken = '0;
-    mshr_grant = '0;
-    mshr_grant_second = '0;
-    vb_grant = '0;
-    vb_grant_second = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      mshr_request[b] = lkp_valid[b] & lkp_need[b][0];
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      logic [BANKS-1:0] ahead;
+      for (int j = 0; j < BANKS; j++) begin
+        ahead[j] = mshr_request[j] & mshr_before[j][b];
+      end
+      mshr_ahead[b] = count_to_two(ahead);
+      mshr_grant_second[b] = mshr_request[b] & (mshr_ahead[b] == 2'd1) & mshr_two;
+      mshr_grant[b] = mshr_grant_second[b] | (mshr_request[b] & (mshr_ahead[b] == 2'd0) & mshr_any);
+    end
+  end
+
+  // VICTIM LINE RESERVATION
+  // Probes go first, then evictions in the MSHR order. An eviction needs one more free line than
+  // a probe, to keep a line for probes. A lookup gets an eviction line only with an MSHR. Every
+  // MSHR requester ahead of it then has one too, so the count of lines ahead does not wait for
+  // the MSHR grants.
+  assign vb_one = vb_free_count >= 5'd1;
+  assign vb_two = vb_free_count >= 5'd2;
+  assign vb_three = vb_free_count >= 5'd3;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      probe_request[b] = lkp_valid[b] & lkp_need[b][2];
+      evict_request[b] = mshr_request[b] & lkp_need[b][1];
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      logic [BANKS-1:0] probe_ahead;
+      logic [BANKS-1:0] evict_ahead;
+      for (int j = 0; j < BANKS; j++) begin
+        probe_ahead[j] = probe_request[j] & probe_before[j][b];
+        evict_ahead[j] = probe_request[j] | (evict_request[j] & mshr_before[j][b]);
+      end
+      vb_ahead[b] = probe_request[b] ? count_to_two(probe_ahead) : count_to_two(evict_ahead);
+      probe_grant[b] = probe_request[b] & (((vb_ahead[b] == 2'd0) & vb_one) | ((vb_ahead[b] == 2'd1) & vb_two));
+      vb_grant[b] = probe_grant[b]
+                  | (evict_request[b] & mshr_grant[b] & (vb_ahead[b] == 2'd0) & vb_two)
+                  | (evict_request[b] & mshr_grant[b] & (vb_ahead[b] == 2'd1) & vb_three);
+      vb_grant_second[b] = vb_grant[b] & (vb_ahead[b] == 2'd1);
+    end
+  end
+
+  // PORTS
+  always_comb begin
     mshr_port_valid = '0;
     mshr_port_bank = '0;
     vb_port_valid = '0;
     vb_port_bank = '0;
-    for (int k = 0; k < BANKS; k++) begin
-      bank = rotate_q + 2'(k);
-      if (lkp_valid[bank] && lkp_need[bank][0]) begin
-        if (mshr_taken == 2'd0 && mshr_any) begin
-          mshr_grant[bank] = 1'b1;
-          mshr_port_valid[0] = 1'b1;
-          mshr_port_bank[0] = bank;
-          mshr_taken = 2'd1;
-        end else if (mshr_taken == 2'd1 && mshr_two) begin
-          mshr_grant[bank] = 1'b1;
-          mshr_grant_second[bank] = 1'b1;
-          mshr_port_valid[1] = 1'b1;
-          mshr_port_bank[1] = bank;
-          mshr_taken = 2'd2;
-        end
+    for (int b = 0; b < BANKS; b++) begin
+      if (mshr_grant[b] && !mshr_grant_second[b]) begin
+        mshr_port_valid[0] = 1'b1;
+        mshr_port_bank[0] = 2'(b);
       end
-      evict = lkp_need[bank][1];
-      if (lkp_valid[bank] && (lkp_need[bank][1] || lkp_need[bank][2])) begin
-        if (vb_taken == 2'd0 && vb_free_count >= (evict ? 5'd2 : 5'd1)) begin
-          vb_grant[bank] = 1'b1;
-          vb_port_valid[0] = 1'b1;
-          vb_port_bank[0] = bank;
-          vb_taken = 2'd1;
-        end else if (vb_taken == 2'd1 && vb_free_count >= (evict ? 5'd3 : 5'd2)) begin
-          vb_grant[bank] = 1'b1;
-          vb_grant_second[bank] = 1'b1;
-          vb_port_valid[1] = 1'b1;
-          vb_port_bank[1] = bank;
-          vb_taken = 2'd2;
-        end
+      if (mshr_grant_second[b]) begin
+        mshr_port_valid[1] = 1'b1;
+        mshr_port_bank[1] = 2'(b);
+      end
+      if (vb_grant[b] && !vb_grant_second[b]) begin
+        vb_port_valid[0] = 1'b1;
+        vb_port_bank[0] = 2'(b);
+      end
+      if (vb_grant_second[b]) begin
+        vb_port_valid[1] = 1'b1;
+        vb_port_bank[1] = 2'(b);
       end
     end
   end
@@ -285,13 +365,11 @@ module l2c_match_hub
   // A reservation stands from the answer edge until the result is written two edges later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rotate_q <= '0;
       mshr_stage0_valid_q <= '0;
       mshr_stage1_valid_q <= '0;
       vb_stage0_valid_q <= '0;
       vb_stage1_valid_q <= '0;
     end else begin
-      rotate_q <= rotate_q + 2'd1;
       mshr_stage0_valid_q <= mshr_port_valid;
       mshr_stage1_valid_q <= mshr_stage0_valid_q;
       vb_stage0_valid_q <= vb_port_valid;
