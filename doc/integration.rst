@@ -31,7 +31,7 @@ The data arrays hold the line data of the L2 and deliver lines to the L1s on the
 
 Commands take effect in the order in which they appear at the pins, and commands of one cycle count in bank order. A read that follows a write to the same line at the pins returns the written data.
 
-Reads to the slice. `READ_TO_SLICE` returns the line as four beats in consecutive cycles, beat 0 first. Beat 0 may be taken at the fourth edge after the edge at which the arrays took the command (`DA_READ_LATENCY` = 4), or later. Lines come back in the order of their commands. The slice reserves a victim-buffer line before it issues every `READ_TO_SLICE`, so `da_rdata` needs no flow control and the arrays may return the beats at any latency of at least four cycles.
+Reads to the slice. `READ_TO_SLICE` returns the line as four beats in consecutive cycles, beat 0 first. Beat 0 may be taken at the fourth edge after the edge at which the arrays took the command (`DA_READ_LATENCY` = 4), or later. Lines come back in the order of their commands. The slice reserves a victim-buffer line before it issues every `READ_TO_SLICE`, so `da_rdata` needs no flow control and the arrays may return the beats at any latency of at least four cycles, with the last beat no later than 256 cycles after the command. The slice relies on that limit to drop the lines read before a reset of its `clk` domain.
 
 Fills. The home agent sends the grant message to the slice on `ha_dn` and the grant's line data to the arrays, marked with the MSHR index that the slice put in its request (`ha_req_data` id). The arrays hold a `WRITE_FILL` until the data for its index has arrived, and later commands to the same line wait behind it. The `WRITE_FILL` reaches the pins at least 7 cycles after the grant message was taken on `ha_dn`. Data sent no later than the grant message is normally there first. The slice sends a new request with an MSHR index only after the `WRITE_FILL` of that index's previous grant has left the pins, so one index never has two fills outstanding at the arrays.
 
@@ -58,7 +58,7 @@ Clock and reset
 
 `clk` (0.9 GHz) and `rst_n` come from the core's clock and power controller and enter on the notch edges next to the notch's inner corner, at (145.8, 145.8) um from the slice's south-west corner. The slice's clock tree starts there, and its insertion delay to the registers is part of the Liberty views. The chip's clock tree must balance the slice's `clk` pin against the registers of the L1s, the home agent and the data arrays, because the port budgets above count from the mean clock arrival at the slice's registers.
 
-`rst_n` is active low and asynchronous at the pin, and a two-flop synchronizer inside the slice makes it synchronous. `clk` must run during reset and after it. After release each bank writes zero to its 256 state words (256 cycles). Requests taken in that time wait in the bank queues, and every port accepts transfers from the first cycle after release.
+`rst_n` is active low and asynchronous at the pin, and a two-flop synchronizer inside the slice makes it synchronous. The core's two L1s must be reset with it, since the slice forgets the answers that they owe at the reset. `clk` must run during reset and after it. After release each bank writes zero to its 256 state words (256 cycles). Requests taken in that time wait in the bank queues, and every port accepts transfers from the first cycle after release.
 
 Fabric clock domain
 -------------------

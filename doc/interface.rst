@@ -367,7 +367,7 @@ Data arrays (`da_cmd`, `da_rdata`)
      - reserved
      - zero
 
-`READ_TO_SLICE` returns the line on `da_rdata` as four beats in consecutive cycles, beat 0 first. Beat 0 may be taken at the fourth edge after the edge at which the arrays took the command (`DA_READ_LATENCY` = 4), or later. Lines come back in the order of their commands at the pins, and commands of the same cycle count in bank order. `da_rdata` has no ready: the slice reserves a victim-buffer line before it issues every `READ_TO_SLICE`, and each beat is written there.
+`READ_TO_SLICE` returns the line on `da_rdata` as four beats in consecutive cycles, beat 0 first. Beat 0 may be taken at the fourth edge after the edge at which the arrays took the command (`DA_READ_LATENCY` = 4), or later, and the last beat is taken no later than 256 cycles after the command. Lines come back in the order of their commands at the pins, and commands of the same cycle count in bank order. `da_rdata` has no ready: the slice reserves a victim-buffer line before it issues every `READ_TO_SLICE`, and each beat is written there.
 
 The arrays apply each bank's commands in the order they reach the pins, so a read after a write to the same line returns the written data. A command behind a `WRITE_FILL` whose data from the home agent has not arrived yet waits for it.
 
@@ -491,7 +491,9 @@ A reset of `clk` alone:
 - stops a BIST run; `done` then reads 0 until a new run ends, and a reset alone never starts a run;
 - leaves the AHB side working: registers stay readable and `BIST_CTRL` keeps its value.
 
-A reset of `hclk` alone resets `BIST_CTRL` (so `start` reads 0) and the AHB slave. It does not start, stop or disturb a BIST run or any traffic. After it, `done` reads 0 until a run that starts after the reset ends.
+The arrays are not reset with the slice and still return the lines read before a reset of `clk`. The slice drops their beats, because it takes a beat on `da_rdata` only while a `READ_TO_SLICE` sent since the release is owed. It sends none before its state clear ends, and the arrays' read limit of 256 cycles brings every earlier line in before then. The L1s must be reset with `rst_n`, because the slice forgets every `INV` and `WB_GRANT` whose answer is owed at the reset, and would take a late answer on `l1_wb` for a later one.
+
+A reset of `hclk` alone resets `BIST_CTRL` (so `start` reads 0) and the AHB slave. It does not start, stop or disturb a BIST run or any traffic. After it, `done` reads 0 until a run that starts after the reset ends, so a run that began before the reset is never reported. A `start` written while that run is still going starts a new run as soon as it ends.
 
 Ports accept transfers in the first cycle after their internal reset releases.
 

@@ -80,7 +80,9 @@ module l2c_victim_buffer
   logic [3:0]                      destination_read_q;
   logic [BANKS-1:0][3:0]           destination_slot;
   logic [3:0]                      destination_count;
+  logic [4:0]                      lines_owed_q;
   logic                            rdata_valid_q;
+  logic                            beat_take;
   logic [127:0]                    rdata_q;
   logic [1:0]                      write_beat_q;
   logic [3:0]                      head_line;
@@ -247,12 +249,14 @@ module l2c_victim_buffer
     if (!rst_n) begin
       destination_write_q <= '0;
       destination_read_q <= '0;
+      lines_owed_q <= '0;
       write_beat_q <= '0;
       rdata_valid_q <= 1'b0;
     end else begin
       destination_write_q <= destination_write_q + destination_count;
+      lines_owed_q <= lines_owed_q + 5'(destination_count) - 5'(line_complete);
       rdata_valid_q <= da_rdata_valid;
-      if (rdata_valid_q) begin
+      if (beat_take) begin
         write_beat_q <= write_beat_q + 2'd1;
       end
       if (line_complete) begin
@@ -265,8 +269,12 @@ module l2c_victim_buffer
     rdata_q <= da_rdata;
   end
 
+  // The arrays are not reset with clk, so lines read before a reset can still arrive. A beat is
+  // taken only while a READ_TO_SLICE sent since the reset is owed. The arrays' 256-cycle read
+  // limit brings the old lines in before the state clear ends and the next READ_TO_SLICE leaves.
+  assign beat_take = rdata_valid_q & (lines_owed_q != 5'd0);
   assign head_line = destination_q[destination_read_q];
-  assign line_complete = rdata_valid_q & (write_beat_q == 2'd3);
+  assign line_complete = beat_take & (write_beat_q == 2'd3);
 
   // WRITEBACK REQUEST
   always_comb begin
@@ -413,7 +421,7 @@ module l2c_victim_buffer
     end else begin
       sram_read_en = read_en;
       sram_read_addr = read_addr;
-      sram_write_en = rdata_valid_q;
+      sram_write_en = beat_take;
       sram_write_addr = {head_line, write_beat_q};
       sram_write_data = rdata_q;
     end
