@@ -43,6 +43,7 @@ module l2c_ahb_regs
   localparam logic [1:0] VIEW_WAIT_LOW = 2'd0;
   localparam logic [1:0] VIEW_WAIT_HIGH = 2'd1;
   localparam logic [1:0] VIEW_SEEN = 2'd2;
+  localparam logic [1:0] VIEW_NO_START = 2'd3;
 
   logic        start_q;
   logic        data_phase_write_q;
@@ -105,9 +106,11 @@ module l2c_ahb_regs
   // DONE VIEW
   // The hclk view of done counts only after the synchronized flag has been seen low and then high
   // behind the last start write. A read right behind a start never sees the previous run.
+  // The reset state is left only by a start write, because a run that began before an hclk reset
+  // may still be going in clk and must not be reported.
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      view_state_q <= VIEW_WAIT_LOW;
+      view_state_q <= VIEW_NO_START;
     end else if (start_write) begin
       view_state_q <= VIEW_WAIT_LOW;
     end else if (view_state_q == VIEW_WAIT_LOW && !done_sync) begin

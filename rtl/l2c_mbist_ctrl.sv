@@ -36,6 +36,7 @@ module l2c_mbist_ctrl
 
   logic [1:0] state_q;
   logic       start_previous_q;
+  logic       start_pending_q;
   logic [2:0] element_q;
   logic [7:0] address_q;
   logic       step_q;
@@ -46,6 +47,8 @@ module l2c_mbist_ctrl
   logic [7:0] bist_addr_q;
   logic       bist_clear_q;
   logic       start_edge;
+  logic       drain_end;
+  logic       run_start;
   logic       last_step;
   logic       descending;
   logic       last_address;
@@ -59,6 +62,22 @@ module l2c_mbist_ctrl
   end
 
   assign start_edge = start & ~start_previous_q;
+
+  // START OF A RUN
+  // An edge during a run starts another run when it ends, with no done in between. After a reset
+  // of hclk alone, software cannot see a run that is still going and may start one at any time.
+  assign drain_end = (state_q == STATE_DRAIN) & (drain_q == 3'd1);
+  assign run_start = (state_q == STATE_IDLE) ? start_edge : drain_end & (start_edge | start_pending_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_pending_q <= 1'b0;
+    end else if (run_start) begin
+      start_pending_q <= 1'b0;
+    end else if (start_edge) begin
+      start_pending_q <= 1'b1;
+    end
+  end
 
   // MARCH ELEMENTS
   always_comb begin
@@ -107,7 +126,7 @@ module l2c_mbist_ctrl
     end else begin
       case (state_q)
         STATE_IDLE: begin
-          if (start_edge) begin
+          if (run_start) begin
             state_q <= STATE_RUN;
             done_q <= 1'b0;
             element_q <= '0;
@@ -133,7 +152,12 @@ module l2c_mbist_ctrl
         end
         default: begin
           drain_q <= drain_q - 3'd1;
-          if (drain_q == 3'd1) begin
+          if (run_start) begin
+            state_q <= STATE_RUN;
+            element_q <= '0;
+            address_q <= '0;
+            step_q <= 1'b0;
+          end else if (drain_end) begin
             state_q <= STATE_IDLE;
             done_q <= 1'b1;
           end
@@ -152,7 +176,7 @@ module l2c_mbist_ctrl
     end else begin
       bist_en_q <= (state_q == STATE_IDLE) ? start_edge : 1'b1;
       bist_op_q <= (state_q == STATE_RUN) ? operation[2:0] : 3'd0;
-      bist_clear_q <= (state_q == STATE_IDLE) & start_edge;
+      bist_clear_q <= run_start;
     end
   end
 
