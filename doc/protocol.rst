@@ -61,6 +61,7 @@ Rules for every lookup but `ACK`:
 1. Same set, same bank: if the lookup issued in the slot just before (two cycles earlier) had the same set and was accepted with an MSHR allocation, merge, MSHR retirement (`FILL_DONE`) or a victim moved to the victim buffer, the lookup is replayed. An older lookup needs no check, because the hub has seen its update.
 2. Down order: a down-class lookup whose set equals that of an older down-class lookup in the replay buffer (or being pushed there) is replayed.
 3. Lock: a lookup whose line hits a locked way is replayed.
+4. Hold: a `GET_S` or `GET_M` is replayed when it hits a way held by an older lookup of its set that back-invalidated, or misses in a set where an older lookup holds a miss (see Back-invalidation).
 
 Up class (`GET_S`, `GET_M`, `PUT_M`):
 
@@ -102,7 +103,7 @@ Up class (`GET_S`, `GET_M`, `PUT_M`):
    * - `PUT_M` otherwise
      - `PUT_STALE`: `WB_CANCEL` to L1D
 
-Victim choice: the first invalid way that is not reserved, else the pseudo-LRU way if it is not reserved, else the lowest unreserved way. A way whose lock bit is set is never chosen.
+Victim choice: the first invalid way that is not reserved, else the pseudo-LRU way if it is not reserved, else the lowest unreserved way. A way whose lock bit is set is never chosen, and a miss that has back-invalidated its victim is replayed while any way of its set is locked.
 
 Down class (`PROBE_INV`, `PROBE_SHARED`, `GRANT`, `WB_GRANT`):
 
@@ -142,6 +143,10 @@ Back-invalidation
 -----------------
 
 A `BACK_INV` outcome sets the way's lock bit and sends `INV` to each L1 in its mask. The top keeps a back-invalidation table of 16 entries (line address, way, L1s still to answer). Each L1 answers in order on `l1_wb`. An `ACK_DATA` or `WB_DATA` line is written to the arrays by `WRITE_L1WB`, issued by the top for that bank exactly `DA_WB_DELAY` cycles after the last beat. The top then sends an `ACK` lookup to the bank, marked `final` on the last answer. The lookup that caused the back-invalidation is replayed until the lock clears and then completes against the updated line. Data from L1s is never written into the victim buffer. A lookup whose outcome would be `BACK_INV` is replayed instead when the hub's answer has `bi_ok` low.
+
+An up-class lookup that back-invalidates holds its hit way, or as a miss every way of its set, until it leaves the replay buffer. A younger `GET_S` or `GET_M` to that set is replayed when it hits a held way or misses. An L1 that asks again as soon as it has answered its `INV` therefore cannot take the line back first, and no younger lookup moves the pseudo-LRU away from a miss's victim. The holding lookup's wait then depends only on the acknowledgements, older lookups, down-class work and the hub's resources, and not on how often the L1s ask. Down-class lookups hold nothing, because they issue ahead of up-class work.
+
+A miss that has back-invalidated its victim is replayed while any way of its set is locked, so it never completes on another way before its own lock clears. Because no younger lookup touches the pseudo-LRU meanwhile, the miss then takes the victim it chose, unless an invalid way has appeared or a fill or an older lookup has moved the pseudo-LRU.
 
 Miss handling
 -------------

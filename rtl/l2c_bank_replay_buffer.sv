@@ -27,10 +27,17 @@ module l2c_bank_replay_buffer
   input  logic [SET_W-1:0]           lookup_set,
   output logic                       order_conflict,
 
+  // BACK-INVALIDATION HOLD FOR THE LOOKUP IN THE ISSUE REGISTER
+  output logic [WAYS-1:0]            held_ways,
+  output logic                       lookup_holds,
+
   // OUTCOME
   input  logic                       resolve,
   input  logic [REPLAY_SLOT_W-1:0]   resolve_slot,
-  input  logic                       resolve_again
+  input  logic                       resolve_again,
+  input  logic                       resolve_hold,
+  input  logic [2:0]                 resolve_way,
+  input  logic                       resolve_miss
 );
 
   localparam int ENTRIES = REPLAY_ENTRIES;
@@ -43,6 +50,9 @@ module l2c_bank_replay_buffer
   logic [STORED_W-1:0]          entry_q [ENTRIES];
   logic [ENTRIES-1:0]           valid_q;
   logic [ENTRIES-1:0]           waiting_q;
+  logic [ENTRIES-1:0]           holding_q;     // back-invalidated, holds a way or its set until it leaves
+  logic [2:0]                   hold_way_q [ENTRIES];
+  logic [ENTRIES-1:0]           hold_miss_q;
   logic [ENTRIES-1:0]           older [ENTRIES];    // older[i][j]: entry i was allocated before entry j
   logic [ENTRIES-1:0]           down_entry;
   logic [ENTRIES-1:0]           down_waiting;
@@ -132,21 +142,40 @@ module l2c_bank_replay_buffer
 
   assign order_conflict = |(down_waiting & older_than_lookup & same_set);
 
+  // BACK-INVALIDATION HOLD
+  // A hit holds its own way and a miss the whole set. A holding entry counts while it is
+  // reissued too, so a younger lookup right behind it is also held.
+  always_comb begin
+    held_ways = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (valid_q[i] & holding_q[i] & older_than_lookup[i] & same_set[i]) begin
+        held_ways = held_ways | (hold_miss_q[i] ? {WAYS{1'b1}} : (WAYS'(1) << hold_way_q[i]));
+      end
+    end
+  end
+
+  assign lookup_holds = valid_q[lookup_slot] & holding_q[lookup_slot];
+
   // ENTRY STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
       waiting_q <= '0;
+      holding_q <= '0;
     end else begin
       if (alloc) begin
         valid_q[free_slot] <= 1'b1;
         waiting_q[free_slot] <= 1'b0;
+        holding_q[free_slot] <= 1'b0;
       end
       if (reissue) begin
         waiting_q[reissue_slot] <= 1'b0;
       end
       if (resolve & resolve_again) begin
         waiting_q[resolve_slot] <= 1'b1;
+      end
+      if (resolve & resolve_again & resolve_hold) begin
+        holding_q[resolve_slot] <= 1'b1;
       end
       if (resolve & ~resolve_again) begin
         valid_q[resolve_slot] <= 1'b0;
@@ -181,6 +210,10 @@ module l2c_bank_replay_buffer
   always_ff @(posedge clk) begin
     if (alloc) begin
       entry_q[free_slot] <= alloc_request[STORED_W-1:0];
+    end
+    if (resolve & resolve_hold) begin
+      hold_way_q[resolve_slot] <= resolve_way;
+      hold_miss_q[resolve_slot] <= resolve_miss;
     end
   end
 

@@ -56,6 +56,8 @@ module l2c_tag_bank
   logic [REPLAY_SLOT_W-1:0]           replay_up_slot;
   logic [BANK_REQUEST_W-1:0]          replay_up_request;
   logic                               replay_order_conflict;
+  logic [WAYS-1:0]                    replay_held_ways;
+  logic                               replay_lookup_holds;
   logic                               replay_alloc;
   logic [BANK_REQUEST_W-1:0]          replay_alloc_request;
   logic                               replay_reissue;
@@ -65,6 +67,9 @@ module l2c_tag_bank
   logic                               replay_resolve;
   logic [REPLAY_SLOT_W-1:0]           replay_resolve_slot;
   logic                               replay_resolve_again;
+  logic                               replay_resolve_hold;
+  logic [2:0]                         replay_resolve_way;
+  logic                               replay_resolve_miss;
 
   // DATA-ARRAY COMMAND
   logic                               cmd_load;
@@ -116,9 +121,14 @@ module l2c_tag_bank
     .lookup_slot    (replay_lookup_slot),
     .lookup_set     (replay_lookup_set),
     .order_conflict (replay_order_conflict),
+    .held_ways      (replay_held_ways),
+    .lookup_holds   (replay_lookup_holds),
     .resolve        (replay_resolve),
     .resolve_slot   (replay_resolve_slot),
-    .resolve_again  (replay_resolve_again)
+    .resolve_again  (replay_resolve_again),
+    .resolve_hold   (replay_resolve_hold),
+    .resolve_way    (replay_resolve_way),
+    .resolve_miss   (replay_resolve_miss)
   );
 
   l2c_tag_pipeline u_pipeline (
@@ -137,6 +147,8 @@ module l2c_tag_bank
     .replay_up_slot        (replay_up_slot),
     .replay_up_request     (replay_up_request),
     .replay_order_conflict (replay_order_conflict),
+    .replay_held_ways      (replay_held_ways),
+    .replay_lookup_holds   (replay_lookup_holds),
     .replay_alloc          (replay_alloc),
     .replay_alloc_request  (replay_alloc_request),
     .replay_reissue        (replay_reissue),
@@ -146,6 +158,9 @@ module l2c_tag_bank
     .replay_resolve        (replay_resolve),
     .replay_resolve_slot   (replay_resolve_slot),
     .replay_resolve_again  (replay_resolve_again),
+    .replay_resolve_hold   (replay_resolve_hold),
+    .replay_resolve_way    (replay_resolve_way),
+    .replay_resolve_miss   (replay_resolve_miss),
     .rsp_stall             (rsp_stall),
     .bist_active           (bist_active),
     .lkp_valid             (lkp_valid),

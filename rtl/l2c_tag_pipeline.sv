@@ -21,6 +21,8 @@ module l2c_tag_pipeline
   input  logic [REPLAY_SLOT_W-1:0]          replay_up_slot,
   input  logic [BANK_REQUEST_W-1:0]         replay_up_request,
   input  logic                              replay_order_conflict,
+  input  logic [WAYS-1:0]                   replay_held_ways,
+  input  logic                              replay_lookup_holds,
   output logic                              replay_alloc,
   output logic [BANK_REQUEST_W-1:0]         replay_alloc_request,
   output logic                              replay_reissue,
@@ -30,6 +32,9 @@ module l2c_tag_pipeline
   output logic                              replay_resolve,
   output logic [REPLAY_SLOT_W-1:0]          replay_resolve_slot,
   output logic                              replay_resolve_again,
+  output logic                              replay_resolve_hold,
+  output logic [2:0]                        replay_resolve_way,
+  output logic                              replay_resolve_miss,
 
   // TOP CONTROL
   input  logic                              rsp_stall,
@@ -118,6 +123,9 @@ module l2c_tag_pipeline
   // READ-CYCLE PRECOMPUTE
   logic                       same_set_q;
   logic                       order_q;
+  logic [WAYS-1:0]            held_ways_q;   // ways held by older lookups that back-invalidated
+  logic                       set_held_q;
+  logic                       holder_q;      // this lookup back-invalidated and still holds
   logic                       fill_parity_q;
 
   // PREVIOUS LOOKUP
@@ -261,9 +269,16 @@ module l2c_tag_pipeline
   assign replay_lookup_slot = iss_slot_q;
   assign replay_lookup_set = iss_set_q;
 
+  // A GET that back-invalidated holds its hit way, or as a miss every way of its set, until
+  // it leaves the replay buffer. A younger GET to that set is replayed when it hits a held
+  // way or misses. Otherwise an L1 that asks again right after its acknowledgement sets its
+  // inclusion bit or moves the pseudo-LRU first, and the waiting GET back-invalidates again.
   always_ff @(posedge clk) begin
     same_set_q <= iss_follows_q & last_changed_q & (iss_set_q == last_set);
     order_q <= is_down & replay_order_conflict;
+    held_ways_q <= {WAYS{is_get}} & replay_held_ways;
+    set_held_q <= is_get & (|replay_held_ways);
+    holder_q <= replay_lookup_holds;
     fill_parity_q <= ^iss_tag_q;
   end
 
@@ -421,7 +436,8 @@ module l2c_tag_pipeline
       hw_accept[w] = (~need_back_inv | bi_ok)
                    & (~hw_upgrade[w] | alloc_mshr_ok)
                    & (~need_vb | alloc_vb_ok)
-                   & (~way_lock[w] | iss_ack_q);
+                   & (~way_lock[w] | iss_ack_q)
+                   & ~held_ways_q[w];
       hw_write[w] = ~iss_wb_grant_q & (~iss_put_m_q | hw_put_grant[w]);
 
       hw_state[w] = way_state[w];
@@ -543,9 +559,11 @@ module l2c_tag_pipeline
 
   // A miss whose victim needs a back-invalidation waits while any way of the set is
   // locked. Otherwise each replay would skip the locked way and back-invalidate the next.
+  // A miss that has already back-invalidated waits the same way, so it takes its victim
+  // once the lock clears and never completes on another way before then.
   logic victim_wait;
 
-  assign victim_wait = victim_back_inv & (|way_lock);
+  assign victim_wait = (victim_back_inv | holder_q) & (|way_lock);
 
   // DECISION
   // The SRAM data selects what a lookup would write and which hub resources it needs.
@@ -569,7 +587,8 @@ module l2c_tag_pipeline
   assign miss_accept = (~is_get | alloc_mshr_ok)
                      & (~(is_get & victim_dirty) | alloc_vb_ok)
                      & (~(is_get & victim_back_inv) | bi_ok)
-                     & ~(is_get & victim_wait);
+                     & ~(is_get & victim_wait)
+                     & ~set_held_q;
   assign hit_accept = |(hit & hw_accept);
   assign write_main = ~hub_block & ~rules_block
                     & ((|(hit & hw_write & hw_accept)) | (~hit_any & ((is_get & ~no_victim) | iss_grant_q) & miss_accept));
@@ -850,6 +869,9 @@ module l2c_tag_pipeline
   assign replay_resolve = decide_q & ~iss_ack_q;
   assign replay_resolve_slot = iss_slot_q;
   assign replay_resolve_again = ~leave;
+  assign replay_resolve_hold = out_back_inv & is_get;
+  assign replay_resolve_way = result_way;
+  assign replay_resolve_miss = ~hit_any;
 
   // DATA-ARRAY COMMAND
   assign cmd_load = decide_q;
