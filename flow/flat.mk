@@ -55,15 +55,17 @@ flat-timing: $(FLAT_INPUTS)
 	    $(call flat_run,$(mode),$(corner),$(mode)_$(corner)) || { status=1; \
 	        grep -q "^FAIL" $(FLAT_OUT)/$(mode)_$(corner).log || echo "FAIL $(mode) $(corner) stopped, see $(FLAT_OUT)/$(mode)_$(corner).log" \
 	        >> $(FLAT_OUT)/$(mode)_$(corner).log; }; \
-	    grep "^flat_timing\|^boundary\|^FAIL" $(FLAT_OUT)/$(mode)_$(corner).log;)) \
-	grep -h "^flat_timing\|^boundary\|^FAIL" $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	    grep "^flat_timing\|^flat_sram_paths\|^boundary\|^FAIL" $(FLAT_OUT)/$(mode)_$(corner).log;)) \
+	grep -h "^flat_timing\|^flat_sram_paths\|^boundary\|^FAIL" $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	    $(FLAT_OUT)/$(mode)_$(corner).log)) > $(FLAT_OUT)/summary.txt; \
 	exit $$status
 
 # BAD INPUTS
 # Each case must fail for the reason planted in it. A 300 ps clock leaves paths of a full
 # 1111 ps cycle at least 500 ps short, which no run at the real period comes near. A bank
-# without its SPEF must fail the annotation check and name that bank.
+# without its SPEF must fail the annotation check and name that bank. A 2000 ps bar for the
+# SRAM paths is more than any path of one cycle can keep, so every macro must fall under it
+# with both of its sides timed.
 flat-timing-bad: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_OUT)
 	@if $(call flat_run,func,SS,bad_tight_clock,FLAT_TOP_SDC=tests/cases/flat_func_tight_clock.sdc); then \
@@ -83,6 +85,15 @@ flat-timing-bad: $(FLAT_INPUTS)
 	    echo "flat-timing-bad: the bank without parasitics failed for another reason"; exit 1; \
 	fi
 	@echo "flat-timing-bad: the bank without parasitics was caught"
+	@if $(call flat_run,func,SS,bad_sram_bar,FLAT_SRAM_BAR=2000); then \
+	    echo "flat-timing-bad: the 2000 ps SRAM bar passed"; exit 1; \
+	fi; \
+	grep "^flat_sram_paths: worst\|^FAIL" $(FLAT_OUT)/bad_sram_bar.log; \
+	if ! grep -q "^FAIL sram_paths func SS 22 of 22 macros under the 2000 ps bar" $(FLAT_OUT)/bad_sram_bar.log || \
+	    grep -q "^FAIL sram_paths .* no timed path" $(FLAT_OUT)/bad_sram_bar.log; then \
+	    echo "flat-timing-bad: the 2000 ps SRAM bar failed for another reason"; exit 1; \
+	fi
+	@echo "flat-timing-bad: the 2000 ps SRAM bar was caught"
 
 # SIZES FOR THE TOP'S SLEW FIX
 # From flat timing of func at SS on the final netlists without that stage's edits (build the top

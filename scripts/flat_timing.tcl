@@ -30,6 +30,8 @@ set bank_spef [input FLAT_BANK_SPEF]
 set top_sdc [input FLAT_TOP_SDC constraints/${top}_$mode.sdc]
 set bank_sdc [input FLAT_BANK_SDC constraints/${partition}_$mode.sdc]
 set report_file [input FLAT_REPORT]
+set sram_bar [input FLAT_SRAM_BAR 40]
+if {![string is double -strict $sram_bar]} { fail "FLAT_SRAM_BAR $sram_bar is not a number of ps" }
 input FLOW_HOME
 foreach file [list $top_netlist $bank_netlist $top_spef $bank_spef $top_sdc $bank_sdc] {
     if {![file readable $file]} { fail "missing $file" }
@@ -358,6 +360,86 @@ phase slack
 if {$corner eq "SS" && $setup_wns < 0} { lappend failures "setup $mode $corner WNS [ps $setup_wns] ps" }
 if {$hold_wns < 0} { lappend failures "hold $mode $corner WNS [ps $hold_wns] ps" }
 
+# FUNCTIONAL SRAM PATHS
+# Address, control and write data into every macro, and the bank macros' read data into the
+# tag compare, launched at the macro's clock pin. The margin is a func requirement at SS only.
+# It is measured ahead of the boundary section, which propagates the clocks of a run on ideal clocks.
+proc worst_slack {args} {
+    set worst ""
+    foreach end [find_timing_paths {*}$args -path_delay max -group_path_count 1] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc slack_text {slack} {
+    if {$slack eq ""} { return "-" }
+    return [format %.1f $slack]
+}
+
+if {$mode eq "func" && $corner eq "SS"} {
+    section "SRAM PATHS"
+    set failures_before [llength $failures]
+    set memories {}
+    foreach cell [get_cells -hierarchical *] {
+        if {[get_property $cell ref_name] in $macro_cells} { lappend memories $cell }
+    }
+    set memory_count 22
+    if {[llength $memories] != $memory_count} {
+        lappend failures "sram_paths $mode $corner [llength $memories] macros found, not $memory_count"
+    }
+
+    set short {}
+    set worst_into ""
+    set worst_out ""
+    foreach memory $memories {
+        set name [get_full_name $memory]
+        set label [string map {\\ ""} $name]
+        set inputs {}
+        set memory_clocks {}
+        foreach pin [get_pins -of_objects $memory -filter "direction == input"] {
+            if {[get_property $pin is_clock]} { lappend memory_clocks $pin } else { lappend inputs $pin }
+        }
+        set into [worst_slack -to $inputs]
+        set out ""
+        set in_bank [regexp $bank_pattern $name]
+        if {$in_bank} { set out [worst_slack -from $memory_clocks] }
+        set line [format "flat_sram_paths: %s into %s ps, out of %s ps" $label [slack_text $into] [slack_text $out]]
+        puts $line
+        puts $report $line
+
+        if {$into eq ""} { lappend failures "sram_paths $mode $corner $label has no timed path into it" }
+        if {$in_bank && $out eq ""} { lappend failures "sram_paths $mode $corner $label has no timed path out of it" }
+        foreach slack [list $into $out] {
+            if {$slack ne "" && $slack < $sram_bar && $label ni $short} { lappend short $label }
+        }
+        if {$into ne "" && ($worst_into eq "" || $into < $worst_into)} { set worst_into $into; set worst_into_pins $inputs }
+        if {$out ne "" && ($worst_out eq "" || $out < $worst_out)} { set worst_out $out; set worst_out_pins $memory_clocks }
+    }
+
+    if {[llength $short]} {
+        lappend failures "sram_paths $mode $corner [llength $short] of [llength $memories] macros under the $sram_bar ps bar, first [lindex $short 0]"
+    }
+    set verdict [expr {[llength $failures] > $failures_before ? "FAIL" : "PASS"}]
+    set line [format "flat_sram_paths: worst into the SRAMs %s ps, out of the SRAMs %s ps, bar %s ps, %s" \
+        [slack_text $worst_into] [slack_text $worst_out] $sram_bar $verdict]
+    puts $line
+    puts $report $line
+
+    if {$worst_into ne ""} {
+        puts $report "\nworst path into an SRAM"
+        puts $report [captured report_checks -path_delay max -to $worst_into_pins -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1]
+    }
+    if {$worst_out ne ""} {
+        puts $report "\nworst path out of an SRAM"
+        puts $report [captured report_checks -path_delay max -from $worst_out_pins \
+            -format full_clock_expanded -fields {slew cap fanout} -digits 1]
+    }
+    phase sram_paths
+}
+
 # BOUNDARY CLOCKS
 # For each partition instance, the registers on its port paths: top registers that launch into
 # its inputs or capture from its outputs, and its own registers behind those pins, in all and by
@@ -560,6 +642,12 @@ foreach {title pattern} {
     "SUMMARY" {\nSUMMARY\nflat_timing \S+ \S+ setup WNS -?\d}
 } {
     if {![regexp $pattern $text]} { lappend failures "report section $title missing from $report_file" }
+}
+if {$mode eq "func" && $corner eq "SS"} {
+    if {![regexp {\nSRAM PATHS\nflat_sram_paths: \S+ into } $text] ||
+        ![regexp {\nflat_sram_paths: worst into the SRAMs \S+ ps, out of the SRAMs \S+ ps, bar \S+ ps, (PASS|FAIL)\n} $text]} {
+        lappend failures "report section SRAM PATHS missing from $report_file"
+    }
 }
 foreach bank $banks {
     if {![regexp "\nboundary $bank $corner top_mean" $text]} { lappend failures "report section BOUNDARY CLOCKS has no line for $bank" }
