@@ -1,11 +1,14 @@
 # DERATES
-# 5% on-chip variation on every cell and net, and 10% on the SRAMs, whose Liberty is typical only.
+# 5% on-chip variation on every cell and net, and 10% more on the SRAMs, whose Liberty is typical
+# only. A derate on a library cell replaces the global one, so the SRAMs carry the product of both,
+# on their access and on their setup check.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_delay 0.855 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.155 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check 1.155 [get_lib_cells */fakeram_256x64]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
