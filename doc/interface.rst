@@ -619,7 +619,7 @@ The partition is one tag bank: request queue, replay buffer, tag pipeline, data-
      - for up-class kinds and `ACK`
    * - [51:44]
      - id
-     - transaction id (up class); probe-queue index (probes); MSHR index (`GRANT`); victim-buffer index (`WB_GRANT`); back-invalidation table index (`ACK`)
+     - transaction id (up class); probe-queue index (probes); MSHR index in [48:44] and that MSHR's way in [51:49] (`GRANT`); victim-buffer index (`WB_GRANT`); back-invalidation table index (`ACK`)
    * - [53:52]
      - grant state
      - for `GRANT`: 0 S, 1 E, 2 M
@@ -655,8 +655,8 @@ The partition is one tag bank: request queue, replay buffer, tag pipeline, data-
      - mshr_mask
      - L1 mask of its misses (for a `GRANT` lookup's inclusion bits)
    * - [12:10]
-     - mshr_way
-     - the way reserved at its miss
+     - reserved
+     - zero
    * - [13]
      - vb_hit
      - a victim-buffer line holds this line

@@ -247,7 +247,7 @@ The loop from a lookup through the hub and back to the state write is two cycles
 - Reservation. The hub reserves a free MSHR and a free victim line when it answers a lookup that may need them, and counts them busy until the bank's result confirms or releases them at E(n+2). When banks ask in the same cycle, probes get victim lines before evictions, and a lookup gets an eviction line only with an MSHR. Among banks that ask for the same kind of entry, the bank served least recently goes first, and each grant is counted before the next. A bank that is refused an MSHR, or a victim line for a probe, while one is free is served after at most three such refusals, however the banks' issue slots line up. Two banks can never take the last entry, and evictions can never take the line kept for probes, in one window.
 - Retirement. An MSHR with a merge in flight does not retire until that merge is written. It takes no merge once its grant has left the top for the bank.
 
-The protocol note adds the down-order rule, the lock bits (outstanding back-invalidations), the hold of a lookup that back-invalidated until it leaves the replay buffer, and the reserved bits (a way chosen by a miss). No other stall or bypass exists. The hub's answer drives only the write enables and the replay push, never the state SRAM's data path.
+The protocol note adds the down-order rule, the lock bits (outstanding back-invalidations), the hold of a lookup that back-invalidated until it leaves the replay buffer, and the reserved bits (a way chosen by a miss). No other stall or bypass exists. The hub's answer drives the write enables and the replay push. Of the write data it drives only a fill's L1 mask and kind, into the state SRAM. A `GRANT` brings its MSHR's way in its own request, so the hub's answer never reaches a tag SRAM's write data.
 
 Issue order. Acknowledgements issue first, then down-class lookups, then up-class lookups. A down-class replay goes before the down queue, which keeps the down channel's order. Up-class replays and new up-class requests take turns. `rsp_stall` stops every issue except acknowledgements.
 
@@ -498,7 +498,7 @@ All budgets are at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty and t
      - issue register to `lkp_` (about 185 ps), up to 270 um of wire (162 ps), 40-bit compare against up to 24 MSHRs and 16 victim lines with the OR and entry select (about 300 ps), reservation select (about 40 ps), 35 ps setup
      - one cycle, about 360 ps estimated slack
    * - decision leg
-     - hub register (105 ps), wire back (162 ps), decide with its route (about 200 ps), write enable through the BIST multiplexer (60 ps), 58 ps setup
+     - hub register (105 ps), wire back (162 ps), decide with its route (about 200 ps), write enable through the BIST multiplexer (60 ps), 58 ps setup. A fill's L1 mask and kind take a shorter route into the state SRAM's write data
      - one cycle, at least 40 ps slack, about 490 ps estimated
    * - bank to `da_cmd` re-register
      - bank command register, up to 290 um of wire, `WRITE_L1WB` priority multiplexer

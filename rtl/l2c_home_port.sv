@@ -1,7 +1,9 @@
 // Home-agent channels at the east pins: probes and grants down, requests and responses up.
 module l2c_home_port
   import l2c_pkg::*;
-(
+#(
+  parameter int MSHR_COUNT = 16
+) (
   input  logic                clk,
   input  logic                rst_n,
 
@@ -16,6 +18,9 @@ module l2c_home_port
   output logic                dn_valid,
   output logic [63:0]         dn_req,
   input  logic                dn_ready,
+
+  // WAY OF EACH MSHR
+  input  logic [MSHR_COUNT-1:0][2:0] mshr_way,
 
   // PROBE QUEUE ENTRY
   input  logic                probe_alloc_ready,
@@ -204,6 +209,19 @@ module l2c_home_port
     end
   end
 
+  // WAY OF A GRANT
+  // The MSHR's way is fixed from its allocation on, so it can travel with the grant.
+  logic [2:0] grant_way;
+
+  always_comb begin
+    grant_way = '0;
+    for (int i = 0; i < MSHR_COUNT; i++) begin
+      if (dn_head[HADN_ID +: 5] == 5'(i)) begin
+        grant_way = mshr_way[i];
+      end
+    end
+  end
+
   // DOWN-CLASS REQUEST
   always_comb begin
     dn_req = '0;
@@ -221,14 +239,17 @@ module l2c_home_port
       HA_GRANT_S: begin
         dn_req[RQ_KIND +: 3] = RQ_GRANT;
         dn_req[RQ_GSTATE +: 2] = 2'd0;
+        dn_req[RQ_FILL_WAY +: 3] = grant_way;
       end
       HA_GRANT_E: begin
         dn_req[RQ_KIND +: 3] = RQ_GRANT;
         dn_req[RQ_GSTATE +: 2] = 2'd1;
+        dn_req[RQ_FILL_WAY +: 3] = grant_way;
       end
       HA_GRANT_M: begin
         dn_req[RQ_KIND +: 3] = RQ_GRANT;
         dn_req[RQ_GSTATE +: 2] = 2'd2;
+        dn_req[RQ_FILL_WAY +: 3] = grant_way;
       end
       default: begin
         dn_req[RQ_KIND +: 3] = RQ_WB_GRANT;

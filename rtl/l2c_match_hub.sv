@@ -20,7 +20,6 @@ module l2c_match_hub
   input  logic [MSHR_COUNT-1:0]                mshr_merge_ok,
   input  logic [MSHR_COUNT-1:0]                mshr_unique,
   input  logic [MSHR_COUNT-1:0][1:0]           mshr_mask,
-  input  logic [MSHR_COUNT-1:0][2:0]           mshr_way,
   output logic [MSHR_COUNT-1:0]                merge_hold,
 
   // VICTIM BUFFER VIEW
@@ -324,7 +323,6 @@ module l2c_match_hub
           answer[b][MCH_MERGE_OK] = answer[b][MCH_MERGE_OK] | mshr_merge_ok[i];
           answer[b][MCH_UNIQUE] = answer[b][MCH_UNIQUE] | mshr_unique[i];
           answer[b][MCH_MASK +: 2] = answer[b][MCH_MASK +: 2] | mshr_mask[i];
-          answer[b][MCH_WAY +: 3] = answer[b][MCH_WAY +: 3] | mshr_way[i];
         end
       end
       answer[b][MCH_VB_HIT] = |vb_match[b];

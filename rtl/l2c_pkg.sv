@@ -107,6 +107,7 @@ package l2c_pkg;
   localparam int RQ_LINE = 3;        // [42:3]
   localparam int RQ_SRC = 43;
   localparam int RQ_ID = 44;         // [51:44]
+  localparam int RQ_FILL_WAY = 49;   // [51:49] a grant's way, above its MSHR index
   localparam int RQ_GSTATE = 52;     // [53:52]
   localparam int RQ_FINAL = 54;
   localparam int RQ_WITH_DATA = 55;
@@ -117,7 +118,6 @@ package l2c_pkg;
   localparam int MCH_MERGE_OK = 6;
   localparam int MCH_UNIQUE = 7;
   localparam int MCH_MASK = 8;       // [9:8]
-  localparam int MCH_WAY = 10;       // [12:10]
   localparam int MCH_VB_HIT = 13;
   localparam int MCH_VB_ID = 14;     // [17:14]
   localparam int MCH_VB_DATA_OK = 18;

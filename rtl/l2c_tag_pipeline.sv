@@ -329,7 +329,7 @@ module l2c_tag_pipeline
   logic                     merge_ok;
   logic                     mshr_unique;
   logic [1:0]               mshr_mask;
-  logic [2:0]               mshr_way;
+  logic [2:0]               fill_way;
   logic                     vb_hit;
   logic [3:0]               vb_id;
   logic                     vb_data_ok;
@@ -345,7 +345,10 @@ module l2c_tag_pipeline
   assign merge_ok = mch_data[MCH_MERGE_OK];
   assign mshr_unique = mch_data[MCH_UNIQUE];
   assign mshr_mask = mch_data[MCH_MASK +: 2];
-  assign mshr_way = mch_data[MCH_WAY +: 3];
+
+  // A grant brings its MSHR's way above the MSHR index, so the hub's answer stays off the tag
+  // SRAMs' write data.
+  assign fill_way = iss_id_q[RQ_FILL_WAY - RQ_ID +: 3];
   assign vb_hit = mch_data[MCH_VB_HIT];
   assign vb_id = mch_data[MCH_VB_ID +: 4];
   assign vb_data_ok = mch_data[MCH_VB_DATA_OK];
@@ -676,7 +679,7 @@ module l2c_tag_pipeline
 
   assign fill_state = mshr_unique ? ST_OWNED_L1D : ((iss_gstate_q == 2'd2) ? ST_M : ((iss_gstate_q == 2'd1) ? ST_E : ST_S));
   assign fill_parity = ^{fill_state, mshr_mask};
-  assign fill_sel = {WAYS{iss_grant_q}} & (WAYS'(1) << mshr_way);
+  assign fill_sel = {WAYS{iss_grant_q}} & (WAYS'(1) << fill_way);
   assign hit_sel = {WAYS{~iss_grant_q}} & hit;
   assign victim_sel = {WAYS{is_get & ~hit_any}} & victim;
   assign victim_touch = ~way_valid | ~way_shared_out;
@@ -771,8 +774,8 @@ module l2c_tag_pipeline
     for (int m = 0; m < STATE_SRAM; m++) begin
       sram_addr[m] = iss_set_q;
       sram_ce[m] = fresh_q | (decide_q & iss_grant_q);
-      sram_we[m] = fill_write & (mshr_way[2:1] == 2'(m));
-      sram_wdata[m] = mshr_way[0] ? {1'b0, fill_tag, sram_rdata[m][31:0]} : {sram_rdata[m][63:32], 1'b0, fill_tag};
+      sram_we[m] = fill_write & (fill_way[2:1] == 2'(m));
+      sram_wdata[m] = fill_way[0] ? {1'b0, fill_tag, sram_rdata[m][31:0]} : {sram_rdata[m][63:32], 1'b0, fill_tag};
     end
     sram_addr[STATE_SRAM] = iss_set_q;
     sram_ce[STATE_SRAM] = fresh_q | decide_q | walk_active_q;
@@ -788,7 +791,7 @@ module l2c_tag_pipeline
   logic [3:0]       result_vb_id;
   logic [127:0]     result;
 
-  assign result_way = iss_grant_q ? mshr_way : (hit_any ? encode_way(hit) : encode_way(victim));
+  assign result_way = iss_grant_q ? fill_way : (hit_any ? encode_way(hit) : encode_way(victim));
   assign result_mask = out_back_inv ? (hit_any ? back_inv_mask : victim_incl)
                      : (out_hit ? requester : (out_put_grant ? 2'b10 : (out_fill ? mshr_mask : 2'b00)));
   assign probe_result = hit_any ? (sel_dirty ? PROBE_DATA_FOLLOWS : PROBE_CLEAN)
@@ -803,7 +806,7 @@ module l2c_tag_pipeline
     result[RES_LINE +: LINE_W] = {iss_tag_q, iss_set_q, iss_bank_q};
     result[RES_WAY +: 3] = result_way;
     result[RES_SRC] = iss_src_q;
-    result[RES_ID +: 8] = iss_id_q;
+    result[RES_ID +: 8] = iss_grant_q ? 8'(iss_id_q[4:0]) : iss_id_q;
     result[RES_MASK +: 2] = result_mask;
     result[RES_PROBE +: 2] = out_probe_done ? probe_result : PROBE_NOT_PRESENT;
     result[RES_UNIQUE] = (out_hit & iss_get_m_q) | (out_fill & mshr_unique);
@@ -878,6 +881,6 @@ module l2c_tag_pipeline
   assign cmd_read_to_l1 = out_hit;
   assign cmd_read_to_slice = out_vb_used;
   assign cmd_write_fill = out_fill;
-  assign cmd_id = out_fill ? iss_id_q : 8'd0;
+  assign cmd_id = out_fill ? 8'(iss_id_q[4:0]) : 8'd0;
 
 endmodule

@@ -367,7 +367,6 @@ module moray_l2c
     .mshr_merge_ok    (mshr_merge_ok),
     .mshr_unique      (mshr_unique),
     .mshr_mask        (mshr_mask),
-    .mshr_way         (mshr_way),
     .merge_hold       (merge_hold),
     .vb_busy          (vb_busy),
     .vb_match_en      (vb_match_en),
@@ -488,7 +487,9 @@ module moray_l2c
   );
 
   // HOME PORT
-  l2c_home_port u_home_port (
+  l2c_home_port #(
+    .MSHR_COUNT (MSHR_COUNT)
+  ) u_home_port (
     .clk               (clk),
     .rst_n             (rst_sync_n),
     .ha_dn_valid       (ha_dn_valid),
@@ -497,6 +498,7 @@ module moray_l2c
     .dn_valid          (dn_valid),
     .dn_req            (dn_req),
     .dn_ready          (dn_ready),
+    .mshr_way          (mshr_way),
     .probe_alloc_ready (probe_alloc_ready),
     .probe_alloc_index (probe_alloc_index),
     .probe_alloc_valid (probe_alloc_valid),

@@ -84,7 +84,7 @@ reason = "opcode bit 2 is set only by WRITE_L1WB, which the top issues. A bank s
 
 [[allow]]
 what = "unread_input"
-names = ["mch_data[32]", "mch_data[33]", "mch_data[34]", "mch_data[35]", "mch_data[36]", "mch_data[37]", "mch_data[38]", "mch_data[39]",
+names = ["mch_data[10]", "mch_data[11]", "mch_data[12]", "mch_data[32]", "mch_data[33]", "mch_data[34]", "mch_data[35]", "mch_data[36]", "mch_data[37]", "mch_data[38]", "mch_data[39]",
          "req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]"]
 reason = "reserved fields of the hub's answer and the bank request, zero by definition (Moray-L2C interface, partition)"
 
