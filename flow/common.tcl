@@ -41,6 +41,22 @@ proc derate_partitions {} {
     puts "partition derate: late cell delay $factor on [llength $cells] instances"
 }
 
+# Repair sees some setup checks larger than sign-off does (see the level's settings)
+proc derate_checks {} {
+    global repair_check_derate
+    if {![info exists repair_check_derate]} return
+    foreach {kind pattern factor} $repair_check_derate {
+        if {$kind eq "lib_cells"} {
+            set objects [get_lib_cells -quiet $pattern]
+        } else {
+            set objects [get_cells -quiet $pattern]
+        }
+        if {![llength $objects]} { error "repair_check_derate: nothing matches $pattern" }
+        set_timing_derate -late -cell_check $factor $objects
+        puts "check derate: late setup check $factor on [llength $objects] $kind ($pattern)"
+    }
+}
+
 proc read_mode {mode} {
     global design
     global sdc_dir

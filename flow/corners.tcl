@@ -33,6 +33,7 @@ proc read_repair_mode {} {
     read_mode $repair_mode
     foreach port $repair_free_ports { unset_case_analysis [get_ports $port] }
     derate_partitions
+    derate_checks
 }
 
 # After the tree the port budgets move to the mean register arrival, which the SDC finds

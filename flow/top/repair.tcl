@@ -6,6 +6,7 @@ read_stage $results/5_dpl.odb
 # as well, with the select left free.
 read_mode mbist
 derate_partitions
+derate_checks
 set_parasitics
 dont_use_cells
 estimate_parasitics -placement

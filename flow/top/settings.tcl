@@ -67,6 +67,12 @@ set repair_free_ports {scan_en}
 # the wire between the bank's output buffer, 68 um inside the bank, and the top's first gate.
 # The pattern matches the four banks alone: u_bank* also matched 100 of the top's own cells.
 set partition_derate {u_bank? 1.27}
+# Functional SRAM paths keep 40 ps at sign-off, and the routed top has lost about 20 ps against
+# its global-route estimates, so repair sees the victim-buffer macros' setup about 30 ps larger
+# than the constraints' 58 ps. The banks' views give each input one setup value at a sharp edge,
+# and flat timing read the decision leg into bank 3's SRAMs 53 ps short of the view, so repair
+# also sees the banks' input checks 10% larger (44 ps on the 437 ps of mch_data).
+set repair_check_derate {lib_cells */fakeregfile_64x64 1.75 cells u_bank? 1.10}
 
 # TIMING
 set modes {func shift mbist}
