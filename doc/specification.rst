@@ -749,7 +749,9 @@ Three of the top's sampled mutants survive the bench (27 of 30 caught). We list 
 - The MSHR file's own limit of four merges never acts, because the match hub answers "merge" only below four and the same-set rule replays the one lookup that could see a stale count.
 - The request queue's push guard never acts, because the router's per-class credits equal the queue sizes and share their reset.
 
-Two control mutants survive at the top (18 of 20 caught). One needs a dirty victim in the victim buffer's last line, which no run reaches, and one sits on a register's hold path like the first above. Three survive at the partition (17 of 20) and have not been analysed.
+Three control mutants survive at the top (17 of 20 caught). One needs a dirty victim in the victim buffer's last line, which no run reaches, and one sits on a register's hold path like the first above. The third holds bank 1's MSHR request in the match hub at 1. The hub then reserves an MSHR for bank 1 in cycles without its lookup, and releases it two edges later, so another bank's miss can be replayed once more while few MSHRs are free. Only the time of an acceptance under contention changes, which no check at the pins bounds that tightly.
+
+At the partition one sampled mutant survives (29 of 30): the reset value of one replay entry's hold flag stuck at 0. The flag counts only while its entry is valid, and a new entry clears it, so no run can see its reset value. Two control mutants survive (18 of 20), a BIST operation bit on a collar's write register and the `WB_GRANT` term of the down-class flag, and have not been analysed.
 
 RTL freeze
 ----------
