@@ -897,3 +897,75 @@
     end
     rerequest_delay = 0;
   endtask
+
+  // EVICTION BEHIND A PROBE STREAM
+  // Fourteen dirty evictions are made to wait for WB_GRANT, so few victim lines are free. Probes to absent
+  // lines then come about one a cycle in banks 2 and 3 while a miss with a dirty victim asks in
+  // bank 0. A probe may need a line, so each one counts against the eviction, but the eviction
+  // must still get its line while lines are free.
+  localparam int EVICT_BOUND = 300;   // a miss with a victim reaches ha_req in about 14 cycles when idle
+
+  task automatic run_evict_starve();
+    logic [39:0] miss;
+    logic [39:0] absent [2][32];
+    longint start;
+    int next_probe = 0;
+    bit stream_on = 1;
+    grant_policy = 1;
+    other_core_writes = 0;
+    rsp_credits_to_give += 7;
+    req_credits_to_give += 7;
+
+    // From an empty cache
+    reset_clk();
+    cycles(300);
+
+    // Dirty victim in bank 0, fourteen evictions waiting in bank 1
+    fill_set_dirty_victim(0, 30, 100);
+    for (int set = 0; set < 2; set++)
+      for (int way = 0; way < (set ? 6 : 8); way++)
+        make_dirty(make_line(1, 100 + set, 40 + way));
+    wait_quiet();
+    wb_grant_hold = 1;
+    for (int set = 0; set < 2; set++)
+      for (int i = 0; i < (set ? 6 : 8); i++)
+        void'(l1_send(L1I, L1_GET_S, make_line(1, 100 + set, 60 + i)));
+    start = cycle;
+    while (wbs_active() < 12 && cycle - start < 3000)
+      cycles(1);
+    if (wbs_active() < 12)
+      fail($sformatf("only %0d of 14 writebacks wait for WB_GRANT", wbs_active()));
+    cycles(50);
+
+    // Probe stream and the miss
+    for (int bank = 0; bank < 2; bank++)
+      for (int i = 0; i < 32; i++)
+        absent[bank][i] = make_line(bank + 2, 40 + i, 9);
+    miss = make_line(0, 30, 200);
+    fork
+      begin
+        while (stream_on) begin
+          cycles(1);
+          while (dn_queue.size() < 2) begin
+            int id = ha_probe(HA_PROBE_SHARED, absent[next_probe % 2][(next_probe / 2) % 32]);
+            if (id < 0)
+              break;
+            next_probe++;
+          end
+        end
+      end
+      begin
+        cycles(100);
+        start = cycle;
+        void'(l1_send(L1D, L1_GET_S, miss));
+        while (!read_active_for(miss) && cycle - start < EVICT_BOUND)
+          cycles(1);
+        if (!read_active_for(miss))
+          fail($sformatf("miss to line %s with a dirty victim not sent on ha_req within %0d cycles while probes came (%0d probes, %0d writebacks waiting for WB_GRANT)",
+                         hex_line(miss), EVICT_BOUND, next_probe, wbs_active()));
+        stream_on = 0;
+      end
+    join
+    wb_grant_hold = 0;
+    wait_quiet(40, 20000);
+  endtask

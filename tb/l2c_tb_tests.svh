@@ -236,6 +236,7 @@
         run_backinv_livelock();
       end
       "limits": begin
+        run_evict_starve();
         run_limits();
         run_probe_starve();
       end
@@ -244,6 +245,7 @@
       "reset_clk_beats": run_reset_clk_beats();
       "backinv_livelock": run_backinv_livelock();
       "reset_hclk_bist": run_reset_hclk_bist();
+      "evict_starve": run_evict_starve();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
