@@ -451,7 +451,7 @@ Only 32-bit transfers are supported. The slave answers every transfer with zero 
 
 Macro numbering: macro k = 5b + m is bank b's SRAM m, where m = 0 to 3 are the tag SRAMs for ways {0,1} to {6,7} and m = 4 is the state SRAM. Macros 20 and 21 are the victim-buffer SRAMs for data bits [63:0] and [127:64].
 
-BIST sequence. Software writes `start` = 1, polls `BIST_STATUS` until `done`, reads the results, and writes `start` = 0 before the next run. A run takes `FIGURE mbist_cycles` cycles of `clk` (under 6,000), runs March C- on all 22 macros in parallel, and leaves every tag and state word zero, so the cache holds no valid line after it. Traffic must be idle during a run, and lookups that arrive wait until it ends.
+BIST sequence. Software writes `start` = 1, polls `BIST_STATUS` until `done`, reads the results, and writes `start` = 0 before the next run. A write of `start` = 1 while it is already 1 starts no run, and `done` then reports the run that is going. A run takes `FIGURE mbist_cycles` cycles of `clk` (under 6,000), runs March C- on all 22 macros in parallel, and leaves every tag and state word zero, so the cache holds no valid line after it. Traffic must be idle during a run, and lookups that arrive wait until it ends.
 
 Test ports
 ----------

@@ -61,7 +61,7 @@ Rules for every lookup but `ACK`:
 1. Same set, same bank: if the lookup issued in the slot just before (two cycles earlier) had the same set and was accepted with an MSHR allocation, merge, MSHR retirement (`FILL_DONE`) or a victim moved to the victim buffer, the lookup is replayed. An older lookup needs no check, because the hub has seen its update.
 2. Down order: a down-class lookup whose set equals that of an older down-class lookup in the replay buffer (or being pushed there) is replayed.
 3. Lock: a lookup whose line hits a locked way is replayed.
-4. Hold: a `GET_S` or `GET_M` is replayed when it hits a way held by an older lookup of its set that back-invalidated, or misses in a set where an older lookup holds a miss (see Back-invalidation).
+4. Hold: a `GET_S` or `GET_M` is replayed when it hits a way held by an older lookup of its set that back-invalidated, or misses in a set where an older lookup holds any way (see Back-invalidation).
 
 Up class (`GET_S`, `GET_M`, `PUT_M`):
 

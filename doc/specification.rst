@@ -244,7 +244,7 @@ A bank issues one lookup every two cycles at most. The issue register holds a lo
 The loop from a lookup through the hub and back to the state write is two cycles. The state SRAM needs no bypass because the next read follows the write. The MSHR file and the victim buffer are written one edge later than the state SRAM, and three hub rules close that gap:
 
 - Same set in one bank. A bank keeps the set (address bits [15:8]) of its previous lookup. A new lookup to the same set is replayed when the previous one was accepted and allocated, merged into or retired an MSHR, or moved a victim into the victim buffer. The set is compared rather than the line because a victim always shares its set with the miss that evicts it. A refused lookup triggers nothing, so two refused lookups can never keep replaying each other.
-- Reservation. The hub reserves a free MSHR and a free victim line when it answers a lookup that may need them, and counts them busy until the bank's result confirms or releases them at E(n+2). When banks ask in the same cycle, probes get victim lines before evictions, and a lookup gets an eviction line only with an MSHR. Among banks that ask for the same kind of entry, the bank served least recently goes first, and each grant is counted before the next. A bank that is refused an MSHR, or a victim line for a probe, while one is free is served after at most three such refusals, however the banks' issue slots line up. Two banks can never take the last entry, and evictions can never take the line kept for probes, in one window.
+- Reservation. The hub reserves a free MSHR and a free victim line when it answers a lookup that may need them, and counts them busy until the bank's result confirms or releases them at E(n+2). When banks ask in the same cycle, the bank served least recently goes first, with one order for MSHRs and one for victim lines, and each grant is counted before the next. A lookup gets an eviction line only with an MSHR, and evictions leave one line without data that no eviction has reserved, for probes. Probe reservations do not count against evictions, since most probes release theirs two edges later. A bank that is refused an MSHR while one is free, or a victim line while one is free and its kind may take it, is served after at most three such refusals, however the banks' issue slots line up. Two banks can never take the last entry, and evictions can never take the line kept for probes, in one window.
 - Retirement. An MSHR with a merge in flight does not retire until that merge is written. It takes no merge once its grant has left the top for the bank.
 
 The protocol note adds the down-order rule, the lock bits (outstanding back-invalidations), the hold of a lookup that back-invalidated until it leaves the replay buffer, and the reserved bits (a way chosen by a miss). No other stall or bypass exists. The hub's answer drives the write enables and the replay push. Of the write data it drives only a fill's L1 mask and kind, into the state SRAM. A `GRANT` brings its MSHR's way in its own request, so the hub's answer never reaches a tag SRAM's write data.
@@ -757,3 +757,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit c4a9eca (`rtl/` and the project's macro models in `models/`). At that commit the bench passes every run with line and branch coverage of 100% at both levels, which `make ci` measures on every change, the sign-off `rtl` check proves every register of both levels against synthesis, and the partition is signed off on its layout. From here on an RTL change needs a reason from a report, a review or a failing test, and its commit message names it.
+
+Five changes followed, each with its failing test: the hub's reservation order (a probe starved while every MSHR was busy, `limits`), the owed count of `da_rdata` beats across a `clk` reset (`reset_clk`), the hold of a lookup that back-invalidated (`races`), the done view after an `hclk` reset (`reset_hclk`), and the grant's way in its own request (flat timing's SRAM path check). With them the bench passes every run with line and branch coverage of 100% at both levels (`make ci`).

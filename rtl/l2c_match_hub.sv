@@ -62,29 +62,34 @@ module l2c_match_hub
   logic [3:0]            vb_first;
   logic [3:0]            vb_last;
   logic [4:0]            vb_free_count;
+  logic [4:0]            vb_idle_count;         // lines holding no data, reserved or not
+  logic [2:0]            evict_reserved_count;
+  logic [4:0]            evict_room;
   logic [4:0]            bi_free_count;
   logic                  bi_ok;
 
   logic [BANKS-1:0]      mshr_before [BANKS];   // mshr_before[i][j]: bank i is served before bank j
-  logic [BANKS-1:0]      probe_before [BANKS];
+  logic [BANKS-1:0]      vb_before [BANKS];
   logic [BANKS-1:0]      mshr_request;
   logic [BANKS-1:0]      probe_request;
   logic [BANKS-1:0]      evict_request;
+  logic [BANKS-1:0]      vb_candidate;
   logic [BANKS-1:0][1:0] mshr_ahead;            // requesters served before the bank, 2 for two or more
   logic [BANKS-1:0][1:0] vb_ahead;
   logic                  vb_one;
   logic                  vb_two;
-  logic                  vb_three;
+  logic                  evict_room_two;
+  logic                  evict_room_three;
   logic [BANKS-1:0]      mshr_grant;
   logic [BANKS-1:0]      mshr_grant_second;
   logic [BANKS-1:0]      vb_grant;
   logic [BANKS-1:0]      vb_grant_second;
-  logic [BANKS-1:0]      probe_grant;
 
   logic [1:0]            mshr_port_valid;
   logic [1:0][1:0]       mshr_port_bank;
   logic [1:0]            vb_port_valid;
   logic [1:0][1:0]       vb_port_bank;
+  logic [1:0]            vb_port_evict;
   logic [1:0]            mshr_stage0_valid_q;
   logic [1:0][1:0]       mshr_stage0_bank_q;
   logic [1:0][4:0]       mshr_stage0_id_q;
@@ -94,9 +99,11 @@ module l2c_match_hub
   logic [1:0]            vb_stage0_valid_q;
   logic [1:0][1:0]       vb_stage0_bank_q;
   logic [1:0][3:0]       vb_stage0_id_q;
+  logic [1:0]            vb_stage0_evict_q;
   logic [1:0]            vb_stage1_valid_q;
   logic [1:0][1:0]       vb_stage1_bank_q;
   logic [1:0][3:0]       vb_stage1_id_q;
+  logic [1:0]            vb_stage1_evict_q;
 
   logic [MSHR_COUNT-1:0] merge_set;
   logic [MSHR_COUNT-1:0] merge_hold0_q;
@@ -191,8 +198,15 @@ module l2c_match_hub
 
   always_comb begin
     vb_free_count = '0;
+    vb_idle_count = '0;
     for (int v = 0; v < VB_LINES; v++) begin
       vb_free_count = vb_free_count + 5'(vb_free[v]);
+      vb_idle_count = vb_idle_count + 5'(~vb_busy[v]);
+    end
+    evict_reserved_count = '0;
+    for (int p = 0; p < 2; p++) begin
+      evict_reserved_count = evict_reserved_count + 3'(vb_stage0_valid_q[p] & vb_stage0_evict_q[p])
+                           + 3'(vb_stage1_valid_q[p] & vb_stage1_evict_q[p]);
     end
     bi_free_count = '0;
     for (int e = 0; e < BI_ENTRIES; e++) begin
@@ -212,30 +226,30 @@ module l2c_match_hub
     for (genvar j = 0; j < BANKS; j++) begin : g_column
       if (i == j) begin : g_self
         assign mshr_before[i][j] = 1'b0;
-        assign probe_before[i][j] = 1'b0;
+        assign vb_before[i][j] = 1'b0;
       end else if (i > j) begin : g_mirror
         assign mshr_before[i][j] = ~mshr_before[j][i];
-        assign probe_before[i][j] = ~probe_before[j][i];
+        assign vb_before[i][j] = ~vb_before[j][i];
       end else begin : g_pair
         logic mshr_before_q;
-        logic probe_before_q;
+        logic vb_before_q;
 
         always_ff @(posedge clk) begin
           if (!rst_n) begin
             mshr_before_q <= 1'b1;
-            probe_before_q <= 1'b1;
+            vb_before_q <= 1'b1;
           end else begin
             if (mshr_grant[i] | mshr_grant[j]) begin
               mshr_before_q <= mshr_grant[j] & ~(mshr_grant[i] & mshr_before_q);
             end
-            if (probe_grant[i] | probe_grant[j]) begin
-              probe_before_q <= probe_grant[j] & ~(probe_grant[i] & probe_before_q);
+            if (vb_grant[i] | vb_grant[j]) begin
+              vb_before_q <= vb_grant[j] & ~(vb_grant[i] & vb_before_q);
             end
           end
         end
 
         assign mshr_before[i][j] = mshr_before_q;
-        assign probe_before[i][j] = probe_before_q;
+        assign vb_before[i][j] = vb_before_q;
       end
     end
   end
@@ -257,31 +271,32 @@ module l2c_match_hub
   end
 
   // VICTIM LINE RESERVATION
-  // Probes go first, then evictions in the MSHR order. An eviction needs one more free line than
-  // a probe, to keep a line for probes. A lookup gets an eviction line only with an MSHR. Every
-  // MSHR requester ahead of it then has one too, so the count of lines ahead does not wait for
-  // the MSHR grants.
+  // Probes and evictions share one order, and a lookup gets an eviction line only with an MSHR.
+  // Evictions leave one line without data that no eviction has reserved, to keep it for probes.
+  // Probe reservations do not count against an eviction, because most probes release theirs two
+  // edges later, and a steady stream of them would otherwise hold evictions off. An eviction
+  // that cannot be served is not counted ahead of anyone, so the first bank counted is always
+  // served and a refused bank is passed by no other.
   assign vb_one = vb_free_count >= 5'd1;
   assign vb_two = vb_free_count >= 5'd2;
-  assign vb_three = vb_free_count >= 5'd3;
+  assign evict_room = vb_idle_count - 5'(evict_reserved_count);
+  assign evict_room_two = evict_room >= 5'd2;
+  assign evict_room_three = evict_room >= 5'd3;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       probe_request[b] = lkp_valid[b] & lkp_need[b][2];
       evict_request[b] = mshr_request[b] & lkp_need[b][1];
+      vb_candidate[b] = probe_request[b] | (evict_request[b] & mshr_grant[b] & vb_one & evict_room_two);
     end
     for (int b = 0; b < BANKS; b++) begin
-      logic [BANKS-1:0] probe_ahead;
-      logic [BANKS-1:0] evict_ahead;
+      logic [BANKS-1:0] ahead;
       for (int j = 0; j < BANKS; j++) begin
-        probe_ahead[j] = probe_request[j] & probe_before[j][b];
-        evict_ahead[j] = probe_request[j] | (evict_request[j] & mshr_before[j][b]);
+        ahead[j] = vb_candidate[j] & vb_before[j][b];
       end
-      vb_ahead[b] = probe_request[b] ? count_to_two(probe_ahead) : count_to_two(evict_ahead);
-      probe_grant[b] = probe_request[b] & (((vb_ahead[b] == 2'd0) & vb_one) | ((vb_ahead[b] == 2'd1) & vb_two));
-      vb_grant[b] = probe_grant[b]
-                  | (evict_request[b] & mshr_grant[b] & (vb_ahead[b] == 2'd0) & vb_two)
-                  | (evict_request[b] & mshr_grant[b] & (vb_ahead[b] == 2'd1) & vb_three);
+      vb_ahead[b] = count_to_two(ahead);
+      vb_grant[b] = (probe_request[b] & (((vb_ahead[b] == 2'd0) & vb_one) | ((vb_ahead[b] == 2'd1) & vb_two)))
+                  | (vb_candidate[b] & ~probe_request[b] & ((vb_ahead[b] == 2'd0) | ((vb_ahead[b] == 2'd1) & vb_two & evict_room_three)));
       vb_grant_second[b] = vb_grant[b] & (vb_ahead[b] == 2'd1);
     end
   end
@@ -292,6 +307,7 @@ module l2c_match_hub
     mshr_port_bank = '0;
     vb_port_valid = '0;
     vb_port_bank = '0;
+    vb_port_evict = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (mshr_grant[b] && !mshr_grant_second[b]) begin
         mshr_port_valid[0] = 1'b1;
@@ -304,10 +320,12 @@ module l2c_match_hub
       if (vb_grant[b] && !vb_grant_second[b]) begin
         vb_port_valid[0] = 1'b1;
         vb_port_bank[0] = 2'(b);
+        vb_port_evict[0] = ~probe_request[b];
       end
       if (vb_grant_second[b]) begin
         vb_port_valid[1] = 1'b1;
         vb_port_bank[1] = 2'(b);
+        vb_port_evict[1] = ~probe_request[b];
       end
     end
   end
@@ -382,9 +400,11 @@ module l2c_match_hub
     mshr_stage1_bank_q <= mshr_stage0_bank_q;
     mshr_stage1_id_q <= mshr_stage0_id_q;
     vb_stage0_bank_q <= vb_port_bank;
+    vb_stage0_evict_q <= vb_port_evict;
     vb_stage0_id_q[0] <= vb_first;
     vb_stage0_id_q[1] <= vb_last;
     vb_stage1_bank_q <= vb_stage0_bank_q;
+    vb_stage1_evict_q <= vb_stage0_evict_q;
     vb_stage1_id_q <= vb_stage0_id_q;
   end
 
