@@ -366,7 +366,7 @@ The partition holds its cells and five 16.72 by 42 um SRAMs (702.2 um2 each) at 
 
   area = (cell area + 5 x 702.2 um2) / 0.54
 
-The floorplan stage applies this to the synthesized cell area. The partition comes out at 139.536 by 72.36 um (2,584 sites by 268 rows, 10,097 um2), with a starting utilization of 53.6% against the specification's 54%. Its width is set by the row of five SRAMs, which needs 132 um with its three channels, so the core is made half as tall as it is wide.
+The floorplan stage applied this to the frozen RTL's synthesized cell area, and the partition's settings now fix the outline it gave, so a later change of the RTL moves only the starting utilization. The partition comes out at 139.536 by 72.36 um (2,584 sites by 268 rows, 10,097 um2), with a starting utilization of 53.6% against the specification's 54%. Its width is set by the row of five SRAMs, which needs 132 um with its three channels, so the core is made half as tall as it is wide.
 
 The side of the square follows from the bottom row. Two banks, the 12 um channel limit and a 0.27 um core margin on each side need 291.61 um, and S is rounded down to the 1.08 um grid (four rows and twenty sites) so that the channel stays within its limit, which gives S = 291.6 um. Bank 0 starts at x = 0.432 um and bank 1 ends flush with the core at x = 290.952 um, so the bottom row is 2 x 139.536 um of bank and an 11.448 um middle channel. The west column then holds bank 0, the 55.08 um spine, bank 2, an 11.88 um channel and bank 3 from y = 2.16 to 286.2 um, and leaves a 5.13 um port strip below the core's top edge at 291.33 um. The port strip holds no cells, so the spine takes all the height that the column can spare. Bank 2 ends at x = 139.968 um, inside the notch's edge at S/2 = 145.8 um. The slice covers three quarters of S squared, 63,773 um2, of which the four banks take 40,387 um2. The remaining 23,400 um2 is top-level area in the spine, the pocket, the channels and the strips.
 

@@ -83,6 +83,11 @@ names = ["da_cmd_data[2]"]
 reason = "opcode bit 2 is set only by WRITE_L1WB, which the top issues. A bank sends READ_TO_L1, READ_TO_SLICE and WRITE_FILL"
 
 [[allow]]
+what = "constant_output"
+names = ["da_cmd_data[21]", "da_cmd_data[22]", "da_cmd_data[23]"]
+reason = "the top three bits of the WRITE_FILL id are zero, because a bank sends the grant's five-bit MSHR index there and the grant's request carries the MSHR's way above it (Moray-L2C interface, partition)"
+
+[[allow]]
 what = "unread_input"
 names = ["mch_data[10]", "mch_data[11]", "mch_data[12]", "mch_data[32]", "mch_data[33]", "mch_data[34]", "mch_data[35]", "mch_data[36]", "mch_data[37]", "mch_data[38]", "mch_data[39]",
          "req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]"]

@@ -65,9 +65,9 @@ reason = "the fail flags and first-fail addresses of the banks' collars and of t
 # Tied low inside the partition, so its timing view gives them no clock
 [[crossing]]
 scheme = "static"
-from = ["u_bank*.da_cmd_data[2]", "u_bank*.da_cmd_data[24]", "u_bank*.da_cmd_data[25]", "u_bank*.da_cmd_data[26]", "u_bank*.da_cmd_data[27]",
+from = ["u_bank*.da_cmd_data[2]", "u_bank*.da_cmd_data[21]", "u_bank*.da_cmd_data[22]", "u_bank*.da_cmd_data[23]", "u_bank*.da_cmd_data[24]", "u_bank*.da_cmd_data[25]", "u_bank*.da_cmd_data[26]", "u_bank*.da_cmd_data[27]",
         "u_bank*.da_cmd_data[28]", "u_bank*.da_cmd_data[29]", "u_bank*.da_cmd_data[30]", "u_bank*.da_cmd_data[31]"]
-reason = "opcode bit 2 and the reserved bits [31:24] of each bank's data-array command are constant inside the partition. Only the top's own WRITE_L1WB sets bit 2, after the bank's output"
+reason = "opcode bit 2, the top three id bits [23:21] (an MSHR index has five bits) and the reserved bits [31:24] of each bank's data-array command are constant inside the partition. Only the top's own WRITE_L1WB sets bit 2, after the bank's output"
 
 # RESET SYNCHRONIZERS
 [[crossing]]

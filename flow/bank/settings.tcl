@@ -11,6 +11,9 @@ set infer_clock_gates 1
 set clock_period 800
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze, from the frozen RTL's cells at 54% (see the specification's
+# Partition area and S), so the top's square keeps its side. The starting utilization follows.
+set die_area {0 0 139.536 72.36}
 set utilization 54
 set aspect 0.5
 set core_margin 2.16
