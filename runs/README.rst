@@ -358,3 +358,36 @@ Each run that decided something has a record beside this table. Figures are wors
      - 0 (routing, drc, lvs pass)
      - check pass: 2 drivers upsized, 0 slew pins; SIGNOFF PASS at both levels, 30 groups at the top, every own check passing
      - top_fourth_pass.rst
+   * - partition, RTL after the mends (hold, grant's way), stacked macro derates
+     - partition
+     - 2f0aeb0, 8 threads
+     - GDS; sign-off
+     - +54.1
+     - 0.0
+     - +9.9 (FF)
+     - 0
+     - 0 violations
+     - 10,136 um2 (outline from the cell area); SIGNOFF FAIL, 25 groups pass: constant outputs, IR 1.005% on VSS, outline goal, record
+     - sram_paths_and_mends.rst
+   * - top of c4a9eca's RTL, rebuilt to compare
+     - top
+     - 27ca102, 8 threads
+     - global route
+     - -37.4
+     - -0.04
+     - -5.3 (FF)
+     - 0
+     -
+     - flat SRAM check on its placement (ideal clocks): 6 of 22 macros under 40 ps, worst -4.2 ps
+     - sram_paths_and_mends.rst
+   * - top, RTL of 2f0aeb0, repair check derates
+     - top
+     - 0c6a234, 14 threads
+     - global route
+     - -6.6 (repair session)
+     - -0.01
+     - -6.8 (FF)
+     - 0
+     -
+     - 949,405 um of wire; flat SRAM check on this database 53.6 ps, PASS (estimate)
+     - sram_paths_and_mends.rst

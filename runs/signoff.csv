@@ -3,18 +3,18 @@ l2c_tag_bank,bench_lookups_per_cycle,2
 l2c_tag_bank,bench_mbist_cycles,2581
 l2c_tag_bank,bench_probe_latency_cycles,8
 l2c_tag_bank,bench_request_latency_cycles,7
-l2c_tag_bank,cell_area_um2,1655.7
+l2c_tag_bank,cell_area_um2,1704.62
 l2c_tag_bank,core_area_um2,9200.1
 l2c_tag_bank,die_area_um2,10096.8
 l2c_tag_bank,excepted_endpoints,0
 l2c_tag_bank,exceptions,4
-l2c_tag_bank,hold_slack_ns,0.011706
+l2c_tag_bank,hold_slack_ns,0.004302
 l2c_tag_bank,period_ns,1.111
-l2c_tag_bank,power_mw,26.9338
-l2c_tag_bank,setup_slack_ns,0.060845
-l2c_tag_bank,synth_cells,11261
-l2c_tag_bank,timed_endpoints,11648
-l2c_tag_bank,wire_length_um,102848
+l2c_tag_bank,power_mw,27.0593
+l2c_tag_bank,setup_slack_ns,0.045819
+l2c_tag_bank,synth_cells,11632
+l2c_tag_bank,timed_endpoints,11924
+l2c_tag_bank,wire_length_um,103428
 moray_l2c,bench_lookups_per_cycle,2
 moray_l2c,bench_mbist_cycles,2581
 moray_l2c,bench_probe_latency_cycles,8
