@@ -743,13 +743,14 @@ A Python reference model applies whole transactions one at a time and checks own
 
 Besides the bench, a scan shift simulation passes a pattern through every chain (at sign-off, of both levels' routed netlists, whose port and hold buffers the walk along each chain looks through), and a four-state Icarus simulation checks that no control output is unknown after reset.
 
-Three of the top's sampled mutants survive the bench (27 of 30 caught). We list them because no test at the pins can catch them:
+Four of the top's sampled mutants survive the bench (26 of 30 caught). We list them because no test at the pins bounds what they change:
 
 - A stuck bit on the hold path of a bank's `da_cmd` id register changes `da_cmd_data` only in cycles where its valid is low. The interface note does not define the data of an idle command slot, and the RTL neither zeroes nor holds it.
 - The MSHR file's own limit of four merges never acts, because the match hub answers "merge" only below four and the same-set rule replays the one lookup that could see a stale count.
 - The request queue's push guard never acts, because the router's per-class credits equal the queue sizes and share their reset.
+- Inverting the match hub's test of one first-stage reservation marks every other victim line reserved for a cycle. Lookups that need a line are then replayed more often, and only the time at which they are served changes.
 
-Three control mutants survive at the top (17 of 20 caught). One needs a dirty victim in the victim buffer's last line, which no run reaches, and one sits on a register's hold path like the first above. The third holds bank 1's MSHR request in the match hub at 1. The hub then reserves an MSHR for bank 1 in cycles without its lookup, and releases it two edges later, so another bank's miss can be replayed once more while few MSHRs are free. Only the time of an acceptance under contention changes, which no check at the pins bounds that tightly.
+Three control mutants survive at the top (17 of 20 caught). One needs a dirty victim in the victim buffer's last line, which no run reaches, and one sits on a register's hold path like the first above. The third stops the match hub from giving a victim line to the second bank counted in a cycle, so at most one line is reserved a cycle and a lookup may be replayed once more; again only the time of an acceptance under contention changes.
 
 At the partition one sampled mutant survives (29 of 30): the reset value of one replay entry's hold flag stuck at 0. The flag counts only while its entry is valid, and a new entry clears it, so no run can see its reset value. Two control mutants survive (18 of 20), a BIST operation bit on a collar's write register and the `WB_GRANT` term of the down-class flag, and have not been analysed.
 
@@ -758,4 +759,4 @@ RTL freeze
 
 The RTL is frozen at commit c4a9eca (`rtl/` and the project's macro models in `models/`). At that commit the bench passes every run with line and branch coverage of 100% at both levels, which `make ci` measures on every change, the sign-off `rtl` check proves every register of both levels against synthesis, and the partition is signed off on its layout. From here on an RTL change needs a reason from a report, a review or a failing test, and its commit message names it.
 
-Five changes followed, each with its failing test: the hub's reservation order (a probe starved while every MSHR was busy, `limits`), the owed count of `da_rdata` beats across a `clk` reset (`reset_clk`), the hold of a lookup that back-invalidated (`races`), the done view after an `hclk` reset (`reset_hclk`), and the grant's way in its own request (flat timing's SRAM path check). With them the bench passes every run with line and branch coverage of 100% at both levels (`make ci`).
+Six changes followed, each with its failing test: the hub's reservation order (a probe starved while every MSHR was busy, `limits`), the owed count of `da_rdata` beats across a `clk` reset (`reset_clk`), the hold of a lookup that back-invalidated (`races`), the done view after an `hclk` reset (`reset_hclk`), the grant's way in its own request (flat timing's SRAM path check), and one victim-line order for probes and evictions (an eviction held off by probes, `limits`). With them the bench passes every run with line and branch coverage of 100% at both levels (`make ci`).

@@ -391,3 +391,25 @@ Each run that decided something has a record beside this table. Figures are wors
      -
      - 949,405 um of wire; flat SRAM check on this database 53.6 ps, PASS (estimate)
      - sram_paths_and_mends.rst
+   * - partition, outline fixed at RTL freeze, M5 straps 0.216 um
+     - partition
+     - 47f65fc, 14 threads
+     - GDS; sign-off
+     - +45.8
+     - 0.0
+     - +4.3 (FF)
+     - 0
+     - 0 violations
+     - 10,097 um2 at 54.1%; SIGNOFF PASS, 28 groups, IR 0.85% and 0.84%, SRAM paths 56.0 ps
+     - sram_paths_and_mends.rst
+   * - top, RTL of a9e68cb, partition of 47f65fc
+     - top
+     - 47f65fc, 8 threads
+     - global route
+     - -7.0 (repair session)
+     - -0.01
+     - -0.8 (FF)
+     - 0
+     -
+     - 944,647 um of wire; die back to the 291.6 um square
+     - sram_paths_and_mends.rst

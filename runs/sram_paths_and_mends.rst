@@ -66,7 +66,18 @@ The partition's repair works to a 45 ps setup margin, so with the stacked derate
 - The top three bits of the `WRITE_FILL` id are now constant, since the bank sends the five-bit MSHR index there. They join the partition's list of constant outputs and the top's list of constant crossing sources.
 - The floorplan stage sized the outline from the synthesized cell area at 54%, and the new RTL's 1,464 um2 gave 140.076 by 72.36 um, over the outline goal that RTL freeze fixed. The top's die follows the partition's abstract, and it grew to 292.68 um. The partition's settings now fix the outline at 139.536 by 72.36 um, and the starting utilization becomes 54.1%.
 - The partition's static drop on VSS was 0.95% at c4a9eca and rose past its 1.0% share with the added logic, at the state SRAM. The M5 straps are now 0.216 um wide instead of 0.12 um, the next width that the platform allows.
-- The record row in runs/signoff.csv holds c4a9eca's figures (11,261 cells) and follows the next passing run.
+- The record row in runs/signoff.csv held c4a9eca's figures (11,261 cells) and followed the next passing run.
+
+`make bank-gds bank-abstract` at 47f65fc (14 threads) and `signoff run signoff/l2c_tag_bank.toml --record` on its database:
+
+.. code-block:: text
+
+   final     setup slow 45.8 ps   hold fast 4.3 ps   detailed route: 0 violations
+   sram_path_slack: worst into the SRAMs 56.0 ps, out of the SRAMs 56.0 ps, bar 40 ps
+   drop/VDD 0.84686 % (at most 1)   drop/VSS 0.835 % (at most 1)
+   SIGNOFF PASS l2c_tag_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Against 2f0aeb0's build, the fixed outline and the wider straps together left 8.3 ps less setup and 5.6 ps less hold at FF. Which of the two cost what was not separated. 4.3 ps of hold remain in hand.
 
 Top of the new RTL through global routing
 -----------------------------------------
@@ -90,7 +101,23 @@ The stage reports come from repair sessions and include the repair derates, so t
 
 Bank 3's tag SRAMs now read 119.5 ps and more. The other flat figures of that estimate are those of a database before its ECO: func and mbist setup -51.4 ps at SS (`scan_in[20]` into a replay entry's scan input in bank 0), hold -3.1 ps at FF, and the shift removal of `rst_n` at its synchronizer at -68.6 ps, which the ECO's shift pass is for.
 
-The hub then changed once more (a9e68cb), so the top was built again from synthesis.
+The hub then changed once more (a9e68cb), and the partition's outline and straps changed (47f65fc), so the top was built again from synthesis at 47f65fc (8 threads). Its die came back to the 291.6 um square:
+
+.. code-block:: text
+
+   die.py: bank 139.536 x 72.360 um, side 291.60 um, middle channel 11.988 um, port strip 7.980 um
+   6_cts   setup slow -83.3 ps   hold fast 8.7 ps
+   7_grt   setup slow  -7.0 ps   tns slow -7.0 ps   hold slow 13.2 ps   hold fast -0.8 ps
+   7_grt   overflow 0, wire length 944,647 um
+
+Flat timing, func at SS, on that database (placement estimates of the top's parasitics, propagated clocks):
+
+.. code-block:: text
+
+   flat_timing func SS setup WNS -51.2 ps TNS -216.7 ps hold WNS 28.0 ps TNS 0.0 ps
+   flat_sram_paths: u_bank3/g_sram[4].u_sram.u_macro into 50.8 ps, out of 56.9 ps
+   flat_sram_paths: u_victim_buffer.u_data_hi.u_macro into 92.7 ps, out of - ps
+   flat_sram_paths: worst into the SRAMs 50.8 ps, out of the SRAMs 56.0 ps, bar 40 ps, PASS
 
 Not run
 -------
