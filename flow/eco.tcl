@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/macro_obstructions.tcl
+source flow/reroute.tcl
 read_corners
 
 # PASSES
@@ -41,61 +42,14 @@ foreach corner {slow fast} {
 }
 
 # SETUP AND HOLD FIXES
-proc placement_signature {} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set found [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $found
-}
-
-# The cells added, resized or moved since a placement signature was taken.
-proc changed_cells {before} {
-    set changed {}
-    dict for {name entry} [placement_signature] {
-        if {![dict exists $before $name] || [dict get $before $name] ne $entry} { lappend changed $name }
-    }
-    return $changed
-}
-
-# The given nets (database objects) lose their wires; returns how many had one.
-proc destroy_wires {nets} {
-    set count 0
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr count }
-    }
-    return $count
-}
+# placement_signature, changed_cells, destroy_wires, cell_nets and route_violation_nets are
+# flow/reroute.tcl's.
 
 # The signal nets of the named cells lose their wires; returns how many nets.
 proc destroy_cell_wires {names} {
-    set block [ord::get_db_block]
-    set nets {}
-    foreach name $names {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-        }
-    }
+    set nets [cell_nets $names]
     destroy_wires [dict values $nets]
     return [dict size $nets]
-}
-
-# The signal nets named in a router violation report, as database names.
-proc violation_nets {path} {
-    set block [ord::get_db_block]
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    set nets {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
-        if {$net eq "NULL"} { error "violation_nets: no net $name in $path" }
-        if {![$net isSpecial]} { lappend nets [$net getName] }
-    }
-    return [lsort -unique $nets]
 }
 
 # The named nets lose their wires; returns how many had one.
@@ -137,6 +91,17 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/${out}_congestion.rpt
 restore_macro_obstructions $lifted
 global_connect
+
+# SLEW FIX
+# On a level that names a slew file (FLOW_SLEW_ECO, from SLEW_FIX_LEVELS in flow.mk), the first
+# pass runs the slew fix (flow/slew_fix.tcl) and refine its check, here before their reroute,
+# so that the first pass's whole reroute takes its changes too. Its changed cells count with
+# the repair's below, and the nets that it promoted are routed again.
+set slew_promoted {}
+if {[info exists ::env(FLOW_SLEW_ECO)] && $::env(FLOW_SLEW_ECO) ne "" && $eco_pass in {repair refine}} {
+    set slew_inline [expr {$eco_pass eq "repair" ? "fix" : "check"}]
+    source flow/slew_fix.tcl
+}
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 
 # REROUTE
@@ -151,15 +116,16 @@ set added [expr {[llength [$block getInsts]] - $cells_before}]
 set partial_reroute_cells 100
 set touched [changed_cells $placed_before]
 puts "eco: [llength $touched] cells added or changed"
-set left_nets [violation_nets $reports/${start}_violations.rpt]
+set left_nets [route_violation_nets $reports/${start}_violations.rpt]
 puts $summary "nets in the violations before [llength $left_nets]"
-if {[llength $touched] || [llength $left_nets]} {
+if {[llength $touched] || [llength $left_nets] || [dict size $slew_promoted]} {
     set whole [expr {[llength $touched] > $partial_reroute_cells}]
     if {$whole} {
         puts "eco: every signal net rerouted from its guides, [destroy_all_wires] nets"
         puts $summary "whole reroute"
     } else {
         puts "eco: [destroy_cell_wires $touched] nets rerouted"
+        puts "eco: [destroy_wires [dict values $slew_promoted]] promoted nets rerouted"
         puts "eco: [destroy_net_wires $left_nets] nets in the violations before rerouted: $left_nets"
     }
 

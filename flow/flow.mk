@@ -132,14 +132,21 @@ $(1)-route: $(1)-grt
 # from the last one, $(1)_ECO_LAST.
 # $(1)_ECO_BYPASS, where a level's make file sets it, says why that level's ECO cannot run yet:
 # the stage then passes the routed database on unchanged and its report says so.
-$(1)_ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/macro_obstructions.tcl $$($(1)_BACK_INPUTS) \
-    $$(call $(1)_SETTING,extra_libs) $$(call $(1)_SETTING,extra_libs_fast) $$(wildcard flow/$(1)/$(1).mk)
+# On the levels named in SLEW_FIX_LEVELS, the first pass and refine also run the slew fix
+# (flow/slew_fix.tcl with the level's flow/LEVEL/slew_eco.tcl, below) before their reroute.
+$(1)_ECO_SLEW = $$(if $$(filter $(1),$$(SLEW_FIX_LEVELS)),$$($(1)_SLEW_ECO))
+$(1)_ECO_SLEW_INPUTS = $$(if $$($(1)_ECO_SLEW),flow/slew_fix.tcl $$($(1)_ECO_SLEW) \
+    $$(filter-out "" {},$$(shell sed -n 's/^set slew_sizes //p' $$($(1)_ECO_SLEW))))
+$(1)_ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/reroute.tcl flow/macro_obstructions.tcl $$($(1)_BACK_INPUTS) \
+    $$(call $(1)_SETTING,extra_libs) $$(call $(1)_SETTING,extra_libs_fast) $$(wildcard flow/$(1)/$(1).mk) \
+    $$($(1)_ECO_SLEW_INPUTS)
+$(1)_ECO_ENV = FLOW_SLEW_ECO=$$($(1)_ECO_SLEW)
 $(1)_ECO_LAST = $$(if $$($(1)_ECO_HOLD_MODES),8_$$(words x $$($(1)_ECO_HOLD_MODES))_$$(lastword $$($(1)_ECO_HOLD_MODES)),8_1_eco)
 $(1)-eco: $(1)-route
 	$$(call flow_stage,$(1),8_1_eco,8_1_eco.odb,$$($(1)_DB)/8_drt.odb $$($(1)_ECO_INPUTS),\
 	    $$(if $$($(1)_ECO_BYPASS),\
 	        cp $$($(1)_DB)/8_drt.odb $$($(1)_DB)/8_1_eco.odb && echo "mode bypass: $$($(1)_ECO_BYPASS)" > $$($(1)_DB)/reports/8_1_eco.rpt,\
-	        export $$($(1)_BACK_ENV); FLOW_STAGE=8_drt $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl))
+	        export $$($(1)_BACK_ENV) $$($(1)_ECO_ENV); FLOW_STAGE=8_drt $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl))
 	@cat $$($(1)_DB)/reports/8_1_eco.rpt
 	@start=8_1_eco; number=1; \
 	for pass in $$($(1)_ECO_HOLD_MODES); do \
@@ -149,7 +156,7 @@ $(1)-eco: $(1)-route
 	    else \
 	        echo "$(1) $$$$out: running"; \
 	        rm -f $$($(1)_DB)/$$$$out.stamp; \
-	        export $$($(1)_ENV) $$($(1)_BACK_ENV); \
+	        export $$($(1)_ENV) $$($(1)_BACK_ENV) $$($(1)_ECO_ENV); \
 	        ( FLOW_STAGE=$$$$start $(OPENROAD) flow/extract.tcl && \
 	          FLOW_ECO_MODE=$$$$pass FLOW_ECO_START=$$$$start FLOW_ECO_OUT=$$$$out $(OPENROAD) flow/eco.tcl ) \
 	            > $$($(1)_DB)/logs/$$$$out.log 2>&1 || { tail -40 $$($(1)_DB)/logs/$$$$out.log; exit 1; }; \
@@ -159,19 +166,22 @@ $(1)-eco: $(1)-route
 	    start=$$$$out; \
 	done
 
-# Slew fix on the extracted parasitics of the ECO's last database (flow/slew_fix.tcl), with
-# the level's own file flow/LEVEL/slew_eco.tcl: sizes from flat timing, larger drivers, split
-# high-fanout nets and guides on higher layers for long nets that a partition drives, with only
-# the changed nets routed again. Fill starts from it on the levels named in SLEW_FIX_LEVELS
-# (the top's). Setting SLEW_FIX_LEVELS empty on make's command line builds a level without it,
-# as the flat sizing list needs (flow/flat.mk).
+# Slew fix (flow/slew_fix.tcl), with the level's own file flow/LEVEL/slew_eco.tcl: sizes from
+# flat timing, larger drivers, split high-fanout nets and guides on higher layers for long nets
+# that a partition drives. On the levels named in SLEW_FIX_LEVELS (the top's) it runs inside the
+# ECO's first pass and its check inside refine, before their reroutes (above). Setting
+# SLEW_FIX_LEVELS empty on make's command line builds a level without it, as the flat sizing
+# list needs (flow/flat.mk).
+# The two stages below run it on its own after the ECO's last pass, with only the changed nets
+# routed again, each paying the router's pass over the whole die. Fill started from them up to
+# ba7bed8; the flow no longer runs them.
 SLEW_FIX_LEVELS ?= top
 $(1)_SLEW_ECO = $$(wildcard flow/$(1)/slew_eco.tcl)
 $(1)-slew: $(1)-eco
 	$$(if $$($(1)_SLEW_ECO),,$$(error $(1)-slew: flow/$(1)/slew_eco.tcl does not exist))
 	$$(call flow_stage,$(1),9_0_slew,9_0_slew.odb,$$($(1)_DB)/$$($(1)_ECO_LAST).odb $$($(1)_DB)/reports/$$($(1)_ECO_LAST)_violations.rpt \
 	    flow/extract.tcl flow/slew_fix.tcl flow/reroute.tcl flow/macro_obstructions.tcl $$($(1)_SLEW_ECO) \
-	    $$(if $$($(1)_SLEW_ECO),$$(shell sed -n 's/^set slew_sizes //p' $$($(1)_SLEW_ECO))) $$($(1)_BACK_INPUTS) \
+	    $$(if $$($(1)_SLEW_ECO),$$(filter-out "" {},$$(shell sed -n 's/^set slew_sizes //p' $$($(1)_SLEW_ECO)))) $$($(1)_BACK_INPUTS) \
 	    $$(call $(1)_SETTING,extra_libs) $$(call $(1)_SETTING,extra_libs_fast),\
 	    export $$($(1)_BACK_ENV) FLOW_ECO_LAST=$$($(1)_ECO_LAST) FLOW_SLEW_ECO=$$($(1)_SLEW_ECO); \
 	    FLOW_STAGE=$$($(1)_ECO_LAST) $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/slew_fix.tcl)
@@ -190,8 +200,8 @@ $(1)-slew-check: $(1)-slew
 
 # Before the fillers, fill moves the cells at router violations against the supply's via
 # stacks that the last reroute left, and routes their nets again (flow/route_fix.tcl).
-$(1)_FILL_START = $$(if $$(filter $(1),$$(SLEW_FIX_LEVELS)),9_1_slew,$$($(1)_ECO_LAST))
-$(1)-fill: $$(if $$(filter $(1),$$(SLEW_FIX_LEVELS)),$(1)-slew-check,$(1)-eco)
+$(1)_FILL_START = $$($(1)_ECO_LAST)
+$(1)-fill: $(1)-eco
 	$$(call flow_stage,$(1),9_fill,9_fill.odb,$$($(1)_DB)/$$($(1)_FILL_START).odb $$($(1)_DB)/reports/$$($(1)_FILL_START)_violations.rpt flow/fill.tcl flow/route_fix.tcl \
 	    flow/reroute.tcl flow/macro_obstructions.tcl $$($(1)_BACK_INPUTS),\
 	    export $$($(1)_BACK_ENV) FLOW_FILL_START=$$($(1)_FILL_START); $(OPENROAD) flow/fill.tcl)

@@ -1,7 +1,6 @@
 # PARTIAL REROUTE ON A ROUTED DATABASE
-# Procedures that the stages after the ECO share (flow/slew_fix.tcl, flow/route_fix.tcl).
-# flow/eco.tcl keeps copies of the first five: it is an input of every ECO pass's stamp, so
-# moving them here would rerun the ECO on both levels.
+# Procedures that the ECO and the stages after it share (flow/eco.tcl, flow/slew_fix.tcl,
+# flow/route_fix.tcl).
 
 # Each cell's master, location and orientation, by name.
 proc placement_signature {} {

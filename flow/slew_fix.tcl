@@ -35,21 +35,38 @@
 # and on the ports, then repair_timing) left 29 and 32 pins over the limit and made setup worse
 # in both runs: it judged the routed nets on placement estimates, and its buffers on paths into
 # the partitions cost flat timing up to 47 ps (runs/top_fourth_pass.rst, section "Slew fix").
-source flow/common.tcl
-source flow/corners.tcl
-source flow/macro_obstructions.tcl
+#
+# INSIDE THE ECO
+# On the levels that flow.mk names in SLEW_FIX_LEVELS, flow/eco.tcl sources this file in its
+# first pass (slew_inline set to fix) and in its refine pass (check), after its repair and
+# before its reroute, so that the first pass's whole reroute routes these changes too and no
+# stage of its own pays the router's pass over the whole die. That session already holds the
+# database, its extracted parasitics, the repair mode and an open report, and routes itself, so
+# here this file only judges, changes cells and guides, and leaves the nets that it promoted in
+# slew_promoted. Run on its own, as the stages 9_0_slew and 9_1_slew (make LEVEL-slew and
+# LEVEL-slew-check, which the flow no longer runs), it reads and routes for itself.
+if {![info exists slew_inline]} {
+    source flow/common.tcl
+    source flow/corners.tcl
+    source flow/macro_obstructions.tcl
+}
 source flow/reroute.tcl
 
-set pass [expr {[info exists ::env(FLOW_SLEW_PASS)] ? $::env(FLOW_SLEW_PASS) : "fix"}]
-if {$pass eq "fix"} {
+if {[info exists slew_inline]} {
+    set pass $slew_inline
+} else {
+    set pass [expr {[info exists ::env(FLOW_SLEW_PASS)] ? $::env(FLOW_SLEW_PASS) : "fix"}]
+}
+if {[info exists slew_inline]} {
+    # start and out are the ECO pass's own
+} elseif {$pass eq "fix"} {
     set start $::env(FLOW_ECO_LAST)
     set out 9_0_slew
 } elseif {$pass eq "check"} {
     set start 9_0_slew
     set out 9_1_slew
-} else {
-    error "slew_fix: FLOW_SLEW_PASS is $pass, not fix or check"
 }
+if {$pass ni {fix check}} { error "slew_fix: the pass is $pass, not fix or check" }
 if {![info exists ::env(FLOW_SLEW_ECO)] || ![file readable $::env(FLOW_SLEW_ECO)]} {
     error "slew_fix: FLOW_SLEW_ECO names no readable file"
 }
@@ -60,13 +77,15 @@ foreach name {slew_limit slew_margin slew_sizes split_min_loads split_cluster_lo
 }
 set target [expr {$slew_limit * (100.0 - $slew_margin) / 100.0}]
 
-read_corners
-read_db $results/$start.odb
-set_parasitics
-read_built_mode repair
-dont_use_cells
-read_spef -corner slow $results/$start.spef
-read_spef -corner fast $results/$start.spef
+if {![info exists slew_inline]} {
+    read_corners
+    read_db $results/$start.odb
+    set_parasitics
+    read_built_mode repair
+    dont_use_cells
+    read_spef -corner slow $results/$start.spef
+    read_spef -corner fast $results/$start.spef
+}
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set micron [$block getDbUnitsPerMicron]
@@ -101,14 +120,29 @@ proc slew_violators {} {
     return [lsort -unique $pins]
 }
 
-set summary [open $reports/$out.rpt w]
-puts $summary "pass $pass, from $start"
+# Inside the ECO the pins are judged after its repair, on the extracted wires of the nets that
+# the repair left and on estimates of those that it changed; the report is the ECO pass's.
+if {[info exists slew_inline]} {
+    puts $summary "slew fix, $pass pass"
+    set slew_report $reports/${out}_slew
+} else {
+    set summary [open $reports/$out.rpt w]
+    puts $summary "pass $pass, from $start"
+    set slew_report $reports/$out
+}
 set before [slew_violators]
 puts $summary "target [format %.0f $target] ps ($slew_limit ps less $slew_margin%), pins over it before [llength $before]"
-foreach corner {slow fast} { puts $summary "before [slack_line setup max $corner]"; puts $summary "before [slack_line hold min $corner]" }
-report_check_types -max_slew -violators > $reports/${out}_before.rpt
+if {![info exists slew_inline]} {
+    foreach corner {slow fast} { puts $summary "before [slack_line setup max $corner]"; puts $summary "before [slack_line hold min $corner]" }
+}
+report_check_types -max_slew -violators > ${slew_report}_before.rpt
 
+set slew_promoted {}
 if {$pass eq "check" && ![llength $before]} {
+    if {[info exists slew_inline]} {
+        puts $summary "no pin over the target: nothing changed"
+        return
+    }
     puts $summary "no pin over the target: the database is written unchanged"
     close $summary
     puts [exec cat $reports/$out.rpt]
@@ -116,8 +150,8 @@ if {$pass eq "check" && ![llength $before]} {
     exit
 }
 
-set placed_before [placement_signature]
-set lifted [lift_macro_obstructions]
+set slew_placed [placement_signature]
+set slew_lifted [lift_macro_obstructions]
 global_route -start_incremental
 
 # 1. SIZES FROM FLAT TIMING
@@ -280,8 +314,8 @@ foreach line $skipped { puts $summary "left $line" }
 
 legalize
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/${out}_congestion.rpt
-restore_macro_obstructions $lifted
+global_route -end_incremental -congestion_report_file ${slew_report}_congestion.rpt
+restore_macro_obstructions $slew_lifted
 global_connect
 
 # PROMOTED GUIDES
@@ -352,6 +386,12 @@ dict for {name reason} $promote {
     puts $summary "promoted $name ($reason): $count guides"
 }
 
+if {[info exists slew_inline]} {
+    puts $summary "slew fix: cells added or changed [llength [changed_cells $slew_placed]], nets promoted [dict size $promoted]"
+    set slew_promoted $promoted
+    return
+}
+
 if {[info exists ::env(FLOW_SLEW_DRY)] && $::env(FLOW_SLEW_DRY)} {
     puts $summary "dry run: no detailed route, no database written"
     close $summary
@@ -361,7 +401,7 @@ if {[info exists ::env(FLOW_SLEW_DRY)] && $::env(FLOW_SLEW_DRY)} {
 
 # The nets of the changed cells, the promoted nets, and those of the violations that the ECO's
 # route left, lose their wires and are routed again.
-set touched [changed_cells $placed_before]
+set touched [changed_cells $slew_placed]
 puts $summary "cells added or changed [llength $touched]"
 set nets [dict merge [cell_nets $touched] $promoted]
 foreach name [route_violation_nets $reports/${start}_violations.rpt] { dict set nets $name [find_net $name] }

@@ -10,8 +10,10 @@ set slew_limit 320
 set slew_margin 10
 
 # Sizes from flat timing (scripts/flat_sizing.tcl, make flat-sizing), which the top on the
-# partitions' views does not see. Empty for none.
-set slew_sizes flow/top/flat_sizes.txt
+# partitions' views does not see. Empty for none. flow/top/flat_sizes.txt was written from the
+# final netlists of cd4723a and applied up to ba7bed8; its cells are not those of the current
+# netlist, and no list has been written from flat timing of the current one.
+set slew_sizes ""
 
 # High-fanout nets: at cd4723a, nets of 45, 43, 31 and 31 loads behind placement buffers ran
 # about 200 um over M2 to M4 each, in routes of many short pieces, and gave 37 of the 49 pins.
