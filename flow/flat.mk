@@ -96,12 +96,13 @@ flat-timing-bad: $(FLAT_INPUTS)
 	@echo "flat-timing-bad: the 2000 ps SRAM bar was caught"
 
 # SIZES FOR THE TOP'S SLEW FIX
-# From flat timing of func at SS on the final netlists without that stage's edits (build the top
-# with SLEW_FIX_LEVELS= first). The list is committed with its generator and named in
+# From flat timing of func at SS on a database of the top before the slew fix's edits: the
+# global-routed one with FLAT_TOP=placed (the command in flow/top/slew_eco.tcl), since the fix
+# runs inside the ECO's first pass. The list is committed with its generator and named in
 # flow/top/slew_eco.tcl.
 FLAT_SIZING_OUT ?= flow/top/flat_sizes.txt
 .PHONY: flat-sizing
-flat-sizing:
+flat-sizing: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_OUT)
 	$(call flat_run,func,SS,sizing,FLAT_HOOK=scripts/flat_sizing.tcl FLAT_SIZING_OUT=$(FLAT_SIZING_OUT))
 	@grep "^flat_sizing" $(FLAT_OUT)/sizing.log

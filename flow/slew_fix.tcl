@@ -157,14 +157,29 @@ global_route -start_incremental
 # 1. SIZES FROM FLAT TIMING
 # Each line: cell, its master in the database that the list was written from, and the new one.
 set applied 0
+set missing 0
+set listed 0
 if {$pass eq "fix" && $slew_sizes ne ""} {
     set handle [open $slew_sizes]
     foreach line [split [read $handle] \n] {
         if {[regexp {^\s*(#|$)} $line]} continue
         if {[llength $line] != 3} { error "slew_fix: $slew_sizes: cannot read '$line'" }
         lassign $line name from to
+        incr listed
         set inst [get_cells -quiet [sta_name $name]]
+        # Inside the ECO, the list is written from a database of the same netlist before the
+        # ECO's repair, so a cell that the repair has just resized or removed keeps the repair's
+        # choice and is listed. A list that names none of the netlist's cells is an error.
+        if {$inst eq "" && [info exists slew_inline]} {
+            puts $summary "left size of $name: not in the database after the repair"
+            incr missing
+            continue
+        }
         if {$inst eq ""} { error "slew_fix: $slew_sizes names $name, which $start does not have" }
+        if {[get_property $inst ref_name] ne $from && [info exists slew_inline]} {
+            puts $summary "left size of $name: the repair made it [get_property $inst ref_name]"
+            continue
+        }
         if {[get_property $inst ref_name] ne $from} {
             error "slew_fix: $slew_sizes gives $name as $from, $start has [get_property $inst ref_name]: write the list again"
         }
@@ -172,6 +187,7 @@ if {$pass eq "fix" && $slew_sizes ne ""} {
         incr applied
     }
     close $handle
+    if {$listed && $missing == $listed} { error "slew_fix: $slew_sizes names no cell of this database: write the list again" }
 }
 puts $summary "sizes from flat timing $applied"
 

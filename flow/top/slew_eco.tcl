@@ -10,10 +10,13 @@ set slew_limit 320
 set slew_margin 10
 
 # Sizes from flat timing (scripts/flat_sizing.tcl, make flat-sizing), which the top on the
-# partitions' views does not see. Empty for none. flow/top/flat_sizes.txt was written from the
-# final netlists of cd4723a and applied up to ba7bed8; its cells are not those of the current
-# netlist, and no list has been written from flat timing of the current one.
-set slew_sizes ""
+# partitions' views does not see. Empty for none. The ECO's first pass applies them after its
+# repair, so the list comes from the database before it, of the same netlist: the top's
+# global-routed database on placement estimates (make flat-sizing FLAT_TOP=placed
+# FLAT_PLACED=build/flat/grt FLAT_CLOCKS=propagated FLAT_TOP_DB=build/moray_l2c/7_grt.odb).
+# flow/top/flat_sizes_cd4723a.txt, from the final netlists of cd4723a, was applied by the
+# slew fix stage up to ba7bed8 and names cells of that netlist only.
+set slew_sizes flow/top/flat_sizes.txt
 
 # High-fanout nets: at cd4723a, nets of 45, 43, 31 and 31 loads behind placement buffers ran
 # about 200 um over M2 to M4 each, in routes of many short pieces, and gave 37 of the 49 pins.
