@@ -1,7 +1,7 @@
 Moray-L2C design review
 =======================
 
-The plan of the slice was reviewed before design work, from the statement of work and the plan alone. Each finding below is a concrete case worked through the plan until it failed. Rows R1 to R17 come from that review, and rows S1 to S5 from a second review of the revised protocol, whose fixes brought in the lock and reserved bits and the `WRITE_L1WB` path for L1 lines. Rows D1 to D5 were found by working cases through the interface note, the protocol note and the floorplan while the specification was written.
+The plan of the slice was reviewed before design work, from the statement of work and the plan alone. Each finding below is a concrete case worked through the plan until it failed. Rows R1 to R17 come from that review, and rows S1 to S5 from a second review of the revised protocol, whose fixes brought in the lock and reserved bits and the `WRITE_L1WB` path for L1 lines. Rows D1 to D5 were found by working cases through the interface note, the protocol note and the floorplan while the specification was written. Rows F1 to F6 were found after RTL freeze, from the slice's pins and from flat timing of the assembled slice; each RTL change among their fixes names, in its commit, the bench run that failed before it.
 
 Every fix below is part of the design as the specification and the two notes describe it. A row whose last column says none yet has no covering test and stays open until one is written. Bench runs are named by their plusarg.
 
@@ -149,3 +149,33 @@ Every fix below is part of the design as the specification and the two notes des
      - medium
      - The `da_` pins sit within the middle channel's width, one a track: the 132 outputs on M5 and the 129 inputs on M7, off the straps of their layer. The re-registers and the `da_rdata` pin registers stand in the channel's foot, the only part of it with rows, inside the 581 ps that the port budget leaves. The first fix, pins on M7 continuing over banks 0 and 1, left wires that had to turn east-west over a bank, and global routing overflowed on the channel's flanks (runs/top_route.rst).
      - floorplan check script (pin sides, layers), `da_` port budgets in sign-off timing
+   * - F1
+     - Twelve M lines with no L1 copy are probed while the L1s keep every MSHR busy with misses that the home agent does not grant. The hub gave its two victim-line reservations of a cycle in a rotating order that advanced every cycle, with a period of four, while a bank issues every two cycles, so a replayed probe met the same phase each time, found both reservations taken by `GET` lookups of other banks, and was not answered until grants freed MSHRs. A home agent that grants only after its probe is answered hangs with the slice.
+     - high
+     - The hub keeps a least-recently-served order of the four banks for MSHRs and one for victim lines. A bank refused an MSHR or a victim line while one is free is served after at most three refusals, whatever the issue slots' phase (specification, Tag pipeline and the race loop, Reservation).
+     - `test=limits` (probes of dirty lines behind a stream of misses while every MSHR is busy), also `test=probe_starve` alone
+   * - F2
+     - `rst_n` falls a few cycles after a `READ_TO_SLICE` and the arrays return its four beats after the release. The victim buffer counted them against its cleared pointers, so later lines were written to other lines' slots or never completed, and a probe's `PROBE_DATA` never followed its header.
+     - high
+     - The victim buffer takes `da_rdata` beats only while a `READ_TO_SLICE` sent since the reset is owed. This relies on the arrays returning every line within 256 cycles, and the L1s are reset with `rst_n` (interface note, Resets alone; integration notes, Data arrays).
+     - `test=reset_clk` (beats owed across a short reset), also `test=reset_clk_beats` alone
+   * - F3
+     - An L1 that asks for a line again as soon as it has answered its `INV` sets its inclusion bit again before the lookup that caused the back-invalidation leaves the replay buffer, so that lookup back-invalidates again and is never served. A miss starves the same way on the victims of its set.
+     - high
+     - A lookup that back-invalidates holds its way, or for a miss its set, until it leaves the replay buffer; newer up-class lookups to it are replayed meanwhile, and a miss that back-invalidated waits while any way of its set is locked (protocol note, Back-invalidation).
+     - `test=races` (an L1 that asks again at once, for a hit and for a miss), also `test=backinv_livelock` alone
+   * - F4
+     - `hresetn` is held low during an MBIST run and released. The `hclk` view of done came out of reset in the state of a start write, so it reported the run that was going, with its fail flag and address.
+     - medium
+     - The view has a reset state that only a start write leaves, and a start during a run is queued until the run ends (interface note, Resets alone).
+     - `test=reset_hclk` (reset of `hclk` alone during a run), also `test=reset_hclk_bist` alone
+   * - F5
+     - The top delivered a fill's way to bank 3's tag-SRAM write data later than the partition's input budget, so the 40 ps bar on functional SRAM paths held only at the partition's pins; the macros' derate replaced the 5% OCV instead of adding to it, and the victim-buffer macros were not measured.
+     - medium
+     - A grant carries its MSHR's way in its own request, so the hub's answer no longer reaches a tag SRAM's write data; the macros' derates are stacked on the OCV; the top's repair sessions see the victim-buffer macros' and the banks' input checks derated. Flat timing checks the bar on all 22 macros (specification, Timing budgets, decision leg).
+     - `make flat-timing` (func at SS, SRAM path section, in `make signoff`) and `make flat-timing-bad`
+   * - F6
+     - With probes given victim lines before evictions (the first fix of F1), every probe lookup of a cycle counted against an eviction, and each probe held its reserved line for two edges although most release it unused. A steady stream of probes to absent lines held a miss with a dirty victim off for as long as it came.
+     - high
+     - Probes and evictions share one least-recently-served order. An eviction is counted and granted only where it can be served: an MSHR, a free line, and two lines without data that no eviction has reserved, so one such line stays for probes, while probe reservations do not count against it (specification, Tag pipeline and the race loop, Reservation).
+     - `test=limits` (an eviction behind a stream of probes), also `test=evict_starve` alone
