@@ -177,7 +177,7 @@ if {$pass eq "fix" && $slew_sizes ne ""} {
         }
         if {$inst eq ""} { error "slew_fix: $slew_sizes names $name, which $start does not have" }
         if {[get_property $inst ref_name] ne $from && [info exists slew_inline]} {
-            puts $summary "left size of $name: the repair made it [get_property $inst ref_name]"
+            puts $summary "left size of $name: listed as $from, [get_property $inst ref_name] after the repair"
             continue
         }
         if {[get_property $inst ref_name] ne $from} {
