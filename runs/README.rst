@@ -413,3 +413,25 @@ Each run that decided something has a record beside this table. Figures are wors
      -
      - 944,647 um of wire; die back to the 291.6 um square
      - sram_paths_and_mends.rst
+   * - partition, sign-off again on the database of 47f65fc
+     - partition
+     - 8e3a4de, signoff -j 2
+     - sign-off
+     - +45.8
+     - 0.0
+     - +4.3 (FF)
+     - 0
+     - 0 violations
+     - SIGNOFF PASS, 29 groups; SRAM paths 56.0 ps; scan shift 8 of 8 chains
+     - sram_paths_and_mends.rst
+   * - top, RTL of a9e68cb, slew fix inside the ECO
+     - top
+     - 8e3a4de, 14 threads
+     - ECO shift pass; fill stopped
+     - -60.8 (repair mode, after refine)
+     -
+     - shift removal -74.7 at SS before the shift pass, +23.5 after (estimate)
+     - 0
+     - 0 after the detailed route and the first two ECO passes, 135 after the shift pass
+     - 826,443 um of wire after the detailed route; route fix found no place for clkbuf_regs_0_clk
+     - sram_paths_and_mends.rst

@@ -1,7 +1,7 @@
 SRAM path bar in the assembled slice, and the layout after the RTL mends
 ========================================================================
 
-The signed-off layout (make signoff at ce60072) is of the RTL of c4a9eca. Five mends changed the RTL after it, each with a bench check that failed before it: the hub's reservation order (a probe starved while every MSHR was busy), the owed count of `da_rdata` beats across a `clk` reset, the hold of a lookup that back-invalidated, the done view after an `hclk` reset, and a second change to the hub's victim-line order (an eviction held off by a stream of probes). A sixth change moved the fill's way into the grant's own request, for the SRAM path bar below. This record covers the bar and the layout runs of the new RTL so far. The build folder was empty at the start, so every figure below comes from a rebuild.
+The signed-off layout (make signoff at ce60072) is of the RTL of c4a9eca. Five mends changed the RTL after it, each with a bench check that failed before it: the hub's reservation order (a probe starved while every MSHR was busy), the owed count of `da_rdata` beats across a `clk` reset, the hold of a lookup that back-invalidated, the done view after an `hclk` reset, and a second change to the hub's victim-line order (an eviction held off by a stream of probes). A sixth change moved the fill's way into the grant's own request, for the SRAM path bar below. This record covers the bar and the layout runs of the new RTL so far. The build folder was empty at the start of the session that made the figures up to the top's global routing, so those come from a rebuild; the top's detailed route and ECO passes continued from that build folder.
 
 Flat SRAM path check
 --------------------
@@ -119,7 +119,66 @@ Flat timing, func at SS, on that database (placement estimates of the top's para
    flat_sram_paths: u_victim_buffer.u_data_hi.u_macro into 92.7 ps, out of - ps
    flat_sram_paths: worst into the SRAMs 50.8 ps, out of the SRAMs 56.0 ps, bar 40 ps, PASS
 
+Top of the new RTL, routed
+--------------------------
+
+The build folder of the earlier session was kept, so the top started from its global-routed database of 47f65fc, and the partition's stages were all current.
+
+Flow changes before the detailed route ended (aec2bd3, 308db6b, 8e3a4de):
+
+- The slew fix runs inside the ECO's first pass, and its check (sizing only) inside refine, after their repair and before their reroute. The first pass reroutes every net anyway, so its changes cost no router run of their own, where the two stages of their own each paid the router's pass over the whole die (35 and 27 minutes in the last rebuild). Fill now starts from the ECO's last pass. The two stages stay as make targets, which the flow no longer runs.
+- The flat sizes come from flat timing of the global-routed database (placement estimates of the top's parasitics, propagated clocks): `make flat-sizing FLAT_TOP=placed FLAT_PLACED=build/flat/grt FLAT_CLOCKS=propagated FLAT_TOP_DB=build/moray_l2c/7_grt.odb` resized 15 wire and output buffers (13 BUFx16f down to BUFx3 to BUFx12f, two output buffers to BUFx12f) and took that estimate from -51.2 ps (TNS -216.7 ps) to -25.5 ps (TNS -32.2 ps), func at SS. The list of cd4723a stays as flow/top/flat_sizes_cd4723a.txt.
+- The ECO now uses flow/reroute.tcl's procedures instead of copies of its own. That changed an input of the partition's ECO stamp, so the partition's first ECO pass was run again in a scratch folder from its own `8_drt.odb` at 14 threads: it wrote the same `8_1_eco.odb` (MD5 71450a2d...), and the stamp was written for the new inputs. `make bank-gds` then ran fill again (its inputs include flow/reroute.tcl), which wrote the same `9_fill.odb` (fa47175e...), and found every later stage current.
+
+The inline slew fix was tried first on the partition in a scratch folder, with a test file that lowers the limit and names a list of three sizes (one right, one with the wrong master, one absent) and a net to promote: it applied the one size, listed the other two, promoted the net and routed again with 0 violations; with the top's own file it stopped on `scan_out[44]`, which the partition does not have.
+
+The partition's sign-off was run again on its unchanged database (`signoff run signoff/l2c_tag_bank.toml -j 2`, signoff 1.6d, 29 minutes): SIGNOFF PASS, 29 groups passed, the record group among them. `make bank-sram-paths`: 56.0 ps in and out, PASS. `make scan-shift-bank`: 8 of 8 chains as listed, 237 shift cycles, PASS.
+
+`make top-gds FLOW_THREADS=14` then ran from the global-routed database of 47f65fc (flow of 8e3a4de):
+
+.. code-block:: text
+
+   8_drt        23:25 to 00:45 (router 1 h 17 min): 52619 16994 15546 1656 375 83 33 15 15 0
+                0 violations, 826,443 um, 975,270 vias
+   8_1_eco      00:45 to 02:11, repair mode on the route's extraction:
+                repair_design: 129 slew misses, 85 buffers in 119 nets, 20 cells resized
+                setup: 165 endpoints, 259 cells resized (99 up, 160 threshold voltage), 17 pin swaps,
+                8 cloned, 2 buffers; -63.7 ps left on 4 endpoints (scan_out[29]), repair-mode derates
+                hold: 3 endpoints (-2.6 ps at FF), 5 buffers
+                slew fix: 155 pins over 288 ps, 15 flat sizes applied, 1 net of 46 loads split in 4,
+                bank_cmd_data[127] and scan_out[44] promoted, 104 cells changed
+                525 cells changed in all, whole reroute of 64,964 nets: 0 violations
+   8_2_refine   02:11 to 03:36: before setup -60.8 ps SS (repair mode), hold +7.8 ps FF
+                repair_design 18 buffers in 21 nets; setup 55 endpoints, 123 resized (59 up, 64
+                threshold voltage), 17 pin swaps, 3 cloned; -60.8 ps left (scan_out[37]); no hold miss
+                slew check: 26 pins over 288 ps, 2 drivers upsized, 24 left, all loads of two nets of
+                36 and 46 loads, which the check does not split
+                156 cells changed, whole reroute of 65,784 nets (router 1 h 19 min): 0 violations
+   8_3_shift    03:36 to 04:26: removal at SS -74.7 ps, at FF -50.2 ps (u_rst_sync.stage1_q RESETN)
+                5 hold buffers; 24 cells changed (the buffers and 19 wire buffers beside the reset
+                synchronizer, moved by legalization), 36 nets rerouted
+                DRT-1231 at the SE pin of u_probe_queue.probe_addr_q[167], then at that of
+                mshr_line[547]; each cell's nets lost their wires and the router ran again
+                third run: 569 185 184 136 136 135 ... 135 (iterations 5 to 20 took no time)
+                135 violations left: 66 metal spacing, 64 shorts, 5 cut spacing
+   9_fill       stopped at once: route_fix: no free place for clkbuf_regs_0_clk within 60 um
+
+The refine pass's database, routed with no violation, is pictured below (flow/image.tcl with FLOW_STAGE=8_2_refine, runs/moray_l2c_route_8e3a4de_refine.png): banks 0 and 1 on the south edge, the spine above them with M6 (blue) east-west, banks 2 and 3 in the west column under M7 (pink), and the notch in the north-east quarter.
+
+.. image:: moray_l2c_route_8e3a4de_refine.png
+   :width: 300
+
+The shift pass's 135 violations lie on the clock's root nets (`clk`, `delaynet_0_clk`, `delaynet_1_clk`, `clknet_0_clk`, `clknet_0_hclk`, `clknet_2_0_0_clk_regs`) against VDD and VSS on M1 and M2 around x = 146 um, y = 75 to 121 um, on `bank_cmd_data[100]` and `[104]` (34 each), and on the nets of two moved wire buffers. Whether these nets are among the nets of the changed cells and of the two cleared flops was not checked; the refine pass's route had no violation on them. The second router run stopped with DRT-1231 after its first iteration had begun, and whether it left other nets' wires changed was not checked either. The fill stage's route fix moves the cell nearest a marker between a signal net and a supply, and it found no free place for the clock's root buffer. The stage was not run further.
+
+The shift pass had read -74.7 ps at SS of removal at the reset synchronizer, and its five buffers give +23.5 ps at SS and +5.7 ps at FF on estimates; without the pass the shift mode fails. What the next run needs, none of it tried:
+
+- a shift pass whose reroute starts whole from the guides, as the first two passes did, or one that makes room for its buffers without moving other cells; the partial reroute's DRT-1231 handling cleared the nets of flops whose scan-enable pins had no access point;
+- the router's report of the third run, read net by net, to find why the clock's root nets were routed again;
+- the refine pass's 24 slew pins on two nets of 36 and 46 loads, which only the fix pass splits: they are over 288 ps on the flow's extraction and have not been compared with the library's 320 ps.
+
+From global routing to the end of the shift pass the top's flow took five hours (23:25 to 04:26): the detailed route 1 h 20 min and the three ECO passes 3 h 41 min, two of them whole reroutes. The slew fix inside the ECO saved its two stages, but the refine pass changed more than 100 cells and so rerouted every net.
+
 Not run
 -------
 
-The new RTL's top has not been routed in detail, and neither level has been through the ECO passes, the slew fix, fill, the final stage or `make signoff`. From an empty build folder these need about 6 h 30 min at 14 threads, more than the rest of the session held. Every SRAM path figure of the top above rests on estimates and on the typical-only macro views.
+The top of the new RTL has no fill, final stage, GDS or sign-off, so neither `signoff run signoff/moray_l2c.toml`, flat timing on routed parasitics, `make scan-shift-top` on its routed netlist nor `make xcheck` on it has run. Every SRAM path figure of the top above rests on estimates and on the typical-only macro views. The partition's routed picture of 47f65fc is runs/l2c_tag_bank_route_47f65fc.png.
