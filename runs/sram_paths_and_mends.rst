@@ -168,7 +168,7 @@ The refine pass's database, routed with no violation, is pictured below (flow/im
 .. image:: moray_l2c_route_8e3a4de_refine.png
    :width: 300
 
-The shift pass's 135 violations lie on the clock's root nets (`clk`, `delaynet_0_clk`, `delaynet_1_clk`, `clknet_0_clk`, `clknet_0_hclk`, `clknet_2_0_0_clk_regs`) against VDD and VSS on M1 and M2 around x = 146 um, y = 75 to 121 um, on `bank_cmd_data[100]` and `[104]` (34 each), and on the nets of two moved wire buffers. Whether these nets are among the nets of the changed cells and of the two cleared flops was not checked; the refine pass's route had no violation on them. The second router run stopped with DRT-1231 after its first iteration had begun, and whether it left other nets' wires changed was not checked either. The fill stage's route fix moves the cell nearest a marker between a signal net and a supply, and it found no free place for the clock's root buffer. The stage was not run further.
+The shift pass's 135 violations lie on the clock's root nets (`clk`, `delaynet_0_clk`, `delaynet_1_clk`, `clknet_0_clk`, `clknet_0_hclk`, `clknet_2_0_0_clk_regs`) against VDD and VSS on M1 and M2 around x = 146 um, y = 75 to 121 um, on `bank_cmd_data[100]` and `[104]` (34 each), and on the nets of two moved wire buffers. The refine pass's route had no violation on them. Compared net by net (wire length in the two databases, one OpenDB session), 91 signal nets have another wire in the shift pass's database, against the 36 that the pass took up and the ten of the two cleared flops, so the router's own repair moved the others, the clock's root nets among them (`clk` 116 to 143, `clknet_0_clk` 203 to 232 database units). Why it could not clear them was not found; from its fifth iteration on, each took no time. The fill stage's route fix moves the cell nearest a marker between a signal net and a supply, and it found no free place for the clock's root buffer. The stage was not run further.
 
 The shift pass had read -74.7 ps at SS of removal at the reset synchronizer, and its five buffers give +23.5 ps at SS and +5.7 ps at FF on estimates; without the pass the shift mode fails. What the next run needs, none of it tried:
 
