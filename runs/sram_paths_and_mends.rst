@@ -126,7 +126,7 @@ The build folder of the earlier session was kept, so the top started from its gl
 
 Flow changes before the detailed route ended (aec2bd3, 308db6b, 8e3a4de):
 
-- The slew fix runs inside the ECO's first pass, and its check (sizing only) inside refine, after their repair and before their reroute. The first pass reroutes every net anyway, so its changes cost no router run of their own, where the two stages of their own each paid the router's pass over the whole die (35 and 27 minutes in the last rebuild). Fill now starts from the ECO's last pass. The two stages stay as make targets, which the flow no longer runs.
+- The slew fix runs inside the ECO's first pass, and its check (sizing only) inside refine, after their repair and before their reroute. On the top the first pass has rerouted every net whenever it ran (it changes more than 100 cells), so these changes cost no router run of their own, where the two stages of their own each paid the router's pass over the whole die (35 and 27 minutes in the last rebuild). Fill now starts from the ECO's last pass. The two stages stay as make targets, which the flow no longer runs.
 - The flat sizes come from flat timing of the global-routed database (placement estimates of the top's parasitics, propagated clocks): `make flat-sizing FLAT_TOP=placed FLAT_PLACED=build/flat/grt FLAT_CLOCKS=propagated FLAT_TOP_DB=build/moray_l2c/7_grt.odb` resized 15 wire and output buffers (13 BUFx16f down to BUFx3 to BUFx12f, two output buffers to BUFx12f) and took that estimate from -51.2 ps (TNS -216.7 ps) to -25.5 ps (TNS -32.2 ps), func at SS. The list of cd4723a stays as flow/top/flat_sizes_cd4723a.txt.
 - The ECO now uses flow/reroute.tcl's procedures instead of copies of its own. That changed an input of the partition's ECO stamp, so the partition's first ECO pass was run again in a scratch folder from its own `8_drt.odb` at 14 threads: it wrote the same `8_1_eco.odb` (MD5 71450a2d...), and the stamp was written for the new inputs. `make bank-gds` then ran fill again (its inputs include flow/reroute.tcl), which wrote the same `9_fill.odb` (fa47175e...), and found every later stage current.
 
@@ -134,7 +134,7 @@ The inline slew fix was tried first on the partition in a scratch folder, with a
 
 The partition's sign-off was run again on its unchanged database (`signoff run signoff/l2c_tag_bank.toml -j 2`, signoff 1.6d, 29 minutes): SIGNOFF PASS, 29 groups passed, the record group among them. `make bank-sram-paths`: 56.0 ps in and out, PASS. `make scan-shift-bank`: 8 of 8 chains as listed, 237 shift cycles, PASS.
 
-`make top-gds FLOW_THREADS=14` then ran from the global-routed database of 47f65fc (flow of 8e3a4de):
+`make top-gds FLOW_THREADS=14` then ran from the global-routed database of 47f65fc (flow of 8e3a4de, in a checkout of 6264f35, which adds only a picture to it):
 
 .. code-block:: text
 
@@ -154,7 +154,7 @@ The partition's sign-off was run again on its unchanged database (`signoff run s
                 slew check: 26 pins over 288 ps, 2 drivers upsized, 24 left, all loads of two nets of
                 36 and 46 loads, which the check does not split
                 156 cells changed, whole reroute of 65,784 nets (router 1 h 19 min): 0 violations
-   8_3_shift    03:36 to 04:26: removal at SS -74.7 ps, at FF -50.2 ps (u_rst_sync.stage1_q RESETN)
+   8_3_shift    03:36 to 04:26: removal at SS -74.7 ps (u_rst_sync.stage1_q RESETN), hold at FF -50.2 ps
                 5 hold buffers; 24 cells changed (the buffers and 19 wire buffers beside the reset
                 synchronizer, moved by legalization), 36 nets rerouted
                 DRT-1231 at the SE pin of u_probe_queue.probe_addr_q[167], then at that of
