@@ -758,5 +758,3 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit c4a9eca (`rtl/` and the project's macro models in `models/`). At that commit the bench passes every run with line and branch coverage of 100% at both levels, which `make ci` measures on every change, the sign-off `rtl` check proves every register of both levels against synthesis, and the partition is signed off on its layout. From here on an RTL change needs a reason from a report, a review or a failing test, and its commit message names it.
-
-Six changes followed, each with its failing test: the hub's reservation order (a probe starved while every MSHR was busy, `limits`), the owed count of `da_rdata` beats across a `clk` reset (`reset_clk`), the hold of a lookup that back-invalidated (`races`), the done view after an `hclk` reset (`reset_hclk`), the grant's way in its own request (flat timing's SRAM path check), and one victim-line order for probes and evictions (an eviction held off by probes, `limits`). With them the bench passes every run with line and branch coverage of 100% at both levels (`make ci`).
