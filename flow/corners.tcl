@@ -32,6 +32,8 @@ proc read_repair_mode {} {
     global repair_mode repair_free_ports
     read_mode $repair_mode
     foreach port $repair_free_ports { unset_case_analysis [get_ports $port] }
+    # Checks that only another mode times, where a level names them
+    if {[info exists ::repair_extra_sdc]} { source $::repair_extra_sdc }
     derate_partitions
     derate_checks
 }

@@ -112,8 +112,12 @@ set added [expr {[llength [$block getInsts]] - $cells_before}]
 # Above partial_reroute_cells changed cells, every signal net loses its wires instead and is
 # routed again from its guides: on the top, 517 changed cells met DRT-1231 at a different
 # untouched flop's scan pin in each of three tries, while the detailed route from guides
-# alone never has.
+# alone never has. The bound is 100 unless the level's make file sets another
+# (FLOW_ECO_PARTIAL_CELLS, from $(LEVEL)_ECO_PARTIAL_CELLS in flow.mk).
 set partial_reroute_cells 100
+if {[info exists ::env(FLOW_ECO_PARTIAL_CELLS)] && $::env(FLOW_ECO_PARTIAL_CELLS) ne ""} {
+    set partial_reroute_cells $::env(FLOW_ECO_PARTIAL_CELLS)
+}
 set touched [changed_cells $placed_before]
 puts "eco: [llength $touched] cells added or changed"
 set left_nets [route_violation_nets $reports/${start}_violations.rpt]

@@ -98,11 +98,12 @@ bank-check-bad: bank-gpl
 # BACK END
 # From the placed database (or the level's scan-stitched one) to GDS and the views for the
 # level above. Each stage also reads the level's back-end settings, $(1)_BACKEND.
+# $(1)_BACK_EXTRA lists further files that those settings source.
 define flow_backend
 $(1)_START ?= 5_dpl
 $(1)_START_TARGET ?= $(1)-place
 $(1)_BACK_ENV = $$($(1)_ENV) FLOW_BACKEND=$($(1)_BACKEND)
-$(1)_BACK_INPUTS = flow/corners.tcl $(FLOW_COMMON) $($(1)_SETTINGS) $($(1)_BACKEND) $$($(1)_SDC)
+$(1)_BACK_INPUTS = flow/corners.tcl $(FLOW_COMMON) $($(1)_SETTINGS) $($(1)_BACKEND) $$($(1)_SDC) $($(1)_BACK_EXTRA)
 
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-slew $(1)-slew-check $(1)-fill $(1)-final $(1)-gds $(1)-abstract $(1)-route-image
 
@@ -134,13 +135,15 @@ $(1)-route: $(1)-grt
 # the stage then passes the routed database on unchanged and its report says so.
 # On the levels named in SLEW_FIX_LEVELS, the first pass and refine also run the slew fix
 # (flow/slew_fix.tcl with the level's flow/LEVEL/slew_eco.tcl, below) before their reroute.
+# $(1)_ECO_PARTIAL_CELLS, where a level's make file sets it, bounds the changed cells that a
+# pass reroutes in part (flow/eco.tcl, 100 when unset).
 $(1)_ECO_SLEW = $$(if $$(filter $(1),$$(SLEW_FIX_LEVELS)),$$($(1)_SLEW_ECO))
 $(1)_ECO_SLEW_INPUTS = $$(if $$($(1)_ECO_SLEW),flow/slew_fix.tcl $$($(1)_ECO_SLEW) \
     $$(filter-out "" {},$$(shell sed -n 's/^set slew_sizes //p' $$($(1)_ECO_SLEW))))
 $(1)_ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/reroute.tcl flow/macro_obstructions.tcl $$($(1)_BACK_INPUTS) \
     $$(call $(1)_SETTING,extra_libs) $$(call $(1)_SETTING,extra_libs_fast) $$(wildcard flow/$(1)/$(1).mk) \
     $$($(1)_ECO_SLEW_INPUTS)
-$(1)_ECO_ENV = FLOW_SLEW_ECO=$$($(1)_ECO_SLEW)
+$(1)_ECO_ENV = FLOW_SLEW_ECO=$$($(1)_ECO_SLEW) FLOW_ECO_PARTIAL_CELLS=$$($(1)_ECO_PARTIAL_CELLS)
 $(1)_ECO_LAST = $$(if $$($(1)_ECO_HOLD_MODES),8_$$(words x $$($(1)_ECO_HOLD_MODES))_$$(lastword $$($(1)_ECO_HOLD_MODES)),8_1_eco)
 $(1)-eco: $(1)-route
 	$$(call flow_stage,$(1),8_1_eco,8_1_eco.odb,$$($(1)_DB)/8_drt.odb $$($(1)_ECO_INPUTS),\

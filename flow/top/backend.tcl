@@ -16,6 +16,10 @@ set cts_leaf_span 90
 # adds the shift paths for hold.
 set repair_mode mbist
 set repair_free_ports {scan_en}
+# Only shift times the reset pins' removal at their synchronizers, so the repair mode adds
+# that check and the tree's repair places its buffers before routing. Placed after the
+# route, they cost the ECO a whole reroute.
+set repair_extra_sdc flow/top/repair_removal.sdc
 set setup_margin 30
 set hold_margin 15
 

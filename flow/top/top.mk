@@ -18,6 +18,12 @@ TOP_CELL_STUBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
 # the reset pins' removal at their synchronizers against the tester's budget, which the repair
 # mode (mbist) leaves out, so the top's routed database gets a shift hold pass last.
 top_ECO_HOLD_MODES := refine shift
+# Every pass on the top reroutes each signal net from its guides once it changes a cell. The
+# shift pass of 8e3a4de changed 24 cells and rerouted their 36 nets alone: the router stopped
+# with DRT-1231 at the scan-enable pins of two flops that it had not touched, and its third
+# run stalled at 135 violations on the clock's root nets, while each whole reroute of the top
+# came out with none.
+top_ECO_PARTIAL_CELLS := 0
 
 # SETTINGS WITH THE DIE
 # Included so that make writes the settings before it reads the level's variables, and only
@@ -107,6 +113,7 @@ top-check-floorplan-bad: top-repair
 # BACK END
 # From the stitched placement to GDS, as for the partition, once the level's settings exist.
 top_BACKEND := flow/top/backend.tcl
+top_BACK_EXTRA := flow/top/repair_removal.sdc
 top_START := 5_1_scan
 top_START_TARGET := top-scan
 ifneq ($(wildcard $(top_SETTINGS)),)
