@@ -11,11 +11,38 @@ proc placement_signature {} {
     return $found
 }
 
-# The cells added, resized or moved since a placement signature was taken.
+# A master's size and pin shapes. Threshold-voltage flavours of a cell share them, so a swap
+# between two such masters keeps every wire on its pins.
+proc master_footprint {name} {
+    global footprints
+    if {[info exists footprints($name)]} { return $footprints($name) }
+    set master [[ord::get_db] findMaster $name]
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        lappend shapes [$mterm getName]
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+    set footprints($name) $shapes
+    return $shapes
+}
+
+# The cells added, resized or moved since a placement signature was taken. A cell that only
+# took a master of the same footprint in place is left out.
 proc changed_cells {before} {
     set changed {}
     dict for {name entry} [placement_signature] {
-        if {![dict exists $before $name] || [dict get $before $name] ne $entry} { lappend changed $name }
+        if {![dict exists $before $name]} { lappend changed $name; continue }
+        set old [dict get $before $name]
+        if {$old eq $entry} continue
+        lassign $old old_master old_location old_orient
+        lassign $entry new_master new_location new_orient
+        if {$old_location eq $new_location && $old_orient eq $new_orient
+                && [master_footprint $old_master] eq [master_footprint $new_master]} continue
+        lappend changed $name
     }
     return $changed
 }
