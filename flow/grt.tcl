@@ -18,9 +18,13 @@ if {[info exists route_repair_first] && $route_repair_first} {
 }
 
 # GLOBAL ROUTE
+# A level can route resistance-aware (route_resistance_aware), so that long nets take the
+# upper layers.
+set route_options {}
+if {[info exists route_resistance_aware] && $route_resistance_aware} { lappend route_options -resistance_aware }
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
 pin_access
-global_route -congestion_report_file $reports/7_congestion.rpt -verbose
+global_route -congestion_report_file $reports/7_congestion.rpt -verbose {*}$route_options
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -46,7 +50,7 @@ global_connect
 # Without it, the top's ECO on the routed database stopped in repair_timing with RSZ-0074.
 if {[info exists route_fresh_guides] && $route_fresh_guides} {
     pin_access
-    global_route -congestion_report_file $reports/7_congestion_fresh.rpt -verbose
+    global_route -congestion_report_file $reports/7_congestion_fresh.rpt -verbose {*}$route_options
 }
 
 # SUMMARY

@@ -42,6 +42,10 @@ set route_adjustment 0.1
 # The first detailed route reached 33 violations after twelve iterations, and iterations 13 and
 # 14 (about 5 minutes each) left 31: past 20 the router's stubborn rounds only cost time.
 set route_iterations 20
+# On the tree of 47f65fc, global routing ended at +10.8 ps in the repair mode with this and at
+# -7.0 ps without, with no overflow either way. The worst paths are the lookups from the
+# banks to the match hub.
+set route_resistance_aware 1
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
