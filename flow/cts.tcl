@@ -36,15 +36,21 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 # clock with few, scattered registers keeps leaf nets well over a cluster's width. A level may
 # cap their span (cts_leaf_span, the half perimeter round the driver and its clock pins): the
 # clock pins of a wider leaf then get one buffer for each square of the cluster diameter that
-# holds some.
+# holds some. Nets whose names match a pattern of cts_leaf_span_nets (pattern and span pairs)
+# take that span instead.
 if {[info exists cts_leaf_span]} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
-    set span [expr {round($cts_leaf_span * $micron)}]
     set square [expr {round($cts_cluster_diameter * $micron)}]
     set split 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
+        set span [expr {round($cts_leaf_span * $micron)}]
+        if {[info exists cts_leaf_span_nets]} {
+            foreach {pattern value} $cts_leaf_span_nets {
+                if {[string match $pattern [$net getName]]} { set span [expr {round($value * $micron)}] }
+            }
+        }
         set sinks {}
         foreach iterm [$net getITerms] {
             if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[[$iterm getInst] getMaster] isBlock]} {

@@ -10,6 +10,9 @@ set cts_macro_buffer BUFx8_ASAP7_75t_L
 # hclk has 44 registers spread over the spine and the strip south of bank 0, and its leaves
 # reached 173 um: 37 of their clock pins were over the clock slew limit at TT.
 set cts_leaf_span 90
+# On the routed top of 47f65fc, an hclk leaf of 16 clock pins within 78 um had 87 ps of clock
+# slew at SS and 90 ps at TT, against sign-off's 60 ps.
+set cts_leaf_span_nets {*hclk* 60}
 
 # REPAIR
 # mbist times every functional path and the BIST paths besides, and the free scan enable
