@@ -33,12 +33,32 @@ signoff:
 	@$(call signoff_step,top-check-floorplan,$(MAKE) --no-print-directory top-check-floorplan)
 	@$(call signoff_step,scan-shift-top,$(MAKE) --no-print-directory scan-shift-top SCAN_BANK_DB=$(bank_RESULTS)/final.odb SCAN_TOP_DB=$(top_BUILD)/final.odb)
 	@$(call signoff_level,moray_l2c)
+	@$(call signoff_step,top-drc-sram-pins,$(MAKE) --no-print-directory top-drc-sram-pins)
 # BOTH LEVELS
 	@$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
 	@$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck)
 	@echo "signoff: logs in $(SIGNOFF_STEPS)"
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q "^FAIL" $(SIGNOFF_SUMMARY)
+
+# SRAM PINS IN THE TOP'S DRC
+# The sign-off's drc of the top takes the partition's SRAMs, which have no layout, as empty
+# cells and not as their LEF pins, so the partition's supply vias onto their M4 pins read as
+# M4.W.3 markers there. Every marker of that rule must lie on such a pin. The second target
+# must fail: its list holds one marker away from every SRAM.
+TOP_DRC_LIST ?= build/signoff/moray_l2c/drc/violations.txt
+TOP_DRC_PINS = $(OPENROAD_PYTHON) scripts/check_drc_sram_pins.py $(top_BUILD)/final.odb $(bank_RESULTS)/final.odb fakeram_256x64
+
+.PHONY: top-drc-sram-pins top-drc-sram-pins-bad
+top-drc-sram-pins:
+	$(TOP_DRC_PINS) $(TOP_DRC_LIST)
+
+top-drc-sram-pins-bad:
+	@if $(TOP_DRC_PINS) tests/cases/drc_sram_pins_off_pin.txt > $(top_BUILD)/logs/drc_sram_pins_bad.log 2>&1 \
+	    || ! grep -q "^drc_sram_pins: FAIL, 1 markers" $(top_BUILD)/logs/drc_sram_pins_bad.log; then \
+	    echo "top-drc-sram-pins-bad: the marker away from the SRAMs was not caught"; exit 1; \
+	fi
+	@echo "top-drc-sram-pins-bad: the marker away from the SRAMs was caught"
 
 # HAND-OFF VIEWS
 # From the routed top: GDS with the partitions merged, an abstract with the L outline, one

@@ -435,3 +435,14 @@ Each run that decided something has a record beside this table. Figures are wors
      - 0 after the detailed route and the first two ECO passes, 135 after the shift pass
      - 826,443 um of wire after the detailed route; route fix found no place for clkbuf_regs_0_clk
      - sram_paths_and_mends.rst
+   * - top, RTL of de15eed, shift pass rerouted whole, to sign-off
+     - top
+     - 4341bd0, 12 threads (fill, final and GDS by hand, 8 threads)
+     - sign-off: SIGNOFF FAIL (slack, electrical, clocks, drc)
+     - -0.7 (views, func); flat -23.4
+     - -0.001 (views)
+     - +6.3 (FF, views); flat -4.2 inside the partitions
+     - 0
+     - 0 router violations; sign-off drc 243 M4.W.3 markers, all on SRAM pins inside the partitions
+     - 827,349 um of wire; flat SRAM paths 40.3 ps in, 56.0 ps out; scan shift 47 chains
+     - sram_paths_and_mends.rst

@@ -178,7 +178,58 @@ The shift pass had read -74.7 ps at SS of removal at the reset synchronizer, and
 
 From global routing to the end of the shift pass the top's flow took five hours (23:25 to 04:26): the detailed route 1 h 20 min and the three ECO passes 3 h 41 min, two of them whole reroutes. The slew fix inside the ECO saved its two stages, but the refine pass changed more than 100 cells and so rerouted every net.
 
+Top of the RTL of de15eed, to sign-off
+--------------------------------------
+
+The build folder was kept again. From 4341bd0 the top's ECO passes reroute every signal net from its guides as soon as they change a cell (`top_ECO_PARTIAL_CELLS` = 0), so the shift pass ran again from the refine pass's database, whole, with 12 threads (05:47 to 07:03):
+
+.. code-block:: text
+
+   8_3_shift    removal at SS -74.7 ps, hold at FF -50.2 ps (u_rst_sync.stage1_q RESETN)
+                5 hold buffers; 24 cells changed; whole reroute of 66,186 nets (router 1 h 19 min)
+                54636 18145 16450 1785 589 236 118 84 15 7 1 1 0
+                0 violations, 827,349 um, 978,114 vias
+                after (estimate): removal +23.5 ps at SS, hold +5.7 ps at FF
+
+The session stopped with an error after it had written its database and report, at a line past the end of flow/eco.tcl as it had been read at the start, because that file was edited while the pass ran. The database was complete, so fill, the final stage, the final timing and the GDS were run by hand with the commands of their make stages (8 threads). Fill found no router violation and placed its fillers. The final timing on the views: func setup -0.7 ps at SS and hold +6.3 ps at FF, shift hold +3.6 ps at FF.
+
+`signoff run signoff/moray_l2c.toml -j 4` on that layout (signoff 1.6d, 59 minutes) gave SIGNOFF FAIL, with 25 groups passing (equiv, crossings, lvs, grid, power at 139.86 mW, ir, bench, coverage, mutants, rtl, gatesim, routing and the rest), the record group open on its pending row, and four failing:
+
+.. code-block:: text
+
+   slack        setup/func/SS -0.664 ps, mshr_busy[22] to ha_req_data[18], 1 of 17981 endpoints
+   electrical   slew: 11 pins over 320 ps at SS, worst wire37779/A 368.9 ps and clone37786/A 366.9 ps
+   clocks       slew/*/TT: 15 of 8700 clock pins over 60 ps, worst ahb_hrdata[11] CLK 90.2 ps
+   drc          rule/M4.W.3: 243 markers, the first at (40.58, 24.34) in bank 0
+
+- The slew pins lie on the nets that carry bank 0's lookup address east to the match hub. One of them, from a BUFx10 at the bank's pin edge (78, 77 um) to four loads up to 160 um away, has 6.4 kOhm and 45.8 fF of extracted wire, and its far buffer takes 287 ps.
+- The clock pins are one hclk leaf, 16 pins within 78 um driven by a BUFx12 (87 ps at SS on the detailed route already), which the tree's leaf span of 90 um left whole.
+- Every M4.W.3 marker lies on an M4 pin of an SRAM inside a partition (`make top-drc-sram-pins`, which maps each marker into the partitions and tests it against the SRAM LEF's pin shapes). The SRAMs have no layout, and the partition's own run takes them as their LEF pins, but the top's run does not, so the partition's supply vias onto those pins stand alone in the top's GDS. Naming the SRAM's LEF, and then its Liberty as well, in the top's `[[macro]]` changed nothing (two runs of `--only drc`, 43 and 29 minutes). This is listed as a `tool:` row, with the own check standing in; it fails on a list with one marker moved away (`make top-drc-sram-pins-bad`).
+
+Own checks on the same layout:
+
+.. code-block:: text
+
+   make flat-timing (routed parasitics of both levels, propagated clocks)
+     func   SS  setup -23.4 ps (u_bank0/lkp_line[11] to mch_data[6]), hold +25.1 ps
+     func   FF  hold -4.2 ps (u_bank1/da_cmd_data[1] to u_bank1/da_cmd_valid SI), TNS -10.4 ps
+     shift  SS  hold +25.1 ps;  shift FF hold -4.2 ps (the same path)
+     mbist  as func
+     SRAM paths: into the SRAMs 40.3 ps, out of them 56.0 ps, bar 40 ps, PASS
+   make scan-shift-top: 47 chains as listed, 684 shift cycles, PASS
+
+On the refine pass's database (before the shift pass; netlist written from it, its extraction for both corners) flat timing had read -35.1 ps at SS on the same lookup path, hold -4.3 ps at FF, and the shift removal -72.2 ps.
+
+The flat hold miss lies inside the partitions, on a scan input in func mode: the partition alone reads +4.3 ps on it, and the assembled slice 8.6 ps less, because the top's tree drives the partition's clock pin. Two partition ECOs with a larger hold margin were run in a scratch build and not kept. At 25 ps the repair added 1,312 hold buffers; hold at FF rose to +17.7 ps, but the whole reroute that followed took the paths out of the SRAMs to 36.7 ps, under the 40 ps bar. At 16 ps, with every unchanged cell locked during legalization, it added 123 buffers, and the partial reroute stopped with DRT-1231 at an untouched flop and left 68 violations on clock nets, which fill's route fix began to clear by moving clock buffers. The partition stays at 47f65fc.
+
+Flow changes for the next layout, each tried on this build:
+
+- Removal (4341bd0): the repair mode also times the reset pins' removal as shift does (flow/top/repair_removal.sdc). On the refine pass's database it reads -74.7 ps at SS, as the shift pass did. On the tree of 47f65fc's placement, rebuilt with it, the tree's repair leaves +61.6 ps at SS and +17.2 ps at FF.
+- Threshold-voltage swaps (12f64bb) no longer count as changed cells, so a pass that only swaps keeps its wires.
+- Global routing (f634312) is resistance-aware on the top. From the tree of 47f65fc the stage ended at +10.8 ps in the repair mode, against -7.0 ps without, with no overflow either way. From the tree rebuilt with the two changes on either side of it, it ended at -9.1 ps, so one comparison does not yet show a gain.
+- hclk leaves (ee3f7e5) take a span of 60 um. The rebuilt tree splits the leaf above, and two others.
+
 Not run
 -------
 
-The top of the new RTL has no fill, final stage, GDS or sign-off, so neither `signoff run signoff/moray_l2c.toml`, flat timing on routed parasitics, `make scan-shift-top` on its routed netlist nor `make xcheck` on it has run. Every SRAM path figure of the top above rests on estimates and on the typical-only macro views. The partition's routed picture of 47f65fc is runs/l2c_tag_bank_route_47f65fc.png.
+The layout above is of the RTL of de15eed, before the two mends after it (the hub's claims and the start handshake of the done view), so it is not the slice's sign-off. `make xcheck` has not run on its netlist. The partition's routed picture of 47f65fc is runs/l2c_tag_bank_route_47f65fc.png.
