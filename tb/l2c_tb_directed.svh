@@ -969,3 +969,227 @@
     wb_grant_hold = 0;
     wait_quiet(40, 20000);
   endtask
+
+  // MISS BEHIND HITS IN ITS OWN BANK
+  // Misses to the other three banks hold every MSHR, and a miss waits for one in a bank where L1I
+  // asks again for sixteen lines as soon as each is granted, so that bank always has a hit queued.
+  // Every GET lookup asks the hub for an MSHR, a hit as well, yet the miss must get the one that a
+  // grant frees.
+  localparam int MISS_BOUND = 200;   // 17 cycles from the grant when the miss takes the freed MSHR at once, and three refusals add about 12
+
+  logic [39:0] asked_again [16];
+  bit asking_again = 0;
+  int starved_rounds = 0;   // only the first one fails the run, so that later checks still run
+
+  task automatic ask_again();
+    while (asking_again) begin
+      foreach (asked_again[i])
+        if (pending_of(L1I, asked_again[i]) == 0)
+          void'(l1_send(L1I, L1_GET_S, asked_again[i]));
+      cycles(1);
+    end
+  endtask
+
+  task automatic miss_behind_hits_round(int round);
+    int bank = round % BANKS;
+    logic [39:0] held [$];
+    logic [39:0] miss = make_line(bank, 200, 90 + round);
+    longint start;
+    longint grants_before;
+    longint hits_waiting;
+    longint waited;
+
+    // Sixteen lines in S, L1I bit set, no L1 copy
+    foreach (asked_again[i]) begin
+      asked_again[i] = make_line(bank, 10 + i + 16 * (round / BANKS), 80 + round);
+      void'(l1_send(L1I, L1_GET_S, asked_again[i]));
+    end
+    wait_quiet(20);
+    foreach (asked_again[i])
+      l1_drop(L1I, asked_again[i]);
+
+    // Every MSHR held by misses to the other banks
+    grant_hold = 1;
+    for (int i = 0; i < mshr_count; i++) begin
+      held.push_back(make_line((bank + 1 + i % 3) % BANKS, 100 + i / 3, 80 + round));
+      void'(l1_send(L1D, L1_GET_S, held[i]));
+    end
+    start = cycle;
+    while (reads_active() < mshr_count && cycle - start < 2000)
+      cycles(1);
+    if (reads_active() != mshr_count)
+      fail($sformatf("%0d of %0d MSHRs held before the miss behind hits", reads_active(), mshr_count));
+
+    // The miss waits while L1I keeps a hit queued
+    void'(l1_send(L1D, L1_GET_S, miss));
+    asking_again = 1;
+    fork
+      ask_again();
+    join_none
+    grants_before = l1_grants_seen;
+    cycles(100 + round);
+    hits_waiting = l1_grants_seen - grants_before;
+    if (read_active_for(miss))
+      fail($sformatf("miss to line %s sent on ha_req while every MSHR was held", hex_line(miss)));
+    if (hits_waiting == 0)
+      fail($sformatf("no hit in bank %0d served while the miss to line %s waited for an MSHR", bank, hex_line(miss)));
+
+    // One grant frees an MSHR
+    grants_before = l1_grants_seen;
+    void'(ha_grant_now(held[0]));
+    start = cycle;
+    while (!read_active_for(miss) && cycle - start < MISS_BOUND)
+      cycles(1);
+    waited = cycle - start;
+    if (!read_active_for(miss)) begin
+      starved_rounds++;
+      if (starved_rounds == 1)
+        fail($sformatf("GET_S of line %s (bank %0d) replayed for want of an MSHR not sent on ha_req within %0d cycles after the grant of line %s freed one (%0d grants to L1 meanwhile, %0d MSHRs)",
+                       hex_line(miss), bank, MISS_BOUND, hex_line(held[0]), l1_grants_seen - grants_before, mshr_count));
+    end
+    $display("miss_behind_hits: round %0d, bank %0d: %0d of %0d MSHRs held, %0d hits served in the %0d cycles before the grant, READ_SHARED %s %0d cycles after it, %0d grants to L1 meanwhile",
+             round, bank, mshr_count, mshr_count, hits_waiting, 100 + round, read_active_for(miss) ? "sent" : "not sent",
+             waited, l1_grants_seen - grants_before);
+
+    asking_again = 0;
+    grant_hold = 0;
+    wait_quiet(40, 20000);
+  endtask
+
+  task automatic run_miss_behind_hits();
+    grant_policy = 1;
+    other_core_writes = 0;
+
+    // From an empty cache
+    reset_clk();
+    cycles(300);
+    starved_rounds = 0;
+    for (int round = 0; round < 8; round++)
+      miss_behind_hits_round(round);
+    $display("miss_behind_hits: the miss starved in %0d of 8 rounds", starved_rounds);
+  endtask
+
+  // PROBE OF A DIRTY LINE BEHIND PROBES OF ANOTHER BANK
+  // Twenty sets hold eight dirty lines each. A miss to each evicts one, and with every WB_GRANT held
+  // fifteen victim lines wait and one is free. Probes of absent lines then come one every two
+  // cycles in one bank while a probe of a dirty line in another bank needs that line. The stream's
+  // probes need no line and a probe line needs no grant, so PROBE_BOUND holds here too.
+  localparam int EVICT_SETS = 20;
+
+  logic [39:0] streamed [32];
+  bit streaming = 0;
+
+  task automatic stream_probes();
+    int next = 0;
+    while (streaming) begin
+      cycles(1);
+      while (dn_queue.size() < 2) begin
+        int id = ha_probe(HA_PROBE_SHARED, streamed[next % 32]);
+        if (id < 0)
+          break;
+        next++;
+      end
+    end
+  endtask
+
+  function automatic logic [39:0] evicting_set_line(int index, int tag);
+    return make_line(index % BANKS, 30 + index / BANKS, tag);
+  endfunction
+
+  task automatic probe_behind_probes_round(int round);
+    int probed_bank = round % BANKS;
+    int stream_bank = (probed_bank + 1 + round / BANKS) % BANKS;
+    logic [39:0] dirty = make_line(probed_bank, 60 + round, 7);
+    longint start;
+    longint acks_before;
+    longint stream_answers;
+    int id;
+    int waiting;
+    int misses_waiting;
+
+    make_dirty(dirty);
+    wait_quiet(20);
+
+    // Fifteen evictions wait for WB_GRANT, five more misses behind them
+    wb_grant_hold = 1;
+    for (int i = 0; i < EVICT_SETS; i++)
+      void'(l1_send(L1D, L1_GET_M, evicting_set_line(i, 100 + round)));
+    start = cycle;
+    while (wbs_active() < VB_LINES - 1 && cycle - start < 3000)
+      cycles(1);
+    cycles(50);
+    waiting = wbs_active();
+    misses_waiting = outstanding(L1D);
+    if (waiting != VB_LINES - 1)
+      fail($sformatf("%0d of %0d writebacks wait for WB_GRANT before the probe stream", waiting, VB_LINES - 1));
+
+    // Stream of absent lines in one bank
+    foreach (streamed[i])
+      streamed[i] = make_line(stream_bank, 40 + i, 500 + round);
+    streaming = 1;
+    fork
+      stream_probes();
+    join_none
+    acks_before = probe_acks_seen;
+    cycles(60 + round);
+    stream_answers = probe_acks_seen - acks_before;
+    if (stream_answers < 20)
+      fail($sformatf("only %0d probes of bank %0d answered in the %0d cycles before the probe of line %s", stream_answers,
+                     stream_bank, 60 + round, hex_line(dirty)));
+
+    // The dirty probe behind it
+    acks_before = probe_acks_seen;
+    id = ha_probe(HA_PROBE_SHARED, dirty);
+    start = cycle;
+    if (id < 0)
+      fail($sformatf("bench could not probe line %s", hex_line(dirty)));
+    else begin
+      while (!ha_probes[id].acked && (ha_probes[id].sent == 0 || cycle - ha_probes[id].sent < PROBE_BOUND)
+             && cycle - start < 2 * PROBE_BOUND)
+        cycles(1);
+      if (!ha_probes[id].acked) begin
+        starved_rounds++;
+        if (starved_rounds == 1)
+          fail($sformatf("PROBE_SHARED id %0d to line %s (bank %0d, dirty) taken at cycle %0d not answered within %0d cycles behind probes of bank %0d (%0d of them answered meanwhile, %0d writebacks waiting for WB_GRANT)",
+                         id, hex_line(dirty), probed_bank, ha_probes[id].sent, PROBE_BOUND, stream_bank,
+                         probe_acks_seen - acks_before, wbs_active()));
+      end
+      $display("probe_behind_probes: round %0d, bank %0d behind bank %0d: %0d writebacks and %0d misses waiting, %0d stream probes answered in %0d cycles before the probe, %0d while it waited %0d cycles%s",
+               round, probed_bank, stream_bank, waiting, misses_waiting, stream_answers, 60 + round,
+               probe_acks_seen - acks_before - (ha_probes[id].acked ? 1 : 0),
+               ha_probes[id].acked ? probe_ack_cycle[id] - ha_probes[id].sent : cycle - ha_probes[id].sent,
+               ha_probes[id].acked ? "" : ", not answered");
+    end
+
+    // Stream off, writebacks granted, every set dirty again
+    streaming = 0;
+    wb_grant_hold = 0;
+    wait_quiet(40, 20000);
+    for (int i = 0; i < EVICT_SETS; i++)
+      void'(l1_send(L1D, L1_PUT_M, evicting_set_line(i, 100 + round)));
+    wait_quiet();
+  endtask
+
+  task automatic run_probe_behind_probes();
+    grant_policy = 1;
+    other_core_writes = 0;
+
+    // From an empty cache, eight dirty lines in each set
+    reset_clk();
+    cycles(300);
+    rsp_credits_to_give += 7;
+    req_credits_to_give += 7;
+    for (int way = 0; way < WAYS; way++)
+      for (int i = 0; i < EVICT_SETS; i++)
+        void'(l1_send(L1D, L1_GET_M, evicting_set_line(i, 40 + way)));
+    wait_quiet(40, 20000);
+    for (int way = 0; way < WAYS; way++)
+      for (int i = 0; i < EVICT_SETS; i++)
+        void'(l1_send(L1D, L1_PUT_M, evicting_set_line(i, 40 + way)));
+    wait_quiet(40, 20000);
+
+    starved_rounds = 0;
+    for (int round = 0; round < 8; round++)
+      probe_behind_probes_round(round);
+    $display("probe_behind_probes: the dirty probe starved in %0d of 8 rounds", starved_rounds);
+  endtask

@@ -239,6 +239,8 @@
         run_evict_starve();
         run_limits();
         run_probe_starve();
+        run_miss_behind_hits();
+        run_probe_behind_probes();
       end
       "stress": run_stress();
       "probe_starve": run_probe_starve();
@@ -246,6 +248,8 @@
       "backinv_livelock": run_backinv_livelock();
       "reset_hclk_bist": run_reset_hclk_bist();
       "evict_starve": run_evict_starve();
+      "miss_behind_hits": run_miss_behind_hits();
+      "probe_behind_probes": run_probe_behind_probes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
