@@ -726,7 +726,7 @@ A Python reference model applies whole transactions one at a time and checks own
      - `clk` reset alone in mid-traffic with probes in flight, valid held high on `l1_req`, `l1_wb` and `ha_dn` as it asserts, an access in the first cycle after release, then after a completed BIST run with start left at 1, a parity error cleared by the next reset, and array beats owed across short resets (arrays answering in 30 to 60 cycles, two dirty lines probed after the state clear, data checked)
      - R8, R11, R12
    * - `test=reset_hclk`
-     - `hclk` reset alone in mid-traffic with an AHB read held across it and taken in the first cycle after, then after a completed BIST run with start left at 1, and in the middle of a run with resets of 6, 17 and 30 `hclk` cycles (`done` reads 0 until a run started after the reset ends)
+     - `hclk` reset alone in mid-traffic with an AHB read held across it and taken in the first cycle after, then after a completed BIST run with start left at 1, and in the middle of a run with resets of 6, 17 and 30 `hclk` cycles (`done` reads 0 until a run started after the reset ends), and in the middle of a run with `start` written again at every `hclk` cycle from 26 cycles before that run's done would have been read, with `BIST_STATUS` read at every `hclk` edge (`done` reads 0 until the run that the write started ends, and a write during the old run starts a run as soon as it ends)
      - R8, R11
    * - `test=serial`
      - case files of the reference model (basic, evictions, probes, random) applied one transaction at a time

@@ -76,3 +76,27 @@
     if ((data & mask) !== (expected & mask))
       fail($sformatf("AHB read of 0x%03h gave %08h, expected %08h under mask %08h", address, data, expected, mask));
   endtask
+
+  // Back-to-back reads of one register, an address phase at every hclk edge, for count reads.
+  // Gives the clk cycle of the first read with a masked bit set, or -1.
+  task automatic ahb_read_stream(input logic [11:0] address, input int count, input logic [31:0] mask, output longint seen);
+    seen = -1;
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = address;
+    ahb_hsize = 3'd2;
+    for (int i = 0; i < count; i++) begin
+      @(negedge hclk);
+      if (i == count - 1) begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      if (!ahb_hreadyout || ahb_hresp)
+        fail($sformatf("AHB read of 0x%03h not answered OKAY with zero wait states", address));
+      if ((ahb_hrdata & mask) != 0 && seen < 0)
+        seen = cycle;
+    end
+    @(negedge hclk);
+  endtask

@@ -544,6 +544,91 @@
     end
   endtask
 
+  // START WRITTEN AS THE OLD RUN ENDS
+  // A run begins, hresetn goes low during it, and start is written again near the time at which
+  // that run's done would have been read, at every hclk cycle from START_LEAD clk cycles before it,
+  // with BIST_STATUS read at every hclk edge behind the write. A run that the write starts takes at
+  // least 10 x 256 cycles, so a done within the watch belongs to the run begun before the reset.
+  // Every point but the first stops the new run with a clk reset, which keeps the sweep short.
+  localparam int START_LEAD = 26;
+  localparam int START_WATCH = 60;   // past the old run's done read, which covers its end and the view's sync
+
+  // Clock period as simulated
+  real clk_period_seen_ns = 0.0;
+  real clk_rise_ns = 0.0;
+
+  always @(posedge clk) begin
+    clk_period_seen_ns = $realtime - clk_rise_ns;
+    clk_rise_ns = $realtime;
+  end
+
+  task automatic run_reset_hclk_start();
+    longint run_cycles;
+    longint seen;
+    logic [31:0] status;
+    real nominal_ns = hclk_period_ns;
+
+    // The bench's clocks drift by about 2 ps an hclk cycle, about 3 ns from one point to the next, so
+    // a step of one hclk cycle against the old run's end could jump a window of that width. With
+    // hclk at exactly twice the clk period every point starts at one phase, and the writes step by
+    // exactly one hclk cycle.
+    hclk_period_ns = 2.0 * clk_period_seen_ns;
+    ahb_write(REG_BIST_CTRL, 32'h0);
+    bist_run(run_cycles, 0, 32'h0, '{default: 0});
+    ahb_write(REG_BIST_CTRL, 32'h0);
+
+    for (int step = 0; step <= START_LEAD / 2; step++) begin
+      longint start;
+      longint start_hcycle;
+      longint written;
+      int offset = 20 + (97 * step) % 381;
+      int length = 6 + (7 * step) % 25;
+
+      // Run going, then hresetn low
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      start = cycle;
+      start_hcycle = hclk_cycle;
+      cycles(offset);
+      reset_hclk(length);
+
+      // Start again, status read back to back
+      do
+        @(negedge hclk);
+      while (hclk_cycle < start_hcycle + (run_cycles - START_LEAD) / 2 + step - 3);   // a write takes effect at the third hclk edge
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      written = cycle;
+      ahb_read_stream(REG_BIST_STATUS, int'(start + run_cycles + START_WATCH - cycle) / 2, 32'h1, seen);
+      if (seen >= 0)
+        fail($sformatf("BIST_STATUS done read 1 at cycle %0d, %0d cycles after start was written %0d cycles before the done of a run begun before an hclk reset of %0d hclk cycles would have read, so before the run that the write started could end",
+                       seen, seen - written, start + run_cycles - written, length));
+      $display("reset_hclk_start: hresetn low %0d hclk cycles from %0d cycles into the run, start written %0d cycles before its done would read: done %s",
+               length, offset, start + run_cycles - written,
+               seen >= 0 ? $sformatf("read 1 after %0d cycles", seen - written) : "read 0");
+
+      // The first write, well inside the old run, starts a run as soon as that one ends
+      if (step == 0) begin
+        do
+          ahb_read(REG_BIST_STATUS, status);
+        while (!status[0] && cycle - start < 3 * run_cycles);
+        if (!status[0])
+          fail($sformatf("start written %0d cycles before the end of a run begun before an hclk reset started no run",
+                         start + run_cycles - written));
+        else if (cycle - start > 2 * run_cycles + START_WATCH)
+          fail($sformatf("run started by a write during the old run read done %0d cycles after the old run began, later than two runs of %0d",
+                         cycle - start, run_cycles));
+        else if (status[1])
+          fail("run started by a write during the old run reported a failing macro");
+        $display("reset_hclk_start: the run started by that write read done %0d cycles after the old run began", cycle - start);
+      end
+      else begin
+        reset_clk();
+        cycles(300);
+      end
+      ahb_write(REG_BIST_CTRL, 32'h0);
+    end
+    hclk_period_ns = nominal_ns;
+  endtask
+
   // STRESS
   task automatic run_stress();
     make_pool(4'b1111, 2, 10);

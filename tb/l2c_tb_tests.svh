@@ -229,6 +229,7 @@
       "reset_hclk": begin
         run_reset_hclk();
         run_reset_hclk_bist();
+        run_reset_hclk_start();
       end
       "serial": run_serial();
       "races": begin
@@ -247,6 +248,7 @@
       "reset_clk_beats": run_reset_clk_beats();
       "backinv_livelock": run_backinv_livelock();
       "reset_hclk_bist": run_reset_hclk_bist();
+      "reset_hclk_start": run_reset_hclk_start();
       "evict_starve": run_evict_starve();
       "miss_behind_hits": run_miss_behind_hits();
       "probe_behind_probes": run_probe_behind_probes();
