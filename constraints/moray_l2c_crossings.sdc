@@ -4,14 +4,15 @@
 # stay still from the end of a run and are read only behind the synchronized done flag.
 # Each is bounded by one period of its capture clock, without hold.
 set start_sync [get_pins {u_ahb_regs.u_start_sync.stage1_q$*/D}]
-set flag_syncs [get_pins {u_ahb_regs.u_done_sync.stage1_q$*/D u_ahb_regs.u_error_sync.stage1_q$*/D}]
+set flag_syncs [get_pins {u_ahb_regs.u_ack_sync.stage1_q$*/D u_ahb_regs.u_done_sync.stage1_q$*/D u_ahb_regs.u_error_sync.stage1_q$*/D}]
 set read_data [get_pins {ahb_hrdata[*]$*/D}]
 
-# The BIST start level is written on hclk and read on clk only through its synchronizer
+# The BIST start request is set on hclk and read on clk only through its synchronizer
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to $start_sync
 set_false_path -hold -from [get_clocks hclk] -to $start_sync
 
-# The BIST done and parity-error flags are read on hclk only through their synchronizers
+# The start acknowledgement and the BIST done and parity-error flags are read on hclk only
+# through their synchronizers. The done view relies on this bound being one hclk period.
 set_max_delay 2222 -ignore_clock_latency -from [get_clocks clk] -to $flag_syncs
 set_false_path -hold -from [get_clocks clk] -to $flag_syncs
 

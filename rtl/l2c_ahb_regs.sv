@@ -25,6 +25,7 @@ module l2c_ahb_regs
 
   // CLK SIDE
   output logic        bist_start,                 // synchronized start level
+  input  logic        bist_start_ack,
   input  logic        bist_done,
   input  logic [21:0] bist_fail,
   input  logic [21:0][7:0] bist_fail_addr,
@@ -40,21 +41,26 @@ module l2c_ahb_regs
   localparam logic [9:0] WORD_ERROR_STATUS = 10'h020;
   localparam logic [9:0] WORD_SLICE_INFO = 10'h021;
 
-  localparam logic [1:0] VIEW_WAIT_LOW = 2'd0;
-  localparam logic [1:0] VIEW_WAIT_HIGH = 2'd1;
-  localparam logic [1:0] VIEW_SEEN = 2'd2;
-  localparam logic [1:0] VIEW_NO_START = 2'd3;
+  localparam logic [1:0] VIEW_WAIT_ACK = 2'd0;
+  localparam logic [1:0] VIEW_WAIT_LOW = 2'd1;
+  localparam logic [1:0] VIEW_WAIT_HIGH = 2'd2;
+  localparam logic [1:0] VIEW_SEEN = 2'd3;
 
   logic        start_q;
+  logic        start_request_q;  // the level that crosses to clk
+  logic        start_owed_q;     // a rising write not yet sent
   logic        data_phase_write_q;
   logic [9:0]  data_phase_word_q;
   logic [21:0] read_data_q;
   logic        id_read_q;      // bits [31:22] are set only in the ID value
   logic [1:0]  view_state_q;
   logic        done_sync;
+  logic        start_ack_sync;
   logic        error_sync;
   logic        address_phase;
   logic        start_write;
+  logic        start_rise;
+  logic        start_settled;
   logic        ctrl_write;
   logic        done_view;
   logic [9:0]  word;
@@ -64,8 +70,14 @@ module l2c_ahb_regs
   // CROSSINGS
   l2c_sync2 u_start_sync (
     .clk (clk),
-    .async_in (start_q),
+    .async_in (start_request_q),
     .sync_out (bist_start)
+  );
+
+  l2c_sync2 u_ack_sync (
+    .clk (hclk),
+    .async_in (bist_start_ack),
+    .sync_out (start_ack_sync)
   );
 
   l2c_sync2 u_done_sync (
@@ -85,6 +97,7 @@ module l2c_ahb_regs
   assign word = ahb_haddr[11:2];
   assign ctrl_write = data_phase_write_q & (data_phase_word_q == WORD_BIST_CTRL);
   assign start_write = ctrl_write & ahb_hwdata[0];
+  assign start_rise = start_write & ~start_q;
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
@@ -103,15 +116,40 @@ module l2c_ahb_regs
     end
   end
 
-  // DONE VIEW
-  // The hclk view of done counts only after the synchronized flag has been seen low and then high
-  // behind the last start write. A read right behind a start never sees the previous run.
-  // The reset state is left only by a start write, because a run that began before an hclk reset
-  // may still be going in clk and must not be reported.
+  // START HANDSHAKE
+  // The level sent to clk changes only once clk has taken the one before, so an acknowledgement
+  // equal to a new level shows that clk has seen its edge. A rising write that finds the level
+  // unacknowledged is owed and sent after it, so no write of 1 after a 0 is lost.
+  assign start_settled = (start_request_q == start_ack_sync);
+
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      view_state_q <= VIEW_NO_START;
+      start_request_q <= 1'b0;
+      start_owed_q <= 1'b0;
+    end else if (start_settled && !start_request_q) begin
+      start_request_q <= start_owed_q | start_rise;
+      start_owed_q <= 1'b0;
+    end else begin
+      if (start_settled && (!start_q || start_owed_q)) begin
+        start_request_q <= 1'b0;
+      end
+      start_owed_q <= start_owed_q | start_rise;
+    end
+  end
+
+  // DONE VIEW
+  // A start write makes the view wait for clk to take the write's edge, because a run that ends
+  // before then is an older one even if it ends after the write. Done must then be seen low and
+  // then high. The flag is first judged one hclk cycle after the acknowledgement, and each crossing
+  // to hclk is bounded by one hclk period, so the judged flag is never older than the edge.
+  // The reset state is the waiting one, which only a start write can end, because a run that began
+  // before an hclk reset may still be going in clk.
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      view_state_q <= VIEW_WAIT_ACK;
     end else if (start_write) begin
+      view_state_q <= VIEW_WAIT_ACK;
+    end else if (view_state_q == VIEW_WAIT_ACK && start_request_q && start_ack_sync && !start_owed_q) begin
       view_state_q <= VIEW_WAIT_LOW;
     end else if (view_state_q == VIEW_WAIT_LOW && !done_sync) begin
       view_state_q <= VIEW_WAIT_HIGH;

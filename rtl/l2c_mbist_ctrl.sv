@@ -5,6 +5,7 @@ module l2c_mbist_ctrl
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  start,            // synchronized start level
+  output logic                  start_ack,        // start level taken, back to hclk
 
   // BROADCAST
   output logic                  bist_en,
@@ -56,12 +57,13 @@ module l2c_mbist_ctrl
 
   // START EDGE
   // The edge register follows the synchronized level in reset too. A reset of either domain
-  // alone then makes no edge.
+  // alone then makes no edge. Its value goes back to hclk as the acknowledgement of the level.
   always_ff @(posedge clk) begin
     start_previous_q <= start;
   end
 
   assign start_edge = start & ~start_previous_q;
+  assign start_ack = start_previous_q;
 
   // START OF A RUN
   // An edge during a run starts another run when it ends, with no done in between. After a reset

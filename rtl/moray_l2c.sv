@@ -174,6 +174,7 @@ module moray_l2c
 
   // BIST AND STATUS
   logic                              bist_start;
+  logic                              bist_start_ack;
   logic                              bist_en;
   logic [3:0]                        bist_op;
   logic [7:0]                        bist_addr;
@@ -614,6 +615,7 @@ module moray_l2c
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .start          (bist_start),
+    .start_ack      (bist_start_ack),
     .bist_en        (bist_en),
     .bist_op        (bist_op),
     .bist_addr      (bist_addr),
@@ -645,6 +647,7 @@ module moray_l2c
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
     .bist_start     (bist_start),
+    .bist_start_ack (bist_start_ack),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
     .bist_fail_addr (bist_fail_addr),

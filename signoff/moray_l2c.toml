@@ -49,13 +49,13 @@ output_ns = [0.0, 0.444]
 # specification lists. Shift only moves the chains, each of which runs on one clock.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.start_q"]
-reason = "BIST start is a level written over AHB-Lite on hclk and read on clk only through u_ahb_regs.u_start_sync. A run starts on the synchronized rising edge, and the edge register follows the synchronized level during reset, so no reset alone makes an edge"
+from = ["u_ahb_regs.start_request_q"]
+reason = "the BIST start request is a level that follows the start bit written over AHB-Lite on hclk, changing only after clk has acknowledged the level before it, and is read on clk only through u_ahb_regs.u_start_sync. A run starts on the synchronized rising edge, and the edge register follows the synchronized level during reset, so no reset alone makes an edge"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_done", "parity_error_q"]
-reason = "BIST done and the sticky parity-error flag are levels on clk, read on hclk only through u_ahb_regs.u_done_sync and u_ahb_regs.u_error_sync"
+from = ["bist_start_ack", "bist_done", "parity_error_q"]
+reason = "the start acknowledgement (the clk side's edge register), BIST done and the sticky parity-error flag are levels on clk, read on hclk only through u_ahb_regs.u_ack_sync, u_ahb_regs.u_done_sync and u_ahb_regs.u_error_sync"
 
 [[crossing]]
 scheme = "qualified"
