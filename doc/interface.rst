@@ -451,7 +451,9 @@ Only 32-bit transfers are supported. The slave answers every transfer with zero 
 
 Macro numbering: macro k = 5b + m is bank b's SRAM m, where m = 0 to 3 are the tag SRAMs for ways {0,1} to {6,7} and m = 4 is the state SRAM. Macros 20 and 21 are the victim-buffer SRAMs for data bits [63:0] and [127:64].
 
-BIST sequence. Software writes `start` = 1, polls `BIST_STATUS` until `done`, reads the results, and writes `start` = 0 before the next run. A write of `start` = 1 while it is already 1 starts no run, and `done` then reports the run that is going. A run takes `FIGURE mbist_cycles` cycles of `clk` (under 6,000), runs March C- on all 22 macros in parallel, and leaves every tag and state word zero, so the cache holds no valid line after it. Traffic must be idle during a run, and lookups that arrive wait until it ends.
+BIST sequence. Software writes `start` = 1, polls `BIST_STATUS` until `done`, reads the results, and writes `start` = 0 before the next run. A run takes `FIGURE mbist_cycles` cycles of `clk` (under 6,000), runs March C- on all 22 macros in parallel, and leaves every tag and state word zero, so the cache holds no valid line after it. Traffic must be idle during a run, and lookups that arrive wait until it ends.
+
+The slice passes `start` to `clk` as a level that changes only after `clk` has acknowledged the level before it. A write of `start` = 1 after a 0 is therefore always followed by a rising edge in `clk`, however soon it follows the 0. The edge reaches `clk` a few `hclk` cycles later than usual when the 0 has not been acknowledged yet, and writes that close together may share one edge. An edge that arrives while a run is going starts a new run as soon as that run ends, with no `done` in between. After a write of `start` = 1, `done` reads 0 until `clk` has acknowledged the write's edge and a run that started at or after that edge has ended. This holds also when the write falls within a few cycles of the end of the run before it, whose `done` is then never reported. A write of `start` = 1 while it is already 1 starts no run, and `done` then reports the run that is going.
 
 Test ports
 ----------
@@ -493,7 +495,7 @@ A reset of `clk` alone:
 
 The arrays are not reset with the slice and still return the lines read before a reset of `clk`. The slice drops their beats, because it takes a beat on `da_rdata` only while a `READ_TO_SLICE` sent since the release is owed. It sends none before its state clear ends, and the arrays' read limit of 256 cycles brings every earlier line in before then. The L1s must be reset with `rst_n`, because the slice forgets every `INV` and `WB_GRANT` whose answer is owed at the reset, and would take a late answer on `l1_wb` for a later one.
 
-A reset of `hclk` alone resets `BIST_CTRL` (so `start` reads 0) and the AHB slave. It does not start, stop or disturb a BIST run or any traffic. After it, `done` reads 0 until a run that starts after the reset ends, so a run that began before the reset is never reported. A `start` written while that run is still going starts a new run as soon as it ends.
+A reset of `hclk` alone resets `BIST_CTRL` (so `start` reads 0) and the AHB slave. It does not start, stop or disturb a BIST run or any traffic. After it, `done` reads 0 until a run that starts after the reset ends, so a run that began before the reset is never reported. A `start` written while that run is still going starts a new run as soon as it ends, and `done` reads 0 until that new run has ended, also when the write falls within a few cycles of the old run's end.
 
 Ports accept transfers in the first cycle after their internal reset releases.
 

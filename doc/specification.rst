@@ -328,10 +328,13 @@ Crossings
      - method
    * - BIST start
      - `hclk` to `clk`
-     - a level that software sets and clears, two-flop synchronizer, a run starts on its rising edge. The edge register loads the synchronized level while `rst_n` is asserted, so neither reset alone can make an edge.
+     - a level that follows the `start` bit as software writes it, two-flop synchronizer. A run starts on its rising edge. The level changes only when the acknowledgement equals it, and a write of 1 after a 0 that finds the level unacknowledged is sent once it is, so every such write is followed by a rising edge in `clk`. The edge register loads the synchronized level while `rst_n` is asserted, so neither reset alone can make an edge.
+   * - BIST start acknowledgement
+     - `clk` to `hclk`
+     - the edge register's level, two-flop synchronizer
    * - BIST done
      - `clk` to `hclk`
-     - level, two-flop synchronizer. Writing `start` = 1 clears the `hclk` view, which counts again only after the synchronized flag has been seen low and then high.
+     - level, two-flop synchronizer. Writing `start` = 1 clears the `hclk` view, which counts again only after the acknowledgement has shown the write's edge and the synchronized flag has then been seen low and then high. The view judges the flag from one `hclk` cycle after the acknowledgement, and both crossings are bounded by one `hclk` period, so the flag that it judges is never older than the edge.
    * - BIST fail flags and first-fail addresses
      - `clk` to `hclk`
      - held stable while done is high and read only behind the synchronized done. The collars clear them when a run starts, not on reset.
