@@ -11,7 +11,12 @@ module l2c_match_hub
   input  logic [BANKS-1:0]                     lkp_valid,
   input  logic [BANKS-1:0][LINE_W-1:0]         lkp_line,
   input  logic [BANKS-1:0][2:0]                lkp_need,
+  input  logic [BANKS-1:0][2:0]                req_credit,        // the banks' queue credits
   output logic [BANKS-1:0][39:0]               mch_data,
+
+  // BANK RESULTS
+  input  logic [BANKS-1:0]                     res_valid,
+  input  logic [BANKS-1:0][127:0]              res_data,
 
   // MSHR VIEW
   input  logic [MSHR_COUNT-1:0]                mshr_busy,
@@ -73,17 +78,54 @@ module l2c_match_hub
   logic [BANKS-1:0]      mshr_request;
   logic [BANKS-1:0]      probe_request;
   logic [BANKS-1:0]      evict_request;
-  logic [BANKS-1:0]      vb_candidate;
-  logic [BANKS-1:0][1:0] mshr_ahead;            // requesters served before the bank, 2 for two or more
+  logic [BANKS-1:0]      evict_open;            // the bank's evictions may be counted now
+  logic [BANKS-1:0]      vb_claim_counts;
+  logic [BANKS-1:0]      vb_want;
+  logic [BANKS-1:0][1:0] mshr_ahead;            // requesters and claims served before the bank, 2 for two or more
   logic [BANKS-1:0][1:0] vb_ahead;
   logic                  vb_one;
   logic                  vb_two;
   logic                  evict_room_two;
   logic                  evict_room_three;
+  logic [BANKS-1:0]      mshr_grant_base;       // before the claim check of the last gate
+  logic [BANKS-1:0]      mshr_second_base;
+  logic [BANKS-1:0]      vb_second_base;
   logic [BANKS-1:0]      mshr_grant;
   logic [BANKS-1:0]      mshr_grant_second;
   logic [BANKS-1:0]      vb_grant;
   logic [BANKS-1:0]      vb_grant_second;
+
+  // Claims, one a bank for MSHRs and one for victim lines
+  logic [BANKS-1:0]              mshr_claim_q;
+  logic [BANKS-1:0][LINE_W-3:0]  mshr_claim_line_q;   // set and tag, the bank is implied
+  logic [BANKS-1:0][3:0]         mshr_claim_idle_q;   // cycles since the claim's lookup last issued
+  logic [BANKS-1:0]              mshr_claim_live;     // its lookup issued in the last 15 cycles
+  logic [BANKS-1:0]              mshr_claim_match;
+  logic [BANKS-1:0]              mshr_holder;
+  logic [BANKS-1:0]              mshr_allow;
+  logic [BANKS-1:0]              mshr_claim_load;
+  logic [BANKS-1:0]              mshr_claim_done;
+  logic [BANKS-1:0]              vb_claim_q;
+  logic [BANKS-1:0]              vb_claim_probe_q;
+  logic [BANKS-1:0][LINE_W-3:0]  vb_claim_line_q;
+  logic [BANKS-1:0][3:0]         vb_claim_idle_q;
+  logic [BANKS-1:0]              vb_claim_live;
+  logic [BANKS-1:0]              vb_claim_match;
+  logic [BANKS-1:0]              vb_holder;
+  logic [BANKS-1:0]              vb_allow;
+  logic [BANKS-1:0]              vb_claim_load;
+  logic [BANKS-1:0]              vb_claim_done;
+
+  // Each lookup's requests and answers, aligned with its result two edges later
+  logic [1:0][BANKS-1:0]         note_mshr_asked_q;
+  logic [1:0][BANKS-1:0]         note_mshr_got_q;
+  logic [1:0][BANKS-1:0]         note_mshr_holder_q;
+  logic [1:0][BANKS-1:0]         note_vb_asked_q;
+  logic [1:0][BANKS-1:0]         note_vb_got_q;
+  logic [1:0][BANKS-1:0]         note_vb_holder_q;
+  logic [1:0][BANKS-1:0]         note_replay_q;       // issued from the replay buffer
+  logic [1:0][BANKS-1:0]         note_probe_q;
+  logic [BANKS-1:0]              result_replayed;
 
   logic [1:0]            mshr_port_valid;
   logic [1:0][1:0]       mshr_port_bank;
@@ -254,7 +296,28 @@ module l2c_match_hub
     end
   end
 
+  // CLAIM MATCH
+  // Compared with the lookup's line in parallel with the MSHR and victim-line compares. The result
+  // meets only the lookup's own request, which is known early, and not the bank's place in the
+  // order, which settles last.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      mshr_claim_match[b] = (lkp_line[b][LINE_W-1:2] == mshr_claim_line_q[b]);
+      vb_claim_match[b] = (lkp_line[b][LINE_W-1:2] == vb_claim_line_q[b]) & (lkp_need[b][2] == vb_claim_probe_q[b]);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      mshr_claim_live[b] = mshr_claim_q[b] & (mshr_claim_idle_q[b] != 4'd15);
+      vb_claim_live[b] = vb_claim_q[b] & (vb_claim_idle_q[b] != 4'd15);
+    end
+  end
+
   // MSHR RESERVATION
+  // A live claim counts as a request of its bank in every cycle, and a claimed bank is served only
+  // for the claim's own lookup. A claim whose lookup has not issued for 15 cycles counts only
+  // through the bank's lookups, so a bank busy with down-class work holds no MSHR from the others.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       mshr_request[b] = lkp_valid[b] & lkp_need[b][0];
@@ -262,11 +325,22 @@ module l2c_match_hub
     for (int b = 0; b < BANKS; b++) begin
       logic [BANKS-1:0] ahead;
       for (int j = 0; j < BANKS; j++) begin
-        ahead[j] = mshr_request[j] & mshr_before[j][b];
+        ahead[j] = mshr_before[j][b] & (mshr_request[j] | mshr_claim_live[j]);
       end
       mshr_ahead[b] = count_to_two(ahead);
-      mshr_grant_second[b] = mshr_request[b] & (mshr_ahead[b] == 2'd1) & mshr_two;
-      mshr_grant[b] = mshr_grant_second[b] | (mshr_request[b] & (mshr_ahead[b] == 2'd0) & mshr_any);
+      mshr_second_base[b] = mshr_request[b] & (mshr_ahead[b] == 2'd1) & mshr_two;
+      mshr_grant_base[b] = mshr_second_base[b] | (mshr_request[b] & (mshr_ahead[b] == 2'd0) & mshr_any);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic own;
+      mshr_holder[b] = mshr_claim_q[b] & mshr_request[b] & mshr_claim_match[b];
+      mshr_allow[b] = ~mshr_claim_q[b] | mshr_claim_match[b];
+      own = mshr_request[b] & mshr_allow[b];
+      mshr_grant_second[b] = own & (mshr_ahead[b] == 2'd1) & mshr_two;
+      mshr_grant[b] = mshr_grant_second[b] | (own & (mshr_ahead[b] == 2'd0) & mshr_any);
     end
   end
 
@@ -275,8 +349,9 @@ module l2c_match_hub
   // Evictions leave one line without data that no eviction has reserved, to keep it for probes.
   // Probe reservations do not count against an eviction, because most probes release theirs two
   // edges later, and a steady stream of them would otherwise hold evictions off. An eviction
-  // that cannot be served is not counted ahead of anyone, so the first bank counted is always
-  // served and a refused bank is passed by no other.
+  // that cannot be served is not counted ahead of anyone, and a bank with an MSHR claim counts
+  // its evictions only through a victim-line claim, so a bank counted ahead is served unless it
+  // holds a claim.
   assign vb_one = vb_free_count >= 5'd1;
   assign vb_two = vb_free_count >= 5'd2;
   assign evict_room = vb_idle_count - 5'(evict_reserved_count);
@@ -287,17 +362,28 @@ module l2c_match_hub
     for (int b = 0; b < BANKS; b++) begin
       probe_request[b] = lkp_valid[b] & lkp_need[b][2];
       evict_request[b] = mshr_request[b] & lkp_need[b][1];
-      vb_candidate[b] = probe_request[b] | (evict_request[b] & mshr_grant[b] & vb_one & evict_room_two);
+      evict_open[b] = vb_one & evict_room_two & (vb_claim_q[b] | ~mshr_claim_q[b]);
+      vb_want[b] = probe_request[b] | (evict_request[b] & mshr_grant_base[b] & evict_open[b]);
+      vb_claim_counts[b] = vb_claim_live[b] & (vb_claim_probe_q[b] | (vb_one & evict_room_two));
     end
     for (int b = 0; b < BANKS; b++) begin
       logic [BANKS-1:0] ahead;
       for (int j = 0; j < BANKS; j++) begin
-        ahead[j] = vb_candidate[j] & vb_before[j][b];
+        ahead[j] = vb_before[j][b] & (vb_want[j] | vb_claim_counts[j]);
       end
       vb_ahead[b] = count_to_two(ahead);
-      vb_grant[b] = (probe_request[b] & (((vb_ahead[b] == 2'd0) & vb_one) | ((vb_ahead[b] == 2'd1) & vb_two)))
-                  | (vb_candidate[b] & ~probe_request[b] & ((vb_ahead[b] == 2'd0) | ((vb_ahead[b] == 2'd1) & vb_two & evict_room_three)));
-      vb_grant_second[b] = vb_grant[b] & (vb_ahead[b] == 2'd1);
+      vb_second_base[b] = vb_want[b] & (vb_ahead[b] == 2'd1) & vb_two & (probe_request[b] | evict_room_three);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic own;
+      vb_holder[b] = vb_claim_q[b] & (probe_request[b] | evict_request[b]) & vb_claim_match[b];
+      vb_allow[b] = (~vb_claim_q[b] | vb_claim_match[b]) & (probe_request[b] | mshr_allow[b]);
+      own = vb_want[b] & vb_allow[b];
+      vb_grant_second[b] = own & (vb_ahead[b] == 2'd1) & vb_two & (probe_request[b] | evict_room_three);
+      vb_grant[b] = vb_grant_second[b] | (own & (vb_ahead[b] == 2'd0) & (vb_one | ~probe_request[b]));
     end
   end
 
@@ -309,7 +395,7 @@ module l2c_match_hub
     vb_port_bank = '0;
     vb_port_evict = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (mshr_grant[b] && !mshr_grant_second[b]) begin
+      if (mshr_grant[b] && !mshr_second_base[b]) begin
         mshr_port_valid[0] = 1'b1;
         mshr_port_bank[0] = 2'(b);
       end
@@ -317,7 +403,7 @@ module l2c_match_hub
         mshr_port_valid[1] = 1'b1;
         mshr_port_bank[1] = 2'(b);
       end
-      if (vb_grant[b] && !vb_grant_second[b]) begin
+      if (vb_grant[b] && !vb_second_base[b]) begin
         vb_port_valid[0] = 1'b1;
         vb_port_bank[0] = 2'(b);
         vb_port_evict[0] = ~probe_request[b];
@@ -352,9 +438,9 @@ module l2c_match_hub
         end
       end
       answer[b][MCH_ALLOC_MSHR_OK] = mshr_grant[b];
-      answer[b][MCH_ALLOC_MSHR_ID +: 5] = mshr_grant_second[b] ? mshr_last : mshr_first;
+      answer[b][MCH_ALLOC_MSHR_ID +: 5] = mshr_second_base[b] ? mshr_last : mshr_first;
       answer[b][MCH_ALLOC_VB_OK] = vb_grant[b];
-      answer[b][MCH_ALLOC_VB_ID +: 4] = vb_grant_second[b] ? vb_last : vb_first;
+      answer[b][MCH_ALLOC_VB_ID +: 4] = vb_second_base[b] ? vb_last : vb_first;
     end
   end
 
@@ -406,6 +492,112 @@ module l2c_match_hub
     vb_stage1_bank_q <= vb_stage0_bank_q;
     vb_stage1_evict_q <= vb_stage0_evict_q;
     vb_stage1_id_q <= vb_stage0_id_q;
+  end
+
+  // CLAIMS
+  // A lookup that asked for an entry, was refused and was replayed from the replay buffer leaves
+  // a claim with its line, unless its bank holds one. A new request makes none, because it is
+  // younger than every replay of its bank. The bank returns its queue credit in the cycle in which
+  // a request from the queue drives lkp_. A claim ends when its lookup is granted (an MSHR counts
+  // only with the victim line that it also asked for) or leaves, and it passes to another refused
+  // replay once its lookup has not issued for 15 cycles. A probe's replay takes a victim-line
+  // claim from an eviction at once, so down-class work never waits for one. An eviction that holds
+  // its bank's MSHR claim takes an eviction's victim-line claim at once too, because two lookups of
+  // one bank that each held one of the two claims would wait for each other.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic mshr_refused;
+      logic vb_refused;
+      logic vb_short;
+      result_replayed[b] = (res_data[b][RES_OUTCOME +: 4] == OUT_REPLAY) | (res_data[b][RES_OUTCOME +: 4] == OUT_BACK_INV);
+      mshr_refused = res_valid[b] & note_mshr_asked_q[1][b] & ~note_mshr_got_q[1][b] & result_replayed[b] & note_replay_q[1][b];
+      vb_refused = res_valid[b] & note_vb_asked_q[1][b] & ~note_vb_got_q[1][b] & result_replayed[b] & note_replay_q[1][b];
+      vb_short = note_vb_asked_q[1][b] & ~note_vb_got_q[1][b];
+      mshr_claim_load[b] = mshr_refused & (~mshr_claim_q[b] | note_mshr_holder_q[1][b] | ~mshr_claim_live[b]);
+      mshr_claim_done[b] = res_valid[b] & note_mshr_holder_q[1][b]
+                         & ((note_mshr_got_q[1][b] & ~(vb_short & result_replayed[b])) | ~result_replayed[b]);
+      vb_claim_load[b] = vb_refused & (~vb_claim_q[b] | note_vb_holder_q[1][b] | ~vb_claim_live[b]
+                                       | (note_probe_q[1][b] & ~vb_claim_probe_q[b])
+                                       | (note_mshr_holder_q[1][b] & ~vb_claim_probe_q[b]));
+      vb_claim_done[b] = res_valid[b] & note_vb_holder_q[1][b] & (note_vb_got_q[1][b] | ~result_replayed[b]);
+    end
+  end
+
+  // A claim that moves clears the holder notes taken against the old one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      note_mshr_asked_q <= '0;
+      note_mshr_got_q <= '0;
+      note_mshr_holder_q <= '0;
+      note_vb_asked_q <= '0;
+      note_vb_got_q <= '0;
+      note_vb_holder_q <= '0;
+      note_replay_q <= '0;
+      note_probe_q <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        note_mshr_asked_q[0][b] <= mshr_request[b];
+        note_mshr_got_q[0][b] <= mshr_grant[b];
+        note_mshr_holder_q[0][b] <= mshr_holder[b] & ~mshr_claim_load[b];
+        note_vb_asked_q[0][b] <= probe_request[b] | (evict_request[b] & mshr_grant[b]);
+        note_vb_got_q[0][b] <= vb_grant[b];
+        note_vb_holder_q[0][b] <= vb_holder[b] & ~vb_claim_load[b];
+        note_replay_q[0][b] <= lkp_need[b][0] ? ~req_credit[b][0] : ~req_credit[b][1];
+        note_probe_q[0][b] <= lkp_need[b][2];
+      end
+      note_mshr_asked_q[1] <= note_mshr_asked_q[0];
+      note_mshr_got_q[1] <= note_mshr_got_q[0];
+      note_mshr_holder_q[1] <= note_mshr_holder_q[0] & ~mshr_claim_load;
+      note_vb_asked_q[1] <= note_vb_asked_q[0];
+      note_vb_got_q[1] <= note_vb_got_q[0];
+      note_vb_holder_q[1] <= note_vb_holder_q[0] & ~vb_claim_load;
+      note_replay_q[1] <= note_replay_q[0];
+      note_probe_q[1] <= note_probe_q[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mshr_claim_q <= '0;
+      mshr_claim_idle_q <= '0;
+      vb_claim_q <= '0;
+      vb_claim_idle_q <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (mshr_claim_load[b]) begin
+          mshr_claim_q[b] <= 1'b1;
+        end else if (mshr_claim_done[b]) begin
+          mshr_claim_q[b] <= 1'b0;
+        end
+        if (mshr_claim_load[b] || mshr_holder[b]) begin
+          mshr_claim_idle_q[b] <= '0;
+        end else if (mshr_claim_idle_q[b] != 4'd15) begin
+          mshr_claim_idle_q[b] <= mshr_claim_idle_q[b] + 1'b1;
+        end
+        if (vb_claim_load[b]) begin
+          vb_claim_q[b] <= 1'b1;
+        end else if (vb_claim_done[b]) begin
+          vb_claim_q[b] <= 1'b0;
+        end
+        if (vb_claim_load[b] || vb_holder[b]) begin
+          vb_claim_idle_q[b] <= '0;
+        end else if (vb_claim_idle_q[b] != 4'd15) begin
+          vb_claim_idle_q[b] <= vb_claim_idle_q[b] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (mshr_claim_load[b]) begin
+        mshr_claim_line_q[b] <= res_data[b][RES_LINE + 2 +: LINE_W - 2];
+      end
+      if (vb_claim_load[b]) begin
+        vb_claim_line_q[b] <= res_data[b][RES_LINE + 2 +: LINE_W - 2];
+        vb_claim_probe_q[b] <= note_probe_q[1][b];
+      end
+    end
   end
 
   assign mshr_alloc_valid = mshr_stage1_valid_q;
