@@ -144,7 +144,7 @@ Back-invalidation
 
 A `BACK_INV` outcome sets the way's lock bit and sends `INV` to each L1 in its mask. The top keeps a back-invalidation table of 16 entries (line address, way, L1s still to answer). Each L1 answers in order on `l1_wb`. An `ACK_DATA` or `WB_DATA` line is written to the arrays by `WRITE_L1WB`, issued by the top for that bank exactly `DA_WB_DELAY` cycles after the last beat. The top then sends an `ACK` lookup to the bank, marked `final` on the last answer. The lookup that caused the back-invalidation is replayed until the lock clears and then completes against the updated line. Data from L1s is never written into the victim buffer. A lookup whose outcome would be `BACK_INV` is replayed instead when the hub's answer has `bi_ok` low.
 
-An up-class lookup that back-invalidates holds its hit way, or as a miss every way of its set, until it leaves the replay buffer. A younger `GET_S` or `GET_M` to that set is replayed when it hits a held way or misses. An L1 that asks again as soon as it has answered its `INV` therefore cannot take the line back first, and no younger lookup moves the pseudo-LRU away from a miss's victim. The holding lookup's wait then depends only on the acknowledgements, older lookups, down-class work and the hub's resources, and not on how often the L1s ask. Down-class lookups hold nothing, because they issue ahead of up-class work.
+An up-class lookup that back-invalidates holds its hit way, or as a miss every way of its set, until it leaves the replay buffer. A younger `GET_S` or `GET_M` to that set is replayed when it hits a held way or misses. An L1 that asks again as soon as it has answered its `INV` therefore cannot take the line back first, and no younger lookup moves the pseudo-LRU away from a miss's victim. The holding lookup's wait then depends only on the acknowledgements, older lookups, down-class work and the hub's free MSHRs and victim lines, and not on how often the L1s ask. When it waits for an MSHR or a victim line, it takes its bank's claim on the entry at its first refusal, or once the one younger replay that may hold the claim has been granted, so hits and later requests cannot keep the entry from it. The specification's Reservation rule gives the bound. Down-class lookups hold nothing, because they issue ahead of up-class work.
 
 A miss that has back-invalidated its victim is replayed while any way of its set is locked, so it never completes on another way before its own lock clears. Because no younger lookup touches the pseudo-LRU meanwhile, the miss then takes the victim it chose, unless an invalid way has appeared or a fill or an older lookup has moved the pseudo-LRU.
 
@@ -157,6 +157,8 @@ Victim buffer
 -------------
 
 Sixteen lines. Evictions may reserve a line only while at least two are free, so one line is always left for probes. A line is reserved by the hub, filled from `da_rdata` by the `READ_TO_SLICE` that the bank issued, and then either sends `WRITEBACK` on `ha_req` and waits for `WB_GRANT` (eviction) or sends its beats as `PROBE_DATA` (probe). A probe line needs no grant, so it always drains. Dirty probe data therefore always passes through the victim buffer, in place of the bypass from `da_rdata` to `ha_rsp` that the plan had, so the beats have a place to wait when `ha_rsp` has no credit. The latency run measures the last beat 21 cycles after the probe.
+
+A probe that waits for a line takes its bank's victim-line claim at its first refusal as a replay, unless another probe of its bank holds it, and takes it from a waiting eviction at once. Probes of clean or absent lines, whose reservations go unused, therefore cannot keep the line from it, whichever bank they come from (specification, Reservation rule).
 
 MBIST
 -----
