@@ -271,9 +271,9 @@ Claims. Each bank has one claim on MSHRs and one on victim lines. A claim holds 
    * - the claim's lookup left the replay buffer
      - ends
 
-A bank's other lookups are refused the entry while it holds a claim. A claim is live while its lookup has issued within the last 15 cycles. A live claim counts as a request of its bank in every cycle, so a bank behind it in the order is served only while more entries are free than the requests and live claims ahead of it. A claim that is not live counts only through its bank's lookups, so a bank busy with down-class work holds no entry from the others. An eviction of a bank with an MSHR claim is counted for a victim line only through the bank's victim-line claim. The hub treats every refused replay as waiting, since it cannot tell a lookup that was replayed for want of the entry from one that was replayed for a lock or a hold.
+A bank's other lookups are refused the entry while it holds a claim. A probe of a bank whose victim-line claim is an eviction's, and an eviction of a bank whose victim-line claim is a probe's, are not counted as requests in the order, because that claim refuses them whatever their line. A claim is live while its lookup has issued within the last 15 cycles. A live claim counts as a request of its bank in every cycle, so a bank behind it in the order is served only while more entries are free than the requests and live claims ahead of it. A claim that is not live counts only through its bank's lookups, so a bank busy with down-class work holds no entry from the others. An eviction of a bank with an MSHR claim is counted for a victim line only through the bank's victim-line claim. The hub treats every refused replay as waiting, since it cannot tell a lookup that was replayed for want of the entry from one that was replayed for a lock or a hold.
 
-The bound. While a lookup holds a live claim, no other lookup of its bank and no bank behind its own in the order takes a free entry from it. Each other bank ahead of its own can be served first at most once, since a served bank moves behind every bank that was not served, and a bank ahead delays it only while that bank asks in the same cycle, holds the entry unused for two edges, or holds a live claim. A bank's oldest waiting up-class lookup issues in at least every second up-class slot (Issue order), so it stays live and keeps the claim until it is granted. It takes the claim at its first refusal as a replay, or, if a younger lookup of its bank holds the claim, at the latest once that lookup has been granted the entry or has not issued for 15 cycles, because only the younger replay that issues in the slot after it can issue while it waits, and a request from the queue takes no claim. A waiting probe does the same in every second slot of its bank once the older down-class lookups of its bank have left. In cycles: when no other lookup waits for the entry and the bank issues no down-class lookup or acknowledgement between the waiting lookup's issues, these are at most six cycles apart for an up-class lookup and four for a probe. The lookup is then refused a free MSHR or victim line at most three times, once for each other bank, and is granted it within 24 cycles of its freeing (16 for a probe), whatever the lookups that need no entry do.
+The bound. While a lookup holds a live claim, no other lookup of its bank and no bank behind its own in the order takes a free entry from it. Each other bank ahead of its own can be served first at most once, since a served bank moves behind every bank that was not served, and a bank ahead delays it only while that bank asks in the same cycle, holds the entry unused for two edges, or holds a live claim. A bank that is counted as asking is served, unless its own claim of the same kind refuses the lookup, which lasts only while that claim is live or until it passes to the bank's next refused replay. A bank's oldest waiting up-class lookup issues in at least every second up-class slot (Issue order), so it stays live and keeps the claim until it is granted. It takes the claim at its first refusal as a replay, or, if a younger lookup of its bank holds the claim, at the latest once that lookup has been granted the entry or has not issued for 15 cycles, because only the younger replay that issues in the slot after it can issue while it waits, and a request from the queue takes no claim. A waiting probe does the same in every second slot of its bank once the older down-class lookups of its bank have left. In cycles: when no other lookup waits for the entry and the bank issues no down-class lookup or acknowledgement between the waiting lookup's issues, these are at most six cycles apart for an up-class lookup and four for a probe. The lookup is then refused a free MSHR or victim line at most three times, once for each other bank, and is granted it within 24 cycles of its freeing (16 for a probe), whatever the lookups that need no entry do.
 
 Protocol
 --------

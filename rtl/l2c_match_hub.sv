@@ -78,6 +78,7 @@ module l2c_match_hub
   logic [BANKS-1:0]      mshr_request;
   logic [BANKS-1:0]      probe_request;
   logic [BANKS-1:0]      evict_request;
+  logic [BANKS-1:0]      probe_open;            // the bank's probes may be counted now
   logic [BANKS-1:0]      evict_open;            // the bank's evictions may be counted now
   logic [BANKS-1:0]      vb_claim_counts;
   logic [BANKS-1:0]      vb_want;
@@ -350,8 +351,10 @@ module l2c_match_hub
   // Probe reservations do not count against an eviction, because most probes release theirs two
   // edges later, and a steady stream of them would otherwise hold evictions off. An eviction
   // that cannot be served is not counted ahead of anyone, and a bank with an MSHR claim counts
-  // its evictions only through a victim-line claim, so a bank counted ahead is served unless it
-  // holds a claim.
+  // its evictions only through a victim-line claim. A probe is not counted while its bank's claim
+  // is an eviction's, nor an eviction while it is a probe's, because the claim refuses them. A
+  // bank whose down-class work keeps its eviction's claim from going live would otherwise sit
+  // ahead of every other bank in each cycle in which it probes, and never be served or moved.
   assign vb_one = vb_free_count >= 5'd1;
   assign vb_two = vb_free_count >= 5'd2;
   assign evict_room = vb_idle_count - 5'(evict_reserved_count);
@@ -362,8 +365,9 @@ module l2c_match_hub
     for (int b = 0; b < BANKS; b++) begin
       probe_request[b] = lkp_valid[b] & lkp_need[b][2];
       evict_request[b] = mshr_request[b] & lkp_need[b][1];
-      evict_open[b] = vb_one & evict_room_two & (vb_claim_q[b] | ~mshr_claim_q[b]);
-      vb_want[b] = probe_request[b] | (evict_request[b] & mshr_grant_base[b] & evict_open[b]);
+      probe_open[b] = ~vb_claim_q[b] | vb_claim_probe_q[b];
+      evict_open[b] = vb_one & evict_room_two & (vb_claim_q[b] ? ~vb_claim_probe_q[b] : ~mshr_claim_q[b]);
+      vb_want[b] = (probe_request[b] & probe_open[b]) | (evict_request[b] & mshr_grant_base[b] & evict_open[b]);
       vb_claim_counts[b] = vb_claim_live[b] & (vb_claim_probe_q[b] | (vb_one & evict_room_two));
     end
     for (int b = 0; b < BANKS; b++) begin
