@@ -1,7 +1,7 @@
 Moray-L2C design review
 =======================
 
-The plan of the slice was reviewed before design work, from the statement of work and the plan alone. Each finding below is a concrete case worked through the plan until it failed. Rows R1 to R17 come from that review, and rows S1 to S5 from a second review of the revised protocol, whose fixes brought in the lock and reserved bits and the `WRITE_L1WB` path for L1 lines. Rows D1 to D5 were found by working cases through the interface note, the protocol note and the floorplan while the specification was written. Rows F1 to F6 were found after RTL freeze, from the slice's pins and from flat timing of the assembled slice; each RTL change among their fixes names, in its commit, the bench run that failed before it.
+The plan of the slice was reviewed before design work, from the statement of work and the plan alone. Each finding below is a concrete case worked through the plan until it failed. Rows R1 to R17 come from that review, and rows S1 to S5 from a second review of the revised protocol, whose fixes brought in the lock and reserved bits and the `WRITE_L1WB` path for L1 lines. Rows D1 to D5 were found by working cases through the interface note, the protocol note and the floorplan while the specification was written. Rows F1 to F8 were found after RTL freeze, from the slice's pins and from flat timing of the assembled slice; each RTL change among their fixes names, in its commit, the bench run that failed before it.
 
 Every fix below is part of the design as the specification and the two notes describe it. A row whose last column says none yet has no covering test and stays open until one is written. Bench runs are named by their plusarg.
 
@@ -179,3 +179,13 @@ Every fix below is part of the design as the specification and the two notes des
      - high
      - Probes and evictions share one least-recently-served order. An eviction is counted and granted only where it can be served: an MSHR, a free line, and two lines without data that no eviction has reserved, so one such line stays for probes, while probe reservations do not count against it (specification, Tag pipeline and the race loop, Reservation).
      - `test=limits` (an eviction behind a stream of probes), also `test=evict_starve` alone
+   * - F7
+     - Every `GET` asked the hub for an MSHR and every probe for a victim line, hits and probes of absent lines as well, and each held its reservation for two edges. A miss behind hits in its own bank waited for the last free MSHR for as long as the L1 kept asking, and a probe of a dirty line waited for the last free victim line behind a stream of probes of another bank, because the lookups that never used the entry took it in every cycle in which the waiting one asked.
+     - high
+     - A replayed lookup refused an entry takes its bank's claim on it. While the claim stands, the bank's other lookups are refused that entry, and while its lookup issues the claim counts as a request of its bank in the order, so a waiting lookup gets a freed entry within the bound of the Reservation rule. A bank's probes or evictions are not counted ahead of other banks while its claim is of the other kind (specification, Reservation rule and Claims; protocol note, Back-invalidation and Victim buffer).
+     - `test=limits` (a miss behind hits in its own bank, a probe of a dirty line behind probes of another bank, eight rounds each), also `test=miss_behind_hits` and `test=probe_behind_probes` alone
+   * - F8
+     - A `start` written one to three `clk` cycles before the running BIST pass ended let the `hclk` view take that run's short `done` for the done of the run that the write started, because the view could not tell which run a done belonged to.
+     - medium
+     - The start level crosses under a handshake that the `clk` side acknowledges with its edge register, and the view looks for done low and then high only after that acknowledgement (interface note, BIST sequence and Resets alone).
+     - `test=reset_hclk` (start written at every `hclk` cycle near the old run's end, status read at every edge), also `test=reset_hclk_start` alone
