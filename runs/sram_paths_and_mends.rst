@@ -229,6 +229,19 @@ Flow changes for the next layout, each tried on this build:
 - Global routing (f634312) is resistance-aware on the top. From the tree of 47f65fc the stage ended at +10.8 ps in the repair mode, against -7.0 ps without, with no overflow either way. From the tree rebuilt with the two changes on either side of it, it ended at -9.1 ps, so one comparison does not yet show a gain.
 - hclk leaves (ee3f7e5) take a span of 60 um. The rebuilt tree splits the leaf above, and two others.
 
+Top with the hub's claims, through global routing
+--------------------------------------------------
+
+The RTL with both mends, at f57dbcc on a branch before the last hub change (8ecbbd6), was laid out to global routing with the flow changes above (8 threads, the partition of 47f65fc). The claims add about 400 registers to the hub:
+
+.. code-block:: text
+
+   synthesis    61,095 cells (58,893 for the RTL of de15eed), 15 chains of 9,109 flops
+   6_cts        setup -130.7 ps at SS, hold +12.4 ps at FF (repair mode, placement estimates)
+   7_grt        setup +17.9 ps at SS, hold +3.2 ps at FF (repair mode), 0 overflow, 965,301 um
+
+8ecbbd6 changes only which of a claimed bank's lookups count in the victim-line order, so the current RTL's top was started again from synthesis on the same build folder. Its flat sizes (flow/top/flat_sizes.txt) name cells of the netlist of 47f65fc and must be measured again on its global-routed database before its ECO.
+
 Not run
 -------
 
