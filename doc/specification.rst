@@ -770,7 +770,7 @@ A Python reference model applies whole transactions one at a time and checks own
 
 Besides the bench, a scan shift simulation passes a pattern through every chain (at sign-off, of both levels' routed netlists, whose port and hold buffers the walk along each chain looks through), and a four-state Icarus simulation checks that no control output is unknown after reset.
 
-In the top's sign-off run of the bench, mutants and coverage groups on the RTL of 1cbaa07, three of the top's sampled mutants survive the bench (27 of 30 caught). We list them because no test at the pins bounds what they change:
+In the top's sign-off run of the bench, mutants and coverage groups on the RTL of 8ecbbd6, three of the top's sampled mutants survive the bench (27 of 30 caught). We list them because no test at the pins bounds what they change:
 
 - The MSHR file's own limit of four merges never acts, because the match hub answers "merge" only below four and the same-set rule replays the one lookup that could see a stale count.
 - A stuck bit on the hold path of a bank's `da_cmd` id register changes `da_cmd_data` only in cycles where its valid is low. The interface note does not define the data of an idle command slot, and the RTL neither zeroes nor holds it.
