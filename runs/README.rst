@@ -446,7 +446,7 @@ Each run that decided something has a record beside this table. Figures are wors
      - 0 router violations; sign-off drc 243 M4.W.3 markers, all on SRAM pins inside the partitions
      - 827,349 um of wire; flat SRAM paths 40.3 ps in, 56.0 ps out; scan shift 47 chains
      - sram_paths_and_mends.rst
-   * - top, RTL with the hub's claims (f57dbcc), partition of 47f65fc
+   * - top, RTL with the hub's claims (af855f1), partition of 47f65fc
      - top
      - flow of ee3f7e5, 8 threads
      - global route

@@ -232,7 +232,7 @@ Flow changes for the next layout, each tried on this build:
 Top with the hub's claims, through global routing
 --------------------------------------------------
 
-The RTL with both mends, at f57dbcc on a branch before the last hub change (8ecbbd6), was laid out to global routing with the flow changes above (8 threads, the partition of 47f65fc). The claims add about 400 registers to the hub:
+The RTL with both mends as of af855f1, before the last hub change (8ecbbd6), was laid out to global routing with the flow changes above (8 threads, the partition of 47f65fc). The claims add about 400 registers to the hub:
 
 .. code-block:: text
 
