@@ -206,6 +206,11 @@ The session stopped with an error after it had written its database and report, 
 - The clock pins are one hclk leaf, 16 pins within 78 um driven by a BUFx12 (87 ps at SS on the detailed route already), which the tree's leaf span of 90 um left whole.
 - Every M4.W.3 marker lies on an M4 pin of an SRAM inside a partition (`make top-drc-sram-pins`, which maps each marker into the partitions and tests it against the SRAM LEF's pin shapes). The SRAMs have no layout, and the partition's own run takes them as their LEF pins, but the top's run does not, so the partition's supply vias onto those pins stand alone in the top's GDS. Naming the SRAM's LEF, and then its Liberty as well, in the top's `[[macro]]` changed nothing (two runs of `--only drc`, 43 and 29 minutes). This is listed as a `tool:` row, with the own check standing in; it fails on a list with one marker moved away (`make top-drc-sram-pins-bad`).
 
+The final stage of that layout, pictured as the refine pass's above (flow/image.tcl with FLOW_STAGE=final, runs/moray_l2c_route_4341bd0_final.png):
+
+.. image:: moray_l2c_route_4341bd0_final.png
+   :width: 300
+
 Own checks on the same layout:
 
 .. code-block:: text
