@@ -18,8 +18,9 @@ FLAT_OUT ?= $(FLAT_BUILD)
 FLAT_INPUTS :=
 
 # PLACED TOP
-# Until the top is signed off, FLAT_TOP=placed times a copy of one of its databases on placement
-# estimates, with ideal clocks. A database with its tree (FLAT_TOP_DB=build/moray_l2c/6_cts.odb)
+# Until the top is signed off, FLAT_TOP=placed times a copy of one of its databases on
+# estimates (scripts/flat_top_estimate.tcl: its global routes where it holds them, else
+# placement), with ideal clocks. A database with its tree (FLAT_TOP_DB=build/moray_l2c/6_cts.odb)
 # takes FLAT_CLOCKS=propagated and FLAT_PLACED=build/flat/cts. Every figure from these is an estimate.
 FLAT_PLACED ?= $(FLAT_BUILD)/placed
 FLAT_TOP_DB ?= build/moray_l2c/5_1_scan.odb

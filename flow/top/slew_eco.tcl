@@ -12,7 +12,7 @@ set slew_margin 10
 # Sizes from flat timing (scripts/flat_sizing.tcl, make flat-sizing), which the top on the
 # partitions' views does not see. Empty for none. The ECO's first pass applies them after its
 # repair, so the list comes from the database before it, of the same netlist: the top's
-# global-routed database on placement estimates (make flat-sizing FLAT_TOP=placed
+# global-routed database on its global routes (make flat-sizing FLAT_TOP=placed
 # FLAT_PLACED=build/flat/grt FLAT_CLOCKS=propagated FLAT_TOP_DB=build/moray_l2c/7_grt.odb).
 # flow/top/flat_sizes_cd4723a.txt, from the final netlists of cd4723a, was applied by the
 # slew fix stage up to ba7bed8 and names cells of that netlist only.
