@@ -142,49 +142,57 @@ if {[llength $touched] || [llength $left_nets] || [dict size $slew_promoted]} {
     # cells have failed, every signal net is rerouted from its guides. The macros keep their
     # real masters for these guides: once the router has run in a session, swapping a macro's
     # master for its copy without obstructions stops the session (map::at).
-    set cleared {}
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -output_drc $reports/${out}_violations.rpt -droute_end_iter $route_iterations -verbose 1
-        } message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
-        if {$attempt == 8 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
-            error $message
+    # A partial reroute that leaves violations is followed by a whole one, as after three
+    # cells with DRT-1231.
+    while 1 {
+        set cleared {}
+        for {set attempt 1} {1} {incr attempt} {
+            utl::teeStringBegin
+            set failed [catch {
+                detailed_route -output_drc $reports/${out}_violations.rpt -droute_end_iter $route_iterations -verbose 1
+            } message]
+            set output [utl::teeStringEnd]
+            if {!$failed} break
+            if {$attempt == 8 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
+                error $message
+            }
+            if {!$whole && [llength $cleared] >= 3} {
+                set whole 1
+                puts "eco: DRT-1231 at [llength $cleared] cells and at $name, every signal net rerouted from its guides, [destroy_all_wires] nets (attempt $attempt)"
+                puts $summary "DRT-1231 at $name, whole reroute"
+                continue
+            }
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+            if {$inst eq "NULL"} { error "eco: no instance $name after DRT-1231" }
+            set name [$inst getName]
+            if {$name ni $cleared} {
+                lappend cleared $name
+                set rerouted [destroy_cell_wires [list $name]]
+                puts "eco: DRT-1231 at $name, its $rerouted nets rerouted (attempt $attempt)"
+                puts $summary "DRT-1231 at $name, its nets rerouted"
+                continue
+            }
+            set placed_before [placement_signature]
+            global_route -start_incremental
+            dpl::set_padding_inst $inst 1 1
+            legalize
+            dpl::set_padding_inst $inst 0 0
+            check_placement -verbose
+            set moved [changed_cells $placed_before]
+            set rerouted [destroy_cell_wires [lsort -unique [concat [list $name] $moved]]]
+            global_route -end_incremental
+            puts "eco: DRT-1231 at $name again, padded a site each side, [llength $moved] cells moved, $rerouted nets rerouted (attempt $attempt)"
+            puts $summary "DRT-1231 at $name again, [llength $moved] cells moved"
         }
-        if {!$whole && [llength $cleared] >= 3} {
-            set whole 1
-            puts "eco: DRT-1231 at [llength $cleared] cells and at $name, every signal net rerouted from its guides, [destroy_all_wires] nets (attempt $attempt)"
-            puts $summary "DRT-1231 at $name, whole reroute"
-            continue
-        }
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-        if {$inst eq "NULL"} { error "eco: no instance $name after DRT-1231" }
-        set name [$inst getName]
-        if {$name ni $cleared} {
-            lappend cleared $name
-            set rerouted [destroy_cell_wires [list $name]]
-            puts "eco: DRT-1231 at $name, its $rerouted nets rerouted (attempt $attempt)"
-            puts $summary "DRT-1231 at $name, its nets rerouted"
-            continue
-        }
-        set placed_before [placement_signature]
-        global_route -start_incremental
-        dpl::set_padding_inst $inst 1 1
-        legalize
-        dpl::set_padding_inst $inst 0 0
-        check_placement -verbose
-        set moved [changed_cells $placed_before]
-        set rerouted [destroy_cell_wires [lsort -unique [concat [list $name] $moved]]]
-        global_route -end_incremental
-        puts "eco: DRT-1231 at $name again, padded a site each side, [llength $moved] cells moved, $rerouted nets rerouted (attempt $attempt)"
-        puts $summary "DRT-1231 at $name again, [llength $moved] cells moved"
+        set handle [open $reports/${out}_violations.rpt]
+        set violations [regexp -all -line {^violation type} [read $handle]]
+        close $handle
+        if {$violations == 0 || $whole} break
+        set whole 1
+        puts "eco: $violations violations after the partial reroute, every signal net rerouted from its guides, [destroy_all_wires] nets"
+        puts $summary "partial reroute left $violations violations, whole reroute"
     }
-    set handle [open $reports/${out}_violations.rpt]
-    set violations [regexp -all -line {^violation type} [read $handle]]
-    close $handle
     # As after the detailed route, the database is written with any violations left, and
     # sign-off's drc judges them.
     puts "eco: $violations violations after the reroute"

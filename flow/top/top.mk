@@ -14,16 +14,18 @@ TOP_CELL_STUBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
 
 # PASSES AFTER THE ROUTED REPAIR
 # The first pass changes more cells than a partial reroute takes, so every wire is routed
-# again, and a second repair pass (refine) works on the parasitics of that route. Shift times
-# the reset pins' removal at their synchronizers against the tester's budget, which the repair
-# mode (mbist) leaves out, so the top's routed database gets a shift hold pass last.
+# again, and a second repair pass (refine) works on the parasitics of that route. The repair
+# mode times the reset pins' removal as shift does (flow/top/repair_removal.sdc), and a hold
+# pass in the shift mode comes last for the scan paths at the tester's budgets.
 top_ECO_HOLD_MODES := refine shift
-# Every pass on the top reroutes each signal net from its guides once it changes a cell. The
-# shift pass of 8e3a4de changed 24 cells and rerouted their 36 nets alone: the router stopped
-# with DRT-1231 at the scan-enable pins of two flops that it had not touched, and its third
-# run stalled at 135 violations on the clock's root nets, while each whole reroute of the top
-# came out with none.
-top_ECO_PARTIAL_CELLS := 0
+# A pass that changes more than top_ECO_PARTIAL_CELLS cells reroutes every signal net from its
+# guides (1 h 19 min to 1 h 27 min a pass at 10 threads on the top of de15eed); one that changes
+# fewer reroutes their nets alone and falls back to the whole reroute where that leaves
+# violations or meets DRT-1231 at three cells (flow/eco.tcl). The shift pass of 8e3a4de changed
+# 24 cells and rerouted their 36 nets alone: the router stopped with DRT-1231 at the scan-enable
+# pins of two flops that it had not touched, and its third run stalled at 135 violations on
+# the clock's root nets, which the fallback now takes up.
+top_ECO_PARTIAL_CELLS := 60
 
 # SETTINGS WITH THE DIE
 # Included so that make writes the settings before it reads the level's variables, and only
