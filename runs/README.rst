@@ -457,3 +457,25 @@ Each run that decided something has a record beside this table. Figures are wors
      -
      - 61,095 cells in synthesis, 965,301 um of wire
      - sram_paths_and_mends.rst
+   * - top, current RTL (8ecbbd6), partition of 47f65fc
+     - top
+     - flow of 5ec6609, 10 threads; flat estimate on global routes at 825bc7a
+     - global route
+     - -0.4 (repair session); flat +3.1 with the flat sizes, -71.5 without
+     - -0.0005
+     - +4.3 (FF); flat -1.1 inside bank 3
+     - 0
+     -
+     - 60,863 cells in synthesis, 973,467 um of wire; flat SRAM paths 56.0 ps in and out
+     - sram_paths_and_mends.rst
+   * - top, current RTL, detailed route and first ECO pass
+     - top
+     - 9419728, 10 threads (route), 14 (ECO)
+     - first ECO pass; refine killed for memory
+     - -64.8 before the first pass, -40.5 after it (repair mode)
+     -
+     - -1.6 (FF, repair mode, before the first pass)
+     - 0
+     - 0 after the detailed route; 31 after the first pass's whole reroute
+     - 853,867 um of wire after the detailed route; 383 cells changed by the first pass
+     - sram_paths_and_mends.rst

@@ -247,7 +247,72 @@ The RTL with both mends as of af855f1, before the last hub change (8ecbbd6), was
 
 8ecbbd6 changes only which of a claimed bank's lookups count in the victim-line order, so the current RTL's top was started again from synthesis on the same build folder. Its flat sizes (flow/top/flat_sizes.txt) name cells of the netlist of 47f65fc and must be measured again on its global-routed database before its ECO.
 
+Top of the current RTL, routed
+------------------------------
+
+The top of the current RTL (hub claims of 8ecbbd6, the partition of 47f65fc) was built from synthesis with `make top-gds FLOW_THREADS=10` in a new build folder, with the flow of 5ec6609, up to global routing; its stamps were current for every later commit here, so the later stages continued from them:
+
+.. code-block:: text
+
+   synthesis    60,863 cells (28,898 um2), 47 chains of 9,109 flops
+   6_cts        setup -159.8 ps at SS, hold +14.8 ps at FF (repair mode, placement estimates)
+   7_grt        setup -0.4 ps at SS, hold +4.3 ps at FF (repair mode), 0 overflow, 973,467 um
+
+Flat estimate on global routes (825bc7a)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat estimate of a placed or global-routed top (scripts/flat_top_estimate.tcl) took every wire on placement estimates. On this 7_grt database that read func setup -100.6 ps at SS, on `scan_out[45]`, whose last wire read 263 ps with a slew of 794 ps; the top's own session on the global routes reads 98 ps and 297 ps for the same wire. The script now estimates on the database's global routes where it holds them. With that:
+
+.. code-block:: text
+
+   make flat-sizing (func, SS)        -71.5 ps (scan_in[46] into bank 3's replay entry), TNS -72.8 ps
+                                      +3.1 ps with 5 wire-buffer sizes (flow/top/flat_sizes.txt)
+   make flat-timing, func SS          SRAM paths 56.0 ps into the SRAMs and out of them, PASS
+   make flat-timing, func and shift FF  hold -1.1 ps, u_bank3/da_cmd_data[1] to u_bank3/da_cmd_valid SI
+
+The hold path lies inside bank 3: its launch flop hangs on the partition's gated branch and its capture flop on the register branch, and the two branches part at the partition's clock pin, which the top's tree drives with one BUFx12 for two banks (115 to 126 ps of slew at the pins at SS). Upsizing those two buffers to BUFx24 in a copy of the database moved the flat hold by 0.2 ps only, so it was not kept.
+
+Detailed route and first ECO pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+`make top-route FLOW_THREADS=10` (with a flat timing run and a sign-off drc run beside it): 0 violations after 20 iterations, the last ones at 30 to 34, 853,867 um, 1,029,693 vias, 2 h 00 min, 36.9 GB at its peak.
+
+Flow changes before the ECO (9419728): a pass that changes up to 60 cells reroutes their nets alone, and flow/eco.tcl reroutes every net from its guides where that leaves violations. The first pass, with more, keeps the whole reroute. `make top-gds FLOW_THREADS=14`:
+
+.. code-block:: text
+
+   8_1_eco      repair mode before: setup -64.8 ps at SS, hold -1.6 ps at FF
+                repair_design: 115 slew violations, 27 resized, 69 buffers
+                repair_timing: -64.8 to -47.5 ps (scan_out[45]), 5 endpoints left; 3 hold buffers
+                slew fix: 125 pins over 288 ps before; 5 flat sizes, one net split, 3 nets promoted,
+                  scan_out[44] left (no straight guide of 30 um); 73 cells
+                383 cells changed; whole reroute of 67,284 nets (1 h 42 min in all)
+                31 violations: 13 shorts, 5 spacing, 13 rechecks
+   8_2_refine   repair mode on the first pass's route: setup -40.5 ps (mch_data[18]) to -17.7 ps
+                  (scan_out[45], 3 endpoints), 13 slew buffers; 50 cells changed
+                partial reroute of 117 nets and the 11 nets of the violations:
+                  5272 700 433 128 72, then killed for memory at 66
+
+Most of the first pass's violations lie on two nets that run on M6 and M7 over banks 2 and 3 (`net38777` and `scan_in[22]`), against the top's M7 straps and the partitions' obstructions; the others lie between signal nets and on the clock net `clknet_2_3_0_clk_regs`, east of the spine.
+
+The first pass's database (flow/image.tcl with FLOW_STAGE=8_1_eco, runs/moray_l2c_route_9419728_eco1.png): banks 0 and 1 on the south edge, the spine above them with M6 (blue) east-west, banks 2 and 3 in the west column under M7 (pink), and the notch in the north-east quarter.
+
+.. image:: moray_l2c_route_9419728_eco1.png
+   :width: 300
+
+The refine pass was killed by the system for memory (its router at 28 GB) when a second router ran beside it (below). Two detailed routers of the top do not fit in the machine's 47 GB.
+
+Fill from the first pass, in a second checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To reach sign-off figures sooner, the first pass's database was copied into a second build folder and taken to fill with `make top-gds FLOW_THREADS=4 top_ECO_HOLD_MODES=` at the same commit, which starts fill from `8_1_eco`. Fill's route fix moved five cells off the supply markers (one flop 41.2 um along its row) and routed 27 nets again. The router's first iteration over the die took 33 minutes at 4 threads and ended at 732 violations. FILL_STATUS
+
+Sign-off drc of the RTL of de15eed's top, tried again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+`signoff run signoff/moray_l2c.toml --only drc -j 1` on the same layout as above (signoff 1.6d, 2 h 49 min) read the same 243 M4.W.3 markers, the first at (40.58, 24.34). Its note names only the top's `fakeregfile_64x64` as a black box taken as its LEF pins, not the partitions' `fakeram_256x64`. The `tool:` row stays, with `make top-drc-sram-pins` standing in.
+
 Not run
 -------
 
-The layout above is of the RTL of de15eed, before the two mends after it (the hub's claims and the start handshake of the done view), so it is not the slice's sign-off. `make xcheck` has not run on its netlist. The partition's routed picture of 47f65fc is runs/l2c_tag_bank_route_47f65fc.png.
+The top of the current RTL has not passed its ECO's refine and shift passes, fill, the final stage or sign-off, and none of flat timing on routed parasitics, `make scan-shift-top`, `make top-drc-sram-pins` or `make xcheck` on its netlist has run. The last layout to reach sign-off is of the RTL of de15eed, before the hub's claims and the start handshake of the done view. The partition's routed picture of 47f65fc is runs/l2c_tag_bank_route_47f65fc.png.
