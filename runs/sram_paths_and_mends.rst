@@ -305,7 +305,7 @@ The refine pass was killed by the system for memory (its router at 28 GB) when a
 Fill from the first pass, in a second checkout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-To reach sign-off figures sooner, the first pass's database was copied into a second build folder and taken to fill with `make top-gds FLOW_THREADS=4 top_ECO_HOLD_MODES=` at the same commit, which starts fill from `8_1_eco`. Fill's route fix moved five cells off the supply markers (one flop 41.2 um along its row) and routed 27 nets again. The router's first iteration over the die took 33 minutes at 4 threads and ended at 732 violations. FILL_STATUS
+To reach sign-off figures sooner, the first pass's database was copied into a second build folder and taken to fill with `make top-gds FLOW_THREADS=4 top_ECO_HOLD_MODES=` at the same commit, which starts fill from `8_1_eco`. Fill's route fix moved five cells off the supply markers (one flop 41.2 um along its row) and routed 27 nets again. The router's first iteration over the die took 33 minutes at 4 threads and ended at 732 violations. Its later iterations read 263, 164, 74, 43 and 39 violations (the sixth ended 1 h 21 min after the fill stage started). The run was stopped there, before fill had written its database, so this layout has no final stage, timing views or sign-off.
 
 Sign-off drc of the RTL of de15eed's top, tried again
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
