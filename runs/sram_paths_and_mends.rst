@@ -310,7 +310,7 @@ To reach sign-off figures sooner, the first pass's database was copied into a se
 Sign-off drc of the RTL of de15eed's top, tried again
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-`signoff run signoff/moray_l2c.toml --only drc -j 1` on the same layout as above (signoff 1.6d, 2 h 49 min) read the same 243 M4.W.3 markers, the first at (40.58, 24.34). Its note names only the top's `fakeregfile_64x64` as a black box taken as its LEF pins, not the partitions' `fakeram_256x64`. The `tool:` row stays, with `make top-drc-sram-pins` standing in.
+`signoff run signoff/moray_l2c.toml --only drc -j 1` on the layout of the section "Top of the RTL of de15eed, to sign-off" (signoff 1.6d, 2 h 49 min) read the same 243 M4.W.3 markers, the first at (40.58, 24.34). Its note names only the top's `fakeregfile_64x64` as a black box taken as its LEF pins, not the partitions' `fakeram_256x64`. The `tool:` row stays, with `make top-drc-sram-pins` standing in.
 
 Not run
 -------
