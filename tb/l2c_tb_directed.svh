@@ -1193,3 +1193,142 @@
       probe_behind_probes_round(round);
     $display("probe_behind_probes: the dirty probe starved in %0d of 8 rounds", starved_rounds);
   endtask
+
+  // PROBE OF A DIRTY LINE BESIDE EVICTIONS WAITING FOR AN MSHR
+  // Fifteen writebacks wait for WB_GRANT in one bank while misses with dirty victims in two other
+  // banks are replayed for want of a victim line. Misses then hold every MSHR, and the writebacks
+  // are granted, so all sixteen victim lines are free while the two evictions still wait, now for
+  // an MSHR. Probes of dirty lines in the fourth bank must each get a victim line and be answered
+  // within PROBE_BOUND, whatever the home agent does with the held grants.
+  localparam int EVICTION_SETS = 15;
+
+  task automatic probe_behind_evictions_round(int round);
+    int writeback_bank = (2 + round) % BANKS;
+    int evicting_bank [2] = '{(1 + round) % BANKS, (3 + round) % BANKS};
+    int probed_bank = round % BANKS;
+    int tag = 100 + 16 * round;
+    logic [39:0] dirty [$];
+    logic [39:0] evictions [2];
+    logic [39:0] probed [4];
+    int ids [4];
+    string latencies = "";
+    longint start;
+    longint released;
+    int answered = 0;
+    int starved = -1;
+    int waiting;
+    int held;
+
+    // Dirty lines, no L1 copy
+    for (int set = 0; set < EVICTION_SETS; set++)
+      for (int way = 0; way < WAYS; way++)
+        dirty.push_back(make_line(writeback_bank, 10 + set, tag + way));
+    foreach (evicting_bank[i])
+      for (int way = 0; way < WAYS; way++)
+        dirty.push_back(make_line(evicting_bank[i], 40, tag + way));
+    foreach (probed[i]) begin
+      probed[i] = make_line(probed_bank, 50 + i, tag);
+      dirty.push_back(probed[i]);
+    end
+    foreach (dirty[i])
+      void'(l1_send(L1D, L1_GET_M, dirty[i]));
+    wait_quiet(40, 20000);
+    foreach (dirty[i])
+      void'(l1_send(L1D, L1_PUT_M, dirty[i]));
+    wait_quiet(40, 20000);
+
+    // Fifteen writebacks wait for WB_GRANT
+    wb_grant_hold = 1;
+    for (int set = 0; set < EVICTION_SETS; set++)
+      void'(l1_send(L1D, L1_GET_S, make_line(writeback_bank, 10 + set, tag + WAYS)));
+    start = cycle;
+    while (wbs_active() < VB_LINES - 1 && cycle - start < 3000)
+      cycles(1);
+    waiting = wbs_active();
+    if (waiting != VB_LINES - 1)
+      fail($sformatf("%0d of %0d writebacks wait for WB_GRANT before the evictions of banks %0d and %0d", waiting,
+                     VB_LINES - 1, evicting_bank[0], evicting_bank[1]));
+
+    // Two evictions short of a victim line
+    grant_hold = 1;
+    foreach (evictions[i]) begin
+      evictions[i] = make_line(evicting_bank[i], 40, tag + WAYS);
+      void'(l1_send(L1D, L1_GET_S, evictions[i]));
+    end
+    cycles(100);
+    foreach (evictions[i])
+      if (read_active_for(evictions[i]))
+        fail($sformatf("miss to line %s sent on ha_req with its dirty victim and one victim line free", hex_line(evictions[i])));
+
+    // Every MSHR held
+    for (int i = 0; i < mshr_count; i++)
+      void'(l1_send(L1D, L1_GET_S, make_line(writeback_bank, 100 + i, tag)));
+    start = cycle;
+    while (reads_active() < mshr_count && cycle - start < 2000)
+      cycles(1);
+    held = reads_active();
+    if (held != mshr_count)
+      fail($sformatf("%0d of %0d MSHRs held before the writebacks are granted", held, mshr_count));
+
+    // Writebacks granted, every victim line free
+    wb_grant_hold = 0;
+    start = cycle;
+    while (wbs_active() > 0 && cycle - start < 2000)
+      cycles(1);
+    if (wbs_active() != 0)
+      fail($sformatf("%0d writebacks still open %0d cycles after WB_GRANT was released", wbs_active(), cycle - start));
+    cycles(20);
+
+    // Dirty probes one after another
+    foreach (probed[i]) begin
+      ids[i] = ha_probe(HA_PROBE_SHARED, probed[i]);
+      if (ids[i] < 0) begin
+        fail($sformatf("bench could not probe line %s", hex_line(probed[i])));
+        break;
+      end
+      start = cycle;
+      while (!ha_probes[ids[i]].acked && (ha_probes[ids[i]].sent == 0 || cycle - ha_probes[ids[i]].sent < PROBE_BOUND)
+             && cycle - start < 2 * PROBE_BOUND)
+        cycles(1);
+      if (!ha_probes[ids[i]].acked) begin
+        starved = i;
+        starved_rounds++;
+        if (starved_rounds == 1)
+          fail($sformatf("PROBE_SHARED id %0d to line %s (bank %0d, dirty, probe %0d of 4) taken at cycle %0d not answered within %0d cycles with all %0d victim lines free while misses with dirty victims in banks %0d and %0d wait for an MSHR (%0d of %0d MSHRs held, %0d writebacks open)",
+                         ids[i], hex_line(probed[i]), probed_bank, i + 1, ha_probes[ids[i]].sent, PROBE_BOUND, VB_LINES,
+                         evicting_bank[0], evicting_bank[1], reads_active(), mshr_count, wbs_active()));
+        break;
+      end
+      answered++;
+      latencies = {latencies, $sformatf(" %0d", probe_ack_cycle[ids[i]] - ha_probes[ids[i]].sent)};
+    end
+
+    // Grants released after the probes
+    released = cycle;
+    grant_hold = 0;
+    wait_quiet(40, 20000);
+    if (starved >= 0 && ha_probes[ids[starved]].acked)
+      latencies = {latencies, $sformatf(", probe %0d taken at cycle %0d answered at cycle %0d, %0d cycles after the grants were released at cycle %0d",
+                                        starved + 1, ha_probes[ids[starved]].sent, probe_ack_cycle[ids[starved]],
+                                        probe_ack_cycle[ids[starved]] - released, released)};
+    else if (starved >= 0)
+      latencies = {latencies, $sformatf(", probe %0d taken at cycle %0d never answered", starved + 1, ha_probes[ids[starved]].sent)};
+    $display("probe_behind_evictions: round %0d, bank %0d beside evictions of banks %0d and %0d: %0d writebacks granted, %0d of %0d MSHRs held, %0d of 4 probes answered within the bound (cycles to PROBE_ACK:%s)",
+             round, probed_bank, evicting_bank[0], evicting_bank[1], waiting, held, mshr_count, answered, latencies);
+  endtask
+
+  task automatic run_probe_behind_evictions();
+    grant_policy = 1;
+    other_core_writes = 0;
+    starved_rounds = 0;
+
+    // Each round from an empty cache
+    for (int round = 0; round < 4; round++) begin
+      reset_clk();
+      cycles(300);
+      rsp_credits_to_give += 7;
+      req_credits_to_give += 7;
+      probe_behind_evictions_round(round);
+    end
+    $display("probe_behind_evictions: a dirty probe starved in %0d of 4 rounds", starved_rounds);
+  endtask

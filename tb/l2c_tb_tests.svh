@@ -242,6 +242,7 @@
         run_probe_starve();
         run_miss_behind_hits();
         run_probe_behind_probes();
+        run_probe_behind_evictions();
       end
       "stress": run_stress();
       "probe_starve": run_probe_starve();
@@ -252,6 +253,7 @@
       "evict_starve": run_evict_starve();
       "miss_behind_hits": run_miss_behind_hits();
       "probe_behind_probes": run_probe_behind_probes();
+      "probe_behind_evictions": run_probe_behind_evictions();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
