@@ -189,3 +189,8 @@ Every fix below is part of the design as the specification and the two notes des
      - medium
      - The start level crosses under a handshake that the `clk` side acknowledges with its edge register, and the view looks for done low and then high only after that acknowledgement (interface note, BIST sequence and Resets alone).
      - `test=reset_hclk` (start written at every `hclk` cycle near the old run's end, status read at every edge), also `test=reset_hclk_start` alone
+   * - F9
+     - With the claims of F7, a miss that was granted an MSHR and refused a victim line took its bank's victim-line claim as an eviction, and that claim counted ahead of other banks in the victim-line order in every cycle, although an eviction is granted a line only with an MSHR. With every MSHR busy and the writebacks drained, the evictions waiting in two banks were counted ahead of a third bank's probe in every cycle and never served, so they never moved behind it, and the probe was refused a line for as long as the home agent held its grants, with all sixteen lines free.
+     - high
+     - An eviction's claim counts only while an MSHR is left for its lookup after the requests and claims ahead of its bank, and a claim that is not live neither counts nor refuses, so a bank is counted only for a lookup that can be granted the entry or beside a live claim that counts (specification, Reservation and Claims; protocol note, Victim buffer).
+     - `test=limits` (probes of dirty lines while evictions of two other banks wait behind busy MSHRs), also `test=probe_behind_evictions` alone

@@ -158,7 +158,7 @@ Victim buffer
 
 Sixteen lines. Evictions may reserve a line only while at least two are free, so one line is always left for probes. A line is reserved by the hub, filled from `da_rdata` by the `READ_TO_SLICE` that the bank issued, and then either sends `WRITEBACK` on `ha_req` and waits for `WB_GRANT` (eviction) or sends its beats as `PROBE_DATA` (probe). A probe line needs no grant, so it always drains. Dirty probe data therefore always passes through the victim buffer, in place of the bypass from `da_rdata` to `ha_rsp` that the plan had, so the beats have a place to wait when `ha_rsp` has no credit. The latency run measures the last beat 21 cycles after the probe.
 
-A probe that waits for a line takes its bank's victim-line claim at its first refusal as a replay, unless another probe of its bank holds it, and takes it from a waiting eviction at once. Probes of clean or absent lines, whose reservations go unused, therefore cannot keep the line from it, whichever bank they come from (specification, Reservation rule). While a bank's victim-line claim is held by an eviction, its probes are refused the line and do not count ahead of other banks, so a bank that probes in every slot while its eviction waits holds the line from no one.
+A probe that waits for a line takes its bank's victim-line claim at its first refusal as a replay, unless another probe of its bank holds it, and takes it from a waiting eviction at once. Probes of clean or absent lines, whose reservations go unused, therefore cannot keep the line from it, whichever bank they come from (specification, Reservation rule). While a bank's victim-line claim is held by an eviction, its probes are refused the line and do not count ahead of other banks, so a bank that probes in every slot while its eviction waits holds the line from no one. An eviction's claim counts ahead of other banks only while an MSHR is left for its lookup, so misses that wait for MSHRs in other banks cannot keep the line from a probe either.
 
 MBIST
 -----

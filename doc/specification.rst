@@ -244,7 +244,7 @@ A bank issues one lookup every two cycles at most. The issue register holds a lo
 The loop from a lookup through the hub and back to the state write is two cycles. The state SRAM needs no bypass because the next read follows the write. The MSHR file and the victim buffer are written one edge later than the state SRAM, and three hub rules close that gap:
 
 - Same set in one bank. A bank keeps the set (address bits [15:8]) of its previous lookup. A new lookup to the same set is replayed when the previous one was accepted and allocated, merged into or retired an MSHR, or moved a victim into the victim buffer. The set is compared rather than the line because a victim always shares its set with the miss that evicts it. A refused lookup triggers nothing, so two refused lookups can never keep replaying each other.
-- Reservation. The hub reserves a free MSHR and a free victim line when it answers a lookup that may need them, and counts them busy until the bank's result confirms or releases them at E(n+2). When banks ask in the same cycle, the bank served least recently goes first, with one order for MSHRs and one for victim lines, and each grant is counted before the next. A lookup gets an eviction line only with an MSHR, and evictions leave one line without data that no eviction has reserved, for probes. Probe reservations do not count against evictions, since most probes release theirs two edges later. A lookup that waits for an entry holds a claim on it (below), so lookups that need no entry, such as hits and probes of clean or absent lines, cannot keep it from the waiting lookup with reservations that they never use. Two banks can never take the last entry, and evictions can never take the line kept for probes, in one window.
+- Reservation. The hub reserves a free MSHR and a free victim line when it answers a lookup that may need them, and counts them busy until the bank's result confirms or releases them at E(n+2). When banks ask in the same cycle, the bank served least recently goes first, with one order for MSHRs and one for victim lines, and each grant is counted before the next. A lookup gets an eviction line only with an MSHR, and evictions leave one line without data that no eviction has reserved, for probes. Probe reservations do not count against evictions, since most probes release theirs two edges later. A lookup that waits for an entry holds a claim on it (below), so lookups that need no entry, such as hits and probes of clean or absent lines, cannot keep it from the waiting lookup with reservations that they never use. A bank is counted ahead of another only while its lookup or its claim's lookup could be granted the entry, so a bank that is never served cannot hold an entry from the banks behind it. Two banks can never take the last entry, and evictions can never take the line kept for probes, in one window.
 - Retirement. An MSHR with a merge in flight does not retire until that merge is written. It takes no merge once its grant has left the top for the bank.
 
 The protocol note adds the down-order rule, the lock bits (outstanding back-invalidations), the hold of a lookup that back-invalidated until it leaves the replay buffer, and the reserved bits (a way chosen by a miss). No other stall or bypass exists. The hub's answer drives the write enables and the replay push. Of the write data it drives only a fill's L1 mask and kind, into the state SRAM. A `GRANT` brings its MSHR's way in its own request, so the hub's answer never reaches a tag SRAM's write data.
@@ -271,9 +271,9 @@ Claims. Each bank has one claim on MSHRs and one on victim lines. A claim holds 
    * - the claim's lookup left the replay buffer
      - ends
 
-A bank's other lookups are refused the entry while it holds a claim. A probe of a bank whose victim-line claim is an eviction's, and an eviction of a bank whose victim-line claim is a probe's, are not counted as requests in the order, because that claim refuses them whatever their line. A claim is live while its lookup has issued within the last 15 cycles. A live claim counts as a request of its bank in every cycle, so a bank behind it in the order is served only while more entries are free than the requests and live claims ahead of it. A claim that is not live counts only through its bank's lookups, so a bank busy with down-class work holds no entry from the others. An eviction of a bank with an MSHR claim is counted for a victim line only through the bank's victim-line claim. The hub treats every refused replay as waiting, since it cannot tell a lookup that was replayed for want of the entry from one that was replayed for a lock or a hold.
+A claim is live while its lookup has issued within the last 15 cycles. While a bank holds a live claim, its other lookups are refused the entry, and the claim counts as a request of its bank in every cycle, so a bank behind it in the order is served only while more entries are free than the requests and live claims ahead of it. A claim that is not live neither counts nor refuses, so a bank busy with down-class work holds no entry from the others. A probe of a bank whose live victim-line claim is an eviction's, and an eviction of a bank whose live victim-line claim is a probe's, are not counted as requests in the order, because that claim refuses them whatever their line. An eviction's victim-line claim counts only while its lookup would also be granted an MSHR, that is while more MSHRs are free than the MSHR requests and live MSHR claims ahead of its bank, and while the bank's live MSHR claim, if it has one, is of the same line. Evictions of a bank whose two live claims are of different lines are not counted at all. An eviction of a bank with an MSHR claim is counted for a victim line only through the bank's victim-line claim. The hub treats every refused replay as waiting, since it cannot tell a lookup that was replayed for want of the entry from one that was replayed for a lock or a hold.
 
-The bound. While a lookup holds a live claim, no other lookup of its bank and no bank behind its own in the order takes a free entry from it. Each other bank ahead of its own can be served first at most once, since a served bank moves behind every bank that was not served, and a bank ahead delays it only while that bank asks in the same cycle, holds the entry unused for two edges, or holds a live claim. A bank that is counted as asking is served, unless its own claim of the same kind refuses the lookup, which lasts only while that claim is live or until it passes to the bank's next refused replay. A bank's oldest waiting up-class lookup issues in at least every second up-class slot (Issue order), so it stays live and keeps the claim until it is granted. It takes the claim at its first refusal as a replay, or, if a younger lookup of its bank holds the claim, at the latest once that lookup has been granted the entry or has not issued for 15 cycles, because only the younger replay that issues in the slot after it can issue while it waits, and a request from the queue takes no claim. A waiting probe does the same in every second slot of its bank once the older down-class lookups of its bank have left. In cycles: when no other lookup waits for the entry and the bank issues no down-class lookup or acknowledgement between the waiting lookup's issues, these are at most six cycles apart for an up-class lookup and four for a probe. The lookup is then refused a free MSHR or victim line at most three times, once for each other bank, and is granted it within 24 cycles of its freeing (16 for a probe), whatever the lookups that need no entry do.
+The bound. While a lookup holds a live claim, no other lookup of its bank and no bank behind its own in the order takes a free entry from it. Each other bank ahead of its own can be served first at most once, since a served bank moves behind every bank that was not served, and a bank ahead delays it only while that bank asks in the same cycle, holds the entry unused for two edges, or holds a live claim. A bank is counted as asking only for a lookup or a live claim that can be granted the entry, or for a lookup that its live claim refuses while that claim counts too, so a bank counted ahead is served when the lookup or the claim's lookup issues while the entry is free, and then moves behind. Up-class lookups of other banks that wait for MSHRs therefore do not hold a victim line from a probe, since their evictions' claims do not count while no MSHR is left for them. A bank's oldest waiting up-class lookup issues in at least every second up-class slot (Issue order), so it stays live and keeps the claim until it is granted. It takes the claim at its first refusal as a replay, or, if a younger lookup of its bank holds the claim, at the latest once that lookup has been granted the entry or has not issued for 15 cycles, because only the younger replay that issues in the slot after it can issue while it waits, and a request from the queue takes no claim. A waiting probe does the same in every second slot of its bank once the older down-class lookups of its bank have left. In cycles: when no other lookup waits for the entry and the bank issues no down-class lookup or acknowledgement between the waiting lookup's issues, these are at most six cycles apart for an up-class lookup and four for a probe. The lookup is then refused a free MSHR or victim line at most three times, once for each other bank, and is granted it within 24 cycles of its freeing (16 for a probe), whatever the lookups that need no entry do.
 
 Protocol
 --------

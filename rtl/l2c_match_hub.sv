@@ -83,6 +83,8 @@ module l2c_match_hub
   logic [BANKS-1:0]      vb_claim_counts;
   logic [BANKS-1:0]      vb_want;
   logic [BANKS-1:0][1:0] mshr_ahead;            // requesters and claims served before the bank, 2 for two or more
+  logic [BANKS-1:0]      mshr_room;             // an MSHR is left for the bank after those ahead of it
+  logic [BANKS-1:0]      evict_claim_ok;        // the bank's MSHR claim, if live, is its eviction claim's lookup
   logic [BANKS-1:0][1:0] vb_ahead;
   logic                  vb_one;
   logic                  vb_two;
@@ -317,8 +319,9 @@ module l2c_match_hub
 
   // MSHR RESERVATION
   // A live claim counts as a request of its bank in every cycle, and a claimed bank is served only
-  // for the claim's own lookup. A claim whose lookup has not issued for 15 cycles counts only
-  // through the bank's lookups, so a bank busy with down-class work holds no MSHR from the others.
+  // for the claim's own lookup. A claim whose lookup has not issued for 15 cycles neither counts
+  // nor refuses, so a bank busy with down-class work holds no MSHR from the others, and no bank is
+  // counted for a lookup that its own claim refuses.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       mshr_request[b] = lkp_valid[b] & lkp_need[b][0];
@@ -329,8 +332,9 @@ module l2c_match_hub
         ahead[j] = mshr_before[j][b] & (mshr_request[j] | mshr_claim_live[j]);
       end
       mshr_ahead[b] = count_to_two(ahead);
+      mshr_room[b] = ((mshr_ahead[b] == 2'd0) & mshr_any) | ((mshr_ahead[b] == 2'd1) & mshr_two);
       mshr_second_base[b] = mshr_request[b] & (mshr_ahead[b] == 2'd1) & mshr_two;
-      mshr_grant_base[b] = mshr_second_base[b] | (mshr_request[b] & (mshr_ahead[b] == 2'd0) & mshr_any);
+      mshr_grant_base[b] = mshr_request[b] & mshr_room[b];
     end
   end
 
@@ -338,7 +342,7 @@ module l2c_match_hub
     for (int b = 0; b < BANKS; b++) begin
       logic own;
       mshr_holder[b] = mshr_claim_q[b] & mshr_request[b] & mshr_claim_match[b];
-      mshr_allow[b] = ~mshr_claim_q[b] | mshr_claim_match[b];
+      mshr_allow[b] = ~mshr_claim_live[b] | mshr_claim_match[b];
       own = mshr_request[b] & mshr_allow[b];
       mshr_grant_second[b] = own & (mshr_ahead[b] == 2'd1) & mshr_two;
       mshr_grant[b] = mshr_grant_second[b] | (own & (mshr_ahead[b] == 2'd0) & mshr_any);
@@ -352,9 +356,10 @@ module l2c_match_hub
   // edges later, and a steady stream of them would otherwise hold evictions off. An eviction
   // that cannot be served is not counted ahead of anyone, and a bank with an MSHR claim counts
   // its evictions only through a victim-line claim. A probe is not counted while its bank's claim
-  // is an eviction's, nor an eviction while it is a probe's, because the claim refuses them. A
-  // bank whose down-class work keeps its eviction's claim from going live would otherwise sit
-  // ahead of every other bank in each cycle in which it probes, and never be served or moved.
+  // is an eviction's, nor an eviction while it is a probe's, because the claim refuses them. An
+  // eviction's claim counts only while an MSHR is left for its lookup, and evictions of a bank
+  // whose two claims are of different lookups not at all. A bank counted ahead of another but
+  // never served would otherwise never move behind it.
   assign vb_one = vb_free_count >= 5'd1;
   assign vb_two = vb_free_count >= 5'd2;
   assign evict_room = vb_idle_count - 5'(evict_reserved_count);
@@ -365,10 +370,13 @@ module l2c_match_hub
     for (int b = 0; b < BANKS; b++) begin
       probe_request[b] = lkp_valid[b] & lkp_need[b][2];
       evict_request[b] = mshr_request[b] & lkp_need[b][1];
-      probe_open[b] = ~vb_claim_q[b] | vb_claim_probe_q[b];
-      evict_open[b] = vb_one & evict_room_two & (vb_claim_q[b] ? ~vb_claim_probe_q[b] : ~mshr_claim_q[b]);
+      evict_claim_ok[b] = ~mshr_claim_live[b] | (mshr_claim_line_q[b] == vb_claim_line_q[b]);
+      probe_open[b] = ~vb_claim_live[b] | vb_claim_probe_q[b];
+      evict_open[b] = vb_one & evict_room_two
+                    & (vb_claim_live[b] ? ~vb_claim_probe_q[b] & evict_claim_ok[b] : ~mshr_claim_live[b]);
       vb_want[b] = (probe_request[b] & probe_open[b]) | (evict_request[b] & mshr_grant_base[b] & evict_open[b]);
-      vb_claim_counts[b] = vb_claim_live[b] & (vb_claim_probe_q[b] | (vb_one & evict_room_two));
+      vb_claim_counts[b] = vb_claim_live[b]
+                         & (vb_claim_probe_q[b] | (vb_one & evict_room_two & mshr_room[b] & evict_claim_ok[b]));
     end
     for (int b = 0; b < BANKS; b++) begin
       logic [BANKS-1:0] ahead;
@@ -384,7 +392,7 @@ module l2c_match_hub
     for (int b = 0; b < BANKS; b++) begin
       logic own;
       vb_holder[b] = vb_claim_q[b] & (probe_request[b] | evict_request[b]) & vb_claim_match[b];
-      vb_allow[b] = (~vb_claim_q[b] | vb_claim_match[b]) & (probe_request[b] | mshr_allow[b]);
+      vb_allow[b] = (~vb_claim_live[b] | vb_claim_match[b]) & (probe_request[b] | mshr_allow[b]);
       own = vb_want[b] & vb_allow[b];
       vb_grant_second[b] = own & (vb_ahead[b] == 2'd1) & vb_two & (probe_request[b] | evict_room_three);
       vb_grant[b] = vb_grant_second[b] | (own & (vb_ahead[b] == 2'd0) & (vb_one | ~probe_request[b]));
