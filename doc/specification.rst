@@ -759,10 +759,10 @@ A Python reference model applies whole transactions one at a time and checks own
      - case files of the reference model (basic, evictions, probes, random) applied one transaction at a time
      -
    * - `test=races`
-     - miss with a dirty victim followed at once by a probe and an L1 miss to the victim, four misses to one line in consecutive slots, an upgrade refused by a lock then a read, a grant refused then a probe behind it, a second L1 missing while the grant is in the bank, an L1 writeback then a read hit, a read during a back-invalidation of L1D's modified copy, two and three misses in one set, an L1 writeback behind queued lookups and a replay, a waiting probe in every replay-buffer slot of every bank with up to six same-set misses replaying around it (probes to one set answered in arrival order), and six misses to one line with the grant held (one read, two `READ_TO_L1` beyond the MSHR's four merges), and requests that back-invalidate an L1 which asks again 0 to 5 cycles after each answer (an L1D upgrade against L1I, an L1I read against L1D, and a ninth-line miss against eight L1I lines), each served within 500 cycles
+     - miss with a dirty victim followed at once by a probe and an L1 miss to the victim, four misses to one line in consecutive slots, an upgrade refused by a lock then a read, a grant refused then a probe behind it, a second L1 missing while the grant is in the bank, an L1 writeback then a read hit, a read during a back-invalidation of L1D's modified copy, two and three misses in one set, an L1 writeback behind queued lookups and a replay, a waiting probe in every replay-buffer slot of every bank with up to six same-set misses replaying around it (probes to one set answered in arrival order), and six misses to one line with the grant held (one read, two `READ_TO_L1` beyond the MSHR's four merges), and requests that back-invalidate an L1 which asks again 0 to 5 cycles after each answer (an L1D upgrade against L1I, an L1I read against L1D, and a ninth-line miss against eight L1I lines), each served within 500 cycles, and fifteen dirty evictions from all four banks waiting for `WB_GRANT` in every victim line from the top down, about half of them probed one at a time (data once, a second probe answered absent, `WB_CANCEL` for each probed line and `WB_DATA` for the others)
      - R1, R2, R3, R5, R7, S2, S3, S5
    * - `test=limits`
-     - every MSHR busy but one with misses from two banks in consecutive cycles, an MSHR retiring during a merge, MSHRs and up-class queues full while 16 probes need back-invalidation, dirty probes with `ha_rsp` credits withheld, an eviction on `da_rdata` in the same cycles as a dirty `l1_wb` line, sixteen dirty evictions waiting for `WB_GRANT` behind nine probes, probes to two of fifteen victims waiting for their grant (only those two writebacks cancelled), probes to dirty lines in every bank while L1D misses keep every MSHR busy and the home agent holds every grant, each answered within 200 cycles, and a miss with a dirty victim behind a stream of about one probe a cycle while twelve or more evictions wait for `WB_GRANT`, sent on `ha_req` within 300 cycles, a miss that waits for an MSHR in a bank where L1I asks again for sixteen hit lines as soon as each is granted, sent on `ha_req` within 200 cycles of the grant that frees one, and a probe of a dirty line behind probes of absent lines in another bank, one every two cycles, while fifteen evictions wait for `WB_GRANT`, answered within 200 cycles, each in eight rounds over the banks
+     - every MSHR busy but one with misses from two banks in consecutive cycles, an MSHR retiring during a merge, MSHRs and up-class queues full while 16 probes need back-invalidation, dirty probes with `ha_rsp` credits withheld, an eviction on `da_rdata` in the same cycles as a dirty `l1_wb` line, sixteen dirty evictions waiting for `WB_GRANT` behind nine probes, probes to two of fifteen victims waiting for their grant (only those two writebacks cancelled), probes to dirty lines in every bank while L1D misses keep every MSHR busy and the home agent holds every grant, each answered within 200 cycles, and a miss with a dirty victim behind a stream of about one probe a cycle while twelve or more evictions wait for `WB_GRANT`, sent on `ha_req` within 300 cycles, a miss that waits for an MSHR in a bank where L1I asks again for sixteen hit lines as soon as each is granted, sent on `ha_req` within 200 cycles of the grant that frees one, and a probe of a dirty line behind probes of absent lines in another bank, one every two cycles, while fifteen evictions wait for `WB_GRANT`, answered within 200 cycles, each in eight rounds over the banks, and four probes of dirty lines one after another while all sixteen victim lines are free and misses with dirty victims in two other banks wait behind busy MSHRs, each answered within 200 cycles, in four rounds
      - R4, R6, S1, S4
    * - `test=stress`
      - random traffic over a pool of sets in all banks with random stalls, writeback gaps and array latency, then a hot pool of one set a bank

@@ -1332,3 +1332,148 @@
     end
     $display("probe_behind_evictions: a dirty probe starved in %0d of 4 rounds", starved_rounds);
   endtask
+
+  // PROBES OF DIRTY LINES IN THE VICTIM BUFFER
+  // Fifteen dirty evictions from all four banks wait for WB_GRANT, and about half of them are
+  // probed one at a time. A probed line must give its data once, answer a second probe as absent
+  // and end its writeback with WB_CANCEL, while every line not yet probed keeps its data for its
+  // own probe or for WB_DATA. Each line is left unprobed in some round, so a probe that cleans
+  // another line, or leaves its own dirty, is seen whichever bank and line it concerns.
+  task automatic wait_writebacks(int count, string what);
+    longint start = cycle;
+    while (wbs_active() < count && cycle - start < 500)
+      cycles(1);
+    if (wbs_active() != count)
+      fail($sformatf("%0d of %0d writebacks wait for WB_GRANT after %s", wbs_active(), count, what));
+  endtask
+
+  task automatic probe_victim_lines_round(int round);
+    int pairs = round + 1;
+    int set = 100 + round;
+    int misses [BANKS] = '{0, 0, 0, 0};
+    logic [39:0] lead [BANKS];
+    logic [39:0] held [VB_LINES];
+    bit holds [VB_LINES];
+    bit probed [VB_LINES];
+    string banks = "";
+    string probes = "";
+    string kind;
+    int txns_sent [3];
+    int id;
+    longint start;
+
+    // Eight dirty ways in one set of each bank, and a clean line for the lead hit
+    for (int bank = 0; bank < BANKS; bank++) begin
+      lead[bank] = make_line(bank, set + 10, 1);
+      void'(l1_send(L1I, L1_GET_S, lead[bank]));
+      for (int way = 0; way < WAYS; way++)
+        void'(l1_send(L1D, L1_GET_M, make_line(bank, set, 40 + way)));
+    end
+    wait_quiet(20);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      l1_drop(L1I, lead[bank]);
+      for (int way = 0; way < WAYS; way++)
+        void'(l1_send(L1D, L1_PUT_M, make_line(bank, set, 40 + way)));
+    end
+    wait_quiet(20);
+    wb_grant_hold = 1;
+
+    // Paired evictions from the top line down
+    // A hit ahead of the pair puts both misses in one issue cycle, and the hub gives the second of
+    // two evictions answered together the highest free line. A lone eviction never gets line 15.
+    for (int pair = 0; pair < pairs; pair++) begin
+      int first = (round + 2 * pair) % BANKS;
+      int second = (first + 1) % BANKS;
+      int waiting = wbs_active();
+      txns_sent[0] = l1_send(L1I, L1_GET_S, lead[first]);
+      txns_sent[1] = l1_send(L1D, L1_GET_S, make_line(first, set, 60 + misses[first]));
+      txns_sent[2] = l1_send(L1D, L1_GET_S, make_line(second, set, 60 + misses[second]));
+      misses[first]++;
+      misses[second]++;
+      wait_txn(L1I, txns_sent[0]);
+      wait_txn(L1D, txns_sent[1]);
+      wait_txn(L1D, txns_sent[2]);
+      l1_drop(L1I, lead[first]);
+      wait_writebacks(waiting + 2, $sformatf("the paired misses of banks %0d and %0d", first, second));
+    end
+
+    // Single evictions from the lowest free line up
+    for (int i = 2 * pairs; i < VB_LINES - 1; i++) begin
+      int bank = (round + i) % BANKS;
+      int waiting = wbs_active();
+      txns_sent[0] = l1_send(L1D, L1_GET_S, make_line(bank, set, 60 + misses[bank]));
+      misses[bank]++;
+      wait_txn(L1D, txns_sent[0]);
+      wait_writebacks(waiting + 1, $sformatf("a miss of bank %0d", bank));
+    end
+    cycles(20);
+
+    // Layout, from the victim-buffer index of each WRITEBACK
+    foreach (held[v]) begin
+      holds[v] = ha_wbs[v].active;
+      held[v] = ha_wbs[v].line;
+      probed[v] = holds[v] && (v + round) % 2 == 1;
+      banks = {banks, holds[v] ? $sformatf("%0d", bank_of(held[v])) : "-"};
+    end
+    if (!holds[VB_LINES - 1])
+      fail($sformatf("bench placed no dirty eviction in victim line %0d with %0d paired misses", VB_LINES - 1, pairs));
+
+    // Each probed line gives its data once
+    for (int v = VB_LINES - 1; v >= 0; v--)
+      if (probed[v]) begin
+        probes = {probes, $sformatf(" %0d", v)};
+        kind = "PROBE_INV";
+        if (v % 4 < 2)
+          kind = "PROBE_SHARED";
+        id = ha_probe(v % 4 < 2 ? HA_PROBE_SHARED : HA_PROBE_INV, held[v]);
+        if (id < 0) begin
+          fail($sformatf("bench could not probe line %s", hex_line(held[v])));
+          continue;
+        end
+        wait_probe(id, 500);
+        if (ha_probes[id].result != PROBE_DATA_FOLLOWS)
+          fail($sformatf("%s of line %s, dirty in victim line %0d and waiting for WB_GRANT, answered with result %0d, not with its data",
+                         kind, hex_line(held[v]), v, ha_probes[id].result));
+
+        id = ha_probe(HA_PROBE_INV, held[v]);
+        if (id < 0) begin
+          fail($sformatf("bench could not probe line %s again", hex_line(held[v])));
+          continue;
+        end
+        wait_probe(id, 500);
+        if (ha_probes[id].result != PROBE_NOT_PRESENT)
+          fail($sformatf("second probe of line %s in victim line %0d answered with result %0d, not absent, after the first probe took its data",
+                         hex_line(held[v]), v, ha_probes[id].result));
+      end
+
+    // Writebacks granted
+    wb_grant_hold = 0;
+    start = cycle;
+    while (wbs_active() > 0 && cycle - start < 2000)
+      cycles(1);
+    if (wbs_active() != 0)
+      fail($sformatf("%0d writebacks still open 2000 cycles after WB_GRANT was released", wbs_active()));
+    else
+      foreach (held[v])
+        if (holds[v] && probed[v] && ha_wbs[v].beats != 0)
+          fail($sformatf("writeback of line %s from victim line %0d answered with WB_DATA after a probe took its data",
+                         hex_line(held[v]), v));
+        else if (holds[v] && !probed[v] && ha_wbs[v].beats != 4)
+          fail($sformatf("writeback of line %s from victim line %0d answered with WB_CANCEL, but no probe took its data",
+                         hex_line(held[v]), v));
+    $display("probe_victim_lines: round %0d: banks of victim lines 0 to 15 %s, probed in order%s", round, banks, probes);
+    wait_quiet(40, 20000);
+  endtask
+
+  task automatic run_probe_victim_lines();
+    grant_policy = 1;
+    other_core_writes = 0;
+
+    // From an empty cache
+    reset_clk();
+    cycles(300);
+    rsp_credits_to_give += 7;
+    req_credits_to_give += 7;
+    for (int round = 0; round < 4; round++)
+      probe_victim_lines_round(round);
+  endtask

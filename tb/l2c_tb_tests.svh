@@ -235,6 +235,7 @@
       "races": begin
         run_races();
         run_backinv_livelock();
+        run_probe_victim_lines();
       end
       "limits": begin
         run_evict_starve();
@@ -254,6 +255,7 @@
       "miss_behind_hits": run_miss_behind_hits();
       "probe_behind_probes": run_probe_behind_probes();
       "probe_behind_evictions": run_probe_behind_evictions();
+      "probe_victim_lines": run_probe_victim_lines();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
