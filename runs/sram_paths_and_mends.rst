@@ -245,12 +245,12 @@ The RTL with both mends as of af855f1, before the last hub change (8ecbbd6), was
    6_cts        setup -130.7 ps at SS, hold +12.4 ps at FF (repair mode, placement estimates)
    7_grt        setup +17.9 ps at SS, hold +3.2 ps at FF (repair mode), 0 overflow, 965,301 um
 
-8ecbbd6 changes only which of a claimed bank's lookups count in the victim-line order, so the current RTL's top was started again from synthesis on the same build folder. Its flat sizes (flow/top/flat_sizes.txt) name cells of the netlist of 47f65fc and must be measured again on its global-routed database before its ECO.
+8ecbbd6 changes only which of a claimed bank's lookups count in the victim-line order, so its top was started again from synthesis on the same build folder. Its flat sizes (flow/top/flat_sizes.txt) name cells of the netlist of 47f65fc and must be measured again on its global-routed database before its ECO.
 
-Top of the current RTL, routed
-------------------------------
+Top of the RTL of 8ecbbd6, routed
+---------------------------------
 
-The top of the current RTL (hub claims of 8ecbbd6, the partition of 47f65fc) was built from synthesis with `make top-gds FLOW_THREADS=10` in a new build folder, with the flow of 5ec6609, up to global routing; its stamps were current for every later commit here, so the later stages continued from them:
+The top of the RTL of 8ecbbd6 (hub claims, the partition of 47f65fc) was built from synthesis with `make top-gds FLOW_THREADS=10` in a new build folder, with the flow of 5ec6609, up to global routing; its stamps were current for every later commit here, so the later stages continued from them:
 
 .. code-block:: text
 
@@ -312,7 +312,29 @@ Sign-off drc of the RTL of de15eed's top, tried again
 
 `signoff run signoff/moray_l2c.toml --only drc -j 1` on the layout of the section "Top of the RTL of de15eed, to sign-off" (signoff 1.6d, 2 h 49 min) read the same 243 M4.W.3 markers, the first at (40.58, 24.34). Its note names only the top's `fakeregfile_64x64` as a black box taken as its LEF pins, not the partitions' `fakeram_256x64`. The `tool:` row stays, with `make top-drc-sram-pins` standing in.
 
-Not run
--------
 
-The top of the current RTL has not passed its ECO's refine and shift passes, fill, the final stage or sign-off, and none of flat timing on routed parasitics, `make scan-shift-top`, `make top-drc-sram-pins` or `make xcheck` on its netlist has run. The last layout to reach sign-off is of the RTL of de15eed, before the hub's claims and the start handshake of the done view. The partition's routed picture of 47f65fc is runs/l2c_tag_bank_route_47f65fc.png.
+Top of the current RTL (61f8fa1)
+--------------------------------
+
+61f8fa1 changes which requests and claims the match hub counts ahead of other banks in its two reservation orders. Only the top's netlist changes, so the partition of 47f65fc and its views stand. The top was built from synthesis in a new build folder with the flow of 738bb94, which equals the current flow for every stage input, at 14 threads.
+
+A first form of the mend counted a request only where its own bank's claim did not refuse it, which put the claim compares (`lkp_line` against the claim registers) into the count of banks ahead. Its global route read -70.8 ps at SS (TNS -2,501 ps) in the repair mode, on `u_bank2/lkp_line[17]` through a 36-bit compare, the MSHR order and the victim-line order to `u_match_hub.vb_stage0_evict_q[1]`, and it was stopped before detailed routing. The form that was kept lets a claim that is not live neither count nor refuse, so the order depends on registers and the banks' requests alone, as before:
+
+.. code-block:: text
+
+   synthesis    61,312 cells, 15 chains of 9,109 flops (47 with the partitions' chains)
+   6_cts        setup -136.8 ps at SS, hold +12.5 ps at FF (repair mode, placement estimates)
+   7_grt        setup -39.6 ps at SS (TNS -99.6 ps), hold +8.9 ps at FF (repair mode),
+                0 overflow, 958,498 um, 66,911 cells
+   flat-sizing  func at SS on the global routes: -4.7 ps, +0.3 ps with 2 wire-buffer sizes
+                (scan_in[42] into bank 3's request queue)
+   flat-timing  on the same estimate, before the sizes: SRAM paths 25.9 ps into bank 0's
+                fifth SRAM (47.9 to 56.0 ps in the other banks), 56.0 ps out of the SRAMs, FAIL;
+                hold -0.9 ps at FF (u_bank3/da_cmd_data[1] to u_bank3/da_cmd_valid SI)
+
+Seven endpoints miss in the repair mode at global route, all `mch_data` answer registers. The worst runs from `u_bank2/lkp_line[33]` through two placement buffers (BUFx6f, then a BUFx3 with 14 loads and 108 ps of slew, 228 ps for the two) to the MSHR compare and its OR tree. The repair mode times the banks' arcs 27% slower than sign-off, and flat timing on the same wires, with the banks' own netlists, reads -4.7 ps.
+
+Estimates against extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of 8ecbbd6, the repair mode read -0.4 ps on its global routes and -64.8 ps on the extraction of its detailed route, on `ha_rsp_data[20]` from the probe queue's ready flags (a select chain, a BUFx10 with 46 loads and two long wires of 13.3 and 28.9 fF). For the 11,690 nets of that top with over 3 fF of wire, the flow's extraction of the detailed route (8_drt.spef) gave 14.8% more wire capacitance than its estimate on the global routes (7_grt.odb), with medians of 1.13 below 5 fF of wire and 1.16 to 1.20 from 5 to 40 fF. The global-route stages therefore repair against wires about a sixth lighter than the router makes them. The flow was not changed for this layout, whose global route was already written.
