@@ -457,7 +457,7 @@ Each run that decided something has a record beside this table. Figures are wors
      -
      - 61,095 cells in synthesis, 965,301 um of wire
      - sram_paths_and_mends.rst
-   * - top, current RTL (8ecbbd6), partition of 47f65fc
+   * - top, RTL of 8ecbbd6, partition of 47f65fc
      - top
      - flow of 5ec6609, 10 threads; flat estimate on global routes at 825bc7a
      - global route
@@ -468,7 +468,7 @@ Each run that decided something has a record beside this table. Figures are wors
      -
      - 60,863 cells in synthesis, 973,467 um of wire; flat SRAM paths 56.0 ps in and out
      - sram_paths_and_mends.rst
-   * - top, current RTL, detailed route and first ECO pass
+   * - top, RTL of 8ecbbd6, detailed route and first ECO pass
      - top
      - 9419728, 10 threads (route), 14 (ECO)
      - first ECO pass; refine killed for memory
@@ -478,4 +478,37 @@ Each run that decided something has a record beside this table. Figures are wors
      - 0
      - 0 after the detailed route; 31 after the first pass's whole reroute
      - 853,867 um of wire after the detailed route; 383 cells changed by the first pass
+     - sram_paths_and_mends.rst
+   * - top, RTL of 61f8fa1's first form, partition of 47f65fc
+     - top
+     - flow of 738bb94, 14 threads
+     - global route, stopped
+     - -70.8 (repair session, the claim compares in the order)
+     - -2.501
+     - +4.3 (FF)
+     - 0
+     -
+     - 61,204 cells in synthesis
+     - sram_paths_and_mends.rst
+   * - top, current RTL (61f8fa1), partition of 47f65fc
+     - top
+     - flow of 738bb94, 14 threads; flat estimate on global routes
+     - global route
+     - -39.6 (repair session); flat -4.7, +0.3 with the flat sizes
+     - -0.0996
+     - +8.9 (FF); flat -0.9 inside bank 3
+     - 0
+     -
+     - 61,312 cells in synthesis, 958,498 um of wire; flat SRAM paths 25.9 ps in, 56.0 ps out
+     - sram_paths_and_mends.rst
+   * - top, current RTL, detailed route and first ECO pass
+     - top
+     - flow of 738bb94, 14 threads
+     - first ECO pass
+     - -57.8 before the first pass (repair mode), -11.4 after its repair_timing
+     - -1.140 before
+     -
+     - 0
+     - 9 after the detailed route
+     - 839,028 um of wire after the detailed route; 357 cells changed by the first pass
      - sram_paths_and_mends.rst

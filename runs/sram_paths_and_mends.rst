@@ -338,3 +338,27 @@ Estimates against extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the RTL of 8ecbbd6, the repair mode read -0.4 ps on its global routes and -64.8 ps on the extraction of its detailed route, on `ha_rsp_data[20]` from the probe queue's ready flags (a select chain, a BUFx10 with 46 loads and two long wires of 13.3 and 28.9 fF). For the 11,690 nets of that top with over 3 fF of wire, the flow's extraction of the detailed route (8_drt.spef) gave 14.8% more wire capacitance than its estimate on the global routes (7_grt.odb), with medians of 1.13 below 5 fF of wire and 1.16 to 1.20 from 5 to 40 fF. The global-route stages therefore repair against wires about a sixth lighter than the router makes them. The flow was not changed for this layout, whose global route was already written.
+
+Detailed route and ECO (61f8fa1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same `make top-gds FLOW_THREADS=14` went on from the global route:
+
+.. code-block:: text
+
+   8_drt        9 violations after 20 iterations (3 shorts, 2 spacing, 4 end-of-line),
+                839,028 um, 1,020,388 vias, 1 h 17 min, 31.1 GB at its peak
+   8_1_eco      repair mode before: setup -57.8 ps at SS (mch_data[15]), 147 endpoints,
+                  TNS -1,140 ps
+                repair_design: 98 slew violations, 30 resized, 63 buffers
+                repair_timing: -57.8 to -11.4 ps (scan_out[46]), 5 endpoints left; 1 hold buffer
+                slew fix: 125 pins over 288 ps before; 2 flat sizes, 2 nets promoted,
+                  scan_out[44] left (no straight guide of 30 um); 71 cells
+                357 cells changed; whole reroute of 67,098 nets, 1 h 18 min, 33.3 GB at its peak
+                6 violations: 3 shorts and 3 spacing, 839,321 um
+   8_2_refine   repair mode on the first pass's route: setup -26.7 ps at SS (mch_data[19]),
+                  30 endpoints, TNS -139 ps; after repair_timing -0.7 ps (3 endpoints); 2 hold
+                  buffers; 13 slew buffers; 49 cells changed
+                partial reroute of 109 nets and the 4 nets of the violations
+
+One of the detailed route's shorts is a 70 um M7 wire of a signal net on a VDD strap over bank 2 (x = 82.18 um, y = 129.3 to 198.8 um), and one of its spacing markers lies on M6 between bank 2's `lkp_line[136]` pin wire and VDD. The first ECO pass rerouted every net, and its 6 violations include the same M7 short on the strap over bank 2, now on `lkp_line[136]`, and three shorts and spacings of M3 wires with VDD east of the spine. The first pass's own summary read -1,254 ps at SS after the reroute, on the estimates with which it times the rerouted nets; the refine pass's extraction of the same route reads -26.7 ps, so that figure is an artifact of the estimate and not of the route.
