@@ -501,14 +501,14 @@ Each run that decided something has a record beside this table. Figures are wors
      -
      - 61,312 cells in synthesis, 958,498 um of wire; flat SRAM paths 25.9 ps in, 56.0 ps out
      - sram_paths_and_mends.rst
-   * - top, current RTL, detailed route and first ECO pass
+   * - top, current RTL, detailed route, first ECO pass and refine
      - top
      - flow of 738bb94, 14 threads
-     - first ECO pass
-     - -57.8 before the first pass (repair mode), -11.4 after its repair_timing
-     - -1.140 before
-     -
+     - refine pass
+     - -57.8 before the first pass, -26.7 on its route, -0.7 after the refine repair (repair mode)
+     - -1.140 before the first pass, -0.139 on its route
+     - +3.2 (FF, repair mode, before the first pass)
      - 0
-     - 9 after the detailed route
+     - 9 after the detailed route, 6 after the first pass's whole reroute
      - 839,028 um of wire after the detailed route; 357 cells changed by the first pass
      - sram_paths_and_mends.rst

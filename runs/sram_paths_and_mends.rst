@@ -359,6 +359,61 @@ The same `make top-gds FLOW_THREADS=14` went on from the global route:
    8_2_refine   repair mode on the first pass's route: setup -26.7 ps at SS (mch_data[19]),
                   30 endpoints, TNS -139 ps; after repair_timing -0.7 ps (3 endpoints); 2 hold
                   buffers; 13 slew buffers; 49 cells changed
-                partial reroute of 109 nets and the 4 nets of the violations
+                slew check: 29 pins over 288 ps before, all left (scan-enable loads of nets of
+                  60 loads behind one wire buffer, which the check pass does not split)
+                partial reroute of 109 nets and the 4 nets of the violations:
+                  3631 409 72 47 47 ... 1 1 0 violations, 32 min, 44.6 GB at its peak; 839,448 um
+   8_3_shift    shift mode: hold +8.5 ps at FF before, no cell changed, no reroute
+   9_fill       route fix: 0 violations to mend; 278,121 fill cells
+   final        func and mbist: setup +10.0 ps at SS, hold +8.5 ps at FF; shift: hold +8.5 ps
+                  at FF (the flow's extraction of the final database, both corners)
+   final_gds    204 cells, 0 errors
 
 One of the detailed route's shorts is a 70 um M7 wire of a signal net on a VDD strap over bank 2 (x = 82.18 um, y = 129.3 to 198.8 um), and one of its spacing markers lies on M6 between bank 2's `lkp_line[136]` pin wire and VDD. The first ECO pass rerouted every net, and its 6 violations include the same M7 short on the strap over bank 2, now on `lkp_line[136]`, and three shorts and spacings of M3 wires with VDD east of the spine. The first pass's own summary read -1,254 ps at SS after the reroute, on the estimates with which it times the rerouted nets; the refine pass's extraction of the same route reads -26.7 ps, so that figure is an artifact of the estimate and not of the route.
+
+The first pass's database (flow/image.tcl with FLOW_STAGE=8_1_eco, runs/moray_l2c_route_61f8fa1_eco1.png), in the same floorplan as the RTL of 8ecbbd6: banks 0 and 1 on the south edge, the spine with M6 (blue) east-west, banks 2 and 3 in the west column under M7 (pink), and the notch in the north-east quarter.
+
+.. image:: moray_l2c_route_61f8fa1_eco1.png
+   :width: 300
+
+Sign-off, flat timing and scan shift (61f8fa1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final database above, `signoff run signoff/moray_l2c.toml` (signoff 1.6d) ran every group but drc, bench, mutants and coverage with `-j 6` (`--only`, so no sign-off; 17 min), and drc alone with `-j 4` beside it:
+
+.. code-block:: text
+
+   pass         lock, size, placement, structure, crossings, design, equiv, grid, lvs, rtl,
+                parasitics, slack, corners, power, macros, gatesim, routing, ir, exceptions,
+                clocks, constrained, sdc (22 groups)
+   fail         electrical: 5 pins over 320 ps at SS in every mode, 3 at FF; the worst
+                  wire39066/A 364.4 ps and wire39065/A 363.5 ps, wire buffers on bank 3's
+                  da_cmd_data[6] and [8] (bank_cmd_data[102] and [104])
+                levels: the partition's GDS had no run of its own in this build folder
+                goals: the bench's figures, whose group was left out of this run
+   open         record (the pending row)
+   figures      setup +10.0 ps, hold +7.2 ps, 32.5 mW, cell area 9,397.5 um2 (the partitions
+                not counted), 839,450 um of wire, 57,816 timed endpoints
+
+The five slew pins are on the wires from bank 3's `da_cmd_data` outputs, which face the notch. The slew fix in the first ECO pass promoted two of those nets to M7 and M6; these ones read under the stage's 288 ps target on the flow's own extraction, and over 320 ps on sign-off's. The refine pass's slew check left 29 pins over 288 ps, all scan-enable loads of nets of 53 to 60 loads behind one wire buffer, which it does not split; sign-off does not count those over its limit.
+
+`make flat-timing` on the final databases of both levels:
+
+.. code-block:: text
+
+   func SS      setup -10.2 ps (TNS -23.0 ps), scan_in[43] into bank 3's request queue SI
+                SRAM paths 44.6 ps into the SRAMs, 56.0 ps out, PASS
+   func FF      hold -1.4 ps, u_bank1/da_cmd_data[1] to u_bank1/da_cmd_valid SI
+   shift        hold -1.4 ps at FF on the same path; setup met
+   mbist        as func
+
+`make scan-shift-top` on the final databases: PASS, 47 chains, 713 shift cycles (74 s).
+
+Not run, and open
+~~~~~~~~~~~~~~~~~
+
+- The top's drc group on this layout had not finished when this record was written, so `make top-drc-sram-pins` has not run on it either. The `tool:` row of the top's drc stays.
+- The top's whole sign-off run with `--record` and `make signoff` have not run on this layout. The partition has not been signed off again in this build folder, which the top's levels group needs.
+- Open against the layout: 5 slew pins at sign-off on the wires from bank 3's `da_cmd_data` outputs, flat setup -10.2 ps on a scan input into bank 3, flat hold -1.4 ps inside bank 1 (partition-internal, +4.3 ps on the partition alone, so the partition needs more hold margin).
+- The estimate of the global-route stages reads wire capacitance about 15% under the detailed route's extraction (above); the flow does not yet allow for it.
+- The refine pass's partial reroute peaked at 44.6 GB of the machine's 47 GB, at 14 threads.
