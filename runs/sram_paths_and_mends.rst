@@ -413,7 +413,7 @@ Not run, and open
 ~~~~~~~~~~~~~~~~~
 
 - The top's drc group on this layout had not finished when this record was written, so `make top-drc-sram-pins` has not run on it either. The `tool:` row of the top's drc stays.
-- The top's whole sign-off run with `--record` and `make signoff` have not run on this layout. The partition has not been signed off again in this build folder, which the top's levels group needs.
+- The top's whole sign-off run with `--record` and `make signoff` have not run on this layout. The partition was signed off again in this build folder after the top's run, `signoff run signoff/l2c_tag_bank.toml -j 6`: SIGNOFF PASS, 29 groups (setup +45.8 ps, hold +4.3 ps, 27.06 mW), the same figures as at 47f65fc.
 - Open against the layout: 5 slew pins at sign-off on the wires from bank 3's `da_cmd_data` outputs, flat setup -10.2 ps on a scan input into bank 3, flat hold -1.4 ps inside bank 1 (partition-internal, +4.3 ps on the partition alone, so the partition needs more hold margin).
 - The estimate of the global-route stages reads wire capacitance about 15% under the detailed route's extraction (above); the flow does not yet allow for it.
 - The refine pass's partial reroute peaked at 44.6 GB of the machine's 47 GB, at 14 threads.
