@@ -412,7 +412,7 @@ The five slew pins are on the wires from bank 3's `da_cmd_data` outputs, which f
 Not run, and open
 ~~~~~~~~~~~~~~~~~
 
-- The top's drc group on this layout had not finished when this record was written, so `make top-drc-sram-pins` has not run on it either. The `tool:` row of the top's drc stays.
+- The top's drc group (`--only drc -j 4`, 39 min) is open on one rule alone: 303 M4.W.3 markers, and `make top-drc-sram-pins` finds every one on an SRAM pin inside a partition (PASS). The `tool:` row of the top's drc stays. With the partition's run in the build folder, `--only levels,bench,goals` passed levels and bench; goals errs there only for the layout figures that such a run does not measure.
 - The top's whole sign-off run with `--record` and `make signoff` have not run on this layout. The partition was signed off again in this build folder after the top's run, `signoff run signoff/l2c_tag_bank.toml -j 6`: SIGNOFF PASS, 29 groups (setup +45.8 ps, hold +4.3 ps, 27.06 mW), the same figures as at 47f65fc.
 - Open against the layout: 5 slew pins at sign-off on the wires from bank 3's `da_cmd_data` outputs, flat setup -10.2 ps on a scan input into bank 3, flat hold -1.4 ps inside bank 1 (partition-internal, +4.3 ps on the partition alone, so the partition needs more hold margin).
 - The estimate of the global-route stages reads wire capacitance about 15% under the detailed route's extraction (above); the flow does not yet allow for it.
