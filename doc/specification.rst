@@ -776,7 +776,7 @@ In the top's sign-off run of the bench, mutants and coverage groups on the RTL o
 - A stuck bit on the hold path of a bank's `da_cmd` id register changes `da_cmd_data` only in cycles where its valid is low. The interface note does not define the data of an idle command slot, and the RTL neither zeroes nor holds it.
 - The request queue's push guard never acts, because the router's per-class credits equal the queue sizes and share their reset.
 
-Two control mutants survive at the top (18 of 20 caught, one more proved equivalent). A third, the victim buffer's compare that picks the line whose dirty flag a probe clears, is caught by the probes of `test=races` that fill every victim line. One loads bank 0's victim-line claim register with the line and kind in the bank's result register in every cycle, so the claim follows the bank's latest result rather than the lookup that took it. No run tells the two apart, and the bound of the Reservation rule has not been checked against it. The other holds bank 1's `iss_follows_q` at 0 on the path that keeps it when nothing issues, and has not been analysed.
+Two control mutants survive at the top (18 of 20 caught, one more proved equivalent). One loads bank 0's victim-line claim register with the line and kind in the bank's result register in every cycle, so the claim follows the bank's latest result rather than the lookup that took it. No run tells the two apart, and the bound of the Reservation rule has not been checked against it. The other holds bank 1's `iss_follows_q` at 0 on the path that keeps it when nothing issues, and has not been analysed. The victim buffer's compare that picks the line whose dirty flag a probe clears survived the bench of 61f8fa1, and the probes of `test=races` that fill every victim line now catch it.
 
 At the partition one sampled mutant survives (29 of 30): the reset value of one replay entry's hold flag stuck at 0. The flag counts only while its entry is valid, and a new entry clears it, so no run can see its reset value. Two control mutants survive (18 of 20), a BIST operation bit on a collar's write register and the `WB_GRANT` term of the down-class flag, and have not been analysed.
 

@@ -501,14 +501,14 @@ Each run that decided something has a record beside this table. Figures are wors
      -
      - 61,312 cells in synthesis, 958,498 um of wire; flat SRAM paths 25.9 ps in, 56.0 ps out
      - sram_paths_and_mends.rst
-   * - top, current RTL, detailed route, first ECO pass and refine
+   * - top, current RTL, detailed route, ECO passes, final stage and sign-off
      - top
-     - flow of 738bb94, 14 threads
-     - refine pass
+     - flow of 738bb94, 14 threads; sign-off 1.6d in parts
+     - final stage and GDS; sign-off fails on 5 slew pins, drc open on the tool: row
      - -57.8 before the first pass, -26.7 on its route, -0.7 after the refine repair (repair mode)
      - -1.140 before the first pass, -0.139 on its route
      - +3.2 (FF, repair mode, before the first pass)
      - 0
      - 9 after the detailed route, 6 after the first pass's whole reroute
-     - 839,028 um of wire after the detailed route; 357 cells changed by the first pass
+     - 839,028 um of wire after the detailed route; 357 cells changed by the first pass, 49 by refine, 0 by shift; sign-off setup +10.0 ps, hold +7.2 ps; flat -10.2 ps setup, -1.4 ps hold
      - sram_paths_and_mends.rst
