@@ -16,7 +16,8 @@
 #      straight guides move up to promote_vertical or promote_horizontal, with a via stack at
 #      each end, so that its wire has a third of the resistance;
 #    - a load on a net of fewer loads: its driver as for a driver;
-# 3. the nets named in promote_nets, promoted as above.
+# 3. the nets named in promote_nets, and the nets on the partition pins that promote_pins
+#    matches (glob patterns), promoted as above.
 # The cells changed are placed, their nets routed globally, and only those nets and the
 # promoted ones lose their wires and are routed again (flow/reroute.tcl). With FLOW_SLEW_DRY=1
 # the stage stops before the detailed route and writes only its report, to try a file of
@@ -25,11 +26,15 @@
 # With FLOW_SLEW_PASS=check the same script is a second stage (9_1_slew) on the first one's
 # database and its new extraction: the reroute gives nets new neighbours, and at run 4 a wire
 # beside a rerouted net took bank_req_data[119] from 48.9 to 57.0 fF (coupling 29.7 to 45.2 fF)
-# and its INVx3 from 272 to 323 ps. This pass only sizes: every driver of the level's own that
+# and its INVx3 from 272 to 323 ps. This pass sizes: every driver of the level's own that
 # has a pin over the target, or that drives a load over it on a net of fewer than
-# split_min_loads loads, takes the next larger size; the pins that sizing cannot reach are
-# listed as left. It applies no flat sizes, splits nothing and promotes nothing, and with no
-# pin over the target it writes the database unchanged.
+# split_min_loads loads, takes the next larger size. A load over the target on a net that a
+# partition drives has its net promoted, as in the first pass, and the nets of promote_nets and
+# promote_pins are promoted again, since a repair before this pass gives the nets of the cells
+# that it changes new guides on the lower layers; a net whose guides are already promoted is
+# left as it is. The loads of nets of split_min_loads or more are listed as left. It applies no
+# flat sizes and splits nothing, and with no pin over the target and no net named for
+# promotion it writes the database unchanged.
 #
 # The generic repair that this replaces (repair_design with limits on the partitions' inputs
 # and on the ports, then repair_timing) left 29 and 32 pins over the limit and made setup worse
@@ -72,7 +77,7 @@ if {![info exists ::env(FLOW_SLEW_ECO)] || ![file readable $::env(FLOW_SLEW_ECO)
 }
 source $::env(FLOW_SLEW_ECO)
 foreach name {slew_limit slew_margin slew_sizes split_min_loads split_cluster_loads split_buffer split_min_slack
-              promote_vertical promote_horizontal promote_min_length promote_nets} {
+              promote_vertical promote_horizontal promote_min_length promote_nets promote_pins} {
     if {![info exists $name]} { error "slew_fix: $::env(FLOW_SLEW_ECO) sets no $name" }
 }
 set target [expr {$slew_limit * (100.0 - $slew_margin) / 100.0}]
@@ -138,7 +143,7 @@ if {![info exists slew_inline]} {
 report_check_types -max_slew -violators > ${slew_report}_before.rpt
 
 set slew_promoted {}
-if {$pass eq "check" && ![llength $before]} {
+if {$pass eq "check" && ![llength $before] && ![llength $promote_nets] && ![llength $promote_pins]} {
     if {[info exists slew_inline]} {
         puts $summary "no pin over the target: nothing changed"
         return
@@ -291,8 +296,8 @@ foreach name $before {
     if {[llength $drivers] != 1} { lappend skipped "$name: [llength $drivers] driver pins"; continue }
     set driver_cell [get_cells -of_objects $drivers]
     set loads [get_pins -of_objects $net -filter "direction==input"]
-    if {$pass eq "check" && ([is_partition $driver_cell] || [llength $loads] >= $split_min_loads)} {
-        lappend skipped "$name: a load that this pass does not size for ([llength $loads] loads, driven by [get_full_name $driver_cell])"
+    if {$pass eq "check" && ![is_partition $driver_cell] && [llength $loads] >= $split_min_loads} {
+        lappend skipped "$name: a load on a net of [llength $loads] loads, which this pass does not split (driven by [get_full_name $driver_cell])"
         continue
     }
     if {[is_partition $driver_cell]} {
@@ -392,12 +397,20 @@ proc promote_guides {net} {
     return [expr {[llength $entries] - [llength $kept]}]
 }
 
-if {$pass eq "fix"} { foreach name $promote_nets { dict set promote [[find_net $name] getName] "named in promote_nets" } }
+foreach name $promote_nets { dict set promote [[find_net $name] getName] "named in promote_nets" }
+foreach pattern $promote_pins {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} { error "slew_fix: promote_pins: no pin matches $pattern" }
+    foreach pin $pins {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} { dict set promote [[find_net [get_full_name $net]] getName] "on a pin of promote_pins" }
+    }
+}
 set promoted {}
 dict for {name reason} $promote {
     set net [find_net $name]
     set count [promote_guides $net]
-    if {!$count} { puts $summary "left $name ($reason): no straight guide of $promote_min_length um or more"; continue }
+    if {!$count} { puts $summary "left $name ($reason): no straight guide of $promote_min_length um or more below $promote_vertical and $promote_horizontal"; continue }
     dict set promoted [$net getName] $net
     puts $summary "promoted $name ($reason): $count guides"
 }

@@ -39,6 +39,14 @@ set promote_vertical M7
 set promote_horizontal M6
 set promote_min_length 30
 
+# Nets on partition pins promoted in any case, in both passes, by glob patterns of pins: bank
+# 3's da_cmd_data outputs, for the wires above. Each bit has the same long wire to its first
+# repeater. The first pass promotes only the nets that it reads over its target on the route
+# before the ECO, and on the layout of 61f8fa1 sign-off read five repeater inputs on the others
+# at 0.3635 to 0.3644 ns at SS and three at 0.3239 to 0.3246 ns at FF, over the library's
+# 0.32 ns. So the whole bus goes up.
+set promote_pins {u_bank3/da_cmd_data*}
+
 # Nets promoted in any case, by name, each for a path that flat timing reads as failing.
 # scan_out[44]: its output buffer stands 110 um east of the west column, which has no rows, and
 # its wire runs 112 um over M2 and 146 um over M3 to the port, 297 ps of the path from bank 3's
