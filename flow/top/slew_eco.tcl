@@ -41,10 +41,8 @@ set promote_min_length 30
 
 # Nets on partition pins promoted in any case, in both passes, by glob patterns of pins: bank
 # 3's da_cmd_data outputs, for the wires above. Each bit has the same long wire to its first
-# repeater. The first pass promotes only the nets that it reads over its target on the route
-# before the ECO, and on the layout of 61f8fa1 sign-off read five repeater inputs on the others
-# at 0.3635 to 0.3644 ns at SS and three at 0.3239 to 0.3246 ns at FF, over the library's
-# 0.32 ns. So the whole bus goes up.
+# repeater, and the ECO's repair gives some of these nets new buffers, whose wires the pass
+# judges on estimates only, so the whole bus goes up whatever the pass reads on it.
 set promote_pins {u_bank3/da_cmd_data*}
 
 # Nets promoted in any case, by name, each for a path that flat timing reads as failing.
