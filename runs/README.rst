@@ -512,3 +512,14 @@ Each run that decided something has a record beside this table. Figures are wors
      - 9 after the detailed route, 6 after the first pass's whole reroute
      - 839,028 um of wire after the detailed route; 357 cells changed by the first pass, 49 by refine, 0 by shift; sign-off setup +10.0 ps, hold +7.2 ps; flat -10.2 ps setup, -1.4 ps hold
      - sram_paths_and_mends.rst
+   * - top, current RTL, rebuilt with the da_cmd_data nets promoted
+     - top
+     - 149a968, 14 threads, from an empty build folder
+     - refine pass (running)
+     - -57.8 before the first pass, -32.6 on its route (repair mode)
+     -
+     - +3.2 (FF, repair mode, before the first pass)
+     - 0
+     - 9 after the detailed route, 0 after the first pass's whole reroute
+     - 839,508 um of wire after the first pass; 357 cells changed by it, 32 nets promoted; 0 slew pins over 0.32 ns on its route at SS and FF
+     - sram_paths_and_mends.rst

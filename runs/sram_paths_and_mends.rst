@@ -417,3 +417,38 @@ Not run, and open
 - Open against the layout: 5 slew pins at sign-off on the wires from bank 3's `da_cmd_data` outputs, flat setup -10.2 ps on a scan input into bank 3, flat hold -1.4 ps inside bank 1 (partition-internal, +4.3 ps on the partition alone, so the partition needs more hold margin).
 - The estimate of the global-route stages reads wire capacitance about 15% under the detailed route's extraction (above); the flow does not yet allow for it.
 - The refine pass's partial reroute peaked at 44.6 GB of the machine's 47 GB, at 14 threads.
+
+Slew at bank 3's da_cmd_data outputs (149a968)
+----------------------------------------------
+
+`make signoff` on a clean checkout of 612a199 (the layout above) failed the top's electrical group on 9 items, slew in each mode at each corner, which no pending row covered: 5 pins over the library's 0.32 ns at SS (worst wire39066/A 0.3644 ns, wire39065/A 0.3635 ns), 5 at TT (0.3375 ns) and 3 at FF (0.3246 ns), the same pins in func, shift and mbist. They are the first repeaters on the wires from bank 3's `da_cmd_data` outputs, which run 138 to 143 um down the notch.
+
+Both levels were rebuilt from an empty build folder with the flow of 149a968 at 14 threads (`make bank-gds`, then `make top-gds`). The partition and the top up to its detailed route came out as before: partition setup +45.8 ps and hold +4.3 ps, and `signoff run signoff/l2c_tag_bank.toml -j 4` SIGNOFF PASS, 29 groups; top global route -39.6 ps in the repair mode, detailed route 9 violations.
+
+The cause, read on that detailed route (8_drt.odb):
+
+.. code-block:: text
+
+   one corner loaded (SS), flow's extraction, func:   137 pins over 0.32 ns, worst place32899/A 425.1 ps
+                                                      11 of them on da_cmd_data loads (293 to 425 ps)
+   sign-off's electrical group on the same database   137 pins over at SS, worst place32899/A 0.4251 ns;
+   (configuration outside the project, --only)        10 at TT, 22 at FF, in every mode
+
+So the flow's extraction and a one-corner session read these slews as sign-off does. The ECO's first pass, though, judges them after its repair, and the repair gives these nets new buffers whose nets it times on estimates. In the rebuild, whose database before the pass is that of 61f8fa1's layout, the pass read only two of the bus's nets over its 288 ps target after its repair (`bank_cmd_data[117]` and `[122]`); the loads on the others are new wire buffers (wire39036 and on). On 61f8fa1's layout it promoted those two and left the others on M3. The refine pass's check then listed loads on nets that a partition drives as left and promoted nothing.
+
+The mend (149a968): the top's slew file names the whole bus by its pins (`promote_pins u_bank3/da_cmd_data*`), and its nets are promoted in both passes, whatever the repair did to them; a net whose guides are already up is left. The check pass also promotes a net that a partition drives wherever one of its loads is over the target. The same `make top-gds` gave:
+
+.. code-block:: text
+
+   first pass   setup -57.8 ps at SS before (repair mode, extraction of the detailed route)
+                357 cells changed, 71 of them by the slew fix (48 drivers upsized, 2 flat sizes,
+                one net of 58 loads split in 5); 32 nets promoted, one straight guide each;
+                whole reroute, 1 h 28 min, 0 violations, 839,508 um, peak 41.4 GB;
+                its own timing after the reroute, on estimates, -1254.0 ps at SS (not traced;
+                the refine pass's extraction of the same database reads -32.6 ps)
+   its route    one corner loaded, flow's extraction (8_1_eco.spef), func: 0 pins over 0.32 ns
+                at SS and 0 at FF; worst da_cmd_data load 278.6 ps at SS (place32915/A) and
+                229.6 ps at FF, where the route of 61f8fa1 gave sign-off 364.4 and 324.6 ps
+   refine       setup -32.6 ps at SS before (repair mode, extraction); 21 pins over 288 ps, all
+                scan-enable loads of one net of 53 loads behind wire38670, listed as left;
+                the 32 nets already promoted; 43 cells changed, 95 nets rerouted
