@@ -521,5 +521,5 @@ Each run that decided something has a record beside this table. Figures are wors
      - +3.2 (FF, repair mode, before the first pass)
      - 0
      - 9 after the detailed route, 0 after the first pass's whole reroute
-     - 839,508 um of wire after the first pass; 357 cells changed by it, 32 nets promoted; 0 slew pins over 0.32 ns on its route at SS and FF
+     - 839,508 um of wire after the first pass; 357 cells changed by it, 32 nets promoted; sign-off's electrical group PASS (19 of 19) on its database
      - sram_paths_and_mends.rst

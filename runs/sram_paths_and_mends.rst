@@ -434,7 +434,7 @@ The cause, read on that detailed route (8_drt.odb):
    sign-off's electrical group on the same database   137 pins over at SS, worst place32899/A 0.4251 ns;
    (configuration outside the project, --only)        10 at TT, 22 at FF, in every mode
 
-So the flow's extraction and a one-corner session read these slews as sign-off does. The ECO's first pass, though, judges them after its repair, and the repair gives these nets new buffers whose nets it times on estimates. In the rebuild, whose database before the pass is that of 61f8fa1's layout, the pass read only two of the bus's nets over its 288 ps target after its repair (`bank_cmd_data[117]` and `[122]`); the loads on the others are new wire buffers (wire39036 and on). On 61f8fa1's layout it promoted those two and left the others on M3. The refine pass's check then listed loads on nets that a partition drives as left and promoted nothing.
+So the flow's extraction and a one-corner session read these slews as sign-off does. The ECO's first pass, though, judges them after its repair, and the repair gives these nets new buffers whose nets it times on estimates. In the rebuild, whose database before the pass is that of 61f8fa1's layout, the pass read only two of the bus's nets over its 288 ps target after its repair (`bank_cmd_data[117]` and `[122]`); the loads on the others are new wire buffers (wire39036 and on). On 61f8fa1's layout it promoted those two and left the others on M3. The refine pass's check left every load on a net that a partition drives as it was. The record of 61f8fa1's refine pass lists its 29 pins left as scan-enable loads, so where those wires went over 0.32 ns between that pass and the final stage was not traced.
 
 The mend (149a968): the top's slew file names the whole bus by its pins (`promote_pins u_bank3/da_cmd_data*`), and its nets are promoted in both passes, whatever the repair did to them; a net whose guides are already up is left. The check pass also promotes a net that a partition drives wherever one of its loads is over the target. The same `make top-gds` gave:
 
@@ -448,7 +448,14 @@ The mend (149a968): the top's slew file names the whole bus by its pins (`promot
                 the refine pass's extraction of the same database reads -32.6 ps)
    its route    one corner loaded, flow's extraction (8_1_eco.spef), func: 0 pins over 0.32 ns
                 at SS and 0 at FF; worst da_cmd_data load 278.6 ps at SS (place32915/A) and
-                229.6 ps at FF, where the route of 61f8fa1 gave sign-off 364.4 and 324.6 ps
+                229.6 ps at FF, where sign-off read 364.4 and 324.6 ps on 61f8fa1's final stage;
+                sign-off's electrical group on this database (configuration outside the
+                project, --only electrical -j 2, 12 min): PASS, 19 of 19 items, no slew pin over
+                0.32 ns in any mode or corner
    refine       setup -32.6 ps at SS before (repair mode, extraction); 21 pins over 288 ps, all
                 scan-enable loads of one net of 53 loads behind wire38670, listed as left;
-                the 32 nets already promoted; 43 cells changed, 95 nets rerouted
+                the 32 nets already promoted; 43 cells changed, 95 nets rerouted; the partial
+                reroute met DRT-1231 at two flops' pins and was in its third attempt (5,364
+                violations after two iterations) when this record was written
+
+Not run on this rebuild: the end of the refine pass, the shift pass, fill, the final stage, GDS, sign-off, flat timing and scan shift. The electrical group passed on the first pass's database, but the refine and shift passes reroute some nets after it, so whether it passes on the final database is open until the rebuild's sign-off runs. The slew fix's report names a net that it promotes for a load over the target and for a pin of `promote_pins` twice, once in each form of its name, and the second entry is left with no guide to move.
