@@ -515,7 +515,7 @@ Each run that decided something has a record beside this table. Figures are wors
    * - top, current RTL, rebuilt with the da_cmd_data nets promoted
      - top
      - 149a968, 14 threads, from an empty build folder
-     - refine pass (running)
+     - refine pass (its whole reroute running)
      - -57.8 before the first pass, -32.6 on its route (repair mode)
      -
      - +3.2 (FF, repair mode, before the first pass)

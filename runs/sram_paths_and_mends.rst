@@ -455,7 +455,8 @@ The mend (149a968): the top's slew file names the whole bus by its pins (`promot
    refine       setup -32.6 ps at SS before (repair mode, extraction); 21 pins over 288 ps, all
                 scan-enable loads of one net of 53 loads behind wire38670, listed as left;
                 the 32 nets already promoted; 43 cells changed, 95 nets rerouted; the partial
-                reroute met DRT-1231 at two flops' pins and was in its third attempt (5,364
-                violations after two iterations) when this record was written
+                reroute met DRT-1231 at two flops' pins, and its third attempt ended with
+                5,058 violations, so the pass fell back to rerouting every signal net (68,365),
+                which was running when this record was written
 
 Not run on this rebuild: the end of the refine pass, the shift pass, fill, the final stage, GDS, sign-off, flat timing and scan shift. The electrical group passed on the first pass's database, but the refine and shift passes reroute some nets after it, so whether it passes on the final database is open until the rebuild's sign-off runs. The slew fix's report names a net that it promotes for a load over the target and for a pin of `promote_pins` twice, once in each form of its name, and the second entry is left with no guide to move.
