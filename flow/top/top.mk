@@ -18,14 +18,14 @@ TOP_CELL_STUBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
 # mode times the reset pins' removal as shift does (flow/top/repair_removal.sdc), and a hold
 # pass in the shift mode comes last for the scan paths at the tester's budgets.
 top_ECO_HOLD_MODES := refine shift
-# A pass that changes more than top_ECO_PARTIAL_CELLS cells reroutes every signal net from its
-# guides (1 h 19 min to 1 h 27 min a pass at 10 threads on the top of de15eed); one that changes
-# fewer reroutes their nets alone and falls back to the whole reroute where that leaves
-# violations or meets DRT-1231 at three cells (flow/eco.tcl). The shift pass of 8e3a4de changed
-# 24 cells and rerouted their 36 nets alone: the router stopped with DRT-1231 at the scan-enable
-# pins of two flops that it had not touched, and its third run stalled at 135 violations on
-# the clock's root nets, which the fallback now takes up.
-top_ECO_PARTIAL_CELLS := 60
+# Every pass that changes a cell reroutes every signal net from its guides (top_ECO_PARTIAL_CELLS
+# = 0; 1 h 19 min to 1 h 28 min a pass). On the top, a partial reroute has stopped with DRT-1231
+# at the pins of flops that it had not touched, and the router runs after it in the same session
+# stalled: the shift pass of 8e3a4de at 135 violations, the refine pass of 149a968 at 5,058, and
+# that pass's whole reroute from the guides, in the same session, still at 5,080 after 15
+# iterations, in the spine east of the victim buffer. The first pass's whole reroute, the first
+# router run of its session, left 0 violations in that rebuild and 6 on the layout of 61f8fa1.
+top_ECO_PARTIAL_CELLS := 0
 
 # SETTINGS WITH THE DIE
 # Included so that make writes the settings before it reads the level's variables, and only
