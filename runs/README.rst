@@ -514,12 +514,12 @@ Each run that decided something has a record beside this table. Figures are wors
      - sram_paths_and_mends.rst
    * - top, current RTL, rebuilt with the da_cmd_data nets promoted
      - top
-     - 149a968, 14 threads, from an empty build folder
-     - refine pass (its whole reroute running)
-     - -57.8 before the first pass, -32.6 on its route (repair mode)
+     - 149a968 to the first ECO pass, b0962ae (whole reroute in every later pass) from refine to sign-off; 14 threads, from an empty build folder
+     - final stage, GDS and `make signoff`
+     - -57.8 before the first pass, -32.6 on its route (repair mode); +6.1 at the final stage and at sign-off; flat -32.1 (scan_in[40] into bank 3)
      -
-     - +3.2 (FF, repair mode, before the first pass)
+     - +7.2 (FF) at the final stage, +6.5 at sign-off; flat -1.4 inside bank 1
      - 0
-     - 9 after the detailed route, 0 after the first pass's whole reroute
-     - 839,508 um of wire after the first pass; 357 cells changed by it, 32 nets promoted; sign-off's electrical group PASS (19 of 19) on its database
+     - 9 after the detailed route, 0 after the first pass, 1 after refine's whole reroute, 0 after the shift pass
+     - 839,399 um after refine; 357 cells changed by the first pass (32 nets promoted), 43 by refine, 0 by shift; sign-off SIGNOFF OPEN on drc (tool: row) and record only, electrical 19 of 19 (worst slew 0.2956 ns at SS)
      - sram_paths_and_mends.rst

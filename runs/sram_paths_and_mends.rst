@@ -454,9 +454,49 @@ The mend (149a968): the top's slew file names the whole bus by its pins (`promot
                 0.32 ns in any mode or corner
    refine       setup -32.6 ps at SS before (repair mode, extraction); 21 pins over 288 ps, all
                 scan-enable loads of one net of 53 loads behind wire38670, listed as left;
-                the 32 nets already promoted; 43 cells changed, 95 nets rerouted; the partial
-                reroute met DRT-1231 at two flops' pins, and its third attempt ended with
-                5,058 violations, so the pass fell back to rerouting every signal net (68,365),
-                which was running when this record was written
+                the 32 nets already promoted; 43 cells changed, 95 nets rerouted; see below
 
-Not run on this rebuild: the end of the refine pass, the shift pass, fill, the final stage, GDS, sign-off, flat timing and scan shift. The electrical group passed on the first pass's database, but the refine and shift passes reroute some nets after it, so whether it passes on the final database is open until the rebuild's sign-off runs. The slew fix's report names a net that it promotes for a load over the target and for a pin of `promote_pins` twice, once in each form of its name, and the second entry is left with no guide to move.
+The refine pass's partial reroute stopped with DRT-1231 at the SI pin of
+`u_match_hub.vb_line[341]` and then at the SE pin of `mshr_line[488]`, neither touched by the
+pass. Each router run after a stop began with the violations that the stopped one had reached
+(1,394, then 5,058), and the third run ended with 5,058. The pass then destroyed every signal
+net's wires (68,365 nets) and routed again from the guides in the same session: 62,557
+violations after the first iteration, 5,080 after the fifteenth, most of them in the spine
+east of the victim buffer (x 175 to 250 um, y 75 to 150 um), where the first pass's whole
+reroute had ended with none. That run was stopped. From b0962ae every later pass of the top
+that changes a cell reroutes every signal net from its guides as its first router run
+(`top_ECO_PARTIAL_CELLS` = 0). The first pass's database was kept: it changed 357 cells and took
+the whole reroute under either bound. `make top-gds FLOW_THREADS=14` at b0962ae then gave:
+
+.. code-block:: text
+
+   refine       the same 43 cells; every signal net (68,045) rerouted from its guides, 1 h 25 min,
+                1 violation (M6 spacing of net34327 to bank 2's edge), 839,399 um, peak 39.3 GB;
+                -6.8 ps at SS after, on estimates
+   shift        hold +7.2 ps at FF before, no cell changed; net34327 rerouted alone, 0 violations
+   fill         nothing to mend
+   final        func and mbist setup +6.1 ps at SS, hold +7.2 ps at FF; shift hold +7.2 ps
+
+`make signoff FLOW_THREADS=14` in the same checkout (signoff 1.6d) then ran every step on these
+databases:
+
+.. code-block:: text
+
+   partition      signoff l2c_tag_bank SIGNOFF PASS; bank-sram-paths 56.0 ps in and out, PASS;
+                  scan-shift-bank 8 chains, 237 cycles, PASS
+   top            top-check-floorplan 0 failures; scan-shift-top 47 chains, 713 cycles, PASS
+   signoff        moray_l2c SIGNOFF OPEN: 28 groups pass, electrical 19 of 19 and slack 66 of 66
+                  among them (setup +6.1 ps, hold +6.5 ps, 140.7 mW); open only on
+                  the two pending rows: drc (303 M4.W.3 markers, the tool: row) and record
+   drc pins       top-drc-sram-pins: 303 M4.W.3 markers, all on an SRAM pin in a partition, PASS
+   flat timing    FAIL: func and mbist setup -32.1 ps at SS (TNS -42.1 ps), scan_in[40] into
+                  the SI of u_bank3/u_queue.g_class[0].entry_q[2][4]; hold -1.4 ps at FF in
+                  every mode, u_bank1/da_cmd_data[1] to the da_cmd_valid SI; SRAM paths 50.1 ps
+                  in (u_bank2's fifth SRAM) and 56.0 ps out, PASS
+   xcheck         PASS
+
+The electrical group passes on the final layout, 19 of 19 items: the worst slew is 0.2956 ns at
+SS on place32892/A (a buffer on `bank_cmd_valid[3]`) and 0.2978 ns at FF on the SE pin of
+`mshr_line[850]`, against 0.32 ns, in every mode. The slew fix's report still names a net that
+it promotes for a load over the target and for a pin of `promote_pins` twice, once in each form
+of its name, and the second entry is left with no guide to move.
