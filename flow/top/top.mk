@@ -19,7 +19,9 @@ TOP_CELL_STUBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
 # pass in the shift mode comes last for the scan paths at the tester's budgets.
 top_ECO_HOLD_MODES := refine shift
 # Every pass that changes a cell reroutes every signal net from its guides (top_ECO_PARTIAL_CELLS
-# = 0; 1 h 19 min to 1 h 28 min a pass). On the top, a partial reroute has stopped with DRT-1231
+# = 0; 1 h 19 min to 1 h 28 min a pass at 10 and 14 threads). A pass that changes no cell still
+# reroutes, alone, the nets in the violations of the pass before (flow/eco.tcl); the shift pass
+# of b0962ae so rerouted one net to 0 violations. On the top, a partial reroute has stopped with DRT-1231
 # at the pins of flops that it had not touched, and the router runs after it in the same session
 # stalled: the shift pass of 8e3a4de at 135 violations, the refine pass of 149a968 at 5,058, and
 # that pass's whole reroute from the guides, in the same session, still at 5,080 after 15
